@@ -1,0 +1,332 @@
+Umatilla-PPU interface
+======================
+
+This document specifies everything that is seen at the ports and registers of the top ``ppu`` and of the hardened partition ``ppu_slice``. A testbench can be written from it alone. Chiplets are numbered 0 to 3 and reach the block over links A to D in that order, so link A is chiplet 0 and link D is chiplet 3.
+
+Clocks and resets
+-----------------
+
+============= ================ ===============================================================
+port          period           use
+============= ================ ===============================================================
+``clk``       1.111 ns         core clock (900 MHz): links, AXI4, slices, remap table, all SRAMs
+``reg_clk``   4.0 ns           register port (250 MHz), asynchronous to ``clk``
+``rst_n``     active low       core reset
+``reg_rst_n`` active low       register port reset
+============= ================ ===============================================================
+
+Both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain. Each reset must be held low for at least 16 ns, which is four ``reg_clk`` periods and more than fourteen ``clk`` periods. That length lets the two-stage synchronizer of the other domain's copy see two edges of its clock while the reset is low, so the register bridge is cleared on both sides even when the two clocks are at their slowest. The resets may be asserted and released in any order and at any time.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` resets the core domain and everything that holds state learned from it. The integrator must connect it to the chiplets' translation state for window pages and to the AXI4 subordinate's ARESETn. A core reset therefore empties the remap table, and every chiplet starts again from first touch.
+
+While the core domain is in reset:
+
+- every ``lnk_*_req_ready`` and ``lnk_*_rsp_valid`` is low;
+- every AXI4 ``valid`` output and ``axi_rready`` and ``axi_bready`` are low;
+- the register bridge is held in reset on both sides and ``reg_ack`` stays low.
+
+After the release the block sweeps the remap table for 256 cycles. The register port works during the sweep, but a remap table read waits for the sweep to end. The links stay not ready until the sweep has ended and software has set ``CTRL.ENABLE``.
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+``reg_rst_n`` resets the register port and both halves of the register bridge. The register file, the table and all traffic in the core domain are unaffected. A transfer that is in progress when ``reg_rst_n`` is asserted is abandoned. Its write has taken effect exactly when the request had reached the core domain before the reset, and the testbench must accept either outcome for such a write.
+
+Top-level ports
+---------------
+
+================================= ===== ======== ===== ================================================
+port                              dir   width    edge  meaning
+================================= ===== ======== ===== ================================================
+``lnk_X_req_valid``               in    1        N/S   request valid (X is a, b, c or d)
+``lnk_X_req_ready``               out   1        N/S   request accepted when valid and ready are high
+``lnk_X_req_data``                in    32       N/S   request message
+``lnk_X_rsp_valid``               out   1        N/S   response or notice valid
+``lnk_X_rsp_ready``               in    1        N/S   chiplet takes the message
+``lnk_X_rsp_data``                out   32       N/S   response or notice message
+``axi_ar*``, ``axi_r*``           \-    \-       W     AXI4 read channels, see below
+``axi_aw*``, ``axi_w*``, ``axi_b*`` \-  \-       W     AXI4 write channels, see below
+``reg_req``                       in    1        E     register request
+``reg_ack``                       out   1        E     register acknowledge
+``reg_we``                        in    1        E     write when high
+``reg_addr``                      in    12       E     register word address
+``reg_wdata``                     in    32       E     write data
+``reg_rdata``                     out   32       E     read data, valid while ``reg_ack`` is high
+``scan_en``                       in    1        E     scan shift enable
+``scan_in``                       in    ``SCAN_CHAINS``  E     scan chain inputs
+``scan_out``                      out   ``SCAN_CHAINS``  E     scan chain outputs
+``clk``, ``rst_n``                in    1        E     core clock and reset
+``reg_clk``, ``reg_rst_n``        in    1        E     register clock and reset
+================================= ===== ======== ===== ================================================
+
+Links A and B are on the north edge and links C and D on the south edge. Every port is registered at the boundary. An input lands in a flop before any logic, and every output, including each ``ready``, comes straight from a flop. ``SCAN_CHAINS`` is set in the package ``ppu_pkg``.
+
+Links
+-----
+
+Each link is a pair of 32-bit valid/ready channels. A transfer takes place on a rising edge of ``clk`` at which valid and ready are both high. The sender must hold valid and data until the transfer. ``lnk_X_req_ready`` may fall without a transfer.
+
+Message format
+~~~~~~~~~~~~~~
+
+====== ======= ==================================================
+bits   field   meaning
+====== ======= ==================================================
+31:29  opcode  see the tables below
+28:27  field   requester, home or unused (sent as 0, ignored)
+26:0   page    64 KB page number
+====== ======= ==================================================
+
+A page is in the window when ``page[26:14]`` equals ``WINDOW``. Its window index ``i`` is ``page[13:0]``.
+
+========= ========== ======= ======================================================================
+channel   opcode     value   meaning
+========= ========== ======= ======================================================================
+req       SAMPLE     1       one sampled access to the sender's own memory, field = requester
+req       LOOKUP     2       asks for the page's home
+req       FREEZE_ACK 3       the sender holds no translation of the page, and every access it issued to the page has completed
+req       HOME_ACK   4       the sender has taken the page's new home
+rsp       RSP_HOME   1       answer to a lookup, field = home
+rsp       RSP_PENDING 2      the page is in a swap; the chiplet retries later
+rsp       RSP_OUTSIDE 3      the page is outside the window
+rsp       FREEZE     4       the page is entering a swap; drop its translation, then acknowledge
+rsp       HOME       5       the page's swap has ended; take this home (field), then acknowledge
+========= ========== ======= ======================================================================
+
+Every response and notice carries the page number of the request or swap it belongs to. A request with any other opcode is dropped and counted in ``BAD_OPCODES``.
+
+Requests
+~~~~~~~~
+
+A SAMPLE names a page whose current home is the sender, because a chiplet's memory controller samples accesses to its own memory. The link is therefore taken as the page's home, and the field names the chiplet that made the access. An in-window SAMPLE is counted by the page's slice and produces no response. A SAMPLE outside the window is dropped and counted in ``OUTSIDE``.
+
+A LOOKUP produces exactly one response on the same link:
+
+=================================== =============================================================
+table entry of the page             response
+=================================== =============================================================
+outside the window                  RSP_OUTSIDE, counted in ``OUTSIDE``
+pending                             RSP_PENDING
+placed, not pending                 RSP_HOME with the entry's home
+not placed                          the entry is installed with the link's chiplet as home (first touch), counted in ``INSTALLS``, and RSP_HOME with that home
+=================================== =============================================================
+
+Responses leave each link in the order of its lookups. A link has at most one lookup in flight, and takes the next LOOKUP from its request channel once the response to the previous one is in its outbound queue. SAMPLE and acknowledgement requests behind a LOOKUP are not held up by it beyond that.
+
+FREEZE_ACK and HOME_ACK are matched by link and page against the running swap (see Swaps). One that matches nothing is dropped and counted in ``STRAY_ACKS``.
+
+Latency
+~~~~~~~
+
+Without contention a LOOKUP answers within 4 cycles. Counting the edge at which the LOOKUP is accepted on the request channel as edge 0, ``rsp_valid`` of its response rises at edge 4 at the latest. Contention means another request for the same remap bank in the same or an earlier cycle, a remap table write in progress, or a full outbound queue.
+
+Chiplet obligations
+~~~~~~~~~~~~~~~~~~~
+
+A chiplet must:
+
+- accept every response and notice without waiting on its own request channel;
+- buffer the acknowledgements it owes; it can owe up to four (FREEZE_ACK and HOME_ACK for both pages of a swap) and must be able to hold all four;
+- send FREEZE_ACK only after it has dropped its translation of the page and every access it issued to the page has completed;
+- after FREEZE, not translate the page again until it has taken HOME for it, and answer RSP_PENDING by retrying the LOOKUP later;
+- drop its window translations when ``rst_n`` is asserted.
+
+The PPU never stops accepting requests because a chiplet holds back acknowledgements, except that a LOOKUP waits for room in its outbound queue.
+
+Outbound queue
+~~~~~~~~~~~~~~
+
+Each link has one outbound queue of four entries for responses and notices in one order. Two entries are kept for notices alone, so a notice never waits behind lookup responses. A notice is issued by a remap bank only when every link's queue has room for it.
+
+Remap table
+-----------
+
+The table holds one entry per window index: ``home[1:0]``, ``placed`` and ``pending``. A core reset clears every entry (not placed, not pending, home 0). The table is split into four banks by ``i[1:0]``. Each bank performs its operations one at a time in arrival order: lookups, first-touch installs, pending marks, home updates, pending clears, planner reads, register reads and the reset sweep.
+
+Two or more requests that meet on one entry are resolved by their order of arrival at the bank. Among requests that reach one bank in the same cycle, control operations (swap and planner) go first, then the register read, then lookups in round-robin order of the links. The outcomes:
+
+========================================== ==================================================================
+requests that meet                         outcome
+========================================== ==================================================================
+two links first-touch one page             the first to reach the bank installs; both get RSP_HOME with the installer's home
+lookup and pending mark on one page        a lookup that reaches the bank first gets RSP_HOME with the old home, and that response leaves its link ahead of the FREEZE; a later one gets RSP_PENDING
+lookup and home update on one page         the page is pending on both sides of the update, so the lookup gets RSP_PENDING
+lookup and pending clear on one page       a lookup ahead of the clear gets RSP_PENDING, one after it gets RSP_HOME with the new home
+lookups of different entries               order between links is free, except as stated for one link above
+========================================== ==================================================================
+
+Slices and counting
+-------------------
+
+An in-window sample goes to slice ``i[1:0]`` as slice page ``p = i[13:2]``. The slice keeps for each page four 8-bit counts, one per requesting chiplet, which saturate at 255. All counts read as zero at the start of an epoch.
+
+After each sample the slice finds the chiplet, if any, whose count ``c`` satisfies ``2c > T`` and ``c > THRESHOLD``, where ``T`` is the sum of the page's four counts after the update. If such a chiplet exists and is not the home named by the sample, the page is listed as a candidate with that chiplet as target, ``c`` as key and the sample's home as home. Otherwise the page is removed from the list if it is there.
+
+The candidate list of each slice holds ``CANDIDATE_DEPTH`` entries sorted by key, highest first. Among equal keys the entry whose key reached its value earlier comes first. When a listed page is updated its entry takes the new home, target and key, and moves to the last position among entries whose key is at least its new key. A new page takes the same position. When the list is full, a new page whose key is greater than the last entry's key enters and the last entry is evicted. One whose key is not greater is refused. Evictions and refusals are counted in ``CANDIDATE_DROPS``, entries of new pages in ``CANDIDATE_INSERTS``.
+
+Samples for one slice are counted in the order in which they arrive at the slice. A counter read (``COUNT_INDEX``) returns the counts after every sample that reached the slice before it and none after it. Whether a sample that is still on its link or in the sample crossbar is counted before or after a counter read is free.
+
+Epochs
+------
+
+An epoch ends when the epoch timer expires or software writes ``CTRL.EPOCH_NOW``. The timer counts ``clk`` cycles while ``CTRL.ENABLE`` is set and restarts at ``EPOCH_CYCLES`` when the readout of the previous epoch has ended. A value of 0 stops the timer. An epoch end that is requested while a readout is in progress is ignored.
+
+At an epoch end each slice stops taking samples and counter reads, lets the operations in flight finish, hands its candidate list to the top (or discards it), clears the list and every count, and resumes. Samples wait on their links meanwhile. If no batch is running, the four lists are collected into the batch store and a new batch starts. If a batch is still running, the lists are discarded and ``SKIPPED_BATCHES`` is incremented. Either way ``EPOCHS`` is incremented.
+
+Batches
+-------
+
+A batch holds the candidates of the four lists, slice 0's list first, each in list order. It runs in three steps.
+
+1. Re-check. The remap entry of every candidate is read. A candidate is dropped when its page is pending or not placed, or when its table home differs from its listed home.
+2. Pairing. For each pair of chiplets (h, t) in the order (0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3), the candidates with home h and target t are taken in order of key, highest first, and then in batch order, and so are those with home t and target h. The k-th of the first group is paired with the k-th of the second. Candidates left without a partner are dropped.
+3. Swaps. The pairs are swapped one at a time in the order in which they were formed.
+
+Swaps
+-----
+
+A swap exchanges page P (home X, target Y) with page Q (home Y, target X). It starts only when no acknowledgement is owed from an earlier swap (see below).
+
+1. P and Q are marked pending, which sends FREEZE(P) and then FREEZE(Q) to all four links.
+2. The swap waits for FREEZE_ACK of both pages from all four links.
+3. The frames are copied over AXI4: P's frame at chiplet X to its frame at chiplet Y, and Q's frame at Y to its frame at X.
+4. P's home is set to Y and Q's to X, with pending still set, which sends HOME(P, Y) and HOME(Q, X) to all four links.
+5. The swap waits for HOME_ACK of both pages from all four links.
+6. Pending is cleared on both pages and ``SWAPS_DONE`` is incremented.
+
+An acknowledgement counts only while its step waits, only once for each link and page, and only for the pages of the running swap. A wait ends after ``ACK_TIMEOUT`` cycles from the start of the step (0 waits without limit). A timeout in step 2 sets ``ERROR.FREEZE_TIMEOUT``, skips the copy and continues at step 4 with the old homes. A timeout in step 5 sets ``ERROR.HOME_TIMEOUT`` and clears pending at once. After a timeout every missing acknowledgement stays owed. An owed acknowledgement that arrives later clears its debt and is not counted as stray. While any acknowledgement is owed no swap starts, and only a core reset clears the debt.
+
+A read or write response other than OKAY during step 3 sets ``ERROR.AXI``, stops the issue of further addresses, lets the transactions already issued complete, and makes step 4 write the old homes. A swap that ends with the old homes for any reason increments ``SWAPS_FAILED``.
+
+Both failures are safe. A chiplet that missed FREEZE still holds the old home, which is kept, and one that missed HOME holds no translation and will look the page up again.
+
+AXI4 manager
+------------
+
+=============== ===== ======= =====================================================
+port            dir   width   use
+=============== ===== ======= =====================================================
+``axi_araddr``  out   40      byte address of a read burst
+``axi_arlen``   out   8       always 15 (16 beats)
+``axi_arvalid`` out   1
+``axi_arready`` in    1
+``axi_rdata``   in    256
+``axi_rresp``   in    2       any value other than OKAY (0) is an error
+``axi_rlast``   in    1
+``axi_rvalid``  in    1
+``axi_rready``  out   1
+``axi_awaddr``  out   40      byte address of a write burst
+``axi_awlen``   out   8       always 15
+``axi_awvalid`` out   1
+``axi_awready`` in    1
+``axi_wdata``   out   256
+``axi_wlast``   out   1
+``axi_wvalid``  out   1
+``axi_wready``  in    1
+``axi_bresp``   in    2       any value other than OKAY is an error
+``axi_bvalid``  in    1
+``axi_bready``  out   1
+=============== ===== ======= =====================================================
+
+The port uses one ID and has no ID signals. Signals that it omits take the defaults of the AXI4 specification: AxSIZE is the full bus width (32 bytes), AxBURST is INCR and WSTRB has every byte enabled. The integrator ties AxCACHE, AxPROT, AxLOCK, AxQOS and AxREGION to the system's values for ordinary memory. ``axi_rlast`` is not used to count beats, since every burst has 16.
+
+The frame of window index ``i`` at chiplet ``c`` starts at byte address ``{FRAME_BASE[7:0], c[1:0], i[13:0], 16'h0000}``, which is ``FRAME_BASE * 4 GiB + c * 1 GiB + i * 64 KiB``. A page is 128 bursts of 512 bytes. The read bursts are issued in the order P0, Q0, P1, Q1 and so on to P127, Q127, where Pk is burst k of P's source frame, and the write bursts follow in the same order once all the read data of each burst has arrived. At most four read bursts and four write bursts are outstanding.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``:
+
+1. The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. They stay stable until ``reg_ack`` rises.
+2. The PPU performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The requester lowers ``reg_req``.
+4. The PPU lowers ``reg_ack``. The next request may start after that.
+
+``reg_req`` may be raised on the same edge at which ``reg_ack`` is seen low. The request crosses into the core domain through a toggle and a two-stage synchronizer, and the answer crosses back the same way. An access therefore takes about four ``reg_clk`` cycles plus three ``clk`` cycles plus the access itself. A request that is high when a core reset ends is performed once after it.
+
+Registers
+---------
+
+``reg_addr`` is a word address. Unlisted addresses read as 0 and ignore writes. Counters are 32 bits, count ``clk`` events and wrap.
+
+======= ================= ====== ============ ==================================================================
+address name              access reset        content
+======= ================= ====== ============ ==================================================================
+0x000   ``ID``            RO     0x5050_5501  block identifier
+0x001   ``CTRL``          RW     0            bit 0 ENABLE: writing 1 sets it, only a core reset clears it; bit 1 EPOCH_NOW: writing 1 ends the epoch, reads 0
+0x002   ``STATUS``        RO     \-           bit 0 sweep done, bit 1 enabled, bit 2 readout in progress, bit 3 batch running, bit 4 swap running, bit 5 acknowledgement owed
+0x003   ``ERROR``         W1C    0            bit 0 CONFIG (a refused write), bit 1 AXI, bit 2 FREEZE_TIMEOUT, bit 3 HOME_TIMEOUT
+0x004   ``WINDOW``        RW     0            bits 12:0, the window's ``page[26:14]``
+0x005   ``FRAME_BASE``    RW     0            bits 7:0, byte address bits 39:32 of frame 0
+0x006   ``THRESHOLD``     RW     0x10         bits 7:0, the majority test's threshold
+0x007   ``EPOCH_CYCLES``  RW     0            epoch length in cycles, 0 stops the timer
+0x008   ``ACK_TIMEOUT``   RW     0x0001_0000  acknowledgement wait in cycles, 0 waits without limit
+0x010   ``SAMPLES``       RO     0            in-window samples sent to the slices
+0x011   ``LOOKUPS``       RO     0            in-window lookups answered
+0x012   ``INSTALLS``      RO     0            first-touch installs
+0x013   ``OUTSIDE``       RO     0            requests outside the window
+0x014   ``BAD_OPCODES``   RO     0            requests with an unknown opcode
+0x015   ``UPDATES``       RO     0            counter updates written back by the slices
+0x016   ``CANDIDATE_INSERTS`` RO 0            new pages entered into a candidate list
+0x017   ``CANDIDATE_DROPS``   RO 0            candidates evicted or refused
+0x018   ``EPOCHS``        RO     0            epoch ends
+0x019   ``SKIPPED_BATCHES`` RO   0            epoch ends whose lists were discarded
+0x01A   ``SWAPS_DONE``    RO     0            swaps that ended with the new homes
+0x01B   ``SWAPS_FAILED``  RO     0            swaps that ended with the old homes
+0x01C   ``STRAY_ACKS``    RO     0            acknowledgements that matched nothing
+0x020   ``COUNT_INDEX``   WO     \-           writing a window index reads that page's counts into COUNT_DATA
+0x021   ``COUNT_DATA``    RO     0            counts of chiplets 3, 2, 1, 0 in bytes 3 to 0
+0x022   ``TABLE_INDEX``   WO     \-           writing a window index reads that page's remap entry into TABLE_DATA
+0x023   ``TABLE_DATA``    RO     0            bit 3 pending, bit 2 placed, bits 1:0 home
+======= ================= ====== ============ ==================================================================
+
+A write to ``WINDOW`` or ``FRAME_BASE`` while ENABLE is set is refused: the register keeps its value and ``ERROR.CONFIG`` is set. Because ENABLE can only be cleared by a core reset, the window and the frame base never change while the table holds entries learned under them.
+
+A write to ``COUNT_INDEX`` or ``TABLE_INDEX`` is acknowledged only after the data register holds the result, so a read that follows returns it. A write to ``THRESHOLD`` applies to every sample that reaches its slice's majority test after the write is acknowledged. Whether it applies to samples in flight at that moment is free. A write to ``ACK_TIMEOUT`` applies from the next wait that starts, and a write to ``EPOCH_CYCLES`` from the next restart of the timer.
+
+Slice ports
+-----------
+
+All slice ports are on ``clk`` and registered inside the slice. ``rst_n`` of the slice is a synchronous, active-low reset driven by the top.
+
+========================= ===== ======= ==============================================================
+port                      dir   width   meaning
+========================= ===== ======= ==============================================================
+``smp_valid``             in    1       sample valid
+``smp_ready``             out   1       sample accepted when valid and ready are high
+``smp_page``              in    12      slice page ``p``
+``smp_requester``         in    2       chiplet that made the access
+``smp_home``              in    2       link the sample came from
+``crd_valid``             in    1       counter read request valid
+``crd_ready``             out   1       counter read accepted when valid and ready are high
+``crd_page``              in    12      slice page to read
+``crd_rvalid``            out   1       counter read answer, one cycle
+``crd_rdata``             out   32      counts of chiplets 3, 2, 1, 0 in bytes 3 to 0
+``epo_req``               in    1       one-cycle pulse that ends the epoch
+``epo_discard``           in    1       with ``epo_req``: discard the list instead of streaming it
+``epo_done``              out   1       one-cycle pulse when the list and counts are cleared
+``cnd_valid``             out   1       candidate valid
+``cnd_ready``             in    1       top takes the candidate
+``cnd_page``              out   12      candidate slice page
+``cnd_home``              out   2       candidate's listed home
+``cnd_target``            out   2       candidate's target
+``cnd_key``               out   8       candidate's key
+``cnd_last``              out   1       last candidate of the list
+``cfg_threshold``         in    8       majority threshold
+``evt_update``            out   1       one cycle per sample written back
+``evt_insert``            out   1       one cycle per new page entered into the list
+``evt_drop``              out   1       one cycle per candidate evicted or refused
+``scan_en``               in    1       scan shift enable
+``scan_in``               in    ``SLICE_SCAN_CHAINS``   scan chain inputs
+``scan_out``              out   ``SLICE_SCAN_CHAINS``   scan chain outputs
+``clk``, ``rst_n``        in    1       clock and synchronous reset
+========================= ===== ======= ==============================================================
+
+Samples and counter reads are taken in order of acceptance. When both are valid in one cycle the counter read is taken first. A counter read answers with one ``crd_rvalid`` pulse, in order, at most five cycles after its acceptance, and does not change any count.
+
+Latencies count clock edges, with the edge at which a transfer is accepted as edge 0. Without contention a sample is written back to its counter row by edge 5 at the latest, and ``evt_update`` rises at that edge. The candidate list has changed by edge 6 at the latest, and ``evt_insert`` or ``evt_drop`` rises at the edge at which it changes. The strobes are registered, so each rises at the edge of the event it reports and is high for the following cycle. Contention here means an earlier sample or counter read that still occupies the slice's input register. The slice accepts one sample a cycle when successive samples alternate between even and odd counter rows (row ``p[11:2]``, sub-bank ``p[2]``), and one every two cycles when they fall in one sub-bank. This holds from any start, including after a gap in the stream.
+
+``epo_req`` ends the epoch. Samples and counter reads accepted before the edge at which ``epo_req`` is seen belong to the old epoch. From that edge ``smp_ready`` and ``crd_ready`` are low. When the operations in flight have finished, the list is streamed on ``cnd_*`` from the head, with ``cnd_last`` on the final entry, unless ``epo_discard`` was set. An empty list streams nothing. Then the list and every count are cleared in one cycle, ``epo_done`` pulses for one cycle, and the slice takes samples again from the next cycle. ``epo_req`` is not given again before ``epo_done``.
