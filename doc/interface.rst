@@ -62,7 +62,7 @@ port                              dir   width    edge  meaning
 ``reg_clk``, ``reg_rst_n``        in    1        E     register clock and reset
 ================================= ===== ======== ===== ================================================
 
-Links A and B are on the north edge and links C and D on the south edge. Every port is registered at the boundary. An input lands in a flop before any logic, and every output, including each ``ready``, comes straight from a flop. ``SCAN_CHAINS`` is set in the package ``ppu_pkg``.
+Links A and B are on the north edge and links C and D on the south edge. Every port is registered at the boundary. An input lands in a flop before any logic, and every output, including each ``ready``, comes straight from a flop. The one exception is an incoming ``ready`` of a channel that the PPU sends on (``lnk_X_rsp_ready``, ``axi_arready``, ``axi_awready``, ``axi_wready``). It drives only the load enable of that channel's output register, because a sender must know in the cycle of the transfer whether its output was taken. ``SCAN_CHAINS`` is set in the package ``ppu_pkg``.
 
 Links
 -----

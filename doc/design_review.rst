@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan alone, and a second review of the plan followed while the first RTL was being written. Each row below is a case that failed under the plan as it then stood, worked through step by step. The fix is part of "Umatilla-PPU specification" or "Umatilla-PPU interface", and each row names the testbench run, model or layout run that covers it. A later change to the architecture is reviewed the same way and added here.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 32 18
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1. Link A's lookup of an unplaced page P writes its install in cycle 2, while link C's lookup of P, accepted two cycles later, reads the same bank in that cycle. One access is lost, and C can install itself, so P has two homes.
+     - Invariant broken
+     - A write takes the SRAM port in the cycle after its decision and the bank issues no read then. The operation in cycle 1 takes the word being written.
+     - Top testbench, run first_touch. Remap bank model.
+   * - R2. Chiplet A has more lookups queued than its outbound queue holds and stops draining responses at FREEZE(P), while its FREEZE_ACK(P) waits behind the lookups. The request channel stays not ready, step 2 never ends and the bank stalls behind the notice.
+     - Deadlock
+     - Chiplets take every response and notice without waiting on their request channel and buffer the acknowledgements they owe. Two entries of each outbound queue are kept for notices.
+     - Top testbench, run busy_links. Swap protocol model.
+   * - R3. Chiplet A issues a write to P, takes FREEZE(P) and acknowledges at once. The copy reads the line before the write lands, and the write is lost when the home moves.
+     - Data loss
+     - FREEZE_ACK also states that every access the chiplet issued to the page has completed.
+     - Top testbench, run inflight_writes.
+   * - R4. A sample to row 8 enters at cycle 10 and writes back at 13. A sample to the other sub-bank follows at 11, then a gap, and a second sample to row 8 enters at 13. It reads the pair while it is written and is outside the forwarding window, so the first count is lost.
+     - Wrong counts
+     - A sub-bank is read only in cycles of one parity and written only in the other. The first fix, a one-cycle wait, was replaced by this one after case S1.
+     - Slice testbench, run same_row. Slice testbench, run random.
+   * - R5. After ``rst_n`` alone the sweep empties the table while the chiplets still hold translations, and the next first touch installs a second home. The AXI4 subordinate still owes read beats.
+     - Invariant broken
+     - ``rst_n`` also resets the chiplets' window translations and the subordinate's ARESETn.
+     - Top testbench, run core_reset. Top testbench, run resets.
+   * - R6. The links open after the sweep with window 0 and chiplet A installs a page. Software then sets window 5, and the same index in window 5 finds A's entry and maps onto A's frame.
+     - Invariant broken
+     - The links stay not ready until ``CTRL.ENABLE`` is set, and writes to ``WINDOW`` and ``FRAME_BASE`` are refused while it is set.
+     - Top testbench, run config_lock.
+   * - R7. Chiplet C loses FREEZE(P). Step 2 waits forever, P and Q answer RSP_PENDING for good and every later batch is skipped.
+     - Hang
+     - ``ACK_TIMEOUT`` ends steps 2 and 5. After a step 2 timeout the old homes are kept without a copy. Acknowledgements are matched by link and page, and only while their step waits.
+     - Top testbench, run acks. Swap protocol model.
+   * - R8. P is listed in epoch N+1 with home 0 while batch N moves it to chiplet 2. The re-check finds home 2 and not pending, keeps the entry, and the swap copies the stale frame at chiplet 0.
+     - Data loss
+     - The re-check drops an entry whose table home differs from its listed home.
+     - Top testbench, run relist.
+   * - R9. Against an ideal external clock, a link output register launching at 450 ps of insertion leaves -10 ps of its budget.
+     - Target missed as written
+     - None to the budgets. They count from the mean clock arrival at the port registers, because the neighbours on the clock root are balanced to the block's insertion delay. Constraining the links against an external clock with 600 ps of source latency was not adopted for that reason.
+     - Sign-off timing with the port checks, due in the first full pass.
+   * - R10. A two-by-two slice cluster (280 x 180 um) with a 105 um band gives a 390 x 186 um die, 2.1:1, where the outlines must be about 1.6:1.
+     - Target missed
+     - The slices stand in one column beside a full-height band of about 94 um, which gives about 232 x 372 um.
+     - Floorplan check script.
+   * - R11. In the two-by-two cluster one 12 um channel carried every slice interface, the register port, scan and the clock trunk, about 450 to 515 nets for about 560 usable tracks.
+     - Routing overflow likely
+     - In the column every slice's pins face the band. Only the register port, scan, ``clk``, ``rst_n`` and the clock trunk use the middle channel, 198 nets.
+     - Global-route overflow map of the top, due in the first full pass.
+   * - R12. The SRAM channels hold little logic, so 2,988 um2 of slice cells land in a central region of 4,630 um2, about 65 to 70% against 53% on average.
+     - Margin
+     - Utilization is cell area over the core outside the macros, the width is set from the post-CTS area once ``CANDIDATE_DEPTH`` is fixed, and the central density is read at the trial placement.
+     - Slice trial placement, with its density and congestion maps.
+   * - R13. The kit's flops are 1.43 times slower at SS than at TT. Scaled alike, the SRAMs give about 312 ps clock to output and 72 ps setup at SS and 37 ps hold at FF, more than the typical view with a 10% derate shows.
+     - Margin
+     - The budgets use the scaled figures as estimates. Sign-off keeps the typical view with its derate.
+     - First placed timing at SS, read at the SRAM pins.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 32 18
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1. Under the rule "wait a cycle when cycle 3 writes the same sub-bank", one gap locks a slice at half rate although the samples alternate. E enters at 0, a gap follows and O enters at 2. The next E waits from 3 to 4 behind the first write, the next O from 5 to 6, and so on, 500 samples per 1,000 cycles.
+     - Target missed
+     - Fixed slots by a free-running parity. Sub-bank 0 is read only in even cycles and sub-bank 1 only in odd cycles. The worst latency is 5 edges to write-back and 6 to the list change.
+     - Slice testbench, run gap.
+   * - S2. A FREEZE_ACK that arrived late from a timed-out swap counted for the next swap of the same page. The copy could then start while that chiplet's writes to the page were in flight, and a write was lost.
+     - Data loss
+     - After a timeout the missing acknowledgements stay owed. A late one clears its debt. No swap starts while any is owed, and only a core reset clears the debt.
+     - Top testbench, run acks. Swap protocol model.
+   * - S3. After a freeze timeout a chiplet owes four acknowledgements, not two. A chiplet with room for two stopped taking responses, and its link deadlocked.
+     - Deadlock
+     - Chiplets must buffer four acknowledgements, and no swap starts while any is owed.
+     - Top testbench, run acks. Swap protocol model.
+   * - S4. Clearing ENABLE let ``WINDOW`` and ``FRAME_BASE`` change while the table and a swap were live. Two pages could then share one frame, or a copy could be sent to another frame.
+     - Invariant broken
+     - Software can only set ENABLE, and only a core reset clears it.
+     - Top testbench, run config_lock.
