@@ -165,7 +165,7 @@ An in-window sample goes to slice ``i[1:0]`` as slice page ``p = i[13:2]``. The 
 
 After each sample the slice finds the chiplet, if any, whose count ``c`` satisfies ``2c > T`` and ``c > THRESHOLD``, where ``T`` is the sum of the page's four counts after the update. If such a chiplet exists and is not the home named by the sample, the page is listed as a candidate with that chiplet as target, ``c`` as key and the sample's home as home. Otherwise the page is removed from the list if it is there.
 
-The candidate list of each slice holds ``CANDIDATE_DEPTH`` entries sorted by key, highest first. Among equal keys the entry whose key reached its value earlier comes first. When a listed page is updated its entry takes the new home, target and key, and moves to the last position among entries whose key is at least its new key. A new page takes the same position. When the list is full, a new page whose key is greater than the last entry's key enters and the last entry is evicted. One whose key is not greater is refused. Evictions and refusals are counted in ``CANDIDATE_DROPS``, entries of new pages in ``CANDIDATE_INSERTS``.
+The candidate list of each slice holds ``CANDIDATE_DEPTH`` entries (48) sorted by key, highest first. Among equal keys the entry that was entered or last updated earlier comes first. When a listed page is updated its entry takes the new home, target and key, and moves to the last position among entries whose key is at least its new key. A new page takes the same position. When the list is full, a new page whose key is greater than the last entry's key enters and the last entry is evicted. One whose key is not greater is refused. Evictions and refusals are counted in ``CANDIDATE_DROPS``, entries of new pages in ``CANDIDATE_INSERTS``. An eviction pulses ``evt_insert`` and ``evt_drop`` together, and a refusal pulses ``evt_drop`` alone.
 
 Samples for one slice are counted in the order in which they arrive at the slice. A counter read (``COUNT_INDEX``) returns the counts after every sample that reached the slice before it and none after it. Whether a sample that is still on its link or in the sample crossbar is counted before or after a counter read is free.
 
@@ -325,7 +325,7 @@ port                      dir   width   meaning
 ``clk``, ``rst_n``        in    1       clock and synchronous reset
 ========================= ===== ======= ==============================================================
 
-Samples and counter reads are taken in order of acceptance. When both are valid in one cycle the counter read is taken first. A counter read answers with one ``crd_rvalid`` pulse, in order, at most five cycles after its acceptance, and does not change any count.
+Samples and counter reads are taken in order of acceptance. The counter rows of one sub-bank are read only in cycles of one parity: counting the first cycle after the last edge with ``rst_n`` low as cycle 0, sub-bank 0 is read in even cycles and sub-bank 1 in odd cycles. An operation waits in the input register for a cycle of its parity, so its write-back three cycles later never meets a read of its own sub-bank. When both are valid in one cycle the counter read is taken first. A counter read answers with one ``crd_rvalid`` pulse, in order, at most five cycles after its acceptance, and does not change any count.
 
 Latencies count clock edges, with the edge at which a transfer is accepted as edge 0. Without contention a sample is written back to its counter row by edge 5 at the latest, and ``evt_update`` rises at that edge. The candidate list has changed by edge 6 at the latest, and ``evt_insert`` or ``evt_drop`` rises at the edge at which it changes. The strobes are registered, so each rises at the edge of the event it reports and is high for the following cycle. Contention here means an earlier sample or counter read that still occupies the slice's input register. The slice accepts one sample a cycle when successive samples alternate between even and odd counter rows (row ``p[11:2]``, sub-bank ``p[2]``), and one every two cycles when they fall in one sub-bank. This holds from any start, including after a gap in the stream.
 
