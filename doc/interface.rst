@@ -329,4 +329,8 @@ Samples and counter reads are taken in order of acceptance. The counter rows of 
 
 Latencies count clock edges, with the edge at which a transfer is accepted as edge 0. Without contention a sample is written back to its counter row by edge 5 at the latest, and ``evt_update`` rises at that edge. The candidate list has changed by edge 6 at the latest, and ``evt_insert`` or ``evt_drop`` rises at the edge at which it changes. The strobes are registered, so each rises at the edge of the event it reports and is high for the following cycle. Contention here means an earlier sample or counter read that still occupies the slice's input register. The slice accepts one sample a cycle when successive samples alternate between even and odd counter rows (row ``p[11:2]``, sub-bank ``p[2]``), and one every two cycles when they fall in one sub-bank. This holds from any start, including after a gap in the stream.
 
-``epo_req`` ends the epoch. Samples and counter reads accepted before the edge at which ``epo_req`` is seen belong to the old epoch. From that edge ``smp_ready`` and ``crd_ready`` are low. When the operations in flight have finished, the list is streamed on ``cnd_*`` from the head, with ``cnd_last`` on the final entry, unless ``epo_discard`` was set. An empty list streams nothing. Then the list and every count are cleared in one cycle, ``epo_done`` pulses for one cycle, and the slice takes samples again from the next cycle. ``epo_req`` is not given again before ``epo_done``.
+The slice's ``rst_n`` clears every count and the candidate list, and abandons answers and strobes in flight. From the second edge with ``rst_n`` low every ready and every control output of the slice is low.
+
+A sample meets no contention when every operation accepted before it has reported (``evt_update`` or ``crd_rvalid``), or when the operation accepted just before it met no contention and was accepted at least two edges earlier, or one edge earlier on the other sub-bank. The candidate outputs ``cnd_*`` hold while ``cnd_valid`` is high and ``cnd_ready`` is low.
+
+``epo_req`` ends the epoch. Samples and counter reads accepted at or before the edge at which ``epo_req`` is seen belong to the old epoch, and one accepted at the edge at which ``epo_done`` is high belongs to the new epoch. From that edge ``smp_ready`` and ``crd_ready`` are low. When the operations in flight have finished, the list is streamed on ``cnd_*`` from the head, with ``cnd_last`` on the final entry, unless ``epo_discard`` was set. An empty list streams nothing. Then the list and every count are cleared in one cycle, ``epo_done`` pulses for one cycle, and the slice takes samples again from the next cycle. ``epo_req`` is not given again before ``epo_done``.
