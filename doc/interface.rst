@@ -325,7 +325,7 @@ port                      dir   width   meaning
 ``clk``, ``rst_n``        in    1       clock and synchronous reset
 ========================= ===== ======= ==============================================================
 
-Samples and counter reads are taken in order of acceptance. The counter rows of one sub-bank are read only in cycles of one parity: counting the first cycle after the last edge with ``rst_n`` low as cycle 0, sub-bank 0 is read in even cycles and sub-bank 1 in odd cycles. An operation waits in the input register for a cycle of its parity, so its write-back three cycles later never meets a read of its own sub-bank. When both are valid in one cycle the counter read is taken first. A counter read answers with one ``crd_rvalid`` pulse, in order, at most five cycles after its acceptance, and does not change any count.
+Samples and counter reads are taken in order of acceptance. A sample is never accepted while a counter read has been waiting since an earlier edge, and a counter read is accepted at most five edges after ``crd_valid`` rises. When samples and counter reads are both offered without a gap, the slice takes them in turn, one of each every two cycles. The counter rows of one sub-bank are read only in cycles of one parity: counting the first cycle after the last edge with ``rst_n`` low as cycle 0, sub-bank 0 is read in even cycles and sub-bank 1 in odd cycles. An operation waits in the input register for a cycle of its parity, so its write-back three cycles later never meets a read of its own sub-bank. When both are valid in one cycle the counter read is taken first. A counter read answers with one ``crd_rvalid`` pulse, in order, at most five cycles after its acceptance, and does not change any count.
 
 Latencies count clock edges, with the edge at which a transfer is accepted as edge 0. Without contention a sample is written back to its counter row by edge 5 at the latest, and ``evt_update`` rises at that edge. The candidate list has changed by edge 6 at the latest, and ``evt_insert`` or ``evt_drop`` rises at the edge at which it changes. The strobes are registered, so each rises at the edge of the event it reports and is high for the following cycle. Contention here means an earlier sample or counter read that still occupies the slice's input register. The slice accepts one sample a cycle when successive samples alternate between even and odd counter rows (row ``p[11:2]``, sub-bank ``p[2]``), and one every two cycles when they fall in one sub-bank. This holds from any start, including after a gap in the stream.
 
