@@ -197,7 +197,7 @@ A swap exchanges page P (home X, target Y) with page Q (home Y, target X). It st
 5. The swap waits for HOME_ACK of both pages from all four links.
 6. Pending is cleared on both pages and ``SWAPS_DONE`` is incremented.
 
-An acknowledgement counts only while its step waits, only once for each link and page, and only for the pages of the running swap. A wait ends after ``ACK_TIMEOUT`` cycles from the start of the step (0 waits without limit). A timeout in step 2 sets ``ERROR.FREEZE_TIMEOUT``, skips the copy and continues at step 4 with the old homes. A timeout in step 5 sets ``ERROR.HOME_TIMEOUT`` and clears pending at once. After a timeout every missing acknowledgement stays owed. An owed acknowledgement that arrives later clears its debt and is not counted as stray. While any acknowledgement is owed no swap starts, and only a core reset clears the debt.
+An acknowledgement counts only while its step waits, only once for each link and page, and only for the pages of the running swap. The wait for a page's FREEZE_ACK opens when its pending mark is made in the table, and the wait for its HOME_ACK when its home update is made, so an acknowledgement of P that arrives before Q is marked still counts. A wait ends after ``ACK_TIMEOUT`` cycles from the start of the step (0 waits without limit). A timeout in step 2 sets ``ERROR.FREEZE_TIMEOUT``, skips the copy and continues at step 4 with the old homes. A timeout in step 5 sets ``ERROR.HOME_TIMEOUT`` and clears pending at once. After a timeout every missing acknowledgement stays owed. An owed acknowledgement that arrives later clears its debt and is not counted as stray. While any acknowledgement is owed no swap starts, and only a core reset clears the debt.
 
 A read or write response other than OKAY during step 3 sets ``ERROR.AXI``, stops the issue of further addresses, lets the transactions already issued complete, and makes step 4 write the old homes. A swap that ends with the old homes for any reason increments ``SWAPS_FAILED``.
 
@@ -282,6 +282,8 @@ address name              access reset        content
 0x022   ``TABLE_INDEX``   WO     \-           writing a window index reads that page's remap entry into TABLE_DATA
 0x023   ``TABLE_DATA``    RO     0            bit 3 pending, bit 2 placed, bits 1:0 home
 ======= ================= ====== ============ ==================================================================
+
+An error that occurs in the cycle of a write of 1 to its ``ERROR`` bit leaves the bit set. ``EPOCH_NOW`` works whether or not ENABLE is set. ``reg_rdata`` is 0 in the answer to a write.
 
 A write to ``WINDOW`` or ``FRAME_BASE`` while ENABLE is set is refused: the register keeps its value and ``ERROR.CONFIG`` is set. Because ENABLE can only be cleared by a core reset, the window and the frame base never change while the table holds entries learned under them.
 
