@@ -1,0 +1,163 @@
+BUILD := build
+KIT := $(BUILD)/kit/asap7
+THREADS := 8
+PYTHON ?= python3
+export THREADS
+
+all: place
+
+include tools/tools.mk
+
+.PHONY: all kit synth place views pictures equivalence check-macros check-floorplan clean FORCE
+
+# kit views
+VT_MIX := LVT RVT SLVT
+LIB_DIR := $(KIT)/lib/NLDM
+cell_liberty = $(foreach vt,$(VT_MIX), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+MEMORIES := fakeram_256x64 fakeram7_256x256
+MEMORY_LIBERTY := $(MEMORIES:%=$(LIB_DIR)/%.lib)
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEF := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MEMORY_LEF := $(MEMORIES:%=$(KIT)/lef/%.lef)
+KIT_STAMP := $(KIT)/memories.txt
+
+kit: $(KIT_STAMP)
+$(KIT_STAMP): scripts/setup_kit.py
+	$(PYTHON) scripts/setup_kit.py --dest $(KIT)
+
+# Stamps hold the checksums of a stage's inputs and are rewritten only when those change,
+# so a stage is redone for new content and never for a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# levels
+SLICE_RTL := rtl/ppu_pkg.sv $(wildcard rtl/ppu_slice*.sv) rtl/ppu_candidate_list.sv rtl/ppu_epoch_valid.sv \
+	rtl/ppu_clock_gate.sv rtl/ppu_sram_256x64.sv
+TOP_RTL := rtl/ppu_pkg.sv $(filter-out rtl/ppu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+DONT_USE := DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+EFFORT := medium
+
+# the level is the folder below build/
+level = $(word 2,$(subst /, ,$@))
+
+ppu_slice_RTL = $(SLICE_RTL)
+ppu_slice_BLACKBOX =
+ppu_slice_SYNTH_LIBERTY =
+ppu_slice_LEF =
+ppu_slice_VIEWS =
+ppu_RTL = $(TOP_RTL)
+ppu_BLACKBOX = ppu_slice
+ppu_SYNTH_LIBERTY = $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/ppu_slice/views/ppu_slice_ss.lib
+ppu_LEF = $(BUILD)/ppu_slice/views/ppu_slice.lef
+ppu_VIEWS = $(BUILD)/ppu_slice/views/ppu_slice_CORNER.lib
+
+export LEVEL = $(level)
+export KIT
+export LEF = $(TECH_LEF) $(CELL_LEF) $(MEMORY_LEF) $($(level)_LEF)
+export LIBERTY_SS = $(call cell_liberty,SS) $(MEMORY_LIBERTY) $(subst CORNER,ss,$($(level)_VIEWS))
+export LIBERTY_TT = $(call cell_liberty,TT) $(MEMORY_LIBERTY) $(subst CORNER,tt,$($(level)_VIEWS))
+export LIBERTY_FF = $(call cell_liberty,FF) $(MEMORY_LIBERTY) $(subst CORNER,ff,$($(level)_VIEWS))
+export SDC = constraints/$(level).func.sdc
+export SDC_SHIFT = constraints/$(level).shift.sdc
+export REPORTS = $(BUILD)/$(level)/reports
+
+# synthesis
+synth: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
+
+$(BUILD)/%/1_synth.inputs: tools/synth.tcl constraints/%.func.sdc $(KIT_STAMP) FORCE
+	$(stamp)
+$(BUILD)/ppu_slice/1_synth.inputs: $(SLICE_RTL)
+$(BUILD)/ppu/1_synth.inputs: $(TOP_RTL) $(BUILD)/ppu_slice/views/ppu_slice_ss.lib
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
+	$(call synthesize,$*,$(synthesis_settings))
+	$(PYTHON) scripts/check_macros.py $@
+
+synthesis_settings = SYNTH_TOP=$(level) SYNTH_OUT=$(@D)/1_synth SYNTH_NETLIST=$@ \
+	SYNTH_RTL="$($(level)_RTL)" \
+	SYNTH_LIBERTY="$(call cell_liberty,SS) $(LIB_DIR)/fakeram_256x64.lib $($(level)_SYNTH_LIBERTY)" \
+	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" SYNTH_RC=$(KIT)/setRC.tcl \
+	SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(EFFORT) SYNTH_BLACKBOX="$($(level)_BLACKBOX)"
+
+# layout stages, each from the database of the one before
+# $(call layout_stage,STAGE,SCRIPT,INPUT,SETTINGS)
+define layout_stage
+$(BUILD)/%/$(1).inputs: $(2) flow/open.tcl flow/%/settings.tcl constraints/%.func.sdc $(BUILD)/%/$(3) $(KIT_STAMP) FORCE
+	$$(stamp)
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).inputs
+	@echo "$$(level) $(1)"
+	@mkdir -p $$(REPORTS)
+	$$(call layout,$$(subst %,$$(level),$(2)),$$(@D)/$(1).log,DB_IN=$$(@D)/$(3) DB_OUT=$$@ $(4))
+	@grep -E "^(floorplan|scan|place):" $$(@D)/$(1).log || true
+endef
+
+$(eval $(call layout_stage,2_floorplan,flow/%/floorplan.tcl,1_synth.v,NETLIST=$$(@D)/1_synth.v))
+$(eval $(call layout_stage,3_scan,flow/scan_swap.tcl,2_floorplan.odb))
+$(eval $(call layout_stage,4_gplace,flow/global_place.tcl,3_scan.odb))
+$(eval $(call layout_stage,5_stitch,flow/scan_stitch.tcl,4_gplace.odb))
+$(eval $(call layout_stage,6_place,flow/detail_place.tcl,5_stitch.odb,DEF_OUT=$$(@D)/6_place.def))
+
+$(BUILD)/%/2_floorplan.inputs: flow/%/grid.tcl
+
+# the top reads the slice's views in every step
+SLICE_VIEWS := $(BUILD)/ppu_slice/views/ppu_slice.lef $(foreach corner,ss tt ff,$(BUILD)/ppu_slice/views/ppu_slice_$(corner).lib)
+$(foreach stage,2_floorplan 3_scan 4_gplace 5_stitch 6_place,$(BUILD)/ppu/$(stage).inputs): $(SLICE_VIEWS)
+$(foreach mode,func shift,$(BUILD)/ppu/reports/6_place.$(mode).inputs): $(SLICE_VIEWS)
+
+place: $(foreach level,ppu_slice ppu,$(foreach mode,func shift,$(BUILD)/$(level)/reports/6_place.$(mode).rpt))
+
+# timing at placement, setup at SS and hold at FF, in each mode
+# $(call timing_report,LEVEL,MODE)
+define timing_report
+$(BUILD)/$(1)/reports/6_place.$(2).inputs: flow/report_timing.tcl flow/open.tcl constraints/$(1).$(2).sdc \
+		$(BUILD)/$(1)/6_place.odb FORCE
+	$$(stamp)
+$(BUILD)/$(1)/reports/6_place.$(2).rpt: $(BUILD)/$(1)/reports/6_place.$(2).inputs
+	$$(call layout,flow/report_timing.tcl,$$(@:.rpt=.log),DB_IN=$(BUILD)/$(1)/6_place.odb MODE=$(2) REPORT=$$@)
+	@grep "^timing:" $$(@:.rpt=.log)
+endef
+$(foreach name,ppu_slice ppu,$(foreach mode,func shift,$(eval $(call timing_report,$(name),$(mode)))))
+
+# slice views for the top, one session a corner
+views: $(foreach corner,ss tt ff,$(BUILD)/ppu_slice/views/ppu_slice_$(corner).lib)
+$(BUILD)/ppu_slice/views/ppu_slice_%.inputs: flow/write_views.tcl flow/open.tcl $(BUILD)/ppu_slice/6_place.odb FORCE
+	$(stamp)
+$(BUILD)/ppu_slice/views/ppu_slice_%.lib: $(BUILD)/ppu_slice/views/ppu_slice_%.inputs
+	$(call layout,flow/write_views.tcl,$(@D)/ppu_slice_$*.log,CORNER=$* DB_IN=$(BUILD)/ppu_slice/6_place.odb VIEWS=$(@D))
+$(BUILD)/ppu_slice/views/ppu_slice.lef: $(BUILD)/ppu_slice/views/ppu_slice_ss.lib
+
+# pictures of the placed levels
+pictures: $(BUILD)/ppu_slice/6_place.png $(BUILD)/ppu/6_place.png
+$(BUILD)/%/6_place.png: flow/picture.py $(BUILD)/%/6_place.odb
+	DEF_IN=$(@D)/6_place.def PICTURE=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 \
+		|| (tail -20 $(@D)/picture.log; false)
+
+# equivalence of the placed slice with its RTL
+equivalence: $(BUILD)/ppu_slice/6_place.odb
+	$(call equivalence,ppu_slice,$<,$(SLICE_RTL),$(call cell_liberty,SS) $(LIB_DIR)/fakeram_256x64.lib)
+
+# checks
+check-floorplan: $(BUILD)/ppu_slice/6_place.odb $(BUILD)/ppu/6_place.odb
+	$(PYTHON) scripts/check_floorplan.py ppu_slice $(BUILD)/ppu_slice
+	$(PYTHON) scripts/check_floorplan.py ppu $(BUILD)/ppu
+
+check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
+	$(PYTHON) scripts/check_macros.py $^
+
+clean:
+	rm -rf $(BUILD)/ppu_slice $(BUILD)/ppu
+
+FORCE:
+
+.SECONDARY:
+.DELETE_ON_ERROR:

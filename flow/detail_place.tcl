@@ -1,0 +1,29 @@
+source flow/open.tcl
+open_stage
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# electrical repair, then setup repair
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+
+set block [ord::get_db_block]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    incr cells
+  }
+}
+set units [$block getDbUnitsPerMicron]
+puts [format "place: %d cells, %.1f um2" $cells [expr {$cell_area / $units / $units}]]
+
+save_stage

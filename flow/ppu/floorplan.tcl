@@ -1,0 +1,153 @@
+source flow/open.tcl
+
+read_corners {ss ff}
+foreach lef $::env(LEF) {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design $::env(LEVEL)
+read_sdc $::env(SDC)
+source $::env(KIT)/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# instances of a master whose path, read without escapes, matches a pattern
+proc instances_of {block master {pattern *}} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set path [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern $path]} {
+      lappend found [list $path $inst]
+    }
+  }
+  return [lmap item [lsort -index 0 $found] {lindex $item 1}]
+}
+
+# die
+set slice_master [$db findMaster $slice_block]
+set slice_width [expr {double([$slice_master getWidth]) / $units}]
+set slice_height [expr {double([$slice_master getHeight]) / $units}]
+set band_width [expr {round($band_width / $site_width) * $site_width}]
+set die_width [expr {$band_width + $slice_width}]
+set die_height [expr {4 * $slice_height + 3 * $slice_channel}]
+set middle [expr {round($die_height / 2 / $row_height) * $row_height}]
+puts [format "floorplan: die %.3f x %.3f um, slices %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $::env(KIT)/openRoad/make_tracks.tcl
+
+# slices, u_slice0 at the north
+set slices [instances_of $block $slice_block]
+if {[llength $slices] != 4} {
+  error "floorplan: [llength $slices] slices found, 4 expected"
+}
+set y [expr {$die_height - $slice_height}]
+foreach inst $slices {
+  place_macro -macro_name [$inst getName] -location [list $band_width $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set y [expr {$y - $slice_height - $slice_channel}]
+}
+
+# swap buffers
+set swap_width [expr {double([[$db findMaster $swap_macro] getWidth]) / $units}]
+set swap_height [expr {double([[$db findMaster $swap_macro] getHeight]) / $units}]
+foreach {pattern row} $swap_buffers {
+  set inst [lindex [instances_of $block $swap_macro $pattern] 0]
+  if {$inst eq ""} {
+    error "floorplan: no swap buffer matches $pattern"
+  }
+  set y [expr {$row eq "north" ? $middle : $middle - $swap_height}]
+  place_macro -macro_name [$inst getName] -location [list $axi_strip $y] -orientation R0
+  $inst setPlacementStatus FIRM
+}
+
+# remap banks, bank 0 at the north
+set remap_height [expr {double([[$db findMaster $remap_macro] getHeight]) / $units}]
+set x [expr {$axi_strip + $swap_width + $remap_gap}]
+set y [expr {$middle + 2 * $remap_height}]
+foreach pattern $remap_banks {
+  set inst [lindex [instances_of $block $remap_macro $pattern] 0]
+  if {$inst eq ""} {
+    error "floorplan: no remap bank matches $pattern"
+  }
+  set y [expr {$y - $remap_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+  $inst setPlacementStatus FIRM
+}
+
+# unit regions
+set half [expr {$band_width / 2}]
+set north [expr {$die_height - $link_depth}]
+set boxes [dict create \
+  north_west [list 0 $north $half $die_height] \
+  north_east [list $half $north $band_width $die_height] \
+  south_west [list 0 0 $half $link_depth] \
+  south_east [list $half 0 $band_width $link_depth] \
+  strip      [list 0 [expr {$middle - $swap_height}] $axi_strip [expr {$middle + $swap_height}]] \
+  middle     [list [expr {$axi_strip + $swap_width}] [expr {$middle - $remap_height}] $band_width [expr {$middle + $remap_height}]]]
+foreach {name patterns} $unit_regions {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value [dict get $boxes $name] {expr {round($value * $units)}}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set path [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $path]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {!$members} {
+    error "floorplan: no instance for the region $name"
+  }
+  puts "floorplan: region $name holds $members instances"
+}
+
+# The channels between the slices carry wires, so placement keeps out of them but for repair buffers.
+for {set index 1} {$index < 4} {incr index} {
+  set top [expr {$die_height - $index * $slice_height - ($index - 1) * $slice_channel}]
+  create_blockage -region [list $band_width [expr {$top - $slice_channel}] $die_width $top] -soft
+}
+
+# pins
+# Links A and B share the north edge above the band and C and D the south edge, AXI4 lies on the
+# west edge beside the swap buffers, and the rest enters at the mouth of the middle channel.
+proc ports_like {block patterns} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+foreach {edge patterns} $link_pins {
+  lassign $patterns first second
+  set_io_pin_constraint -pin_names [ports_like $block $first] -region [format "%s:0-%.3f" $edge $half]
+  set_io_pin_constraint -pin_names [ports_like $block $second] -region [format "%s:%.3f-%.3f" $edge $half $band_width]
+}
+set_io_pin_constraint -pin_names [ports_like $block axi_*] \
+  -region [format "left:%.3f-%.3f" [expr {$middle - $swap_height}] [expr {$middle + $swap_height}]]
+set channel_bottom [expr {2 * $slice_height + $slice_channel}]
+set_io_pin_constraint -pin_names [ports_like $block $east_pins] \
+  -region [format "right:%.3f-%.3f" $channel_bottom [expr {$channel_bottom + $slice_channel}]]
+
+# taps and keep-outs
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# power grid
+source flow/$::env(LEVEL)/grid.tcl
+
+place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_along -min_distance 1 -min_distance_in_tracks
+save_stage

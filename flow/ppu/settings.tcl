@@ -1,0 +1,85 @@
+# floorplan
+# The four slices stand in one column on the east side and all top logic lies in a band on the west.
+# The die is that band and the slice column side by side, four slices and three channels high. The
+# channels are 44 rows (11.88 um), so that the die is a whole number of rows.
+set band_width 94.0
+set slice_channel 11.88
+set row_height 0.27
+set site_width 0.054
+
+# slices
+set slice_block ppu_slice
+set slice_halo 1.08
+
+# memories
+# From the west edge: a strip for the AXI registers and copy datapath, the two swap buffers stacked at
+# mid-height with their pins towards that strip, and the four remap banks stacked in one column
+# with their pins towards the logic column and the slices.
+set swap_macro fakeram7_256x256
+set swap_buffers {*u_buffer0* north *u_buffer1* south}
+set axi_strip 10.0
+set remap_macro fakeram_256x64
+set remap_banks {*g_bank?0?* *g_bank?1?* *g_bank?2?* *g_bank?3?*}
+set remap_gap 4.0
+set macro_halo 1.08
+
+# unit regions
+# Each link's registers stay at the band's end below or above its pins, the AXI4 registers and copy
+# datapath in the strip beside the swap buffers, and the remap banks and both crossbars at mid-height
+# beside the bank column. The placer closes a region to all other cells, so each is kept to what its
+# unit needs, and planner, epoch control and registers fill the rest of the band.
+set link_depth 30.0
+set unit_regions {
+  north_west {*g_link?0?.*}
+  north_east {*g_link?1?.*}
+  south_west {*g_link?2?.*}
+  south_east {*g_link?3?.*}
+  strip      {u_axi.* u_swap.u_copy.*}
+  middle     {*g_bank?*.u_bank.* *u_sample_xbar.* *u_lookup_xbar.*}
+}
+
+# pins
+set pin_layers_across {M4 M6}
+set pin_layers_along {M5 M7}
+set link_pins {
+  top    {lnk_a_* lnk_b_*}
+  bottom {lnk_c_* lnk_d_*}
+}
+set east_pins {clk rst_n reg_* scan_*}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+# Signals stay on M1 to M7, so M8 and M9 carry power alone. M5 to M7 straps join the rails and the
+# slices' M6 supply pins to that mesh.
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 21.6
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# scan
+# Chains 0 to 31 belong to the slices. The top's own flops take the next 24 on clk and the last on reg_clk.
+set scan_cell_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_excluded {*sync_stage*}
+set scan_chain_limit 400
+set scan_band 4.32
+set scan_domains [dict create clk {} reg_clk {56}]
+for {set chain 32} {$chain < 56} {incr chain} {
+  dict lappend scan_domains clk $chain
+}
+
+# placement
+set place_density 0.55

@@ -1,0 +1,63 @@
+# floorplan
+set row_height 0.27
+set site_width 0.054
+set core_rows 312
+set width_step 0.432
+
+# core width
+# Standard cells are to fill 53% of the core outside the macros after the first placement. Scan flops,
+# taps and repair add to the synthesized cell area A first, by the factor cell_growth, so
+# width = (A * cell_growth / 0.53 + 8 * 16.72 * 42.0) / (312 * 0.27), rounded up to a whole step.
+set target_utilization 0.53
+set cell_growth 1.18
+
+# memories
+set counter_macro fakeram_256x64
+set west_group {*u_sub0_*}
+set east_group {*u_sub1_*}
+set inner_column {*pair0*}
+set north_row {*_lo*}
+set macro_channel 6.0
+set macro_halo 0.54
+
+# pins
+set pin_layer M6
+set pin_margin 1.08
+set pin_cross_layer M5
+set pin_edge left
+set pin_groups {
+  samples       {smp_*}
+  reads         {crd_*}
+  configuration {cfg_*}
+  events        {evt_*}
+  epoch         {epo_*}
+  candidates    {cnd_*}
+  clock         {clk rst_n}
+  scan          {scan_*}
+}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set grid_pin_layer M6
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# scan
+set scan_cell_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_excluded {*sync_stage*}
+set scan_chain_limit 400
+set scan_band 4.32
+set scan_domains {clk {0 1 2 3 4 5 6 7}}
+
+# placement
+set place_density 0.62

@@ -1,0 +1,119 @@
+source flow/open.tcl
+open_stage
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# the clock port behind a clock pin, through buffers and clock gates
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# scan flops by clock domain
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $scan_domains $domain]} {
+    error "scan: [$inst getName] is clocked from '$domain', which has no chains"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops $domain [list $inst $x $y]
+}
+
+# Each domain's flops are ordered along a serpentine of horizontal bands and cut into equal
+# consecutive pieces, one for each of its chains, so that every link is short.
+set band [expr {round($scan_band * $units)}]
+file mkdir $::env(REPORTS)
+set record [open $::env(REPORTS)/scan_chains.txt w]
+dict for {domain chains} $scan_domains {
+  if {![dict exists $flops $domain]} {
+    error "scan: no scan flops on $domain"
+  }
+  set members [dict get $flops $domain]
+  set count [llength $members]
+  set length [expr {int(ceil(double($count) / [llength $chains]))}]
+  if {$length > $scan_chain_limit} {
+    error "scan: $count flops on $domain need chains of $length, over $scan_chain_limit"
+  }
+  set keyed {}
+  foreach member $members {
+    lassign $member inst x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+  set start 0
+  foreach chain $chains {
+    set links [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+    set net [port_net $block scan_in\[$chain\]]
+    foreach inst $links {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+
+    # the tie cell of the RTL gives way to the last flop
+    set output [$block findBTerm scan_out\[$chain\]]
+    set tied [$output getNet]
+    $output disconnect
+    if {$tied ne "NULL" && [llength [$tied getITerms]] <= 1 && [llength [$tied getBTerms]] == 0} {
+      foreach iterm [$tied getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+    $output connect $net
+
+    puts $record "chain $chain $domain [llength $links]"
+    foreach inst $links {
+      puts $record "  [$inst getName]"
+    }
+    puts "scan: chain $chain on $domain, [llength $links] flops"
+  }
+}
+close $record
+
+save_stage
