@@ -131,7 +131,8 @@ A chiplet must:
 - accept every response and notice without waiting on its own request channel;
 - buffer the acknowledgements it owes; it can owe up to four (FREEZE_ACK and HOME_ACK for both pages of a swap) and must be able to hold all four;
 - send FREEZE_ACK only after it has dropped its translation of the page and every access it issued to the page has completed;
-- after FREEZE, not translate the page again until it has taken HOME for it, and answer RSP_PENDING by retrying the LOOKUP later;
+- after FREEZE, not translate the page again until it has taken HOME for it or a later LOOKUP has answered RSP_HOME, and answer RSP_PENDING by retrying the LOOKUP later;
+- send its acknowledgements in any order (a HOME_ACK may pass a FREEZE_ACK that still waits for the page's accesses);
 - drop its window translations when ``rst_n`` is asserted.
 
 The PPU never stops accepting requests because a chiplet holds back acknowledgements, except that a LOOKUP waits for room in its outbound queue.
@@ -172,7 +173,7 @@ Samples for one slice are counted in the order in which they arrive at the slice
 Epochs
 ------
 
-An epoch ends when the epoch timer expires or software writes ``CTRL.EPOCH_NOW``. The timer counts ``clk`` cycles while ``CTRL.ENABLE`` is set and restarts at ``EPOCH_CYCLES`` when the readout of the previous epoch has ended. A value of 0 stops the timer. An epoch end that is requested while a readout is in progress is ignored.
+An epoch ends when the epoch timer expires or software writes ``CTRL.EPOCH_NOW``. The timer counts ``clk`` cycles while ``CTRL.ENABLE`` is set and no readout is in progress, and restarts at ``EPOCH_CYCLES`` when the readout of the previous epoch has ended. A value of 0 stops the timer. While it is stopped the timer follows ``EPOCH_CYCLES``, so writing a nonzero value starts it at once, and a write while it runs applies from the next restart. An epoch end that is requested while a readout is in progress is ignored.
 
 At an epoch end each slice stops taking samples and counter reads, lets the operations in flight finish, hands its candidate list to the top (or discards it), clears the list and every count, and resumes. Samples wait on their links meanwhile. If no batch is running, the four lists are collected into the batch store and a new batch starts. If a batch is still running, the lists are discarded and ``SKIPPED_BATCHES`` is incremented. Either way ``EPOCHS`` is incremented.
 
@@ -197,7 +198,7 @@ A swap exchanges page P (home X, target Y) with page Q (home Y, target X). It st
 5. The swap waits for HOME_ACK of both pages from all four links.
 6. Pending is cleared on both pages and ``SWAPS_DONE`` is incremented.
 
-An acknowledgement counts only while its step waits, only once for each link and page, and only for the pages of the running swap. The wait for a page's FREEZE_ACK opens when its pending mark is made in the table, and the wait for its HOME_ACK when its home update is made, so an acknowledgement of P that arrives before Q is marked still counts. A wait ends after ``ACK_TIMEOUT`` cycles from the start of the step (0 waits without limit). A timeout in step 2 sets ``ERROR.FREEZE_TIMEOUT``, skips the copy and continues at step 4 with the old homes. A timeout in step 5 sets ``ERROR.HOME_TIMEOUT`` and clears pending at once. After a timeout every missing acknowledgement stays owed. An owed acknowledgement that arrives later clears its debt and is not counted as stray. While any acknowledgement is owed no swap starts, and only a core reset clears the debt.
+An acknowledgement counts only while its step waits, only once for each link and page, and only for the pages of the running swap. The wait for a page's FREEZE_ACK opens when its pending mark is made in the table, and the wait for its HOME_ACK when its home update is made, so an acknowledgement of P that arrives before Q is marked still counts. A wait ends after ``ACK_TIMEOUT`` cycles from the start of the step (0 waits without limit). A timeout in step 2 sets ``ERROR.FREEZE_TIMEOUT``, skips the copy and continues at step 4 with the old homes. A timeout in step 5 sets ``ERROR.HOME_TIMEOUT`` and clears pending at once. After a timeout every missing acknowledgement stays owed. An owed acknowledgement that arrives later clears its debt and is not counted as stray. While any acknowledgement is owed no swap starts, and only a core reset clears the debt. A chiplet that never answers (a lost notice, say) therefore stops every later swap until a core reset, and software can see this in ``STATUS`` bit 5. The batch counts as running meanwhile, so epoch ends are skipped.
 
 A read or write response other than OKAY during step 3 sets ``ERROR.AXI``, stops the issue of further addresses, lets the transactions already issued complete, and makes step 4 write the old homes. A swap that ends with the old homes for any reason increments ``SWAPS_FAILED``.
 
@@ -265,11 +266,11 @@ address name              access reset        content
 0x007   ``EPOCH_CYCLES``  RW     0            epoch length in cycles, 0 stops the timer
 0x008   ``ACK_TIMEOUT``   RW     0x0001_0000  acknowledgement wait in cycles, 0 waits without limit
 0x010   ``SAMPLES``       RO     0            in-window samples sent to the slices
-0x011   ``LOOKUPS``       RO     0            in-window lookups answered
+0x011   ``LOOKUPS``       RO     0            in-window lookups answered, RSP_PENDING included
 0x012   ``INSTALLS``      RO     0            first-touch installs
 0x013   ``OUTSIDE``       RO     0            requests outside the window
 0x014   ``BAD_OPCODES``   RO     0            requests with an unknown opcode
-0x015   ``UPDATES``       RO     0            counter updates written back by the slices
+0x015   ``UPDATES``       RO     0            samples written back by the slices, saturated counts included
 0x016   ``CANDIDATE_INSERTS`` RO 0            new pages entered into a candidate list
 0x017   ``CANDIDATE_DROPS``   RO 0            candidates evicted or refused
 0x018   ``EPOCHS``        RO     0            epoch ends
@@ -327,7 +328,7 @@ port                      dir   width   meaning
 ``clk``, ``rst_n``        in    1       clock and synchronous reset
 ========================= ===== ======= ==============================================================
 
-Samples and counter reads are taken in order of acceptance. A sample is never accepted while a counter read has been waiting since an earlier edge, and a counter read is accepted at most five edges after ``crd_valid`` rises. When samples and counter reads are both offered without a gap, the slice takes them in turn, one of each every two cycles. The counter rows of one sub-bank are read only in cycles of one parity: counting the first cycle after the last edge with ``rst_n`` low as cycle 0, sub-bank 0 is read in even cycles and sub-bank 1 in odd cycles. An operation waits in the input register for a cycle of its parity, so its write-back three cycles later never meets a read of its own sub-bank. When both are valid in one cycle the counter read is taken first. A counter read answers with one ``crd_rvalid`` pulse, in order, at most five cycles after its acceptance, and does not change any count.
+Samples and counter reads are taken in order of acceptance. A sample is never accepted while a counter read has been waiting since an earlier edge, and a counter read is accepted at most five edges after ``crd_valid`` rises. When samples and counter reads are both offered without a gap, the slice still accepts a sample at least every second cycle and a counter read at least every fourth cycle. The counter rows of one sub-bank are read only in cycles of one parity: counting the first cycle after the last edge with ``rst_n`` low as cycle 0, sub-bank 0 is read in even cycles and sub-bank 1 in odd cycles. An operation waits in the input register for a cycle of its parity, so its write-back three cycles later never meets a read of its own sub-bank. When both are valid in one cycle the counter read is taken first. A counter read answers with one ``crd_rvalid`` pulse, in order, at most five cycles after its acceptance, and does not change any count.
 
 Latencies count clock edges, with the edge at which a transfer is accepted as edge 0. Without contention a sample is written back to its counter row by edge 5 at the latest, and ``evt_update`` rises at that edge. The candidate list has changed by edge 6 at the latest, and ``evt_insert`` or ``evt_drop`` rises at the edge at which it changes. The strobes are registered, so each rises at the edge of the event it reports and is high for the following cycle. Contention here means an earlier sample or counter read that still occupies the slice's input register. The slice accepts one sample a cycle when successive samples alternate between even and odd counter rows (row ``p[11:2]``, sub-bank ``p[2]``), and one every two cycles when they fall in one sub-bank. This holds from any start, including after a gap in the stream.
 

@@ -1,0 +1,99 @@
+Umatilla-PPU models
+===================
+
+The page placement unit has one reference model in Python and two Murphi models of its protocol. The reference model gives the expected outcome of every transaction at the ports and registers, as the interface specification defines it, and is the checker of the top testbench. The Murphi models check, by exhaustive search, the two places where requests meet on shared state: the messages between the remap table and the chiplets during a swap, and the remap bank pipeline cycle by cycle.
+
+``make model`` runs the reference model's unit tests, both Murphi models and a broken variant of each model rule, and fails on any error or when rumur is not installed. It runs outside CI and takes a little over five minutes on two threads. The verifiers, logs and broken variants are placed in ``build/model``.
+
+Reference model
+---------------
+
+``model/ppu_model.py`` is plain Python at transaction level, without clocks except for the timeouts and the epoch timer. A test drives a ``Ppu`` through ``request()`` or through ``sample()``, ``lookup()`` and ``ack()``, reads and writes registers with ``read()`` and ``write()``, ends epochs with ``epoch_end()``, lets time pass with ``tick()`` and plays ideal chiplets with ``run_batch()``, which can hold back chosen acknowledgements. Responses and notices collect in one list per link in the order in which they would leave it. ``Slice`` and ``RemapTable`` can be used alone. The copy moves a token between entries of ``memory``, keyed by chiplet and window index, and ``copy_bursts()`` gives the burst addresses in issue order.
+
+The unit tests in ``tests/model`` pin the corner cases: saturation at 255, the majority test at its threshold, equal keys, an update that keeps its key, a full list, the pairing order, the re-check drop of a page listed again while its swap runs, freeze and home timeouts, a late acknowledgement after a timeout, owed acknowledgements blocking the next swap, stray acknowledgements, AXI errors, ENABLE, refused writes and ``ERROR``.
+
+Swap protocol model
+-------------------
+
+``model/swap_protocol.m`` holds the remap table entries of two pages P and Q, the swap sequence of the interface specification, two chiplets, and the links between them. Each link has its outbound queue of four entries, of which a lookup response may not take the last two, and a request channel of one entry that the table empties in order. Every notice is issued only when every queue has room for it. A chiplet keeps a translation, a frozen flag and a count of owed acknowledgements for each page, can have one lookup outstanding, and accepts a notice only while its acknowledgement buffer has room. Chiplet 0 issues writes to P through its translation, one at a time, and a write completes at any later step. Page data is modelled as the set of frames that hold the last completed write.
+
+The table runs up to two swaps of the same pair, so the second swap of P meets whatever the first left behind. Either wait can time out at any step while an acknowledgement is missing, the copy can end with an AXI error, and one FREEZE or HOME notice can be lost. A message that its receiver does not expect in its state is an error.
+
+============================== ===========================================================================
+property                       check
+============================== ===========================================================================
+one home seen                  no two chiplets translate one page to different homes
+translation follows the table  a chiplet translates a page to the table's home, unless a FREEZE or HOME of that page is still in its queue
+no acknowledged write lost     a placed page that is not pending holds its last completed write in the frame at its table home
+order                          a home response reaches its chiplet while the table still holds that home or the page is pending, and never to a frozen chiplet while the page is pending
+idle reachable                 from every state the table can reach idle with every queue, channel and acknowledgement buffer empty (rumur liveness)
+============================== ===========================================================================
+
+Remap bank model
+----------------
+
+``model/remap_bank.m`` is one remap bank, one rule firing per clock edge. An operation is accepted in cycle 0, when its SRAM read is issued. In cycle 1 it decides from the read word, or from the word that cycle 2 is writing when there is one. In cycle 2 it writes the SRAM and emits its response or notice, and no operation is accepted in that cycle. A response reserves its entry in the outbound queue when the operation is accepted, and a notice reserves one in every queue. Two links send up to three lookups each, of page P or of page R, which shares P's SRAM word. A swap controller marks P pending, sets its new home once both links have taken the FREEZE, and clears pending once both have taken the HOME. Control operations win the arbitration over lookups, and the links alternate. The environment chooses in every cycle which link offers a lookup and which chiplet takes a message.
+
+The model checks that both links see one home for each page (R1), that no home response reaches a link after its FREEZE, and that every decision reads the word that the operations before it, taken in pipeline order, have left. A word that differs means a lost write. The bank must also be able to drain from every state.
+
+Results
+-------
+
+============== ======================== =========== ============ ==========
+model          size                     states      rules fired  time
+============== ======================== =========== ============ ==========
+swap_protocol  2 chiplets, 2 swaps      4,868,247   24,582,114   171 s
+remap_bank     2 links, 2 entries       274,101     2,001,817    16 s
+============== ======================== =========== ============ ==========
+
+Times are on two threads and include the liveness search. Both models find no error with the rules of the interface specification.
+
+Each broken variant below is a copy made by ``make model`` with one rule changed, and each must fail.
+
+====================== ============================================ =======================================
+variant                rule changed                                 error found
+====================== ============================================ =======================================
+swap_no_owed_debt      acknowledgements missing at a timeout are    one home seen
+                       forgotten, no message loss
+swap_two_ack_entries   chiplets buffer two owed acknowledgements    idle reachable
+bank_no_write_slot     an operation is accepted in the write cycle  decision on a stale word
+bank_no_forwarding     cycle 1 does not take the word of cycle 2    second first-touch install (R1)
+bank_early_notice      notices leave from cycle 1                   home response behind its FREEZE
+====================== ============================================ =======================================
+
+Counterexamples
+---------------
+
+Late FREEZE_ACK counted for the next swap. Both waits of the first swap of P and Q time out before the chiplets' FREEZE_ACKs arrive, and the swap ends with the old homes. Without the owed debt the second swap of the pair starts at once, and the late acknowledgements of the first swap are counted for it. The copy runs and P's new home is sent while chiplet 1 still takes the first swap's HOME with the old home, so the two chiplets translate P to different homes. With the ownership checks removed, the same variant loses a write instead: chiplet 0 writes P through the first swap's HOME after the second swap's copy. The owed debt prevents both. This becomes top testbench, run ``late_freeze_ack``: hold one chiplet's FREEZE_ACK past ``ACK_TIMEOUT`` while it writes the page, release it during the next epoch's batch, and check that no swap starts until it arrives, that it is not counted in ``STRAY_ACKS``, and that the write is in the page's frame.
+
+Two acknowledgement entries deadlock. The freeze step times out before chiplet 1 has taken FREEZE(P) and FREEZE(Q), so both HOME notices are already queued behind them. Chiplet 1 then owes both FREEZE_ACKs and its buffer is full. A LOOKUP sits at the head of its request channel and waits for response room, which the two HOME notices hold. Chiplet 1 cannot take HOME(P) without a free entry, and the table cannot take the LOOKUP that blocks the acknowledgements. Four entries let the chiplet take both HOME notices, and the link drains. This becomes top testbench, run ``freeze_timeout_backpressure``: a chiplet that delays its FREEZE_ACKs past the timeout while it keeps lookups queued, checked for progress.
+
+Read in the write cycle. Link B first-touches P, and the pending mark of P is accepted in the cycle in which B's install is written. It reads the word without the install and would write it back with P not placed, so the next first touch installs a second home. This becomes top testbench, run ``install_then_mark``: a swap that marks a page pending in each of the four cycles after its first touch, and lookups of other entries of the same word in those cycles.
+
+No forwarding. Link B's lookup of P and link A's lookup of P are accepted one cycle apart. A's decision reads the word before B's install is written and installs A as well (R1). This becomes top testbench, run ``first_touch_race``: two links first-touch one page at distances 0 to 4 cycles, and both must get the installer's home.
+
+Notice from an earlier stage. Link B's lookup of P is followed one cycle later by the pending mark. The FREEZE leaves the bank in the same cycle as B's response and goes ahead of it, so B receives RSP_HOME after FREEZE. This becomes top testbench, run ``lookup_at_freeze``: lookups of a page in each of the four cycles around its pending mark, checked for the order of response and FREEZE on every link.
+
+Rules the specification must state
+----------------------------------
+
+Writing the models required the following choices. The models hold with them, and the interface specification must state them. The models also open each acknowledgement wait when the page's notice is issued, as the specification states.
+
+1. A lookup response enters an outbound queue only when at least three of its four entries are free, counting entries reserved by operations in flight. A notice takes any free entry. A response reserves its entry when its lookup is accepted, and a notice reserves one in every queue when its operation is accepted.
+2. A chiplet may send its owed acknowledgements in any order, and a HOME_ACK may pass a FREEZE_ACK that waits for the page's accesses. The PPU accepts either order.
+3. A chiplet that has taken FREEZE and then receives RSP_HOME for the page takes that home and is no longer frozen. This happens only after its HOME was lost and the swap has ended. Without it the chiplet could not use the page again before a core reset.
+4. A chiplet that receives HOME for a page whose FREEZE it missed takes the home, which equals its translation because the swap failed.
+5. A lost notice leaves its acknowledgement owed for good, so no further swap starts until a core reset. ``STATUS`` bit 5 shows it, and software must watch it.
+6. A remap bank accepts no operation of any kind in the cycle in which cycle 2 writes, and forwarding covers the whole 64-bit word, because a write of one entry writes back the other fifteen.
+7. Notices leave the bank from the same stage as responses, so that every link receives them in the bank's order.
+8. An update of a listed page moves it behind every entry with an equal or higher key, even when its key did not change. The reference model follows this rule. The sentence that puts the older entry first among equal keys holds only for entries that were not updated since.
+9. A batch stays running while it has swaps left that wait for owed acknowledgements, so epoch ends meanwhile are skipped. A batch whose last swap has ended is finished even while acknowledgements are owed.
+10. ``LOOKUPS`` counts every in-window lookup, including those answered RSP_PENDING. ``UPDATES`` counts every sample, including one whose count is already saturated.
+11. The epoch timer loads ``EPOCH_CYCLES`` when ENABLE is set and at every epoch end. A value written while the timer is stopped therefore starts it only at the next epoch end, which software can cause with ``CTRL.EPOCH_NOW``.
+
+What the models leave out
+-------------------------
+
+The swap protocol model has two chiplets rather than four. Every collision it checks needs only two, and a run with three chiplets was stopped after five minutes with more than 18 million states explored. Only chiplet 0 writes and only to P, because Q's copy mirrors P's. A frozen chiplet retries its lookup only after its HOME was lost. Without a loss the HOME is ahead of every retry's answer, and with four buffer entries a retry cannot block the link. Only notices are lost, because a lost acknowledgement looks to the table like a late one that never arrives, which a lost notice already produces, and at most one message is lost in a run. Table operations are atomic here, samples, epochs and batching are absent, the re-check is reduced to both pages being placed, not pending and on different homes, and the copy is one step.
+
+The remap bank model has one SRAM word with two of its entries, three lookups per link and one swap's control operations on P. Planner reads, register reads and the reset sweep are not modelled. They read without writing and pass through the same stages. The controller's waits for acknowledgements are modelled by the links taking the notices.

@@ -1,0 +1,311 @@
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+from ppu_model import (  # noqa: E402
+    CHIPLETS, ERROR_AXI, ERROR_CONFIG, ERROR_FREEZE_TIMEOUT, ERROR_HOME_TIMEOUT,
+    OP_FREEZE, OP_FREEZE_ACK, OP_HOME, OP_HOME_ACK, OP_LOOKUP, OP_RSP_HOME,
+    OP_RSP_OUTSIDE, OP_RSP_PENDING, OP_SAMPLE, PPU_ID, REG_COUNT_DATA,
+    REG_COUNT_INDEX, REG_CTRL, REG_ERROR, REG_ID, REG_STATUS, REG_TABLE_DATA,
+    REG_TABLE_INDEX, REG_WINDOW, BatchEntry, Ppu, Slice, copy_bursts, encode,
+)
+
+
+def enabled_ppu(window=3):
+    ppu = Ppu()
+    ppu.write(REG_WINDOW, window)
+    ppu.write(REG_CTRL, 1)
+    return ppu
+
+
+def window_page(ppu, index):
+    return (ppu.window << 14) | index
+
+
+class SliceCounting(unittest.TestCase):
+
+    def test_counts_saturate(self):
+        piece = Slice()
+        for _ in range(300):
+            piece.sample(5, 2, 2, threshold=16)
+        self.assertEqual(piece.read(5), [0, 0, 255, 0])
+        self.assertEqual(piece.updates, 300)
+
+    def test_epoch_clears_counts_and_list(self):
+        piece = Slice()
+        for _ in range(20):
+            piece.sample(7, 1, 0, threshold=16)
+        self.assertEqual(len(piece.candidates), 1)
+        listed = piece.end_epoch()
+        self.assertEqual([entry.page for entry in listed], [7])
+        self.assertEqual(piece.read(7), [0, 0, 0, 0])
+        self.assertEqual(piece.candidates, [])
+
+    def test_majority_needs_threshold_and_half(self):
+        piece = Slice()
+        for _ in range(16):
+            piece.sample(1, 1, 0, threshold=16)
+        self.assertEqual(piece.candidates, [])
+        piece.sample(1, 1, 0, threshold=16)
+        self.assertEqual(piece.candidates[0].key, 17)
+        for _ in range(17):
+            piece.sample(1, 2, 0, threshold=16)
+        self.assertEqual(piece.candidates, [])
+
+    def test_home_majority_is_not_listed(self):
+        piece = Slice()
+        for _ in range(40):
+            piece.sample(3, 0, 0, threshold=16)
+        self.assertEqual(piece.candidates, [])
+
+    def test_equal_keys_keep_arrival_order(self):
+        piece = Slice()
+        for page in (10, 11, 12):
+            for _ in range(17):
+                piece.sample(page, 1, 0, threshold=16)
+        self.assertEqual([entry.page for entry in piece.candidates], [10, 11, 12])
+        piece.sample(11, 1, 0, threshold=16)
+        piece.sample(10, 1, 0, threshold=16)
+        self.assertEqual([entry.page for entry in piece.candidates], [11, 10, 12])
+
+    def test_update_with_same_key_moves_behind_equals(self):
+        piece = Slice()
+        for page in (20, 21):
+            for _ in range(17):
+                piece.sample(page, 1, 0, threshold=16)
+        piece.sample(20, 3, 0, threshold=16)
+        self.assertEqual([entry.page for entry in piece.candidates], [21, 20])
+        self.assertEqual(piece.candidates[1].key, 17)
+
+    def test_full_list_evicts_and_refuses(self):
+        piece = Slice(depth=2)
+        for page, samples in ((1, 20), (2, 18)):
+            for _ in range(samples):
+                piece.sample(page, 1, 0, threshold=16)
+        for _ in range(18):
+            piece.sample(3, 1, 0, threshold=16)
+        self.assertEqual([entry.page for entry in piece.candidates], [1, 2])
+        self.assertEqual(piece.drops, 2)
+        piece.sample(3, 1, 0, threshold=16)
+        self.assertEqual([entry.page for entry in piece.candidates], [1, 3])
+        self.assertEqual(piece.inserts, 3)
+        self.assertEqual(piece.drops, 3)
+
+
+class Lookups(unittest.TestCase):
+
+    def test_first_touch_then_home(self):
+        ppu = enabled_ppu()
+        page = window_page(ppu, 42)
+        self.assertEqual(ppu.lookup(2, page), (OP_RSP_HOME, 2, page))
+        self.assertEqual(ppu.lookup(0, page), (OP_RSP_HOME, 2, page))
+        self.assertEqual(ppu.counters["INSTALLS"], 1)
+        self.assertEqual(ppu.counters["LOOKUPS"], 2)
+
+    def test_outside_window(self):
+        ppu = enabled_ppu()
+        page = (7 << 14) | 42
+        self.assertEqual(ppu.lookup(1, page)[0], OP_RSP_OUTSIDE)
+        ppu.sample(1, page, 0)
+        self.assertEqual(ppu.counters["OUTSIDE"], 2)
+
+    def test_links_closed_until_enable(self):
+        ppu = Ppu()
+        self.assertFalse(ppu.request(0, encode(OP_LOOKUP, 0, 5)))
+        ppu.write(REG_CTRL, 1)
+        self.assertTrue(ppu.request(0, encode(OP_LOOKUP, 0, 5)))
+        self.assertTrue(ppu.request(0, encode(7, 0, 5)))
+        self.assertEqual(ppu.counters["BAD_OPCODES"], 1)
+
+
+def make_hot(ppu, index, home, target, samples=20):
+    page = window_page(ppu, index)
+    ppu.lookup(home, page)
+    for _ in range(samples):
+        ppu.request(home, encode(OP_SAMPLE, target, page))
+
+
+class Batches(unittest.TestCase):
+
+    def test_swap_moves_homes_and_data(self):
+        ppu = enabled_ppu()
+        make_hot(ppu, 8, 0, 1)
+        make_hot(ppu, 13, 1, 0)
+        ppu.memory[(0, 8)] = "p"
+        ppu.memory[(1, 13)] = "q"
+        ppu.epoch_end()
+        notices = [message for message in ppu.outbound[2] if message[0] == OP_FREEZE]
+        self.assertEqual([page & 0x3FFF for _, _, page in notices], [8, 13])
+        self.assertEqual(ppu.lookup(3, window_page(ppu, 8))[0], OP_RSP_PENDING)
+        ppu.run_batch()
+        self.assertEqual(ppu.table.home[8], 1)
+        self.assertEqual(ppu.table.home[13], 0)
+        self.assertEqual(ppu.memory[(1, 8)], "p")
+        self.assertEqual(ppu.memory[(0, 13)], "q")
+        self.assertEqual(ppu.counters["SWAPS_DONE"], 1)
+        self.assertEqual(ppu.read(REG_STATUS) & 0x18, 0)
+
+    def test_pairing_order(self):
+        store = [
+            BatchEntry(1, 2, 3, 30), BatchEntry(2, 0, 1, 20), BatchEntry(3, 1, 0, 25),
+            BatchEntry(4, 3, 2, 40), BatchEntry(5, 0, 1, 50), BatchEntry(6, 1, 0, 25),
+            BatchEntry(7, 0, 2, 60),
+        ]
+        pairs = [(p.index, q.index) for p, q in Ppu.pair(store)]
+        self.assertEqual(pairs, [(5, 3), (2, 6), (1, 4)])
+
+    def test_recheck_drops_stale_home(self):
+        ppu = enabled_ppu()
+        for index in (8, 13):
+            ppu.lookup(0, window_page(ppu, index))
+        ppu.table.set_home(13, 2)
+        ppu.table.mark_pending(8)
+        store = [BatchEntry(8, 0, 1, 20), BatchEntry(13, 0, 1, 20), BatchEntry(21, 0, 1, 20)]
+        self.assertEqual(ppu.recheck(store), [])
+
+    def test_page_relisted_during_its_swap(self):
+        ppu = enabled_ppu()
+        make_hot(ppu, 8, 0, 2)
+        make_hot(ppu, 13, 2, 0)
+        ppu.epoch_end()
+        make_hot(ppu, 8, 0, 1)
+        make_hot(ppu, 17, 1, 0)
+        ppu.run_batch()
+        ppu.epoch_end()
+        self.assertIsNone(ppu.swap)
+        self.assertEqual(ppu.table.home[8], 2)
+        self.assertEqual(ppu.counters["SWAPS_DONE"], 1)
+
+    def test_epoch_during_batch_is_skipped(self):
+        ppu = enabled_ppu()
+        make_hot(ppu, 8, 0, 1)
+        make_hot(ppu, 13, 1, 0)
+        ppu.epoch_end()
+        make_hot(ppu, 9, 0, 1)
+        ppu.epoch_end()
+        self.assertEqual(ppu.counters["SKIPPED_BATCHES"], 1)
+        self.assertEqual(ppu.counters["EPOCHS"], 2)
+        self.assertEqual(ppu.slices[1].candidates, [])
+
+
+class Acknowledgements(unittest.TestCase):
+
+    def setUp(self):
+        self.ppu = enabled_ppu()
+        self.ppu.write(0x008, 100)
+        make_hot(self.ppu, 8, 0, 1)
+        make_hot(self.ppu, 13, 1, 0)
+        make_hot(self.ppu, 24, 2, 3)
+        make_hot(self.ppu, 29, 3, 2)
+        self.ppu.epoch_end()
+
+    def test_freeze_timeout_keeps_old_homes(self):
+        ppu = self.ppu
+        late = (3, OP_FREEZE_ACK, window_page(ppu, 8))
+        ppu.run_batch(withhold=lambda *ack: ack == late)
+        self.assertEqual(ppu.read(REG_ERROR), ERROR_FREEZE_TIMEOUT)
+        self.assertEqual(ppu.table.home[8], 0)
+        self.assertFalse(ppu.table.pending[8])
+        self.assertEqual(ppu.counters["SWAPS_FAILED"], 1)
+        self.assertEqual(ppu.owed, {(3, OP_FREEZE_ACK, 8)})
+        self.assertEqual(ppu.read(REG_STATUS) >> 3 & 7, 0b101)
+
+    def test_owed_ack_blocks_swaps_until_it_arrives(self):
+        ppu = self.ppu
+        late = (3, OP_FREEZE_ACK, window_page(ppu, 8))
+        ppu.run_batch(withhold=lambda *ack: ack == late)
+        self.assertTrue(ppu.table.placed[24] and not ppu.table.pending[24])
+        ppu.tick(1000)
+        self.assertIsNone(ppu.swap)
+        ppu.ack(*late)
+        self.assertEqual(ppu.counters["STRAY_ACKS"], 0)
+        self.assertIsNotNone(ppu.swap)
+        ppu.ack(*late)
+        self.assertEqual(ppu.counters["STRAY_ACKS"], 1)
+        ppu.run_batch()
+        self.assertEqual(ppu.table.home[24], 3)
+        self.assertEqual(ppu.counters["SWAPS_DONE"], 1)
+
+    def test_home_timeout_keeps_new_homes(self):
+        ppu = self.ppu
+        late = (1, OP_HOME_ACK, window_page(ppu, 13))
+        ppu.run_batch(withhold=lambda *ack: ack == late)
+        self.assertEqual(ppu.read(REG_ERROR), ERROR_HOME_TIMEOUT)
+        self.assertEqual(ppu.table.home[13], 0)
+        self.assertFalse(ppu.table.pending[13])
+        self.assertEqual(ppu.counters["SWAPS_DONE"], 1)
+        ppu.write(REG_ERROR, ERROR_HOME_TIMEOUT)
+        self.assertEqual(ppu.read(REG_ERROR), 0)
+
+    def test_ack_outside_its_step_is_stray(self):
+        ppu = self.ppu
+        ppu.ack(0, OP_HOME_ACK, window_page(ppu, 8))
+        ppu.ack(0, OP_FREEZE_ACK, window_page(ppu, 24))
+        ppu.ack(0, OP_FREEZE_ACK, window_page(ppu, 8))
+        ppu.ack(0, OP_FREEZE_ACK, window_page(ppu, 8))
+        self.assertEqual(ppu.counters["STRAY_ACKS"], 3)
+
+    def test_axi_error_keeps_old_homes(self):
+        ppu = self.ppu
+        ppu.axi_fault = True
+        ppu.run_batch()
+        self.assertEqual(ppu.read(REG_ERROR), ERROR_AXI)
+        self.assertEqual(ppu.table.home[8], 0)
+        self.assertEqual(ppu.table.home[24], 3)
+        self.assertEqual(ppu.counters["SWAPS_FAILED"], 1)
+        self.assertEqual(ppu.counters["SWAPS_DONE"], 1)
+
+    def test_notices_in_table_order(self):
+        ppu = self.ppu
+        p, q = window_page(ppu, 8), window_page(ppu, 13)
+        for link in range(CHIPLETS):
+            self.assertEqual(ppu.take(link)[-2:], [(OP_FREEZE, 0, p), (OP_FREEZE, 0, q)])
+        for link in range(CHIPLETS):
+            ppu.ack(link, OP_FREEZE_ACK, p)
+            ppu.ack(link, OP_FREEZE_ACK, q)
+        for link in range(CHIPLETS):
+            self.assertEqual(ppu.take(link), [(OP_HOME, 1, p), (OP_HOME, 0, q)])
+
+
+class Registers(unittest.TestCase):
+
+    def test_enable_is_set_only_and_locks_window(self):
+        ppu = enabled_ppu(window=3)
+        ppu.write(REG_CTRL, 0)
+        self.assertEqual(ppu.read(REG_CTRL), 1)
+        ppu.write(REG_WINDOW, 9)
+        self.assertEqual(ppu.read(REG_WINDOW), 3)
+        self.assertEqual(ppu.read(REG_ERROR), ERROR_CONFIG)
+        ppu.write(REG_ERROR, 0)
+        self.assertEqual(ppu.read(REG_ERROR), ERROR_CONFIG)
+        ppu.write(REG_ERROR, ERROR_CONFIG)
+        self.assertEqual(ppu.read(REG_ERROR), 0)
+        ppu.core_reset()
+        self.assertEqual(ppu.read(REG_CTRL), 0)
+        self.assertEqual(ppu.read(REG_ID), PPU_ID)
+
+    def test_counter_and_table_reads(self):
+        ppu = enabled_ppu()
+        page = window_page(ppu, 0x1235)
+        ppu.lookup(2, page)
+        for requester in (0, 1, 1, 3, 3, 3):
+            ppu.sample(2, page, requester)
+        ppu.write(REG_COUNT_INDEX, 0x1235)
+        self.assertEqual(ppu.read(REG_COUNT_DATA), 0x0300_0201)
+        ppu.write(REG_TABLE_INDEX, 0x1235)
+        self.assertEqual(ppu.read(REG_TABLE_DATA), 0b0110)
+        self.assertEqual(ppu.counters["UPDATES"], 6)
+
+    def test_copy_burst_order(self):
+        reads, writes = copy_bursts(2, 8, 13, 0, 1)
+        self.assertEqual(len(reads), 256)
+        self.assertEqual(reads[0], (2 << 32) | (8 << 16))
+        self.assertEqual(reads[1], (2 << 32) | (1 << 30) | (13 << 16))
+        self.assertEqual(writes[0], (2 << 32) | (1 << 30) | (8 << 16))
+        self.assertEqual(reads[2] - reads[0], 512)
+
+
+if __name__ == "__main__":
+    unittest.main()
