@@ -29,6 +29,8 @@
       "+test=full_list",
       "+test=epoch",
       "+test=reset",
+      "+test=reads",
+      "+test=turns",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
