@@ -8,7 +8,7 @@ all: place
 
 include tools/tools.mk
 
-.PHONY: all kit synth place views pictures equivalence check-macros check-floorplan clean FORCE
+.PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan clean FORCE
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -56,9 +56,10 @@ ppu_slice_LEF =
 ppu_slice_VIEWS =
 ppu_RTL = $(TOP_RTL)
 ppu_BLACKBOX = ppu_slice
-ppu_SYNTH_LIBERTY = $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/ppu_slice/views/ppu_slice_ss.lib
-ppu_LEF = $(BUILD)/ppu_slice/views/ppu_slice.lef
-ppu_VIEWS = $(BUILD)/ppu_slice/views/ppu_slice_CORNER.lib
+ppu_SYNTH_LIBERTY = $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/ppu_slice/handoff/ppu_slice_ss.lib
+ppu_LEF = $(BUILD)/ppu_slice/handoff/ppu_slice.lef
+ppu_VIEWS = $(BUILD)/ppu_slice/handoff/ppu_slice_CORNER.lib
+ppu_GDS = $(BUILD)/ppu_slice/handoff/ppu_slice.gds
 
 export LEVEL = $(level)
 export KIT
@@ -76,7 +77,7 @@ synth: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 $(BUILD)/%/1_synth.inputs: tools/synth.tcl constraints/%.func.sdc $(KIT_STAMP) FORCE
 	$(stamp)
 $(BUILD)/ppu_slice/1_synth.inputs: $(SLICE_RTL)
-$(BUILD)/ppu/1_synth.inputs: $(TOP_RTL) $(BUILD)/ppu_slice/views/ppu_slice_ss.lib
+$(BUILD)/ppu/1_synth.inputs: $(TOP_RTL) $(BUILD)/ppu_slice/handoff/ppu_slice_ss.lib
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 	$(call synthesize,$*,$(synthesis_settings))
@@ -98,7 +99,7 @@ $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).inputs
 	@echo "$$(level) $(1)"
 	@mkdir -p $$(REPORTS)
 	$$(call layout,$$(subst %,$$(level),$(2)),$$(@D)/$(1).log,DB_IN=$$(@D)/$(3) DB_OUT=$$@ $(4))
-	@grep -E "^(floorplan|scan|place):" $$(@D)/$(1).log || true
+	@grep -E "^(floorplan|scan|place|clock|timing|route):" $$(@D)/$(1).log || true
 endef
 
 $(eval $(call layout_stage,2_floorplan,flow/%/floorplan.tcl,1_synth.v,NETLIST=$$(@D)/1_synth.v))
@@ -107,11 +108,19 @@ $(eval $(call layout_stage,4_gplace,flow/global_place.tcl,3_scan.odb))
 $(eval $(call layout_stage,5_stitch,flow/scan_stitch.tcl,4_gplace.odb))
 $(eval $(call layout_stage,6_place,flow/detail_place.tcl,5_stitch.odb,DEF_OUT=$$(@D)/6_place.def))
 
+$(eval $(call layout_stage,7_clock,flow/%/clock.tcl,6_place.odb))
+$(eval $(call layout_stage,8_repair,flow/clock_repair.tcl,7_clock.odb))
+$(eval $(call layout_stage,9_groute,flow/global_route.tcl,8_repair.odb))
+$(eval $(call layout_stage,10_route,flow/detail_route.tcl,9_groute.odb))
+$(eval $(call layout_stage,11_eco,flow/eco.tcl,10_route.odb))
+$(eval $(call layout_stage,12_final,flow/finish.tcl,11_eco.odb,DEF_OUT=$$(@D)/12_final.def NETLIST_OUT=$$(@D)/12_final.v))
+
 $(BUILD)/%/2_floorplan.inputs: flow/%/grid.tcl
 
-# the top reads the slice's views in every step
-SLICE_VIEWS := $(BUILD)/ppu_slice/views/ppu_slice.lef $(foreach corner,ss tt ff,$(BUILD)/ppu_slice/views/ppu_slice_$(corner).lib)
-$(foreach stage,2_floorplan 3_scan 4_gplace 5_stitch 6_place,$(BUILD)/ppu/$(stage).inputs): $(SLICE_VIEWS)
+# the top reads the routed slice's views in every step
+SLICE_VIEWS := $(BUILD)/ppu_slice/handoff/ppu_slice.lef $(foreach corner,ss tt ff,$(BUILD)/ppu_slice/handoff/ppu_slice_$(corner).lib)
+LAYOUT_STAGES := 2_floorplan 3_scan 4_gplace 5_stitch 6_place 7_clock 8_repair 9_groute 10_route 11_eco 12_final
+$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/ppu/$(stage).inputs): $(SLICE_VIEWS)
 $(foreach mode,func shift,$(BUILD)/ppu/reports/6_place.$(mode).inputs): $(SLICE_VIEWS)
 
 place: $(foreach level,ppu_slice ppu,$(foreach mode,func shift,$(BUILD)/$(level)/reports/6_place.$(mode).rpt))
@@ -128,16 +137,53 @@ $(BUILD)/$(1)/reports/6_place.$(2).rpt: $(BUILD)/$(1)/reports/6_place.$(2).input
 endef
 $(foreach name,ppu_slice ppu,$(foreach mode,func shift,$(eval $(call timing_report,$(name),$(mode)))))
 
-# slice views for the top, one session a corner
-views: $(foreach corner,ss tt ff,$(BUILD)/ppu_slice/views/ppu_slice_$(corner).lib)
-$(BUILD)/ppu_slice/views/ppu_slice_%.inputs: flow/write_views.tcl flow/open.tcl $(BUILD)/ppu_slice/6_place.odb FORCE
-	$(stamp)
-$(BUILD)/ppu_slice/views/ppu_slice_%.lib: $(BUILD)/ppu_slice/views/ppu_slice_%.inputs
-	$(call layout,flow/write_views.tcl,$(@D)/ppu_slice_$*.log,CORNER=$* DB_IN=$(BUILD)/ppu_slice/6_place.odb VIEWS=$(@D))
-$(BUILD)/ppu_slice/views/ppu_slice.lef: $(BUILD)/ppu_slice/views/ppu_slice_ss.lib
+route: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/12_final.gds)
 
-# pictures of the placed levels
-pictures: $(BUILD)/ppu_slice/6_place.png $(BUILD)/ppu/6_place.png
+# GDS, streamed from the routed DEF with the layouts of the cells, the slice's for the top
+CELL_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/%/12_final.gds: flow/stream_gds.py $(BUILD)/%/12_final.odb
+	LYT=$(KIT)/KLayout/asap7.lyt DEF_IN=$(@D)/12_final.def GDS_OUT=$@ GDS_CELLS="$(CELL_GDS) $($(level)_GDS)" \
+		GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -r flow/stream_gds.py > $(@D)/12_final.gds.log 2>&1 \
+		|| (tail -20 $(@D)/12_final.gds.log; false)
+$(BUILD)/ppu/12_final.gds: $(BUILD)/ppu_slice/handoff/ppu_slice.gds
+
+# hand-off views of the routed levels: timing models one corner a session, then the SDC of each mode
+# $(call handoff_view,LEVEL,VIEW,FILE)
+define handoff_view
+$(BUILD)/$(1)/handoff/$(3).inputs: flow/write_views.tcl flow/open.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc \
+		constraints/$(1).shift.sdc $(BUILD)/$(1)/12_final.odb $(KIT_STAMP) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/handoff/$(3): $(BUILD)/$(1)/handoff/$(3).inputs
+	$$(call layout,flow/write_views.tcl,$$(@D)/$(2).log,VIEW=$(2) DB_IN=$(BUILD)/$(1)/12_final.odb VIEWS=$$(@D))
+endef
+HANDOFF = $(foreach level,ppu_slice ppu,$(addprefix $(BUILD)/$(level)/handoff/,$(level).gds $(level).lef $(level).v \
+	$(level).spef $(foreach corner,ss tt ff,$(level)_$(corner).lib) $(level).func.sdc $(level).shift.sdc))
+$(foreach level,ppu_slice ppu,$(eval $(call handoff_view,$(level),ss,$(level)_ss.lib)) \
+	$(eval $(call handoff_view,$(level),tt,$(level)_tt.lib)) \
+	$(eval $(call handoff_view,$(level),ff,$(level)_ff.lib)) \
+	$(eval $(call handoff_view,$(level),func,$(level).func.sdc)) \
+	$(eval $(call handoff_view,$(level),shift,$(level).shift.sdc)))
+define handoff_files
+$(BUILD)/$(1)/handoff/$(1).lef $(BUILD)/$(1)/handoff/$(1).v $(BUILD)/$(1)/handoff/$(1).spef: $(BUILD)/$(1)/handoff/$(1)_ss.lib
+$(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/12_final.gds
+	cp $$< $$@
+endef
+$(foreach level,ppu_slice ppu,$(eval $(call handoff_files,$(level))))
+
+handoff: $(HANDOFF)
+
+# sign-off of every level, the slice first, then the project's own checks
+SIGNOFF_OUT := $(BUILD)/flow_signoff
+signoff: handoff
+	signoff run signoff/ppu_slice.toml --out $(SIGNOFF_OUT)/ppu_slice -j 8
+	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4
+	$(MAKE) checks
+
+# pictures of the placed and the routed levels
+pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/12_final.png)
+$(BUILD)/%/12_final.png: flow/picture_routed.py $(BUILD)/%/12_final.gds
+	GDS_IN=$(@D)/12_final.gds PICTURE=$@ klayout -zz -r flow/picture_routed.py > $(@D)/picture_routed.log 2>&1 \
+		|| (tail -20 $(@D)/picture_routed.log; false)
 $(BUILD)/%/6_place.png: flow/picture.py $(BUILD)/%/6_place.odb
 	DEF_IN=$(@D)/6_place.def PICTURE=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 \
 		|| (tail -20 $(@D)/picture.log; false)

@@ -4,7 +4,8 @@ open_stage
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
-# electrical repair, then setup repair
+# a buffer at every port, then electrical and setup repair
+buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement

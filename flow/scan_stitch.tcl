@@ -85,6 +85,25 @@ dict for {domain chains} $scan_domains {
   foreach chain $chains {
     set links [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
+
+    # The chain's output is a timed port path in every mode, and a slice's scan_out has to cross the
+    # top after it. The flop nearest the scan_out pin therefore ends the chain, and the rest of the
+    # piece runs towards it.
+    set box [[$block findBTerm scan_out\[$chain\]] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances {}
+    foreach inst $links {
+      lassign [$inst getLocation] x y
+      lappend distances [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    }
+    if {[lindex $distances 0] < [lindex $distances end]} {
+      set links [lreverse $links]
+      set distances [lreverse $distances]
+    }
+    set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    set links [concat [lreplace $links $nearest $nearest] [list [lindex $links $nearest]]]
+
     set net [port_net $block scan_in\[$chain\]]
     foreach inst $links {
       [$inst findITerm SI] connect $net

@@ -3,8 +3,8 @@ design = "designs/ppu_slice.json"
 
 [files]
 synth = "build/ppu_slice/1_synth.v"
-def = "build/ppu_slice/6_final.def"
-gds = "build/ppu_slice/6_final.gds"
+def = "build/ppu_slice/12_final.def"
+gds = "build/ppu_slice/12_final.gds"
 
 [[mode]]
 name = "func"

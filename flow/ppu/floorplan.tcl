@@ -45,12 +45,21 @@ set slices [instances_of $block $slice_block]
 if {[llength $slices] != 4} {
   error "floorplan: [llength $slices] slices found, 4 expected"
 }
+# Each slice's pins lie on its own M6 tracks, so its origin is brought down onto the top's M6 track
+# pitch, which moves the channels by 0.06 um at most.
 set y [expr {$die_height - $slice_height}]
+set channels {}
 foreach inst $slices {
-  place_macro -macro_name [$inst getName] -location [list $band_width $y] -orientation R0 -exact
+  set snapped [expr {floor($y / $slice_track_pitch + 1e-6) * $slice_track_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $band_width $snapped] -orientation R0 -exact
   $inst setPlacementStatus FIRM
+  if {[llength $channels]} {
+    lset channels end 0 [expr {$snapped + $slice_height}]
+  }
+  lappend channels [list 0 $snapped]
   set y [expr {$y - $slice_height - $slice_channel}]
 }
+set channels [lrange $channels 0 end-1]
 
 # swap buffers
 set swap_width [expr {double([[$db findMaster $swap_macro] getWidth]) / $units}]
@@ -111,9 +120,8 @@ foreach {name patterns} $unit_regions {
 }
 
 # The channels between the slices carry wires, so placement keeps out of them but for repair buffers.
-for {set index 1} {$index < 4} {incr index} {
-  set top [expr {$die_height - $index * $slice_height - ($index - 1) * $slice_channel}]
-  create_blockage -region [list $band_width [expr {$top - $slice_channel}] $die_width $top] -soft
+foreach channel $channels {
+  create_blockage -region [list $band_width {*}[lindex $channel 0] $die_width [lindex $channel 1]] -soft
 }
 
 # pins
@@ -138,9 +146,9 @@ foreach {edge patterns} $link_pins {
 }
 set_io_pin_constraint -pin_names [ports_like $block axi_*] \
   -region [format "left:%.3f-%.3f" [expr {$middle - $swap_height}] [expr {$middle + $swap_height}]]
-set channel_bottom [expr {2 * $slice_height + $slice_channel}]
+lassign [lindex $channels 1] channel_bottom channel_top
 set_io_pin_constraint -pin_names [ports_like $block $east_pins] \
-  -region [format "right:%.3f-%.3f" $channel_bottom [expr {$channel_bottom + $slice_channel}]]
+  -region [format "right:%.3f-%.3f" $channel_bottom $channel_top]
 
 # taps and keep-outs
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \

@@ -1,8 +1,9 @@
 # floorplan
 # The four slices stand in one column on the east side and all top logic lies in a band on the west.
 # The die is that band and the slice column side by side, four slices and three channels high. The
-# channels are 44 rows (11.88 um), so that the die is a whole number of rows.
-set band_width 94.0
+# channels are 44 rows (11.88 um), so that the die is a whole number of rows. The band is as wide as
+# the 1.6:1 outline leaves beside the slices, 372.6 / 1.6 - 117.3 = 115.6 um.
+set band_width 115.6
 set slice_channel 11.88
 set row_height 0.27
 set site_width 0.054
@@ -10,6 +11,7 @@ set site_width 0.054
 # slices
 set slice_block ppu_slice
 set slice_halo 1.08
+set slice_track_pitch 0.064
 
 # memories
 # From the west edge: a strip for the AXI registers and copy datapath, the two swap buffers stacked at
@@ -69,6 +71,8 @@ set m9_pitch 21.6
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set clock_layers M4-M7
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # scan
 # Chains 0 to 31 belong to the slices. The top's own flops take the next 24 on clk and the last on reg_clk.
@@ -83,3 +87,35 @@ for {set chain 32} {$chain < 56} {incr chain} {
 
 # placement
 set place_density 0.55
+
+# clock tree
+set clock_wire_layer M5
+
+# repair
+set hold_margin 10
+set eco_hold_margin 5
+
+# fill
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# clock structure
+# The trunk runs from the clk pin along the middle channel to a spine just inside the band's east
+# edge. The spine feeds the band's tree at the channel's mouth and one branch to each slice pin.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 40.0
+set spine_offset 3.0
+set spine_buffer BUFx12f_ASAP7_75t_L
+set spine_step 45.0
+set delay_buffer BUFx2_ASAP7_75t_R
+# The slice pin is the root of its tree, so its delay cell must keep the edge sharp.
+set slice_delay_buffer BUFx6f_ASAP7_75t_R
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 25
+set memory_buffer_offset 1.5
+set balance_tolerance 8
+set delay_step 20.0
+set balance_sample 200
+set balance_rounds 40

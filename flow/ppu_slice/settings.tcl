@@ -51,6 +51,8 @@ set m6_pitch 5.4
 # routing
 set min_routing_layer M2
 set max_routing_layer M6
+set clock_layers M4-M6
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 
 # scan
 set scan_cell_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -61,3 +63,22 @@ set scan_domains {clk {0 1 2 3 4 5 6 7}}
 
 # placement
 set place_density 0.62
+
+# clock tree
+# Clock wires are estimated on M5, whose resistance is far below the platform's default for clocks.
+# The counter memories are kept off the tree builder, which would give them a macro tree of their own,
+# and go on the register tree afterwards.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 25
+set memory_buffer_offset 1.5
+
+# repair
+set hold_margin 10
+set eco_hold_margin 5
+
+# fill
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

@@ -1,0 +1,19 @@
+source flow/open.tcl
+open_stage
+estimate_parasitics -placement
+read_sdc_with_tree
+estimate_parasitics -placement
+report_stage clock
+
+# setup at the slow corner, then hold at both
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage repair
+report_clock_latency -corner ss
+report_clock_latency -corner ff
+save_stage

@@ -1,0 +1,49 @@
+source flow/open.tcl
+set ::clock_tree_built 1
+open_stage
+extract_routed
+read_sdc_with_tree
+report_stage routed
+
+# The last misses are repaired on the routed database. Changed cells are legalized and only their
+# nets are routed again.
+set misses 0
+foreach {corner side margin} [list ss max 0 ss min 0 ff min 0] {
+  if {[sta::worst_slack -corner $corner -$side] < $margin} {
+    incr misses
+  }
+}
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $misses corners with a timing miss, $limits slew and load violations"
+
+# Slew and load misses are left to repair_timing's sizing: repair_design buffers hundreds of nets
+# here against crosstalk, which no limit asks for, and their new wires did not route cleanly.
+if {$misses || $limits} {
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+
+  # markers the first pass left
+  detailed_route -check_only -output_drc $::env(REPORTS)/eco_drc.rpt
+  set report [open $::env(REPORTS)/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  if {$markers} {
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -verbose 1
+    detailed_route -check_only -output_drc $::env(REPORTS)/eco_drc.rpt
+    set report [open $::env(REPORTS)/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+  }
+  puts "route: $markers markers after the repair"
+  extract_routed
+  read_sdc_with_tree
+  report_stage eco
+}
+save_stage

@@ -1,0 +1,36 @@
+source flow/open.tcl
+set ::clock_tree_built 1
+open_stage
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+extract_routed
+read_sdc_with_tree
+report_stage final
+report_clock_latency -corner ss
+report_clock_latency -corner ff
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set block [ord::get_db_block]
+set cell_area 0.0
+set cells 0
+set low_threshold 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr low_threshold
+  }
+}
+set units [$block getDbUnitsPerMicron]
+puts [format "final: %d cells, %.1f um2, %.1f%% SLVT" $cells [expr {$cell_area / $units / $units}] \
+  [expr {100.0 * $low_threshold / $cells}]]
+
+write_verilog $::env(NETLIST_OUT)
+save_stage

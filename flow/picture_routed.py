@@ -1,0 +1,32 @@
+import os
+
+import pya
+
+# routing layers of the GDS, lower ones first, each in its own colour
+layers = [(20, 0x9bbbe0), (30, 0x7fc97f), (40, 0xfdc086), (50, 0xbeaed4), (60, 0xf0027f), (70, 0x386cb0)]
+if os.environ.get("LEVEL") == "ppu_slice":
+    layers = layers[:-1]
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.load_layout(os.environ["GDS_IN"], False)
+for number, colour in layers:
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{number}/0"
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    properties.transparent = True
+    view.insert_layer(view.end_layers(), properties)
+outline = pya.LayerPropertiesNode()
+outline.source = "235/0"
+outline.frame_color = 0x202020
+outline.dither_pattern = 1
+view.insert_layer(view.end_layers(), outline)
+view.max_hier()
+view.zoom_fit()
+box = view.active_cellview().cell.dbbox()
+width = 1600
+view.save_image(os.environ["PICTURE"], width, int(width * box.height() / box.width()))

@@ -1,0 +1,322 @@
+source flow/open.tcl
+open_stage
+estimate_parasitics -placement
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set row [expr {round($row_height * $units)}]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+
+proc microns {value} {
+  return [expr {double($value) / $::units}]
+}
+
+# A cell inside a unit region joins that region's group, or legalization would move it out.
+proc join_region {inst} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        return
+      }
+    }
+  }
+}
+
+# a new cell at a place in microns
+proc add_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::units)}] [expr {round($y * $::units / $::row) * $::row}]
+  $inst setPlacementStatus PLACED
+  join_region $inst
+  return $inst
+}
+
+# a delay cell ahead of one pin, beside the driver of its net
+proc add_delay {pin name {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::delay_buffer
+  }
+  set driver [[$pin getNet] getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] \
+    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net]
+  join_region [[ord::get_db_block] findInst [get_full_name $inst]]
+}
+
+# a buffer from one net to a new one
+proc add_buffer {master name x y input} {
+  set inst [add_cell $master $name $x $y]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# arrival of the rising clock at a pin, midway between early and late, in ps
+proc arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+# sinks by kind
+set slice_pins {}
+set memory_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq $slice_block} {
+    lappend slice_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend memory_pins $iterm
+  }
+}
+foreach iterm [concat $slice_pins $memory_pins] {
+  $iterm disconnect
+}
+
+# trunk along the middle channel
+lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+set middle [microns $pin_y]
+set spine_x [expr {$band_width - $spine_offset}]
+set die_x [microns [[$block getDieArea] xMax]]
+set trunk [odb::dbNet_create $block clock_trunk_0]
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk
+}
+set net $clock_net
+set index 0
+for {set x [expr {$die_x - 2.0}]} {$x > $spine_x + $trunk_step / 2} {set x [expr {$x - $trunk_step}]} {
+  set net [add_buffer $trunk_buffer clock_trunk_$index $x $middle $net]
+  incr index
+}
+set spine_root $net
+
+# band tree root at the channel's mouth
+set band_input [add_buffer $spine_buffer clock_band $spine_x $middle $spine_root]
+foreach iterm [$trunk getITerms] {
+  $iterm disconnect
+  $iterm connect $band_input
+}
+odb::dbNet_destroy $trunk
+
+# a branch up or down the spine to each slice pin, a buffer every spine step
+set branches {}
+foreach iterm $slice_pins {
+  set name [[$iterm getInst] getName]
+  lassign [$iterm getAvgXY] found x y
+  set target [microns $y]
+  set steps [expr {max(1, int(ceil(abs($target - $middle) / $spine_step)))}]
+  set net $spine_root
+  for {set step 1} {$step <= $steps} {incr step} {
+    set y [expr {$middle + ($target - $middle) * $step / $steps}]
+    set net [add_buffer $spine_buffer clock_${name}_$step $spine_x $y $net]
+  }
+  $iterm connect $net
+  dict set branches $name $net
+  puts "clock: $name tapped $steps buffers along the spine"
+}
+detailed_placement
+
+# The clock gates take a branch of their own from the spine root, so their trees can be balanced
+# against the band's. Fed from a leaf of the band's tree, they clocked their registers 380 ps late.
+set gates {}
+foreach iterm [$band_input getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates $iterm
+  }
+}
+set gate_input [add_buffer $spine_buffer clock_gates $spine_x [expr {$middle - 2 * $row_height}] $spine_root]
+foreach iterm $gates {
+  $iterm disconnect
+  $iterm connect $gate_input
+}
+
+# samples of the registers on each branch, for their mean arrival
+proc registers_of {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend found [[$iterm getInst] getName]/CLK
+    }
+  }
+  return $found
+}
+proc sample {pins count} {
+  set step [expr {max(1, [llength $pins] / $count)}]
+  set picked {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend picked [lindex $pins $index]
+  }
+  return $picked
+}
+set groups [dict create clock_band [sample [registers_of $band_input] $balance_sample]]
+set tree_nets [list [$band_input getName]]
+foreach iterm $gates {
+  set gated [[[$iterm getInst] findITerm GCLK] getNet]
+  dict lappend groups clock_gates {*}[sample [registers_of $gated] $balance_sample]
+  lappend tree_nets [$gated getName]
+}
+lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter
+
+# The tree builder keeps its buffers out of the unit regions, which left the AXI strip's registers
+# behind the swap buffers, 35 um from their leaf buffer. A tree buffer whose loads lie in a region
+# joins that region at their centre.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $inst setLocation $x [expr {$y / $row * $row}]
+        $group addInst $inst
+      }
+    }
+  }
+}
+detailed_placement
+
+# Each memory gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
+# nearest leaf buffer of the band's tree, so it is clocked at the depth of the registers around it.
+set leaf_buffers {}
+foreach net [$block getNets] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DFF* [[[$iterm getInst] getMaster] getName]]
+              || [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver ne "" && $registers > 0 && [string match clkbuf* [$driver getName]]} {
+    lappend leaf_buffers [list $driver {*}[$driver getLocation]]
+  }
+}
+set index 0
+foreach iterm $memory_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf $leaf_buffers {
+    lassign $leaf buffer leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set inst [$iterm getInst]
+  if {[$inst getOrient] eq "MY"} {
+    set x [expr {[microns $x] + $memory_buffer_offset}]
+  } else {
+    set x [expr {[microns $x] - $memory_buffer_offset - [microns [[$best getMaster] getWidth]]}]
+  }
+  set net [add_buffer [[$best getMaster] getName] memory_clock_$index $x [microns $y] [[$best findITerm A] getNet]]
+  $iterm connect $net
+  incr index
+  puts "clock: [$inst getName] on memory_clock_$index, fed like [$best getName]"
+}
+global_connect
+detailed_placement
+
+# The slices' registers are to be clocked at the band's mean arrival. Their own tree's delay is read
+# from the slice's slow model, midway between its earliest and latest register at a 20 ps edge.
+set model [lsearch -inline -glob $::env(LIBERTY_SS) *${slice_block}_ss.lib]
+set file [open $model]
+set text [read $file]
+close $file
+set internal {}
+foreach kind {min max} {
+  regexp [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]*)"} $kind] $text -> values
+  lappend internal [lindex [split $values ,] 3]
+}
+set internal [expr {([lindex $internal 0] + [lindex $internal 1]) / 2.0}]
+puts [format "clock: slice tree %.1f ps at ss" $internal]
+
+# Every branch is brought to the latest one by delay cells at its root: the band, the clock gates and
+# each slice pin, which counts with the slice's own tree.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+proc mean_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival [get_pins $pin] $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+# Each round gives one cell to every branch whose gap still holds a whole cell, at the delay that a
+# cell gave it last, so that no branch passes the latest one.
+set delays 0
+set steps [dict create]
+set before [dict create]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set times [dict create]
+  dict for {root pins} $groups {
+    dict set times [[$block findInst $root] findITerm A] [mean_arrival $pins ss]
+  }
+  foreach iterm $slice_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    dict set times $iterm [expr {[arrival $pin ss] + $internal}]
+  }
+  dict for {iterm time} $before {
+    dict set steps $iterm [expr {max(1.0, [dict get $times $iterm] - $time)}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $times]]
+  set before [dict create]
+  dict for {iterm time} $times {
+    set step [expr {[dict exists $steps $iterm] ? [dict get $steps $iterm] : $delay_step}]
+    if {$latest - $time >= max($balance_tolerance, $step)} {
+      set cell [expr {[[[$iterm getInst] getMaster] isBlock] ? $slice_delay_buffer : $delay_buffer}]
+      add_delay $iterm clock_delay_$delays $cell
+      incr delays
+      dict set before $iterm $time
+    }
+  }
+  if {![dict size $before]} {
+    break
+  }
+}
+dict for {iterm time} $times {
+  puts [format "clock: %s/%s at %.1f ps ss" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $time]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock: %d delay cells, registers at %.1f ps" $delays $latest]
+foreach iterm $slice_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "clock: %s pin at %.1f ps ss, %.1f ps ff" [get_full_name $pin] [arrival $pin ss] [arrival $pin ff]]
+}
+report_clock_latency -corner ss
+report_clock_latency -corner ff
+save_stage
