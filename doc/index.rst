@@ -11,3 +11,4 @@ Umatilla-PPU is the page placement unit on the base die of a four-chiplet GPU, i
    design_review
    integration
    models
+   checks

@@ -1,0 +1,116 @@
+Project checks
+==============
+
+The block ``ppu`` is signed off level by level. The top is timed against the Liberty views of ``ppu_slice``, so a path that starts in one level and ends in the other is never seen whole, and the clock spread across the top and its four slices is not measured at all. The post-layout testbench runs also leave two questions open: whether a control output can be unknown after reset, and whether every scan chain shifts. Four checks of the project's own cover these. Everything else, including the floorplan and macro checks of ``scripts/check_floorplan.py`` and ``scripts/check_macros.py``, belongs to sign-off or to CI.
+
+======================== ======================== ========================================================= =============================================
+check                    make target              scripts                                                   limit
+======================== ======================== ========================================================= =============================================
+flat timing              ``check-flat-routed``    ``scripts/flat_netlist.tcl``, ``scripts/flat_timing.tcl`` slack at least 0 ps in ``func`` and ``shift``
+clock insertion and skew ``check-clock-routed``   ``scripts/clock_report.py``                               insertion at most 600 ps, skew at most 100 ps
+four-state outputs       ``check-xcheck``         ``tests/xcheck/``                                         no unknown control output from reset on
+scan shift               ``check-scan-routed``    ``scripts/scan_sim.py``, ``tests/scan/``                  every chain shifts a pattern in and out
+======================== ======================== ========================================================= =============================================
+
+``make checks`` runs the four on the routed hand-off views (``build/LEVEL/handoff/``) and is part of ``make signoff``. ``make checks-placed`` runs them on the placed databases, and ``make check-demos`` runs each one on a bad input, where it must fail. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
+
+Flat timing
+-----------
+
+The top's netlist is linked with one copy of the slice netlist under each of ``u_slice0`` to ``u_slice3``. The top's parasitics are read for the top and the slice's under each instance path, at SS and FF. The constraints are the top's own (``constraints/ppu.func.sdc`` and ``ppu.shift.sdc``), so the port budgets are those of sign-off, and the clocks are propagated.
+
+Setup must be met at SS and hold at SS and FF, in both modes. Setup at FF is printed for reference only. The worst paths through the slice ports are printed separately, because these are the paths that neither level's own timing sees.
+
+Only extracted parasitics count. The placed levels have none, so ``checks-placed`` writes a placement estimate from each database (``flat_netlist.tcl``) and every figure it prints is labelled with it. Ideal clocks are used there, since a placed database has no tree. When an extracted file is missing the check fails and names the file. A net with loads and without parasitics also fails it. Tie cells and drivers without a load are passed by.
+
+Clock insertion and skew
+------------------------
+
+The ``func`` session of the flat timing writes the clock arrival of ``clk`` at every flop and SRAM clock pin of the top and the four slices (``clock_sinks.txt``), early and late, at SS and FF. Clock gates are nodes of the tree and are not counted as sinks. The pins of ``reg_clk`` are not part of this check.
+
+The insertion delay is the latest late arrival. The skew is the spread of late arrivals, or of early arrivals if that is larger, at each corner. The limits are 600 ps and 100 ps at every corner. The check also fails when any slice shows fewer sinks than its netlist has flops and SRAMs, when fewer SRAM clock pins than the 38 in the netlists are sinks, or when the database has no clock tree.
+
+Four-state outputs after reset
+------------------------------
+
+Two small testbenches run the RTL in four states, ``ppu_slice_xcheck`` and ``ppu_xcheck``. Registers start unknown, and every input that the bench does not drive is held at a known value. The check starts once the reset has taken hold (the second edge for the slice, 16 ns for the top) and samples each control output between clock edges until the end of the run. Each bench fails on its first unknown output, and also when it saw too little traffic to judge.
+
+================== ===================================================================================================
+level              control outputs
+================== ===================================================================================================
+``ppu_slice``      ``smp_ready``, ``crd_ready``, ``crd_rvalid``, ``epo_done``, ``cnd_valid``, ``cnd_last`` (while ``cnd_valid`` is high), ``evt_update``, ``evt_insert``, ``evt_drop``
+``ppu``            ``lnk_*_req_ready``, ``lnk_*_rsp_valid``, ``axi_arvalid``, ``axi_rready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_wlast`` (while ``axi_wvalid`` is high), ``axi_bready``, ``reg_ack``
+================== ===================================================================================================
+
+The slice run covers first counts on unwritten rows of both sub-banks, two pages listed by a remote majority, counter reads, an epoch that streams its list and one that discards it, and a reset in mid-traffic. The top run reads ``ID``, enables the block, touches two pages first from links A and B, gives each a remote majority, ends the epoch and answers every notice, so that one swap copies both frames over AXI4 (256 read bursts and 256 write responses). It then resets the register port alone and the core domain in mid-traffic.
+
+The clock gate wrapper instantiates an ASAP7 cell, so the kit's cell models are read as well. The kit models the RVT cells only, and ``scripts/cell_models.py`` writes each model under the LVT and SLVT names too.
+
+Scan shift
+----------
+
+``scan_sim.py`` first follows every chain in the netlist from ``scan_in[k]`` to ``scan_out[k]``, through the slice instances at the top and through any buffers and inverters on the way. Each chain must reach its own output without a fork, and its length must equal that of the scan report written at stitching (``build/LEVEL/reports/scan_chains.txt``, the slice's report for the top's chains 0 to 31). No chain may hold more than 400 flops. The count of inverters, with one for every SDFH because the flops have only a QN output, gives the chain's polarity.
+
+The testbench then holds ``scan_en`` high and shifts a pseudo-random pattern into every chain at once for twice the longest chain plus 16 edges, with ``clk`` and ``reg_clk`` in phase at 100 MHz. After edge e the output of a chain of L flops must show the bit that entered at edge e - L + 1, inverted when the polarity is odd. The chain starts unknown, so a chain that is shorter, longer or broken gives a wrong or unknown bit. The netlist runs with the kit's cell models and without timing. Flop outputs are given 50 ps so that a zero-delay clock tree cannot race the data from one flop to the next.
+
+============= ====== =============== =========
+level         chains flops per chain all flops
+============= ====== =============== =========
+``ppu_slice`` 8      357 to 358      2,863
+``ppu``       57     81 to 390       20,880
+============= ====== =============== =========
+
+Failure on bad input
+--------------------
+
+``make check-demos`` runs each check on a bad input and fails unless the check fails with the expected message.
+
+=========================== ================================================================ ==============================================================
+demonstration               bad input                                                        message
+=========================== ================================================================ ==============================================================
+``flat_limit``              slack limit raised to 1,000 ps (``MIN_SLACK``) in ``shift``       ``flat: FAIL shift ss setup worst slack 400.7 ps, under 1000.0 ps``
+``flat_no_parasitics``      slice parasitics pointed at a missing file                       ``flat: FAIL no extracted parasitics at ss: ... is missing``
+``clock_limit``             limits of 50 ps insertion and 1 ps skew                          ``clock: FAIL insertion ... over 50 ps``
+``clock_missing_slice``     the sinks of ``u_slice2`` left out                               ``clock: FAIL u_slice2 has 0 clock sinks, its netlist 2871``
+``clock_unreadable``        one arrival replaced by ``---``                                  ``clock: FAIL ...: arrival is not a number``
+``xcheck_slice``            ``evt_insert`` forced unknown for one cycle                      ``xcheck: ppu_slice evt_insert is unknown at ...``
+``xcheck_top``              ``axi_bready`` forced unknown for one cycle                      ``xcheck: ppu axi_bready is unknown at ...``
+``scan_open_chain``         the scan input of one slice flop tied low                        ``scan: FAIL ppu_slice: chain from scan_in[6] stops after 211 flops ...``
+``scan_stuck_enable``       the scan enable of the same flop tied low                        ``scan: FAIL ppu_slice: 1 of 8 chains did not shift their pattern, first [6]``
+=========================== ================================================================ ==============================================================
+
+The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
+
+Results
+-------
+
+On the routed hand-off views of both levels, with extracted parasitics and propagated clocks (``make checks``):
+
+================================ ============================ ============================ =======
+figure                           ``func``                     ``shift``                    verdict
+================================ ============================ ============================ =======
+setup at SS, worst               -116.4 ps (TNS -180.3 ps)    400.7 ps                     fail
+hold at SS, worst                22.4 ps                      22.4 ps                      pass
+hold at FF, worst                10.0 ps                      10.0 ps                      pass
+setup at FF, worst (reference)   152.2 ps                     721.0 ps
+across slice ports, setup at SS  -116.4 ps                    4,328.6 ps
+across slice ports, hold at FF   55.3 ps                      55.3 ps
+================================ ============================ ============================ =======
+
+========================================= ========== ========== ======= =======
+clock figure                              SS         FF         limit   verdict
+========================================= ========== ========== ======= =======
+insertion delay, latest sink              404.6 ps   243.5 ps   600 ps  pass
+skew over all 20,843 sinks                54.1 ps    41.1 ps    100 ps  pass
+latest sink in the top (9,359 sinks)      404.6 ps   243.5 ps
+latest sink in ``u_slice0``               398.9 ps   235.9 ps
+latest sink in ``u_slice1``               387.8 ps   224.0 ps
+latest sink in ``u_slice2``               391.3 ps   228.6 ps
+latest sink in ``u_slice3``               398.7 ps   238.5 ps
+========================================= ========== ========== ======= =======
+
+The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists. Eight drivers of the flat design have no parasitics, and none of them has a load.
+
+The failing setup paths end at the scan outputs of the slice chains, which are constrained in ``func`` with the core scan budget of 556 ps. The worst runs from the last flop of a chain in ``u_slice1`` (``u_update.threshold[1]``) through the slice's output buffer and seven buffers of the top to ``scan_out[12]``, and arrives at 961.8 ps against 845.4 ps required. Neither level sees this path whole, because the slice's view and the top's ports each hold only one part of it.
+
+On the placed databases (``make checks-placed``), with the placement estimate of parasitics and ideal clocks, setup at SS was -113.8 ps in ``func`` and 731.7 ps in ``shift``, hold at FF -3.0 ps in both modes, and the clock check failed because no tree had been built.
