@@ -7,6 +7,8 @@ export THREADS
 all: place
 
 include tools/tools.mk
+include tools/checks.mk
+include ci.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan clean FORCE
 
