@@ -81,7 +81,9 @@
       "+test=core_reset +seed=5",
       "+test=register_reset +seed=6",
       "+test=random_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=random_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=random_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=candidates +seed=9",
+      "+test=bank_races +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

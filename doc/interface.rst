@@ -147,7 +147,7 @@ Remap table
 
 The table holds one entry per window index: ``home[1:0]``, ``placed`` and ``pending``. A core reset clears every entry (not placed, not pending, home 0). The table is split into four banks by ``i[1:0]``. Each bank performs its operations one at a time in arrival order: lookups, first-touch installs, pending marks, home updates, pending clears, planner reads, register reads and the reset sweep.
 
-Two or more requests that meet on one entry are resolved by their order of arrival at the bank. Among requests that reach one bank in the same cycle, control operations (swap and planner) go first, then the register read, then lookups in round-robin order of the links. The outcomes:
+An operation that writes (an install, a pending mark, a home update or a pending clear) writes the SRAM two cycles after the bank takes it, and the bank takes no operation in that cycle. Two or more requests that meet on one entry are resolved by their order of arrival at the bank. Among requests that reach one bank in the same cycle, control operations (swap and planner) go first, then the register read, then lookups in round-robin order of the links. The outcomes:
 
 ========================================== ==================================================================
 requests that meet                         outcome
