@@ -9,6 +9,7 @@ all: place
 include tools/tools.mk
 include tools/checks.mk
 include ci.mk
+include model/model.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan clean FORCE
 
