@@ -347,7 +347,7 @@ def main():
         limits = tomllib.loads(Path(f"signoff/{args.level}.limits.toml").read_text())
         lefs = sorted((args.kit / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef")) + sorted((args.kit / "lef").glob("fakeram*.lef"))
         if args.level == "ppu":
-            lefs.append(args.folder.parent / "ppu_slice" / "views" / "ppu_slice.lef")
+            lefs.append(args.folder.parent / "ppu_slice" / "handoff" / "ppu_slice.lef")
         macros = read_lef(lefs)
         design = read_def(args.def_file or args.folder / "6_place.def")
         missing = {item["master"] for item in design["components"].values()} - set(macros)
