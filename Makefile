@@ -119,6 +119,7 @@ $(eval $(call layout_stage,11_eco,flow/eco.tcl,10_route.odb))
 $(eval $(call layout_stage,12_final,flow/finish.tcl,11_eco.odb,DEF_OUT=$$(@D)/12_final.def NETLIST_OUT=$$(@D)/12_final.v))
 
 $(BUILD)/%/2_floorplan.inputs: flow/%/grid.tcl
+$(BUILD)/%/11_eco.inputs: tools/routed_repair.tcl
 
 # the top reads the routed slice's views in every step
 SLICE_VIEWS := $(BUILD)/ppu_slice/handoff/ppu_slice.lef $(foreach corner,ss tt ff,$(BUILD)/ppu_slice/handoff/ppu_slice_$(corner).lib)

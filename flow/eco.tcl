@@ -16,10 +16,14 @@ foreach {corner side margin} [list ss max 0 ss min 0 ff min 0] {
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $misses corners with a timing miss, $limits slew and load violations"
 
-# Slew and load misses are left to repair_timing's sizing: repair_design buffers hundreds of nets
-# here against crosstalk, which no limit asks for, and their new wires did not route cleanly.
+# Slew and load are repaired first. The layout tool's settings for this repair keep it to the limits,
+# because its own buffering against crosstalk took thousands of cells here that did not route cleanly.
 if {$misses || $limits} {
   global_route -start_incremental
+  if {[info exists ::env(ROUTED_REPAIR_SETTINGS)]} {
+    source $::env(ROUTED_REPAIR_SETTINGS)
+  }
+  repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

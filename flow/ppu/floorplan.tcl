@@ -69,7 +69,7 @@ foreach {pattern row} $swap_buffers {
   if {$inst eq ""} {
     error "floorplan: no swap buffer matches $pattern"
   }
-  set y [expr {$row eq "north" ? $middle : $middle - $swap_height}]
+  set y [expr {$row eq "north" ? $middle + $macro_gap / 2 : $middle - $macro_gap / 2 - $swap_height}]
   place_macro -macro_name [$inst getName] -location [list $axi_strip $y] -orientation R0
   $inst setPlacementStatus FIRM
 }
@@ -77,13 +77,13 @@ foreach {pattern row} $swap_buffers {
 # remap banks, bank 0 at the north
 set remap_height [expr {double([[$db findMaster $remap_macro] getHeight]) / $units}]
 set x [expr {$axi_strip + $swap_width + $remap_gap}]
-set y [expr {$middle + 2 * $remap_height}]
+set y [expr {$middle + 2 * ($remap_height + $macro_gap) + $macro_gap / 2}]
 foreach pattern $remap_banks {
   set inst [lindex [instances_of $block $remap_macro $pattern] 0]
   if {$inst eq ""} {
     error "floorplan: no remap bank matches $pattern"
   }
-  set y [expr {$y - $remap_height}]
+  set y [expr {$y - $remap_height - $macro_gap}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   $inst setPlacementStatus FIRM
 }
@@ -95,9 +95,7 @@ set boxes [dict create \
   north_west [list 0 $north $half $die_height] \
   north_east [list $half $north $band_width $die_height] \
   south_west [list 0 0 $half $link_depth] \
-  south_east [list $half 0 $band_width $link_depth] \
-  strip      [list 0 [expr {$middle - $swap_height}] $axi_strip [expr {$middle + $swap_height}]] \
-  middle     [list [expr {$axi_strip + $swap_width}] [expr {$middle - $remap_height}] $band_width [expr {$middle + $remap_height}]]]
+  south_east [list $half 0 $band_width $link_depth]]
 foreach {name patterns} $unit_regions {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[lmap value [dict get $boxes $name] {expr {round($value * $units)}}]
@@ -126,7 +124,7 @@ foreach channel $channels {
 
 # pins
 # Links A and B share the north edge above the band and C and D the south edge, AXI4 lies on the
-# west edge beside the swap buffers, and the rest enters at the mouth of the middle channel.
+# west edge beside the swap buffers, and the rest enters on the east edge at the mouths of the channels.
 proc ports_like {block patterns} {
   set names {}
   foreach bterm [$block getBTerms] {
@@ -146,9 +144,39 @@ foreach {edge patterns} $link_pins {
 }
 set_io_pin_constraint -pin_names [ports_like $block axi_*] \
   -region [format "left:%.3f-%.3f" [expr {$middle - $swap_height}] [expr {$middle + $swap_height}]]
-lassign [lindex $channels 1] channel_bottom channel_top
-set_io_pin_constraint -pin_names [ports_like $block $east_pins] \
-  -region [format "right:%.3f-%.3f" $channel_bottom $channel_top]
+
+# east pins by channel mouth
+lassign $channels north_channel middle_channel south_channel
+set mouth_ports [dict create north {} middle [ports_like $block $east_pins] south {}]
+foreach inst $slices {
+  set mouth [expr {[lindex [$inst getLocation] 1] > [lindex $middle_channel 0] * $units ? "north" : "south"}]
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        dict lappend mouth_ports $mouth [$bterm getName]
+      }
+    }
+  }
+}
+# The chains of a domain are cut from the band's south end northwards in the order of their numbers,
+# so the first half ends at the south mouth.
+dict for {domain chains} $scan_domains {
+  set count [llength $chains]
+  for {set index 0} {$index < $count} {incr index} {
+    if {$domain in $middle_scan_domains} {
+      set mouth middle
+    } else {
+      set mouth [expr {$index < $count / 2 ? "south" : "north"}]
+    }
+    set chain [lindex $chains $index]
+    dict lappend mouth_ports $mouth "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+foreach {mouth channel} [list north $north_channel middle $middle_channel south $south_channel] {
+  lassign $channel bottom top
+  set_io_pin_constraint -pin_names [dict get $mouth_ports $mouth] -region [format "right:%.3f-%.3f" $bottom $top]
+  puts "floorplan: [llength [dict get $mouth_ports $mouth]] pins at the mouth of the $mouth channel"
+}
 
 # taps and keep-outs
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
@@ -158,4 +186,22 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 source flow/$::env(LEVEL)/grid.tcl
 
 place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_along -min_distance 1 -min_distance_in_tracks
+
+# AXI4 pins spread over both swap buffers
+# Every data bit reaches both buffers, so place_pins packs the AXI4 pins where the buffers meet, and the
+# routes into the strip and the buffers' pin edge overflowed there. The pins keep the order that
+# place_pins gave them and are spread evenly over the height of the two buffers.
+set axi_pins {}
+foreach name [ports_like $block axi_*] {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  lappend axi_pins [list $name [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set step [expr {2 * $swap_height / [llength $axi_pins]}]
+set y [expr {$middle - $swap_height + $step / 2}]
+foreach pin [lsort -integer -index 2 $axi_pins] {
+  lassign $pin name layer
+  place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
+  set y [expr {$y + $step}]
+}
+puts [format "floorplan: %d AXI4 pins %.3f um apart" [llength $axi_pins] $step]
 save_stage

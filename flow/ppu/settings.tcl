@@ -24,20 +24,24 @@ set remap_macro fakeram_256x64
 set remap_banks {*g_bank?0?* *g_bank?1?* *g_bank?2?* *g_bank?3?*}
 set remap_gap 4.0
 set macro_halo 1.08
+# Stacked memories stand one row apart. Abutted, the lowest pin of the upper one lay 48 nm from the M4
+# blockage of the lower one, and the router left a spacing violation at every such pin.
+set macro_gap 0.27
 
 # unit regions
-# Each link's registers stay at the band's end below or above its pins, the AXI4 registers and copy
-# datapath in the strip beside the swap buffers, and the remap banks and both crossbars at mid-height
-# beside the bank column. The placer closes a region to all other cells, so each is kept to what its
-# unit needs, and planner, epoch control and registers fill the rest of the band.
+# Each link's registers stay at the band's end below or above its pins. The placer closes a region to
+# all other cells, so each is kept to what its unit needs.
+# Synthesis keeps unit names on registers alone, so a region holds a unit's registers but not its logic,
+# which the placer then piles up just outside the region. The remap banks, the crossbars and the AXI4
+# strip therefore have no region. With one, the crossbar logic overflowed the routes along the region's
+# edges, and the copy datapath's read multiplexers landed east of the swap buffers, which doubled the
+# wires across them. Their macros and pins keep these units in place.
 set link_depth 30.0
 set unit_regions {
   north_west {*g_link?0?.*}
   north_east {*g_link?1?.*}
   south_west {*g_link?2?.*}
   south_east {*g_link?3?.*}
-  strip      {u_axi.* u_swap.u_copy.*}
-  middle     {*g_bank?*.u_bank.* *u_sample_xbar.* *u_lookup_xbar.*}
 }
 
 # pins
@@ -47,7 +51,11 @@ set link_pins {
   top    {lnk_a_* lnk_b_*}
   bottom {lnk_c_* lnk_d_*}
 }
-set east_pins {clk rst_n reg_* scan_*}
+# The register port, clocks, resets and scan_en enter at the mouth of the middle channel. The scan
+# pins would crowd that mouth, so each slice's chains use the mouth of the outer channel beside it, and
+# the top's chains of a domain that is not listed here are split between the two outer mouths.
+set east_pins {clk rst_n reg_* scan_en}
+set middle_scan_domains {reg_clk}
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
