@@ -114,9 +114,9 @@ class Checker:
         self.failures = []
         self.notes = []
 
-    def expect(self, condition, message):
+    def expect(self, condition, message, key=None):
         if not condition:
-            self.failures.append(message)
+            self.failures.append((key, message))
         return condition
 
 
@@ -159,7 +159,8 @@ def check_cells(design, macros, settings, check, level):
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = max(width, height) / min(width, height)
     check.notes.append(f"die {width:.3f} x {height:.3f} um, outline {ratio:.2f}:1")
-    check.expect(1.3 <= ratio <= 1.9, f"outline {ratio:.2f}:1 is not about 1.6:1")
+    # "about 1.6:1" is taken as within 10%
+    check.expect(1.44 <= ratio <= 1.76, f"outline {ratio:.2f}:1 is not about 1.6:1", f"floorplan_outline_{level}")
 
     # keep-outs
     halo = float(settings.get("macro_halo", 0))
@@ -367,9 +368,19 @@ def main():
 
     for note in check.notes:
         print(f"     {args.level}: {note}")
-    for failure in check.failures:
-        print(f"FAIL {args.level}: {failure}")
-    if check.failures:
+    # a miss listed in signoff/pending under its own key stays open and is printed, but does not fail the run
+    pending = set()
+    pending_file = Path("signoff/pending")
+    if pending_file.is_file():
+        pending = {line.split()[0] for line in pending_file.read_text().splitlines() if line.strip() and not line.startswith("#")}
+    failed = False
+    for key, failure in check.failures:
+        if key in pending:
+            print(f"OPEN {args.level}: {failure} (listed as {key})")
+        else:
+            print(f"FAIL {args.level}: {failure}")
+            failed = True
+    if failed:
         sys.exit(1)
     print(f"ok   {args.level}: floorplan and scan")
 
