@@ -21,11 +21,11 @@ First review
    * - R2. Chiplet A has more lookups queued than its outbound queue holds and stops draining responses at FREEZE(P), while its FREEZE_ACK(P) waits behind the lookups. The request channel stays not ready, step 2 never ends and the bank stalls behind the notice.
      - Deadlock
      - Chiplets take every response and notice without waiting on their request channel and buffer the acknowledgements they owe. Two entries of each outbound queue are kept for notices.
-     - Top testbench, run busy_links. Swap protocol model.
+     - Top testbench, run swap_traffic. Swap protocol model.
    * - R3. Chiplet A issues a write to P, takes FREEZE(P) and acknowledges at once. The copy reads the line before the write lands, and the write is lost when the home moves.
      - Data loss
      - FREEZE_ACK also states that every access the chiplet issued to the page has completed.
-     - Top testbench, run inflight_writes.
+     - Top testbench, run swap_traffic.
    * - R4. A sample to row 8 enters at cycle 10 and writes back at 13. A sample to the other sub-bank follows at 11, then a gap, and a second sample to row 8 enters at 13. It reads the pair while it is written and is outside the forwarding window, so the first count is lost.
      - Wrong counts
      - A sub-bank is read only in cycles of one parity and written only in the other. The first fix, a one-cycle wait, was replaced by this one after case S1.
@@ -33,11 +33,11 @@ First review
    * - R5. After ``rst_n`` alone the sweep empties the table while the chiplets still hold translations, and the next first touch installs a second home. The AXI4 subordinate still owes read beats.
      - Invariant broken
      - ``rst_n`` also resets the chiplets' window translations and the subordinate's ARESETn.
-     - Top testbench, run core_reset. Top testbench, run resets.
+     - Top testbench, runs core_reset, register_reset and random_reset.
    * - R6. The links open after the sweep with window 0 and chiplet A installs a page. Software then sets window 5, and the same index in window 5 finds A's entry and maps onto A's frame.
      - Invariant broken
      - The links stay not ready until ``CTRL.ENABLE`` is set, and writes to ``WINDOW`` and ``FRAME_BASE`` are refused while it is set.
-     - Top testbench, run config_lock.
+     - Top testbench, run first_touch.
    * - R7. Chiplet C loses FREEZE(P). Step 2 waits forever, P and Q answer RSP_PENDING for good and every later batch is skipped.
      - Hang
      - ``ACK_TIMEOUT`` ends steps 2 and 5. After a step 2 timeout the old homes are kept without a copy. Acknowledgements are matched by link and page, and only while their step waits.
@@ -45,11 +45,11 @@ First review
    * - R8. P is listed in epoch N+1 with home 0 while batch N moves it to chiplet 2. The re-check finds home 2 and not pending, keeps the entry, and the swap copies the stale frame at chiplet 0.
      - Data loss
      - The re-check drops an entry whose table home differs from its listed home.
-     - Top testbench, run relist.
+     - Top testbench, run batches.
    * - R9. Against an ideal external clock, a link output register launching at 450 ps of insertion leaves -10 ps of its budget.
      - Target missed as written
      - None to the budgets. They count from the mean clock arrival at the port registers, because the neighbours on the clock root are balanced to the block's insertion delay. Constraining the links against an external clock with 600 ps of source latency was not adopted for that reason.
-     - Sign-off timing with the port checks, due in the first full pass.
+     - Sign-off timing of the top with the port checks.
    * - R10. A two-by-two slice cluster (280 x 180 um) with a 105 um band gives a 390 x 186 um die, 2.1:1, where the outlines must be about 1.6:1.
      - Target missed
      - The slices stand in one column beside a full-height band of about 94 um, which gives about 232 x 372 um.
@@ -57,7 +57,7 @@ First review
    * - R11. In the two-by-two cluster one 12 um channel carried every slice interface, the register port, scan and the clock trunk, about 450 to 515 nets for about 560 usable tracks.
      - Routing overflow likely
      - In the column every slice's pins face the band. Only the register port, scan, ``clk``, ``rst_n`` and the clock trunk use the middle channel, 198 nets.
-     - Global-route overflow map of the top, due in the first full pass.
+     - Global route of the top. The scan pins later moved to the outer channels (case L1).
    * - R12. The SRAM channels hold little logic, so 2,988 um2 of slice cells land in a central region of 4,630 um2, about 65 to 70% against 53% on average.
      - Margin
      - Utilization is cell area over the core outside the macros, the width is set from the post-CTS area once ``CANDIDATE_DEPTH`` is fixed, and the central density is read at the trial placement.
@@ -93,4 +93,20 @@ Second review
    * - S4. Clearing ENABLE let ``WINDOW`` and ``FRAME_BASE`` change while the table and a swap were live. Two pages could then share one frame, or a copy could be sent to another frame.
      - Invariant broken
      - Software can only set ENABLE, and only a core reset clears it.
-     - Top testbench, run config_lock.
+     - Top testbench, run first_touch.
+
+Layout review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 32 18
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1. All 198 east pins stood at the mouth of the middle channel. The global route of the top overflowed about 2,100 edges there, and the detour of one ``scan_out`` net added 45 fF and cost its path 86 ps.
+     - Misses a target
+     - The scan pins moved to the mouths of the two outer channels. The chains of ``u_slice0``, ``u_slice1`` and half of the top's chains leave at the north channel, and those of ``u_slice2``, ``u_slice3`` and the rest at the south channel. The register port, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n`` and ``scan_en`` stay at the middle channel.
+     - Global route of the top. Sign-off timing of the top.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Umatilla-PPU is handed to chip integration as the hard block ``ppu``, about 232 x 372 um (estimate), which contains four instances of the hardened partition ``ppu_slice``. Its ports, messages and registers are specified in "Umatilla-PPU interface", and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide. Neither the flow nor the hand-off has been run yet, so every figure below is planned or derived and is an estimate until the first full pass replaces it.
+Umatilla-PPU is handed to chip integration as the hard block ``ppu``, 232.9 x 372.6 um, which contains four instances of the hardened partition ``ppu_slice``. Its ports, messages and registers are specified in "Umatilla-PPU interface", and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide. Figures marked as planned are estimates. A figure that rests on the typical-only SRAM views is an estimate even where it is measured.
 
 Clocks
 ------
@@ -10,16 +10,16 @@ Clocks
 
 The port budgets of the links (555 ps), the AXI4 port (445 ps) and the register port (1.6 ns) count from the mean clock arrival at the block's port registers, not from the ``clk`` pin. The die-to-die adapters of links A to D and the NoC port of the AXI4 manager are on the same clock root as the block and must be balanced to its insertion delay at the port registers. The register requester drives and samples its port on ``reg_clk``.
 
-======================================================= ================== =====================================
+======================================================= ================== =============
 figure                                                  planned (estimate) measured
-======================================================= ================== =====================================
-``clk`` insertion delay to the port registers, mean, SS about 450 ps       **not yet measured, first full pass**
-``clk`` insertion delay to the port registers, mean, FF not planned        **not yet measured, first full pass**
-``clk`` insertion delay to any sink, maximum            600 ps at most     **not yet measured, first full pass**
-``clk`` skew over all sinks of the top and the slices   100 ps at most     **not yet measured, first full pass**
-======================================================= ================== =====================================
+======================================================= ================== =============
+``clk`` insertion delay to the port registers, mean, SS about 450 ps       not measured
+``clk`` insertion delay to any sink, maximum, SS        600 ps at most     404.6 ps
+``clk`` insertion delay to any sink, maximum, FF        not planned        243.5 ps
+``clk`` skew over all sinks of the top and the slices   100 ps at most     54.1 ps at SS
+======================================================= ================== =============
 
-The measured figures are entered in this table from the clock tree of the first full pass, and the neighbours are balanced to them.
+The measured figures are taken on the routed database at commit ``b850e2b`` by the project's flat clock check over all levels. That check reports the latest sink and the spread, so the mean arrival at the port registers lies below 404.6 ps at SS but has not been reported on its own. The neighbours are balanced to that mean arrival.
 
 Resets
 ------
@@ -53,21 +53,32 @@ ARQOS, AWQOS, ARREGION, AWREGION the system's values for ordinary memory
 Scan
 ----
 
-The block has ``SCAN_CHAINS`` = 57 chains on ``scan_in[56:0]`` and ``scan_out[56:0]``, with ``scan_en`` as the shift enable, all on the east edge. Eight chains run through each slice, 24 through the top's core domain and one through the register domain, with at most 400 flops in each. A chain stays within one clock domain.
+The block has ``SCAN_CHAINS`` = 57 chains on ``scan_in[56:0]`` and ``scan_out[56:0]``, with ``scan_en`` as the shift enable, all on the east edge. A chain stays within one clock domain and holds at most 400 flops.
+
+======== =============== =========== ===============
+bits     chains          clock       flops per chain
+======== =============== =========== ===============
+0 to 31  8 in each slice ``clk``     357 to 358
+32 to 55 24 in the top   ``clk``     at most 390
+56       1 in the top    ``reg_clk`` 81
+======== =============== =========== ===============
 
 The scan flops have only an inverted output, so every chain inverts once per flop. Patterns must take the polarity of each chain from the hand-off netlist, which also gives the flop order. Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens every clock gate, and ``rst_n`` and ``reg_rst_n`` held high. The scan ports are constrained at half the shift period. The synchronizers are not on any chain.
 
 Pins
 ----
 
-===== =============================================================== ==== ====================================================================
-edge  ports                                                           pins position
-===== =============================================================== ==== ====================================================================
-north ``lnk_a_*``, ``lnk_b_*``                                        136  above the north end of the west band
-south ``lnk_c_*``, ``lnk_d_*``                                        136  below the south end of the west band
-west  ``axi_*``                                                       624  beside the swap buffers at mid-height
-east  ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``clk``, ``rst_n``, scan 198  the 12 um mouth of the channel between ``u_slice1`` and ``u_slice2``
-===== =============================================================== ==== ====================================================================
+===== ====================================================================== ==== ======================================================================================================
+edge  ports                                                                  pins position
+===== ====================================================================== ==== ======================================================================================================
+north ``lnk_a_*``, ``lnk_b_*``                                               136  above the north end of the west band
+south ``lnk_c_*``, ``lnk_d_*``                                               136  below the south end of the west band
+west  ``axi_*``                                                              624  beside the swap buffers at mid-height
+east  ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``clk``, ``rst_n``, ``scan_en`` 84   mouth of the channel between ``u_slice1`` and ``u_slice2``
+east  ``scan_in``, ``scan_out``                                              114  mouths of the channels between ``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and ``u_slice3``
+===== ====================================================================== ==== ======================================================================================================
+
+The chains of ``u_slice0``, ``u_slice1`` and half of the top's chains leave at the northern of the two scan mouths, and the rest at the southern.
 
 The exact positions are in the block's LEF.
 
@@ -76,12 +87,12 @@ Layers and power
 
 The block routes signals on M1 to M7 and uses M8 and M9 for power alone, with its supply pins on M9. Nothing of the chip may be routed over it. Inside, the slices use M1 to M6 and have their supply pins on M6, where the top's grid meets them.
 
-The static IR-drop limit of 3% a rail counts from the block's supply pins. It is split into 2% in the top and 1% in each slice, so the chip grid's drop up to the pins is outside it. The SRAMs are planned at 84 mW in all (38 macros, estimate). Standard-cell power follows from the activity of the sustained workload runs and is stated with the first full pass.
+The static IR-drop limit of 3% a rail counts from the block's supply pins. It is split into 2% in the top and 1% in each slice, so the chip grid's drop up to the pins is outside it. The SRAMs are planned at 84 mW in all (38 macros, estimate). At sign-off a slice draws 25.8 mW, of which its SRAMs take 20.5 mW, and its static IR drop is 0.46% (estimates). The figures of the whole block follow from the top's sign-off.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from their routed databases, into ``build/ppu/handoff/`` and ``build/ppu_slice/handoff/``. None has been built yet.
+``make handoff`` builds the views of both levels from their routed databases, into ``build/ppu/handoff/`` and ``build/ppu_slice/handoff/``. The views of the top are built from its routed database at commit ``b850e2b``.
 
 ======= ===========================================================
 view    content, for ``ppu`` and for ``ppu_slice``

@@ -3,7 +3,7 @@ Umatilla-PPU models
 
 The page placement unit has one reference model in Python and two Murphi models of its protocol. The reference model gives the expected outcome of every transaction at the ports and registers, as the interface specification defines it, and is the checker of the top testbench. The Murphi models check, by exhaustive search, the two places where requests meet on shared state: the messages between the remap table and the chiplets during a swap, and the remap bank pipeline cycle by cycle.
 
-``make model`` runs the reference model's unit tests, both Murphi models and a broken variant of each model rule, and fails on any error or when rumur is not installed. It runs outside CI and takes a little over five minutes on two threads. The verifiers, logs and broken variants are placed in ``build/model``.
+``make model`` runs the reference model's unit tests, both Murphi models and a broken variant of each model rule, and fails on any error or when rumur is not installed. It runs outside CI and takes about five minutes on two threads. The verifiers, logs and broken variants are placed in ``build/model``.
 
 Reference model
 ---------------
@@ -64,15 +64,15 @@ bank_early_notice      notices leave from cycle 1                   home respons
 Counterexamples
 ---------------
 
-Late FREEZE_ACK counted for the next swap. Both waits of the first swap of P and Q time out before the chiplets' FREEZE_ACKs arrive, and the swap ends with the old homes. Without the owed debt the second swap of the pair starts at once, and the late acknowledgements of the first swap are counted for it. The copy runs and P's new home is sent while chiplet 1 still takes the first swap's HOME with the old home, so the two chiplets translate P to different homes. With the ownership checks removed, the same variant loses a write instead: chiplet 0 writes P through the first swap's HOME after the second swap's copy. The owed debt prevents both. This becomes top testbench, run ``late_freeze_ack``: hold one chiplet's FREEZE_ACK past ``ACK_TIMEOUT`` while it writes the page, release it during the next epoch's batch, and check that no swap starts until it arrives, that it is not counted in ``STRAY_ACKS``, and that the write is in the page's frame.
+Late FREEZE_ACK counted for the next swap. Both waits of the first swap of P and Q time out before the chiplets' FREEZE_ACKs arrive, and the swap ends with the old homes. Without the owed debt the second swap of the pair starts at once, and the late acknowledgements of the first swap are counted for it. The copy runs and P's new home is sent while chiplet 1 still takes the first swap's HOME with the old home, so the two chiplets translate P to different homes. With the ownership checks removed, the same variant loses a write instead: chiplet 0 writes P through the first swap's HOME after the second swap's copy. The owed debt prevents both. Top testbench, run ``acks``, covers this case with a FREEZE_ACK that arrives after its timeout while the chiplet has a write to the page in flight.
 
-Two acknowledgement entries deadlock. The freeze step times out before chiplet 1 has taken FREEZE(P) and FREEZE(Q), so both HOME notices are already queued behind them. Chiplet 1 then owes both FREEZE_ACKs and its buffer is full. A LOOKUP sits at the head of its request channel and waits for response room, which the two HOME notices hold. Chiplet 1 cannot take HOME(P) without a free entry, and the table cannot take the LOOKUP that blocks the acknowledgements. Four entries let the chiplet take both HOME notices, and the link drains. This becomes top testbench, run ``freeze_timeout_backpressure``: a chiplet that delays its FREEZE_ACKs past the timeout while it keeps lookups queued, checked for progress.
+Two acknowledgement entries deadlock. The freeze step times out before chiplet 1 has taken FREEZE(P) and FREEZE(Q), so both HOME notices are already queued behind them. Chiplet 1 then owes both FREEZE_ACKs and its buffer is full. A LOOKUP sits at the head of its request channel and waits for response room, which the two HOME notices hold. Chiplet 1 cannot take HOME(P) without a free entry, and the table cannot take the LOOKUP that blocks the acknowledgements. Four entries let the chiplet take both HOME notices, and the link drains. Top testbench, run ``acks``, covers this case with a chiplet that owes four acknowledgements and one that holds its notices.
 
-Read in the write cycle. Link B first-touches P, and the pending mark of P is accepted in the cycle in which B's install is written. It reads the word without the install and would write it back with P not placed, so the next first touch installs a second home. This becomes top testbench, run ``install_then_mark``: a swap that marks a page pending in each of the four cycles after its first touch, and lookups of other entries of the same word in those cycles.
+Read in the write cycle. Link B first-touches P, and the pending mark of P is accepted in the cycle in which B's install is written. It reads the word without the install and would write it back with P not placed, so the next first touch installs a second home. Top testbench, run ``bank_races``, covers this case with a pending mark that follows a first-touch install.
 
-No forwarding. Link B's lookup of P and link A's lookup of P are accepted one cycle apart. A's decision reads the word before B's install is written and installs A as well (R1). This becomes top testbench, run ``first_touch_race``: two links first-touch one page at distances 0 to 4 cycles, and both must get the installer's home.
+No forwarding. Link B's lookup of P and link A's lookup of P are accepted one cycle apart. A's decision reads the word before B's install is written and installs A as well (R1). Top testbench, run ``first_touch``, covers this case. Several links first-touch one page at distances 0 to 4 cycles, and all must get the installer's home.
 
-Notice from an earlier stage. Link B's lookup of P is followed one cycle later by the pending mark. The FREEZE leaves the bank in the same cycle as B's response and goes ahead of it, so B receives RSP_HOME after FREEZE. This becomes top testbench, run ``lookup_at_freeze``: lookups of a page in each of the four cycles around its pending mark, checked for the order of response and FREEZE on every link.
+Notice from an earlier stage. Link B's lookup of P is followed one cycle later by the pending mark. The FREEZE leaves the bank in the same cycle as B's response and goes ahead of it, so B receives RSP_HOME after FREEZE. Top testbench, run ``bank_races``, covers this case with lookups of a page at its pending mark.
 
 Rules the specification must state
 ----------------------------------

@@ -1,9 +1,9 @@
 Umatilla-PPU specification
 ==========================
 
-Umatilla-PPU is the page placement unit on the base die of a four-chiplet GPU. It counts sampled accesses to a migratable window of 16,384 pages of 64 KB, finds the pages that a remote chiplet uses more than their home chiplet does, and exchanges them in pairwise swaps. It also keeps the remap table that gives every window page its home, answers home lookups from the four chiplets and installs a home at first touch. The block is implemented on ASAP7 at 900 MHz with 38 SRAM macros and about 113,000 placed cells.
+Umatilla-PPU is the page placement unit on the base die of a four-chiplet GPU. It counts sampled accesses to a migratable window of 16,384 pages of 64 KB, finds the pages that a remote chiplet uses more than their home chiplet does, and exchanges them in pairwise swaps. It also keeps the remap table that gives every window page its home, answers home lookups from the four chiplets and installs a home at first touch. The block is implemented on ASAP7 at 900 MHz with 38 SRAM macros.
 
-What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. Neither the flow nor the testbenches have been run on the design yet. Every size, delay and power figure below is planned or derived and is an estimate, and a figure that rests on the typical-only SRAM views stays an estimate after layout.
+What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. Figures marked as planned or derived date from before synthesis and are estimates. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
 
 One-home invariant
 ------------------
@@ -19,14 +19,14 @@ No chiplet may ever see a page with two homes. The design keeps this invariant b
 Levels, clocks and modes
 ------------------------
 
-========= ============= ===================== ============================================================
-level     module        instances             planned size
-========= ============= ===================== ============================================================
-top       ``ppu``       1                     about 17,000 cells of its own, 4 remap SRAMs, 2 swap buffers
-partition ``ppu_slice`` 4 (``u_slice0`` to 3) about 24,000 cells, 8 counter SRAMs
-========= ============= ===================== ============================================================
+========= ============= ===================== ======================= ============================================= =======================
+level     module        instances             planned cells           built cells                                   SRAMs
+========= ============= ===================== ======================= ============================================= =======================
+top       ``ppu``       1                     about 17,000 of its own 22,140 of its own at synthesis, 31,622 placed 4 remap, 2 swap buffers
+partition ``ppu_slice`` 4 (``u_slice0`` to 3) about 24,000            12,961 at synthesis                           8 counter
+========= ============= ===================== ======================= ============================================= =======================
 
-The slice is hardened once and placed four times. The top instantiates it without parameter overrides. The depth of the candidate list moves the size of the slice more than anything else. It is the package parameter ``CANDIDATE_DEPTH``, planned at 32 and set between 16 and 48 after the first synthesis to bring the slice nearest 24,000 cells. The top's batch store holds four times that depth. Unique logic is then about 41,000 cells and the placed total about 113,000 (estimates).
+The slice is hardened once and placed four times. The top instantiates it without parameter overrides. The depth of the candidate list moves the size of the slice more than anything else. It is the package parameter ``CANDIDATE_DEPTH``, which may lie between 16 and 48 and is chosen to bring the slice nearest 24,000 cells. A trial synthesis gave 7,442 cells at a depth of 16 and 12,028 at 48, so the depth is 48. The top's batch store holds four times that depth, 192 entries, and is clock-gated. The slice is therefore about half its planned size, which sets its outline ("Floorplan").
 
 =========== ======== ========= =====================================================
 clock       ``func`` ``shift`` drives
@@ -109,7 +109,7 @@ Majority test and candidate list
 
 In cycle 3 the slice sums the page's four updated counts into ``T`` and looks for the chiplet whose count ``c`` satisfies ``2c > T`` and ``c > THRESHOLD``. At most one chiplet can pass. If one passes and it is not the home named by the sample, the page is listed in cycle 4 with that chiplet as target and ``c`` as key. Otherwise the page is removed from the list if it is there. Counts only rise within an epoch, and a chiplet that takes the majority from another must hold more than the other's count, so the key of a listed page only rises.
 
-The candidate list holds ``CANDIDATE_DEPTH`` entries of 24 bits {slice page, home, target, key}, 768 flops at the planned depth. Every entry compares its page and its key with the operation in parallel, and the entries between the old and the new position shift by one in the same cycle. The ordering, eviction and refusal rules are those of "Umatilla-PPU interface, Slices and counting". The ``evt_*`` strobes report updates, new entries and drops to the top's counters.
+The candidate list holds ``CANDIDATE_DEPTH`` entries of 24 bits {slice page, home, target, key}, 1,152 flops at the depth of 48. Every entry compares its page and its key with the operation in parallel, and the entries between the old and the new position shift by one in the same cycle. The ordering, eviction and refusal rules are those of "Umatilla-PPU interface, Slices and counting". The ``evt_*`` strobes report updates, new entries and drops to the top's counters.
 
 Epoch end
 ~~~~~~~~~
@@ -230,97 +230,130 @@ Floorplan
 Slice
 ~~~~~
 
-The core height is two SRAM heights, 2 x 42.0 = 84 um. Utilization is standard-cell area over the core area outside the macros, and the width follows from 53% of it.
+The core is 312 rows high (84.24 um), which holds two SRAM heights of 42.0 um. Utilization is standard-cell area over the core area outside the macros, and the width follows from 53% of it. The cell area is the synthesized area grown by 18% for scan flops, tap cells and repair, and the width is rounded up to a whole placement step. A 1.08 um pin strip on the west edge lies outside the core.
 
-============================== =================================================
-item                           derivation (estimate)
-============================== =================================================
-macro area                     8 x 16.72 x 42.0 = 5,618 um2
-cell area, 24,000 cells        about 2,990 um2
-core outside the macros at 53% 2,990 / 0.53 = about 5,640 um2
-core area                      about 11,260 um2
-core width                     11,260 / 84 = about 134 um, 1.6:1
-central region                 134 - 2 x (6 + 2 x 16.72) = 55 um wide, 4,630 um2
-============================== =================================================
+============================== ====================================== ===============================
+item                           planned (estimate)                     built
+============================== ====================================== ===============================
+cells                          24,000                                 12,961 at synthesis
+cell area                      about 2,990 um2                        2,199 um2
+core outside the macros at 53% 2,990 / 0.53 = about 5,640 um2         2,199 / 0.53 = 4,149 um2
+macro area                     8 x 16.72 x 42.0 = 5,618 um2           5,618 um2
+core width                     11,260 / 84 = about 134 um             116.2 um
+die                            about 134 x 84 um, 1.6:1               117.288 x 84.24 um, 1.39:1
+central region                 134 - 2 x (6 + 2 x 16.72) = 55 um wide about 37 um wide, 3,140 um2 (derived)
+============================== ====================================== ===============================
 
-The final width is set from the post-CTS cell area once ``CANDIDATE_DEPTH`` is fixed. The eight SRAMs form a group of four at the west edge and a group of four at the east edge, each two columns of two, flush with the north and south core edges so that no short rows remain. Sub-bank 0 is the west group and sub-bank 1 the east group. In each group the inner column faces the central region, and the outer column faces a channel of about 6 um at the core edge whose wires rise to M5 and M6 over the inner column. The west group therefore has its outer column in R0 and its inner column in MY, and the east group the reverse. The read registers, the forwarding datapath, the epoch-valid vector and the candidate list are placed in the central region.
+The outline misses the target of about 1.6:1. The slice has about half the planned cells, and its width follows from the 53% rule, so it is narrower than planned. The eight SRAMs form a group of four at the west edge and a group of four at the east edge, each two columns of two, flush with the north and south core edges so that no short rows remain. Sub-bank 0 is the west group and sub-bank 1 the east group. In each group the inner column faces the central region, and the outer column faces a channel of about 6 um at the core edge whose wires rise to M5 and M6 over the inner column. The west group therefore has its outer column in R0 and its inner column in MY, and the east group the reverse. The read registers, the forwarding datapath, the epoch-valid vector and the candidate list are placed in the central region.
 
-All 125 slice pins are on the west edge, which faces the top logic, and reach the central region on M5 and M6 over the west group. Nearly all cells land in the central region, where 2,990 um2 in 4,630 um2 gives a local density of about 65 to 70% (estimate). Routability is therefore judged on the local density at the trial placement, not on the average.
+All 125 slice pins are on the west edge, which faces the top logic, and reach the central region on M5 and M6 over the west group. Nearly all cells land in the central region, where 2,199 um2 in about 3,140 um2 gives a local density of about 70% (derived). Routability is therefore judged on the local density at the trial placement, not on the average.
 
 Top
 ~~~
 
 The four slices stand in one column on the east side, ``u_slice0`` at the north, all in R0 with their pins facing west. A band runs the full height on the west and holds all top logic, so every slice faces it directly and no slice interface runs through a channel.
 
-================================ =============================================================
-item                             derivation (estimate)
-================================ =============================================================
-die height                       4 x 84 + 3 x 12 = 372 um
-die width at 1.6:1               372 / 1.6 = about 232 um
-band width                       232 - 134 - 4 um of separation = about 94 um
-band area outside its six macros 94 x 372 - 2 x 33.25 x 84 - 4 x 16.72 x 42 = about 26,600 um2
-top cell area, 17,000 cells      about 2,100 um2, 8% of that area
-================================ =============================================================
+================================ =============================================== ===========================================
+item                             planned (estimate)                              built
+================================ =============================================== ===========================================
+die height                       4 x 84 + 3 x 12 = 372 um                        4 x 84.24 + 3 x 11.88 = 372.6 um
+die width                        372 / 1.6 = about 232 um                        232.9 um, 1.60:1
+band width                       232 - 134 - 4 um of separation = about 94 um    372.6 / 1.6 - 117.3 = 115.6 um
+slice channels                   12 um                                           11.82 to 11.89 um
+band area outside its six macros about 26,600 um2                                about 34,700 um2
+top cells of its own             17,000, about 2,100 um2                         22,140 at synthesis, 31,622 placed
+================================ =============================================== ===========================================
 
-The band is sized by the outline, not by its cell area. Its low density leaves room for the 256-bit swap datapath, the repeaters on the link paths and the hold delay cells at the SRAM pins. A cluster of two by two slices with a 105 um band would give 390 x 186 um, 2.1:1, and would route every slice interface through one channel.
+The band is as wide as the 1.6:1 outline leaves beside the slices. It was widened from the planned 94 um to keep that outline with the narrower slices. The band is sized by the outline, not by its cell area. Its low density leaves room for the 256-bit swap datapath, the repeaters on the link paths and the hold delay cells at the SRAM pins. A cluster of two by two slices with a 105 um band would give 390 x 186 um, 2.1:1, and would route every slice interface through one channel.
 
 From the west edge the band holds a strip for the AXI4 registers and the copy datapath, the two swap buffers stacked at mid-height in R0 with their pins facing that strip, and then a logic column. The four remap banks and both crossbars sit at mid-height in the logic column. The units of links A and B are at the north end below their pins, and those of C and D at the south end. The planner, the batch store, the epoch control and the register file fill the rest of the column.
 
-The middle channel, between ``u_slice1`` and ``u_slice2``, carries the register port (81 nets), ``clk``, ``rst_n`` and scan (115 nets) from the east edge to the band, 198 nets against about 560 usable tracks, and the clock trunk. The two outer channels carry no signal nets. The east pins occupy the 12 um mouth of the middle channel on M4 and M6, 198 pins on about 430 tracks. The pin edges are listed in "Integration notes, Pins".
+The middle channel, between ``u_slice1`` and ``u_slice2``, carries the clock trunk and brings the register port, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n`` and ``scan_en`` from the east edge to the band. The scan inputs and outputs use the two outer channels. The chains of ``u_slice0`` and ``u_slice1`` and half of the top's chains pass through the north channel, between ``u_slice0`` and ``u_slice1``, and the chains of ``u_slice2``, ``u_slice3`` and the rest of the top's through the south channel. The east pins stand on M4 and M6 at the mouth of their channel. The plan put all 198 east pins at the middle mouth, where the top's global route overflowed ("Design review, Layout review"). The pin edges are listed in "Integration notes, Pins".
 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-Slices route and strap on M1 to M6 and have their supply pins on M6. The top routes signals on M1 to M7, crosses the slices only on M7, and uses M8 and M9 for power alone. The static IR-drop limit of 3% a rail is split into 1% inside a slice and 2% at the top, because the drops of the two levels add. The power plan takes 2 mW for each 256x64 and 6 mW for each 256x256 macro, 16 mW in each slice and 20 mW in the band (84 mW of SRAM in all). Standard-cell power is taken from the activity of the sustained workload runs.
+Slices route and strap on M1 to M6 and have their supply pins on M6. The top routes signals on M1 to M7, crosses the slices only on M7, and uses M8 and M9 for power alone. The static IR-drop limit of 3% a rail is split into 1% inside a slice and 2% at the top, because the drops of the two levels add. The power plan takes 2 mW for each 256x64 and 6 mW for each 256x256 macro, 16 mW in each slice and 20 mW in the band (84 mW of SRAM in all). Standard-cell power is taken from the activity of the sustained workload runs. At sign-off a slice draws 25.8 mW, of which its SRAMs take 20.5 mW, and its static IR drop is 0.46% (estimates).
 
 Clock
 -----
 
 Insertion delay is at most 600 ps and skew at most 100 ps from the ``clk`` pin to every flop and SRAM clock pin, in the top and in all four slices. SRAM clock pins are sinks of the same tree as the flops.
 
-The slice tree is built at the slice level, to about 250 ps from the slice clock pin to its sinks. At the top the trunk runs from the ``clk`` pin on the east edge along the middle channel, about 140 um, to a vertical spine on the band's east side. The spine taps the four slice clock pins and feeds the band's tree for the top flops and the six top SRAMs. The far slices (``u_slice0``, ``u_slice3``) are about 144 um from the middle channel and the near slices (``u_slice1``, ``u_slice2``) about 48 um, so the near taps are delayed to match the far ones. The top balances each slice pin about 250 ps ahead of its own flops. The planned insertion is about 200 ps in the top and 250 ps in the slice, 450 ps in all and 150 ps under the cap (estimate). Port registers are clocked near the mean arrival.
+The slice tree is built at the slice level. At the top the trunk runs from the ``clk`` pin on the east edge along the middle channel, about 140 um, to a vertical spine on the band's east side. The spine taps the four slice clock pins and feeds the band's tree for the top flops and the six top SRAMs. The far slices (``u_slice0``, ``u_slice3``) are about 144 um from the middle channel and the near slices (``u_slice1``, ``u_slice2``) about 48 um, so the near taps are delayed to match the far ones. The top balances each slice pin ahead of its own flops by the slice's insertion delay. Port registers are clocked near the mean arrival.
 
-Insertion and skew are measured by the project's own script on the flat timing of all levels.
+Insertion and skew over all levels are measured by the project's own script on the flat timing of the routed hand-off views.
+
+============================== ======================================= =========
+figure                         planned (estimate)                      measured
+============================== ======================================= =========
+slice tree insertion at SS     about 250 ps                            136 ps
+slice tree skew                                                        11.8 ps
+insertion at SS, all levels    about 200 + 250 = 450 ps                404.6 ps
+insertion at FF, all levels                                            243.5 ps
+skew at SS, all levels         100 ps at most                          54.1 ps
+============================== ======================================= =========
 
 Test
 ----
 
-Scan uses mux-D flops (SDFH). They have only an inverted output, so the chains invert. A chain stays within one clock domain and holds at most 400 flops. ``ppu_pkg`` sets 8 chains per slice, 24 for the top's core domain and 1 for the register domain, 57 in all. A slice holds 1,024 epoch-valid and 768 list flops besides its pipeline, well within the 3,200 that its eight chains can hold.
+Scan uses mux-D flops (SDFH). They have only an inverted output, so the chains invert. A chain stays within one clock domain and holds at most 400 flops. A slice holds 1,024 epoch-valid and 1,152 list flops besides its pipeline, well within the 3,200 that its eight chains can hold.
 
-Each slice declares its chain ports in the RTL, where they are tied off, and layout stitches the chains by location. The top brings every chain to ``scan_in`` and ``scan_out`` on the east edge. Synchronizers are kept off the chains. Clock gates are ASAP7 ICG cells behind ``ppu_clock_gate``, with ``scan_en`` on their test enable.
+Each slice declares its chain ports in the RTL, where they are tied off, and layout stitches the chains by location. The top brings every chain to ``scan_in`` and ``scan_out`` on the east edge. ``ppu_pkg`` sets ``SCAN_CHAINS`` to 57.
+
+======== =============== =========== ===============
+bits     chains          clock       flops per chain
+======== =============== =========== ===============
+0 to 31  8 in each slice ``clk``     357 to 358
+32 to 55 24 in the top   ``clk``     at most 390
+56       1 in the top    ``reg_clk`` 81
+======== =============== =========== ===============
+
+Synchronizers are kept off the chains. Clock gates are ASAP7 ICG cells behind ``ppu_clock_gate``, with ``scan_en`` on their test enable.
 
 Verification
 ------------
 
 A Python reference model of the slice and the top is written from this document and the interface specification before the RTL. It gives the expected counts, lists, batches, pairs and table contents that both testbenches check against.
 
-The swap protocol and the remap bank pipeline are model-checked in Murphi before their RTL, at the smallest size at which requests collide. The swap protocol model holds the messages between the table and the chiplets, with bounded queues, lost and late acknowledgements and timeouts. Any message that a state does not expect is an error. The remap bank model steps one bank cycle by cycle with its write slot and the single forwarding path of this document, and no other stall or bypass. Both check ownership, data, order and deadlock. ``make model`` runs them outside CI. Neither model has been run yet. Each counterexample becomes a testbench run, and findings and the choices they force are entered in this section.
+The swap protocol and the remap bank pipeline are model-checked in Murphi before their RTL, at the smallest size at which requests collide. The swap protocol model holds the messages between the table and the chiplets, with bounded queues, lost and late acknowledgements and timeouts. Any message that a state does not expect is an error. The remap bank model steps one bank cycle by cycle with its write slot and the single forwarding path of this document, and no other stall or bypass. Both check ownership, data, order and deadlock. ``make model`` runs them outside CI in about five minutes. Both models find no error with the rules of the interface specification.
+
+============= ========== =====
+model         states     time
+============= ========== =====
+swap protocol 4,868,247  171 s
+remap bank    274,101    16 s
+============= ========== =====
+
+Each counterexample of a broken variant is covered by a testbench run, as "Umatilla-PPU models, Counterexamples" lists.
 
 The slice has its own testbench. The top testbench is written from the interface specification alone, independently of the RTL. It models four chiplets that keep translations and checks the one-home invariant in every cycle. Its AXI4 memory returns the first read beat after 32 cycles, takes one beat a cycle, answers a write 8 cycles after its last beat and gives an error response on request.
 
-========= =================== ==========================================================================================================
-testbench run                 content
-========= =================== ==========================================================================================================
-slice     ``workload``        sustained samples, alternating and on one sub-bank, for the figures and for power
-slice     ``same_row``        samples to one row at spacings 1 to 5, with gaps and counter reads mixed in
-slice     ``gap``             alternating samples with gaps of either parity, throughput after each gap
-slice     ``saturate``        counters driven to 255, majority test at saturation
-slice     ``full_list``       more candidates than entries, equal keys, eviction and refusal
-slice     ``epoch``           epoch ends with and without discard, counts read as zero afterwards
-slice     ``reset``           reset in mid-traffic, first sample after release
-slice     ``random``          random samples and counter reads against the reference model
-top       ``workload``        sustained sampling and lookups on four links with swaps, for the figures and for power
-top       ``first_touch``     one page first touched from several links at distances 0 to 4 cycles
-top       ``busy_links``      chiplets with many lookups queued during swaps
-top       ``inflight_writes`` chiplet writes in flight at FREEZE, every acknowledged write found in the final frame
-top       ``core_reset``      core reset alone in mid-traffic and mid-copy, chiplet and memory models reset with it
-top       ``config_lock``     ``WINDOW`` and ``FRAME_BASE`` writes while enabled, attempts to clear ENABLE
-top       ``acks``            dropped, late, duplicated and unexpected acknowledgements, timeouts, four owed
-top       ``relist``          a page listed again during the batch that moves it
-top       ``epoch_overlap``   epoch ends while a batch runs
-top       ``axi_error``       read and write error responses during a copy
-top       ``resets``          each reset alone and together at minimum length, from random states, in every cycle of a register transfer
-========= =================== ==========================================================================================================
+========= ================== =======================================================================================================================================================
+testbench run                content
+========= ================== =======================================================================================================================================================
+slice     ``workload``       sustained samples, alternating and on one sub-bank, for the figures and for power
+slice     ``same_row``       samples to one row at spacings 1 to 5, with gaps and counter reads mixed in
+slice     ``gap``            alternating samples with gaps of either parity, throughput after each gap
+slice     ``saturate``       counters driven to 255, majority test at saturation
+slice     ``full_list``      more candidates than entries, equal keys, eviction and refusal
+slice     ``epoch``          epoch ends with and without discard, counts read as zero afterwards
+slice     ``reset``          reset in mid-traffic, first sample after release
+slice     ``reads``          counter reads mixed with samples, sample rate under back-to-back reads
+slice     ``turns``          samples on one sub-bank and counter reads on the other, offered together
+slice     ``random``         random samples and counter reads against the reference model, seeds 1 and 2
+top       ``workload``       sustained sampling and lookups on four links with swaps, for the figures and for power
+top       ``first_touch``    one page first touched from several links at distances 0 to 4 cycles, ``WINDOW`` and ``FRAME_BASE`` writes while enabled, attempts to clear ENABLE
+top       ``swap_traffic``   lookups queued at FREEZE, chiplet writes in flight at FREEZE, AXI4 ready stalls
+top       ``acks``           dropped, late, duplicated and unexpected acknowledgements, a late FREEZE_ACK after a timeout with a write in flight, a chiplet owing four, held notices
+top       ``batches``        a page listed again during the batch that moves it, an epoch end during a batch, full lists, a ``THRESHOLD`` change
+top       ``axi_error``      read and write error responses during a copy
+top       ``core_reset``     core reset alone in mid-traffic and mid-copy, chiplet and memory models reset with it
+top       ``register_reset`` each reset alone and both together, at 16 ns, at 36 offsets across a register transfer
+top       ``random_reset``   resets from a random start state, two seeds
+top       ``candidates``     a walk over the counter addresses, equal keys, ``TABLE`` reads during a batch
+top       ``bank_races``     a pending mark after a first-touch install, lookups at a pending mark, a table read during the sweep
+========= ================== =======================================================================================================================================================
 
 Each ``workload`` run prints the figures below and writes the activity for power.
 
@@ -335,3 +368,20 @@ figure                          testbench meaning                               
 =============================== ========= ======================================================================= =============
 
 The project's own scripts add a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, flat timing across the levels with the insertion and skew figures, and a check of the placed design against the floorplan and scan rules of this document.
+
+Sign-off
+~~~~~~~~
+
+The SRAM paths of every timing figure below are estimates.
+
+===================== ============================ ============================
+figure                ``ppu_slice`` at ``a0634bb`` ``ppu`` at ``b850e2b``
+===================== ============================ ============================
+setup slack at SS     +78.7 ps                     +79.9 ps
+hold slack at FF      +10.0 ps                     +8.4 ps
+static IR drop        0.46%, limit 1%
+power                 25.8 mW, SRAMs 20.5 mW
+result                SIGNOFF PASS
+===================== ============================ ============================
+
+The slice passed its whole sign-off. The routed top passes the slack, electrical, clock and routing checks of sign-off, with no router markers. Its whole sign-off run was still in progress when this document was revised.
