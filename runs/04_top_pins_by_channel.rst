@@ -1,0 +1,17 @@
+Run 4: scan pins at the outer channels
+======================================
+
+The cause in run 3 was the pin count at one channel mouth, not a setting, so the floorplan was changed (commit b850e2b). Each slice's scan chains now leave through the channel beside it: slices 0 and 1 and half of the top's own chains at the mouth of the north channel, slices 2 and 3 and the other half at the south. The register port, clocks, resets and ``scan_en`` stay at the middle mouth as planned. The layout tool's noise buffering was also kept off in the repairs on the routed database, because on the routed top it added 3,754 cells where the slew limit needed 10.
+
+==================================== ================= =================
+figure                               run 3             run 4
+==================================== ================= =================
+global-route overflow                about 2,100 edges 16 after reroute
+router markers                       4                 0
+setup at SS, flow                    -113.4 ps         +43.4 ps
+setup at SS, sign-off                -85.8 ps          +79.9 ps
+hold at FF, sign-off                 +10.6 ps          +8.4 ps
+slew violations at SS                29                0
+==================================== ================= =================
+
+Sign-off's ``slack``, ``electrical``, ``clocks`` and ``routing`` checks pass on this layout. The project's flat timing was not run on it, because its hand-off views would have to be rebuilt first.
