@@ -14,4 +14,4 @@ hold at FF, sign-off                 +10.6 ps          +8.4 ps
 slew violations at SS                29                0
 ==================================== ================= =================
 
-Sign-off's ``slack``, ``electrical``, ``clocks`` and ``routing`` checks pass on this layout. The project's flat timing was not run on it, because its hand-off views would have to be rebuilt first.
+Sign-off's ``slack``, ``electrical``, ``clocks`` and ``routing`` checks pass on this layout. The project's own checks, run with the top's netlist and parasitics written from this routed database, give flat setup +53.2 ps at SS in functional mode (-116.4 ps before) and +524.7 ps in shift mode, hold +10.0 ps at FF, clock insertion 407.2 ps and skew 62.2 ps at SS over 20,843 sinks, and pass the four-state and scan shift runs.
