@@ -108,5 +108,13 @@ Layout review
      - Covered by
    * - L1. All 198 east pins stood at the mouth of the middle channel. The global route of the top overflowed about 2,100 edges there, and the detour of one ``scan_out`` net added 45 fF and cost its path 86 ps.
      - Misses a target
-     - The scan pins moved to the mouths of the two outer channels. The chains of ``u_slice0``, ``u_slice1`` and half of the top's chains leave at the north channel, and those of ``u_slice2``, ``u_slice3`` and the rest at the south channel. The register port, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n`` and ``scan_en`` stay at the middle channel.
+     - The scan pins moved to the mouths of the two outer channels. The chains of ``u_slice0``, ``u_slice1`` and half of the top's chains leave at the north channel, and those of ``u_slice2``, ``u_slice3`` and the rest at the south channel. The register port, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_en`` and the ``reg_clk`` chain stay at the middle channel.
      - Global route of the top. Sign-off timing of the top.
+   * - L2. With the pins moved, placement regions for the AXI4 strip and the bank area still left 930 to 1,191 tracks of overflow, because only a unit's registers were held inside a region and its other logic piled up at the region's edge. The copy datapath's read multiplexers landed east of the swap buffers, so 512 read-data nets crossed the buffers twice.
+     - Misses a target
+     - Those two regions were removed, and the AXI4 pins were spread over the full height of the swap buffers. Only the link regions stay. Global-route overflow is 0.
+     - Global route of the top.
+   * - L3. Abutted stacked memories put an M4 pin of the upper one 48 nm from the lower one's blockage, which left four router markers.
+     - Misses a target
+     - Stacked memories stand one row (0.27 um) apart.
+     - Router check of the top (0 markers).

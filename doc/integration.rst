@@ -74,8 +74,8 @@ edge  ports                                                                  pin
 north ``lnk_a_*``, ``lnk_b_*``                                               136  above the north end of the west band
 south ``lnk_c_*``, ``lnk_d_*``                                               136  below the south end of the west band
 west  ``axi_*``                                                              624  beside the swap buffers at mid-height
-east  ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``clk``, ``rst_n``, ``scan_en`` 84   mouth of the channel between ``u_slice1`` and ``u_slice2``
-east  ``scan_in``, ``scan_out``                                              114  mouths of the channels between ``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and ``u_slice3``
+east  ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``clk``, ``rst_n``, ``scan_en`` 86   mouth of the channel between ``u_slice1`` and ``u_slice2``
+east  ``scan_in``, ``scan_out``                                              112  mouths of the channels between ``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and ``u_slice3``
 ===== ====================================================================== ==== ======================================================================================================
 
 The chains of ``u_slice0``, ``u_slice1`` and half of the top's chains leave at the northern of the two scan mouths, and the rest at the southern.

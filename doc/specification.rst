@@ -266,7 +266,7 @@ top cells of its own             17,000, about 2,100 um2                        
 
 The band is as wide as the 1.6:1 outline leaves beside the slices. It was widened from the planned 94 um to keep that outline with the narrower slices. The band is sized by the outline, not by its cell area. Its low density leaves room for the 256-bit swap datapath, the repeaters on the link paths and the hold delay cells at the SRAM pins. A cluster of two by two slices with a 105 um band would give 390 x 186 um, 2.1:1, and would route every slice interface through one channel.
 
-From the west edge the band holds a strip for the AXI4 registers and the copy datapath, the two swap buffers stacked at mid-height in R0 with their pins facing that strip, and then a logic column. The four remap banks and both crossbars sit at mid-height in the logic column. The units of links A and B are at the north end below their pins, and those of C and D at the south end. The planner, the batch store, the epoch control and the register file fill the rest of the column.
+Only each link's registers are held in a placement region at the band's end below or above its pins. Regions for the AXI4 strip and the bank area were tried and removed, because synthesis keeps unit names only on registers and the rest of each unit's logic piled up at the region edges (930 to 1,191 tracks of global-route overflow). Stacked memories stand one row (0.27 um) apart, because abutted ones put an M4 pin 48 nm from the neighbour's blockage. From the west edge the band holds a strip for the AXI4 registers and the copy datapath, the two swap buffers stacked at mid-height in R0 with their pins facing that strip, and then a logic column. The four remap banks and both crossbars sit at mid-height in the logic column. The units of links A and B are at the north end below their pins, and those of C and D at the south end. The planner, the batch store, the epoch control and the register file fill the rest of the column.
 
 The middle channel, between ``u_slice1`` and ``u_slice2``, carries the clock trunk and brings the register port, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n`` and ``scan_en`` from the east edge to the band. The scan inputs and outputs use the two outer channels. The chains of ``u_slice0`` and ``u_slice1`` and half of the top's chains pass through the north channel, between ``u_slice0`` and ``u_slice1``, and the chains of ``u_slice2``, ``u_slice3`` and the rest of the top's through the south channel. The east pins stand on M4 and M6 at the mouth of their channel. The plan put all 198 east pins at the middle mouth, where the top's global route overflowed ("Design review, Layout review"). The pin edges are listed in "Integration notes, Pins".
 
