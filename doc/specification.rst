@@ -22,7 +22,7 @@ Levels, clocks and modes
 ========= ============= ===================== ======================= ============================================= =======================
 level     module        instances             planned cells           built cells                                   SRAMs
 ========= ============= ===================== ======================= ============================================= =======================
-top       ``ppu``       1                     about 17,000 of its own 22,140 of its own at synthesis, 31,622 placed 4 remap, 2 swap buffers
+top       ``ppu``       1                     about 17,000 of its own 21,923 of its own at synthesis, 31,095 placed 4 remap, 2 swap buffers
 partition ``ppu_slice`` 4 (``u_slice0`` to 3) about 24,000            12,961 at synthesis                           8 counter
 ========= ============= ===================== ======================= ============================================= =======================
 
