@@ -38,29 +38,29 @@ Register port reset
 Top-level ports
 ---------------
 
-================================= ===== ======== ===== ================================================
-port                              dir   width    edge  meaning
-================================= ===== ======== ===== ================================================
-``lnk_X_req_valid``               in    1        N/S   request valid (X is a, b, c or d)
-``lnk_X_req_ready``               out   1        N/S   request accepted when valid and ready are high
-``lnk_X_req_data``                in    32       N/S   request message
-``lnk_X_rsp_valid``               out   1        N/S   response or notice valid
-``lnk_X_rsp_ready``               in    1        N/S   chiplet takes the message
-``lnk_X_rsp_data``                out   32       N/S   response or notice message
-``axi_ar*``, ``axi_r*``           \-    \-       W     AXI4 read channels, see below
-``axi_aw*``, ``axi_w*``, ``axi_b*`` \-  \-       W     AXI4 write channels, see below
-``reg_req``                       in    1        E     register request
-``reg_ack``                       out   1        E     register acknowledge
-``reg_we``                        in    1        E     write when high
-``reg_addr``                      in    12       E     register word address
-``reg_wdata``                     in    32       E     write data
-``reg_rdata``                     out   32       E     read data, valid while ``reg_ack`` is high
-``scan_en``                       in    1        E     scan shift enable
-``scan_in``                       in    ``SCAN_CHAINS``  E     scan chain inputs
-``scan_out``                      out   ``SCAN_CHAINS``  E     scan chain outputs
-``clk``, ``rst_n``                in    1        E     core clock and reset
-``reg_clk``, ``reg_rst_n``        in    1        E     register clock and reset
-================================= ===== ======== ===== ================================================
+=================================== === =============== ==== ==================================================
+port                                dir width           edge meaning
+=================================== === =============== ==== ==================================================
+``lnk_X_req_valid``                 in  1               N/S  request valid (X is a, b, c or d)
+``lnk_X_req_ready``                 out 1               N/S  request accepted when valid and ready are high
+``lnk_X_req_data``                  in  32              N/S  request message
+``lnk_X_rsp_valid``                 out 1               N/S  response or notice valid
+``lnk_X_rsp_ready``                 in  1               N/S  chiplet takes the message
+``lnk_X_rsp_data``                  out 32              N/S  response or notice message
+``axi_ar*``, ``axi_r*``             \-  \-              W    AXI4 read channels, see below
+``axi_aw*``, ``axi_w*``, ``axi_b*`` \-  \-              W    AXI4 write channels, see below
+``reg_req``                         in  1               E    register request
+``reg_ack``                         out 1               E    register acknowledge
+``reg_we``                          in  1               E    write when high
+``reg_addr``                        in  12              E    register word address
+``reg_wdata``                       in  32              E    write data
+``reg_rdata``                       out 32              E    read data, valid while ``reg_ack`` is high
+``scan_en``                         in  1               E    scan shift enable
+``scan_in``                         in  ``SCAN_CHAINS`` E    scan chain inputs
+``scan_out``                        out ``SCAN_CHAINS`` E    scan chain outputs
+``clk``, ``rst_n``                  in  1               E    core clock and reset
+``reg_clk``, ``reg_rst_n``          in  1               E    register clock and reset
+=================================== === =============== ==== ==================================================
 
 Links A and B are on the north edge and links C and D on the south edge. Every port is registered at the boundary. An input lands in a flop before any logic, and every output, including each ``ready``, comes straight from a flop. The one exception is an incoming ``ready`` of a channel that the PPU sends on (``lnk_X_rsp_ready``, ``axi_arready``, ``axi_awready``, ``axi_wready``). It drives only the load enable of that channel's output register, because a sender must know in the cycle of the transfer whether its output was taken. ``SCAN_CHAINS`` is set in the package ``ppu_pkg``.
 
@@ -82,19 +82,19 @@ bits   field   meaning
 
 A page is in the window when ``page[26:14]`` equals ``WINDOW``. Its window index ``i`` is ``page[13:0]``.
 
-========= ========== ======= ======================================================================
-channel   opcode     value   meaning
-========= ========== ======= ======================================================================
-req       SAMPLE     1       one sampled access to the sender's own memory, field = requester
-req       LOOKUP     2       asks for the page's home
-req       FREEZE_ACK 3       the sender holds no translation of the page, and every access it issued to the page has completed
-req       HOME_ACK   4       the sender has taken the page's new home
-rsp       RSP_HOME   1       answer to a lookup, field = home
-rsp       RSP_PENDING 2      the page is in a swap; the chiplet retries later
-rsp       RSP_OUTSIDE 3      the page is outside the window
-rsp       FREEZE     4       the page is entering a swap; drop its translation, then acknowledge
-rsp       HOME       5       the page's swap has ended; take this home (field), then acknowledge
-========= ========== ======= ======================================================================
+======= =========== ===== =================================================================================================
+channel opcode      value meaning
+======= =========== ===== =================================================================================================
+req     SAMPLE      1     one sampled access to the sender's own memory, field = requester
+req     LOOKUP      2     asks for the page's home
+req     FREEZE_ACK  3     the sender holds no translation of the page, and every access it issued to the page has completed
+req     HOME_ACK    4     the sender has taken the page's new home
+rsp     RSP_HOME    1     answer to a lookup, field = home
+rsp     RSP_PENDING 2     the page is in a swap; the chiplet retries later
+rsp     RSP_OUTSIDE 3     the page is outside the window
+rsp     FREEZE      4     the page is entering a swap; drop its translation, then acknowledge
+rsp     HOME        5     the page's swap has ended; take this home (field), then acknowledge
+======= =========== ===== =================================================================================================
 
 Every response and notice carries the page number of the request or swap it belongs to. A request with any other opcode is dropped and counted in ``BAD_OPCODES``.
 
@@ -253,36 +253,36 @@ Registers
 
 ``reg_addr`` is a word address. Unlisted addresses read as 0 and ignore writes. Counters are 32 bits, count ``clk`` events and wrap.
 
-======= ================= ====== ============ ==================================================================
-address name              access reset        content
-======= ================= ====== ============ ==================================================================
-0x000   ``ID``            RO     0x5050_5501  block identifier
-0x001   ``CTRL``          RW     0            bit 0 ENABLE: writing 1 sets it, only a core reset clears it; bit 1 EPOCH_NOW: writing 1 ends the epoch, reads 0
-0x002   ``STATUS``        RO     \-           bit 0 sweep done, bit 1 enabled, bit 2 readout in progress, bit 3 batch running, bit 4 swap running, bit 5 acknowledgement owed
-0x003   ``ERROR``         W1C    0            bit 0 CONFIG (a refused write), bit 1 AXI, bit 2 FREEZE_TIMEOUT, bit 3 HOME_TIMEOUT
-0x004   ``WINDOW``        RW     0            bits 12:0, the window's ``page[26:14]``
-0x005   ``FRAME_BASE``    RW     0            bits 7:0, byte address bits 39:32 of frame 0
-0x006   ``THRESHOLD``     RW     0x10         bits 7:0, the majority test's threshold
-0x007   ``EPOCH_CYCLES``  RW     0            epoch length in cycles, 0 stops the timer
-0x008   ``ACK_TIMEOUT``   RW     0x0001_0000  acknowledgement wait in cycles, 0 waits without limit
-0x010   ``SAMPLES``       RO     0            in-window samples sent to the slices
-0x011   ``LOOKUPS``       RO     0            in-window lookups answered, RSP_PENDING included
-0x012   ``INSTALLS``      RO     0            first-touch installs
-0x013   ``OUTSIDE``       RO     0            requests outside the window
-0x014   ``BAD_OPCODES``   RO     0            requests with an unknown opcode
-0x015   ``UPDATES``       RO     0            samples written back by the slices, saturated counts included
-0x016   ``CANDIDATE_INSERTS`` RO 0            new pages entered into a candidate list
-0x017   ``CANDIDATE_DROPS``   RO 0            candidates evicted or refused
-0x018   ``EPOCHS``        RO     0            epoch ends
-0x019   ``SKIPPED_BATCHES`` RO   0            epoch ends whose lists were discarded
-0x01A   ``SWAPS_DONE``    RO     0            swaps that ended with the new homes
-0x01B   ``SWAPS_FAILED``  RO     0            swaps that ended with the old homes
-0x01C   ``STRAY_ACKS``    RO     0            acknowledgements that matched nothing
-0x020   ``COUNT_INDEX``   WO     \-           writing a window index reads that page's counts into COUNT_DATA
-0x021   ``COUNT_DATA``    RO     0            counts of chiplets 3, 2, 1, 0 in bytes 3 to 0
-0x022   ``TABLE_INDEX``   WO     \-           writing a window index reads that page's remap entry into TABLE_DATA
-0x023   ``TABLE_DATA``    RO     0            bit 3 pending, bit 2 placed, bits 1:0 home
-======= ================= ====== ============ ==================================================================
+======= ===================== ====== =========== ===============================================================================================================================
+address name                  access reset       content
+======= ===================== ====== =========== ===============================================================================================================================
+0x000   ``ID``                RO     0x5050_5501 block identifier
+0x001   ``CTRL``              RW     0           bit 0 ENABLE: writing 1 sets it, only a core reset clears it; bit 1 EPOCH_NOW: writing 1 ends the epoch, reads 0
+0x002   ``STATUS``            RO     \-          bit 0 sweep done, bit 1 enabled, bit 2 readout in progress, bit 3 batch running, bit 4 swap running, bit 5 acknowledgement owed
+0x003   ``ERROR``             W1C    0           bit 0 CONFIG (a refused write), bit 1 AXI, bit 2 FREEZE_TIMEOUT, bit 3 HOME_TIMEOUT
+0x004   ``WINDOW``            RW     0           bits 12:0, the window's ``page[26:14]``
+0x005   ``FRAME_BASE``        RW     0           bits 7:0, byte address bits 39:32 of frame 0
+0x006   ``THRESHOLD``         RW     0x10        bits 7:0, the majority test's threshold
+0x007   ``EPOCH_CYCLES``      RW     0           epoch length in cycles, 0 stops the timer
+0x008   ``ACK_TIMEOUT``       RW     0x0001_0000 acknowledgement wait in cycles, 0 waits without limit
+0x010   ``SAMPLES``           RO     0           in-window samples sent to the slices
+0x011   ``LOOKUPS``           RO     0           in-window lookups answered, RSP_PENDING included
+0x012   ``INSTALLS``          RO     0           first-touch installs
+0x013   ``OUTSIDE``           RO     0           requests outside the window
+0x014   ``BAD_OPCODES``       RO     0           requests with an unknown opcode
+0x015   ``UPDATES``           RO     0           samples written back by the slices, saturated counts included
+0x016   ``CANDIDATE_INSERTS`` RO     0           new pages entered into a candidate list
+0x017   ``CANDIDATE_DROPS``   RO     0           candidates evicted or refused
+0x018   ``EPOCHS``            RO     0           epoch ends
+0x019   ``SKIPPED_BATCHES``   RO     0           epoch ends whose lists were discarded
+0x01A   ``SWAPS_DONE``        RO     0           swaps that ended with the new homes
+0x01B   ``SWAPS_FAILED``      RO     0           swaps that ended with the old homes
+0x01C   ``STRAY_ACKS``        RO     0           acknowledgements that matched nothing
+0x020   ``COUNT_INDEX``       WO     \-          writing a window index reads that page's counts into COUNT_DATA
+0x021   ``COUNT_DATA``        RO     0           counts of chiplets 3, 2, 1, 0 in bytes 3 to 0
+0x022   ``TABLE_INDEX``       WO     \-          writing a window index reads that page's remap entry into TABLE_DATA
+0x023   ``TABLE_DATA``        RO     0           bit 3 pending, bit 2 placed, bits 1:0 home
+======= ===================== ====== =========== ===============================================================================================================================
 
 An error that occurs in the cycle of a write of 1 to its ``ERROR`` bit leaves the bit set. ``EPOCH_NOW`` works whether or not ENABLE is set. ``reg_rdata`` is 0 in the answer to a write.
 
@@ -295,38 +295,38 @@ Slice ports
 
 All slice ports are on ``clk`` and registered inside the slice. ``rst_n`` of the slice is a synchronous, active-low reset driven by the top.
 
-========================= ===== ======= ==============================================================
-port                      dir   width   meaning
-========================= ===== ======= ==============================================================
-``smp_valid``             in    1       sample valid
-``smp_ready``             out   1       sample accepted when valid and ready are high
-``smp_page``              in    12      slice page ``p``
-``smp_requester``         in    2       chiplet that made the access
-``smp_home``              in    2       link the sample came from
-``crd_valid``             in    1       counter read request valid
-``crd_ready``             out   1       counter read accepted when valid and ready are high
-``crd_page``              in    12      slice page to read
-``crd_rvalid``            out   1       counter read answer, one cycle
-``crd_rdata``             out   32      counts of chiplets 3, 2, 1, 0 in bytes 3 to 0
-``epo_req``               in    1       one-cycle pulse that ends the epoch
-``epo_discard``           in    1       with ``epo_req``: discard the list instead of streaming it
-``epo_done``              out   1       one-cycle pulse when the list and counts are cleared
-``cnd_valid``             out   1       candidate valid
-``cnd_ready``             in    1       top takes the candidate
-``cnd_page``              out   12      candidate slice page
-``cnd_home``              out   2       candidate's listed home
-``cnd_target``            out   2       candidate's target
-``cnd_key``               out   8       candidate's key
-``cnd_last``              out   1       last candidate of the list
-``cfg_threshold``         in    8       majority threshold
-``evt_update``            out   1       one cycle per sample written back
-``evt_insert``            out   1       one cycle per new page entered into the list
-``evt_drop``              out   1       one cycle per candidate evicted or refused
-``scan_en``               in    1       scan shift enable
-``scan_in``               in    ``SLICE_SCAN_CHAINS``   scan chain inputs
-``scan_out``              out   ``SLICE_SCAN_CHAINS``   scan chain outputs
-``clk``, ``rst_n``        in    1       clock and synchronous reset
-========================= ===== ======= ==============================================================
+================== === ===================== ==========================================================
+port               dir width                 meaning
+================== === ===================== ==========================================================
+``smp_valid``      in  1                     sample valid
+``smp_ready``      out 1                     sample accepted when valid and ready are high
+``smp_page``       in  12                    slice page ``p``
+``smp_requester``  in  2                     chiplet that made the access
+``smp_home``       in  2                     link the sample came from
+``crd_valid``      in  1                     counter read request valid
+``crd_ready``      out 1                     counter read accepted when valid and ready are high
+``crd_page``       in  12                    slice page to read
+``crd_rvalid``     out 1                     counter read answer, one cycle
+``crd_rdata``      out 32                    counts of chiplets 3, 2, 1, 0 in bytes 3 to 0
+``epo_req``        in  1                     one-cycle pulse that ends the epoch
+``epo_discard``    in  1                     with ``epo_req``: discard the list instead of streaming it
+``epo_done``       out 1                     one-cycle pulse when the list and counts are cleared
+``cnd_valid``      out 1                     candidate valid
+``cnd_ready``      in  1                     top takes the candidate
+``cnd_page``       out 12                    candidate slice page
+``cnd_home``       out 2                     candidate's listed home
+``cnd_target``     out 2                     candidate's target
+``cnd_key``        out 8                     candidate's key
+``cnd_last``       out 1                     last candidate of the list
+``cfg_threshold``  in  8                     majority threshold
+``evt_update``     out 1                     one cycle per sample written back
+``evt_insert``     out 1                     one cycle per new page entered into the list
+``evt_drop``       out 1                     one cycle per candidate evicted or refused
+``scan_en``        in  1                     scan shift enable
+``scan_in``        in  ``SLICE_SCAN_CHAINS`` scan chain inputs
+``scan_out``       out ``SLICE_SCAN_CHAINS`` scan chain outputs
+``clk``, ``rst_n`` in  1                     clock and synchronous reset
+================== === ===================== ==========================================================
 
 Samples and counter reads are taken in order of acceptance. A sample is never accepted while a counter read has been waiting since an earlier edge, and a counter read is accepted at most five edges after ``crd_valid`` rises. When samples and counter reads are both offered without a gap, the slice still accepts a sample at least every second cycle and a counter read at least every fourth cycle. The counter rows of one sub-bank are read only in cycles of one parity: counting the first cycle after the last edge with ``rst_n`` low as cycle 0, sub-bank 0 is read in even cycles and sub-bank 1 in odd cycles. An operation waits in the input register for a cycle of its parity, so its write-back three cycles later never meets a read of its own sub-bank. When both are valid in one cycle the counter read is taken first. A counter read answers with one ``crd_rvalid`` pulse, in order, at most five cycles after its acceptance, and does not change any count.
 
