@@ -13,13 +13,13 @@ The port budgets of the links (555 ps), the AXI4 port (445 ps) and the register 
 ======================================================= ================== =============
 figure                                                  planned (estimate) measured
 ======================================================= ================== =============
-``clk`` insertion delay to the port registers, mean, SS about 450 ps       not measured
-``clk`` insertion delay to any sink, maximum, SS        600 ps at most     404.6 ps
-``clk`` insertion delay to any sink, maximum, FF        not planned        243.5 ps
-``clk`` skew over all sinks of the top and the slices   100 ps at most     54.1 ps at SS
+``clk`` insertion delay to the port registers, mean, SS about 450 ps       343.7 ps    
+``clk`` insertion delay to any sink, maximum, SS        600 ps at most     407.2 ps
+``clk`` insertion delay to any sink, maximum, FF        not planned        238.4 ps
+``clk`` skew over all sinks of the top and the slices   100 ps at most     62.2 ps at SS
 ======================================================= ================== =============
 
-The measured figures are taken on the routed database at commit ``b850e2b`` by the project's flat clock check over all levels. That check reports the latest sink and the spread, so the mean arrival at the port registers lies below 404.6 ps at SS but has not been reported on its own. The neighbours are balanced to that mean arrival.
+The figures are taken on the routed database of commit ``b850e2b``. The maximum insertion and the skew come from the project's flat clock check over all levels, and the mean arrival at the port registers from sign-off's timing of the top (196.2 ps at FF, 248.9 ps at TT; ``reg_clk`` 92.3 ps at SS). The neighbours must be balanced to that mean arrival.
 
 Resets
 ------

@@ -1,4 +1,19 @@
 name,figure,value
+ppu,bench_lookup_latency_cycles,4
+ppu,bench_swap_cycles,4154
+ppu,cell_area_um2,5389.85
+ppu,core_area_um2,86779.3
+ppu,die_area_um2,86779.3
+ppu,excepted_endpoints,364
+ppu,exceptions,14
+ppu,hold_slack_ns,0.008373
+ppu,max_delays_ns,1.111
+ppu,period_ns,1.111
+ppu,power_mw,131.213
+ppu,setup_slack_ns,0.079885
+ppu,synth_cells,21923
+ppu,timed_endpoints,40910
+ppu,wire_length_um,391620
 ppu_slice,bench_sample_latency_cycles,5
 ppu_slice,bench_samples_per_kcycle,1000
 ppu_slice,bench_samples_per_kcycle_one_bank,501
