@@ -57,12 +57,14 @@ ppu_slice_BLACKBOX =
 ppu_slice_SYNTH_LIBERTY =
 ppu_slice_LEF =
 ppu_slice_VIEWS =
+# the top reads the slice's views from its hand-off, or in CI from the placed slice
+SLICE_HANDOFF := $(BUILD)/ppu_slice/handoff
 ppu_RTL = $(TOP_RTL)
 ppu_BLACKBOX = ppu_slice
-ppu_SYNTH_LIBERTY = $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/ppu_slice/handoff/ppu_slice_ss.lib
-ppu_LEF = $(BUILD)/ppu_slice/handoff/ppu_slice.lef
-ppu_VIEWS = $(BUILD)/ppu_slice/handoff/ppu_slice_CORNER.lib
-ppu_GDS = $(BUILD)/ppu_slice/handoff/ppu_slice.gds
+ppu_SYNTH_LIBERTY = $(LIB_DIR)/fakeram7_256x256.lib $(SLICE_HANDOFF)/ppu_slice_ss.lib
+ppu_LEF = $(SLICE_HANDOFF)/ppu_slice.lef
+ppu_VIEWS = $(SLICE_HANDOFF)/ppu_slice_CORNER.lib
+ppu_GDS = $(SLICE_HANDOFF)/ppu_slice.gds
 
 export LEVEL = $(level)
 export KIT
@@ -80,7 +82,7 @@ synth: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 $(BUILD)/%/1_synth.inputs: tools/synth.tcl constraints/%.func.sdc $(KIT_STAMP) FORCE
 	$(stamp)
 $(BUILD)/ppu_slice/1_synth.inputs: $(SLICE_RTL)
-$(BUILD)/ppu/1_synth.inputs: $(TOP_RTL) $(BUILD)/ppu_slice/handoff/ppu_slice_ss.lib
+$(BUILD)/ppu/1_synth.inputs: $(TOP_RTL) $(SLICE_HANDOFF)/ppu_slice_ss.lib
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 	$(call synthesize,$*,$(synthesis_settings))
@@ -121,8 +123,8 @@ $(eval $(call layout_stage,12_final,flow/finish.tcl,11_eco.odb,DEF_OUT=$$(@D)/12
 $(BUILD)/%/2_floorplan.inputs: flow/%/grid.tcl
 $(BUILD)/%/11_eco.inputs: tools/routed_repair.tcl
 
-# the top reads the routed slice's views in every step
-SLICE_VIEWS := $(BUILD)/ppu_slice/handoff/ppu_slice.lef $(foreach corner,ss tt ff,$(BUILD)/ppu_slice/handoff/ppu_slice_$(corner).lib)
+# the top reads the slice's views in every step
+SLICE_VIEWS := $(SLICE_HANDOFF)/ppu_slice.lef $(foreach corner,ss tt ff,$(SLICE_HANDOFF)/ppu_slice_$(corner).lib)
 LAYOUT_STAGES := 2_floorplan 3_scan 4_gplace 5_stitch 6_place 7_clock 8_repair 9_groute 10_route 11_eco 12_final
 $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/ppu/$(stage).inputs): $(SLICE_VIEWS)
 $(foreach mode,func shift,$(BUILD)/ppu/reports/6_place.$(mode).inputs): $(SLICE_VIEWS)
@@ -149,7 +151,7 @@ $(BUILD)/%/12_final.gds: flow/stream_gds.py $(BUILD)/%/12_final.odb
 	LYT=$(KIT)/KLayout/asap7.lyt DEF_IN=$(@D)/12_final.def GDS_OUT=$@ GDS_CELLS="$(CELL_GDS) $($(level)_GDS)" \
 		GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -r flow/stream_gds.py > $(@D)/12_final.gds.log 2>&1 \
 		|| (tail -20 $(@D)/12_final.gds.log; false)
-$(BUILD)/ppu/12_final.gds: $(BUILD)/ppu_slice/handoff/ppu_slice.gds
+$(BUILD)/ppu/12_final.gds: $(SLICE_HANDOFF)/ppu_slice.gds
 
 # hand-off views of the routed levels: timing models one corner a session, then the SDC of each mode
 # $(call handoff_view,LEVEL,VIEW,FILE)
@@ -198,8 +200,8 @@ equivalence: $(BUILD)/ppu_slice/6_place.odb
 
 # checks
 check-floorplan: $(BUILD)/ppu_slice/6_place.odb $(BUILD)/ppu/6_place.odb
-	$(PYTHON) scripts/check_floorplan.py ppu_slice $(BUILD)/ppu_slice
-	$(PYTHON) scripts/check_floorplan.py ppu $(BUILD)/ppu
+	$(PYTHON) scripts/check_floorplan.py ppu_slice $(BUILD)/ppu_slice --kit $(KIT)
+	$(PYTHON) scripts/check_floorplan.py ppu $(BUILD)/ppu --kit $(KIT) --slice-lef $(SLICE_HANDOFF)/ppu_slice.lef
 
 check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 	$(PYTHON) scripts/check_macros.py $^

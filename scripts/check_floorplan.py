@@ -340,6 +340,7 @@ def main():
     parser.add_argument("folder", type=Path, help="the level's build folder")
     parser.add_argument("--def", dest="def_file", type=Path, help="placed DEF, by default FOLDER/6_place.def")
     parser.add_argument("--kit", type=Path, default=Path("build/kit/asap7"))
+    parser.add_argument("--slice-lef", type=Path, help="the slice's LEF for the top, by default from its hand-off")
     args = parser.parse_args()
 
     check = Checker()
@@ -348,7 +349,7 @@ def main():
         limits = tomllib.loads(Path(f"signoff/{args.level}.limits.toml").read_text())
         lefs = sorted((args.kit / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef")) + sorted((args.kit / "lef").glob("fakeram*.lef"))
         if args.level == "ppu":
-            lefs.append(args.folder.parent / "ppu_slice" / "handoff" / "ppu_slice.lef")
+            lefs.append(args.slice_lef or args.folder.parent / "ppu_slice" / "handoff" / "ppu_slice.lef")
         macros = read_lef(lefs)
         design = read_def(args.def_file or args.folder / "6_place.def")
         missing = {item["master"] for item in design["components"].values()} - set(macros)

@@ -2,6 +2,10 @@ include = "signoff/ppu.limits.toml"
 design = "design.json"
 patience = 3
 
+# CI reads views of the placed slice instead (-D slice_views=...)
+[vars]
+slice_views = "build/ppu_slice/handoff"
+
 [files]
 synth = "build/ppu/1_synth.v"
 def = "build/ppu/12_final.def"
@@ -25,9 +29,9 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "ppu_slice"
-lef = "build/ppu_slice/handoff/ppu_slice.lef"
-gds = "build/ppu_slice/handoff/ppu_slice.gds"
-lib = { slow = "build/ppu_slice/handoff/ppu_slice_ss.lib", fast = "build/ppu_slice/handoff/ppu_slice_ff.lib", typical = "build/ppu_slice/handoff/ppu_slice_tt.lib" }
+lef = "$slice_views/ppu_slice.lef"
+gds = "$slice_views/ppu_slice.gds"
+lib = { slow = "$slice_views/ppu_slice_ss.lib", fast = "$slice_views/ppu_slice_ff.lib", typical = "$slice_views/ppu_slice_tt.lib" }
 report = "build/flow_signoff/ppu_slice/report.json"
 
 [[allow]]
