@@ -172,6 +172,7 @@ $(foreach level,ppu_slice ppu,$(eval $(call handoff_view,$(level),ss,$(level)_ss
 define handoff_files
 $(BUILD)/$(1)/handoff/$(1).lef $(BUILD)/$(1)/handoff/$(1).v $(BUILD)/$(1)/handoff/$(1).spef: $(BUILD)/$(1)/handoff/$(1)_ss.lib
 $(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/12_final.gds
+	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 $(foreach level,ppu_slice ppu,$(eval $(call handoff_files,$(level))))
