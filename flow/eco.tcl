@@ -7,8 +7,10 @@ report_stage routed
 
 # The last misses are repaired on the routed database. Changed cells are legalized and only their
 # nets are routed again.
+# Hold under the ECO margin counts as a miss too, because flat timing of the top reads hold inside
+# a slice a few ps worse than the slice alone.
 set misses 0
-foreach {corner side margin} [list ss max 0 ss min 0 ff min 0] {
+foreach {corner side margin} [list ss max 0 ss min $eco_hold_margin ff min $eco_hold_margin] {
   if {[sta::worst_slack -corner $corner -$side] < $margin} {
     incr misses
   }

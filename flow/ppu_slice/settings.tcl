@@ -78,7 +78,7 @@ set memory_buffer_offset 1.5
 
 # repair
 set hold_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 8
 
 # fill
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
