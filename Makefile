@@ -11,7 +11,8 @@ include tools/checks.mk
 include ci.mk
 include model/model.mk
 
-.PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan clean FORCE
+.PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan check-budgets \
+	check-budgets-demo clean FORCE
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -203,6 +204,25 @@ equivalence: $(BUILD)/ppu_slice/6_place.odb
 check-floorplan: $(BUILD)/ppu_slice/6_place.odb $(BUILD)/ppu/6_place.odb
 	$(PYTHON) scripts/check_floorplan.py ppu_slice $(BUILD)/ppu_slice --kit $(KIT)
 	$(PYTHON) scripts/check_floorplan.py ppu $(BUILD)/ppu --kit $(KIT) --slice-lef $(SLICE_HANDOFF)/ppu_slice.lef
+
+# the slice's port budgets against the top's share of each port path at the top's placement
+BUDGETS := $(BUILD)/ppu/reports/port_budgets
+check-budgets: $(BUILD)/ppu/6_place.odb
+	@mkdir -p $(BUDGETS)
+	$(call layout,scripts/port_budgets.tcl,$(BUDGETS)/func.log,$(call budget_settings,func))
+	$(call layout,scripts/port_budgets.tcl,$(BUDGETS)/shift.log,$(call budget_settings,shift))
+	$(PYTHON) scripts/port_budgets.py --config $(BUDGET_CONFIG) --report $(BUDGETS)/budgets.rpt \
+		--mode func $(BUDGETS)/func.txt --mode shift $(BUDGETS)/shift.txt
+budget_settings = LEVEL=ppu SDC=constraints/ppu.$(1).sdc DB_IN=$(BUILD)/ppu/6_place.odb REPORT=$(BUDGETS)/$(1).txt \
+	LIBERTY_SS="$(call cell_liberty,SS) $(MEMORY_LIBERTY) $(subst CORNER,ss,$(ppu_VIEWS))"
+BUDGET_CONFIG := signoff/ppu_slice.toml
+
+# the same check on a configuration that gives every port 40% must fail
+check-budgets-demo: check-budgets
+	! $(PYTHON) scripts/port_budgets.py --config tests/checks/flat_budgets.toml --report $(BUDGETS)/demo.rpt \
+		--mode func $(BUDGETS)/func.txt --mode shift $(BUDGETS)/shift.txt > $(BUDGETS)/demo.log
+	grep -q "^FAIL budgets: [0-9]* port groups" $(BUDGETS)/demo.log
+	@echo "budget check failed on its bad input"
 
 check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 	$(PYTHON) scripts/check_macros.py $^

@@ -10,6 +10,7 @@ flat timing              ``check-flat-routed``    ``scripts/flat_netlist.tcl``, 
 clock insertion and skew ``check-clock-routed``   ``scripts/clock_report.py``                               insertion at most 600 ps, skew at most 100 ps
 four-state outputs       ``check-xcheck``         ``tests/xcheck/``                                         no unknown control output from reset on
 scan shift               ``check-scan-routed``    ``scripts/scan_sim.py``, ``tests/scan/``                  every chain shifts a pattern in and out
+slice port budgets       ``check-budgets``        ``scripts/port_budgets.tcl``, ``scripts/port_budgets.py`` top's share within the slice's budget
 ======================== ======================== ========================================================= =============================================
 
 ``make checks`` runs the four on the routed hand-off views (``build/LEVEL/handoff/``) and is part of ``make signoff``. ``make checks-placed`` runs them on the placed databases, and ``make check-demos`` runs each one on a bad input, where it must fail. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
@@ -60,6 +61,13 @@ level         chains flops per chain all flops
 ``ppu``       57     81 to 390       20,880
 ============= ====== =============== =========
 
+Slice port budgets
+------------------
+
+``port_budgets.tcl`` opens the top's placed database with the slice's SS view, reads the top's constraints of one mode with ideal clocks and estimates the wires from the placement. For every pin of the four slice instances it writes the top's share of the path (the arrival at an input pin, or for an output the period less 33 ps of uncertainty less the required time at the pin). ``port_budgets.py`` takes the worst share of each port over the four instances and compares it with the budget that the slice's sign-off configuration sets for that port and mode. The check fails when a share exceeds its budget, and also when a pin file holds no period, a line cannot be read or a port has no budget. Its report also gives the budget that the derivation in the specification would give from that placement alone.
+
+The slice's scan enable is under case analysis in both modes at the top and is listed as not timed there. CI runs the check on the top that it places on the views of the placed slice (``make ci``), and ``make check-budgets`` runs it on the top of the full flow.
+
 Failure on bad input
 --------------------
 
@@ -77,6 +85,7 @@ demonstration               bad input                                           
 ``xcheck_top``              ``axi_bready`` forced unknown for one cycle                      ``xcheck: ppu axi_bready is unknown at ...``
 ``scan_open_chain``         the scan input of one slice flop tied low                        ``scan: FAIL ppu_slice: chain from scan_in[6] stops after 211 flops ...``
 ``scan_stuck_enable``       the scan enable of the same flop tied low                        ``scan: FAIL ppu_slice: 1 of 8 chains did not shift their pattern, first [6]``
+``check-budgets-demo``      every slice port at 40% (``tests/checks/flat_budgets.toml``)     ``FAIL budgets: ... port groups need more than the slice's budget``
 =========================== ================================================================ ==============================================================
 
 The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.

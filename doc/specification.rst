@@ -218,11 +218,42 @@ lookup cycle 0, link register to a remap SRAM about 180 um away 550 ps, plus 72 
 link pin to or from its port register                           wire only                1,111 - 555 - 33 = 523 ps
 AXI4 pin to or from its port register                           wire only                1,111 - 445 - 33 = 633 ps
 register port pin to or from its port register                  wire only                4,000 - 1,600 - 33 = 2,367 ps
-slice port, each side of the boundary                           wire and one register    40% of the period, 444 ps
+slice port, top side of the boundary                            wire and top logic       40% to 85% of the period
 hold into SRAM pins at FF                                       37 ps + 8 ps needed      delay cells beside each pin face
 =============================================================== ======================== ================================
 
-Port budgets count from the mean clock arrival at the port registers, because the neighbours on the block's clock root are balanced to its insertion delay ("Integration notes, Clocks"). The port budgets leave 523 ps or more inside the block, which is enough for the wire to a port register but not for logic. Every port is therefore registered at the boundary. Slice port paths give 40% of the period to each side and leave the remaining 20% for the wire between the levels and uncertainty. Long paths found at the first placement are fixed in the RTL.
+Port budgets count from the mean clock arrival at the port registers, because the neighbours on the block's clock root are balanced to its insertion delay ("Integration notes, Clocks"). The port budgets leave 523 ps or more inside the block, which is enough for the wire to a port register but not for logic. Every port is therefore registered at the boundary. Long paths found at the first placement are fixed in the RTL.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+A slice port budget is the time that the top takes on its side of the path, counted like the block's own from the mean clock arrival at the slice's registers. It is the set_input_delay or set_output_delay of the slice's constraints, and the slice's sign-off configuration holds each port to it. The top's share of a path is the arrival at the slice pin for an input, and for an output the period less uncertainty less the required time at the pin, both at SS with ideal clocks and the placement estimate.
+
+A budget is the largest top's share over five placements of the top, with 10% of the period added for the clock tree and routing, rounded up to a whole percent and never under 40%. The five placements are those of runs 4, 7, 8 and 10 and of the CI trial at 348e82c (see the run table). The top's repair does not shorten a path that has slack, so the share of one port group moved by up to 210 ps over these placements (``smp_page``, from 268 to 477 ps).
+
+================= ============================================================ ========= ======================== =========
+group             ports                                                        direction largest top share (ps)   budget
+================= ============================================================ ========= ======================== =========
+samples           ``smp_valid``, ``smp_page``, ``smp_requester``, ``smp_home`` in        477                      53%
+sample ready      ``smp_ready``                                                out       714                      75%
+counter reads     ``crd_valid``, ``crd_page``                                  in        492                      55%
+read handshake    ``crd_ready``, ``crd_rvalid``                                out       689                      73%
+read data         ``crd_rdata``                                                out       439                      50%
+epoch             ``epo_req``, ``epo_discard``                                 in        407                      47%
+epoch done        ``epo_done``                                                 out       724                      76%
+candidate ready   ``cnd_ready``                                                in        418                      48%
+candidate control ``cnd_valid``, ``cnd_last``                                  out       683                      72%
+candidate data    ``cnd_page``, ``cnd_home``, ``cnd_target``, ``cnd_key``      out       493                      55%
+threshold         ``cfg_threshold``                                            in        473                      53%
+events            ``evt_update``, ``evt_insert``, ``evt_drop``                 out       553                      60%
+reset             ``rst_n``, ``scan_en``                                       in        494                      55%
+scan in           ``scan_in``                                                  in        893 (5,327 in ``shift``) 83% (64%)
+scan out          ``scan_out``                                                 out       837 (5,281 in ``shift``) 85% (63%)
+================= ============================================================ ========= ======================== =========
+
+In ``shift`` every other port keeps 40% of the 10 ns period. The scan ports take most of the period in ``func`` because the top gives its own scan ports 50% of the period, as the specification's limits ask even though they are static in that mode, and the wire from the outer channel mouths to a slice is long. The 10% margin would leave the slice too little time to buffer a scan input for hold, so in ``func`` the scan ports get what the slice can spare, 83% and 85%. That leaves 29 ps over the largest share of ``scan_in``. The control outputs take more than the data because the top decodes them before its registers.
+
+Before these budgets every port had 40% each way. The top's share then exceeded that on twelve port groups at the placement of run 4, by up to 280 ps (``epo_done``), and the flat timing passed only because the slice's own side was short. The check in "Project checks, Slice port budgets" holds every new placement of the top to these budgets, in ``make`` and in CI.
 
 Floorplan
 ---------
