@@ -207,22 +207,30 @@ detailed_placement
 
 # Each memory gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
 # nearest leaf buffer of the band's tree, so it is clocked at the depth of the registers around it.
+# The leaves are found from the band's root through buffers only. A search over all clock buffers
+# once took a leaf behind a clock gate, and the remap bank behind it lost its clock whenever the
+# gate was off.
 set leaf_buffers {}
-foreach net [$block getNets] {
-  set driver ""
-  set registers 0
+set nets [list $band_input]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DFF* [[[$iterm getInst] getMaster] getName]]
-              || [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lappend nets $output
+    if {[llength [registers_of $output]]} {
+      lappend leaf_buffers [list $inst {*}[$inst getLocation]]
     }
   }
-  if {$driver ne "" && $registers > 0 && [string match clkbuf* [$driver getName]]} {
-    lappend leaf_buffers [list $driver {*}[$driver getLocation]]
-  }
 }
+puts "clock: [llength $leaf_buffers] leaf buffers on the band's tree"
 set index 0
 foreach iterm $memory_pins {
   lassign [$iterm getAvgXY] found x y
