@@ -12,7 +12,7 @@ include ci.mk
 include model/model.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan check-budgets \
-	check-budgets-demo clean FORCE
+	check-budgets-demo doc-pictures clean FORCE
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -180,18 +180,22 @@ $(foreach level,ppu_slice ppu,$(eval $(call handoff_files,$(level))))
 
 handoff: $(HANDOFF)
 
-# sign-off of every level, the slice first, then the project's own checks
+# sign-off of every level, the slice first, then the project's own checks and targets
 SIGNOFF_OUT := $(BUILD)/flow_signoff
 signoff: handoff
 	signoff run signoff/ppu_slice.toml --out $(SIGNOFF_OUT)/ppu_slice -j 8
 	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4
-	$(MAKE) checks
+	$(MAKE) checks check-floorplan check-macros check-budgets
 
 # pictures of the placed and the routed levels
 pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/12_final.png)
 $(BUILD)/%/12_final.png: flow/picture_routed.py $(BUILD)/%/12_final.gds
 	GDS_IN=$(@D)/12_final.gds PICTURE=$@ klayout -zz -r flow/picture_routed.py > $(@D)/picture_routed.log 2>&1 \
 		|| (tail -20 $(@D)/picture_routed.log; false)
+# the routed pictures in doc/images, 480 pixels wide
+doc-pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/12_final.gds)
+	$(foreach level,ppu_slice ppu,LEVEL=$(level) PICTURE_WIDTH=480 GDS_IN=$(BUILD)/$(level)/12_final.gds \
+		PICTURE=doc/images/$(level)_routed.png klayout -zz -r flow/picture_routed.py > $(BUILD)/$(level)/doc_picture.log 2>&1 &&) true
 $(BUILD)/%/6_place.png: flow/picture.py $(BUILD)/%/6_place.odb
 	DEF_IN=$(@D)/6_place.def PICTURE=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 \
 		|| (tail -20 $(@D)/picture.log; false)

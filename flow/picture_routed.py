@@ -28,5 +28,5 @@ view.insert_layer(view.end_layers(), outline)
 view.max_hier()
 view.zoom_fit()
 box = view.active_cellview().cell.dbbox()
-width = 1600
+width = int(os.environ.get("PICTURE_WIDTH", "1600"))
 view.save_image(os.environ["PICTURE"], width, int(width * box.height() / box.width()))
