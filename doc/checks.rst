@@ -93,33 +93,33 @@ The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink
 Results
 -------
 
-On the routed hand-off views of both levels, with extracted parasitics and propagated clocks (``make checks``):
+On the routed hand-off views of both levels at commit 472fa66 (run 13), with extracted parasitics and propagated clocks (``make checks``):
 
 ================================ ============================ ============================ =======
 figure                           ``func``                     ``shift``                    verdict
 ================================ ============================ ============================ =======
-setup at SS, worst               -116.4 ps (TNS -180.3 ps)    400.7 ps                     fail
-hold at SS, worst                22.4 ps                      22.4 ps                      pass
-hold at FF, worst                10.0 ps                      10.0 ps                      pass
-setup at FF, worst (reference)   152.2 ps                     721.0 ps
-across slice ports, setup at SS  -116.4 ps                    4,328.6 ps
-across slice ports, hold at FF   55.3 ps                      55.3 ps
+setup at SS, worst               +38.2 ps                     +607.6 ps                    pass
+hold at SS, worst                +22.4 ps                     +22.4 ps                     pass
+hold at FF, worst                +7.5 ps                      +7.5 ps                      pass
+setup at FF, worst (reference)   +279.6 ps                    +831.4 ps
+across slice ports, setup at SS  +178.7 ps                    +4,623.7 ps
+across slice ports, hold at FF   +29.5 ps                     +29.5 ps
 ================================ ============================ ============================ =======
 
 ========================================= ========== ========== ======= =======
 clock figure                              SS         FF         limit   verdict
 ========================================= ========== ========== ======= =======
-insertion delay, latest sink              404.6 ps   243.5 ps   600 ps  pass
-skew over all 20,843 sinks                54.1 ps    41.1 ps    100 ps  pass
-latest sink in the top (9,359 sinks)      404.6 ps   243.5 ps
-latest sink in ``u_slice0``               398.9 ps   235.9 ps
-latest sink in ``u_slice1``               387.8 ps   224.0 ps
-latest sink in ``u_slice2``               391.3 ps   228.6 ps
-latest sink in ``u_slice3``               398.7 ps   238.5 ps
+insertion delay, latest sink              406.7 ps   245.7 ps   600 ps  pass
+skew over all 20,843 sinks                59.9 ps    54.2 ps    100 ps  pass
+latest sink in the top (9,359 sinks)      390.5 ps   220.4 ps
+latest sink in ``u_slice0``               400.1 ps   238.8 ps
+latest sink in ``u_slice1``               393.6 ps   229.4 ps
+latest sink in ``u_slice2``               398.5 ps   235.5 ps
+latest sink in ``u_slice3``               406.7 ps   245.7 ps
 ========================================= ========== ========== ======= =======
 
-The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists. Eight drivers of the flat design have no parasitics, and none of them has a load.
+The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists. The top's placement holds every slice port budget, and the former 40% budgets fail on 15 port groups of it. The lines are in ``runs/excerpts/own_checks_472fa66.txt``.
 
-The failing setup paths end at the scan outputs of the slice chains, which are constrained in ``func`` with the core scan budget of 556 ps. The worst runs from the last flop of a chain in ``u_slice1`` (``u_update.threshold[1]``) through the slice's output buffer and seven buffers of the top to ``scan_out[12]``, and arrives at 961.8 ps against 845.4 ps required. Neither level sees this path whole, because the slice's view and the top's ports each hold only one part of it.
+The worst setup path in ``func`` lies inside each of the four slices (ending at ``u_update.list_key[3]``, +38.2 ps). The slice's own worst path, a scan input at its budget of 83% (+5.7 ps at the slice's sign-off), has +178.7 ps in the flat design, because the top uses less of the period than the budget gives it.
 
-On the placed databases (``make checks-placed``), with the placement estimate of parasitics and ideal clocks, setup at SS was -113.8 ps in ``func`` and 731.7 ps in ``shift``, hold at FF -3.0 ps in both modes, and the clock check failed because no tree had been built.
+Figures on the placed databases (``make checks-placed``) were not taken again for this layout.

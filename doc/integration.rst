@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Umatilla-PPU is handed to chip integration as the hard block ``ppu``, 232.9 x 372.6 um, which contains four instances of the hardened partition ``ppu_slice``. Its ports, messages and registers are specified in "Umatilla-PPU interface", and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide. Figures marked as planned are estimates. A figure that rests on the typical-only SRAM views is an estimate even where it is measured.
+Umatilla-PPU is handed to chip integration as the hard block ``ppu``, 233.3 x 372.6 um, which contains four instances of the hardened partition ``ppu_slice``. Its ports, messages and registers are specified in "Umatilla-PPU interface", and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide. Figures marked as planned are estimates. A figure that rests on the typical-only SRAM views is an estimate even where it is measured.
 
 Clocks
 ------
@@ -13,13 +13,13 @@ The port budgets of the links (555 ps), the AXI4 port (445 ps) and the register 
 ======================================================= ================== =============
 figure                                                  planned (estimate) measured
 ======================================================= ================== =============
-``clk`` insertion delay to the port registers, mean, SS about 450 ps       343.7 ps    
-``clk`` insertion delay to any sink, maximum, SS        600 ps at most     407.2 ps
-``clk`` insertion delay to any sink, maximum, FF        not planned        238.4 ps
-``clk`` skew over all sinks of the top and the slices   100 ps at most     62.2 ps at SS
+``clk`` insertion delay to the port registers, mean, SS about 450 ps       334.0 ps
+``clk`` insertion delay to any sink, maximum, SS        600 ps at most     406.7 ps
+``clk`` insertion delay to any sink, maximum, FF        not planned        245.7 ps
+``clk`` skew over all sinks of the top and the slices   100 ps at most     59.9 ps at SS
 ======================================================= ================== =============
 
-The figures are taken on the routed database of commit ``b850e2b``. The maximum insertion and the skew come from the project's flat clock check over all levels, and the mean arrival at the port registers from sign-off's timing of the top (196.2 ps at FF, 248.9 ps at TT; ``reg_clk`` 92.3 ps at SS). The neighbours must be balanced to that mean arrival.
+The figures are taken on the routed database of commit ``472fa66`` (run 13). The maximum insertion and the skew come from the project's flat clock check over all levels, and the mean arrival at the port registers from sign-off's timing of the top (188.6 ps at FF, 240.4 ps at TT; ``reg_clk`` 98.7 ps at SS). The neighbours must be balanced to that mean arrival.
 
 Resets
 ------
@@ -92,7 +92,7 @@ The static IR-drop limit of 3% a rail counts from the block's supply pins. It is
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from their routed databases, into ``build/ppu/handoff/`` and ``build/ppu_slice/handoff/``. The views of the top are built from its routed database at commit ``b850e2b``.
+``make handoff`` builds the views of both levels from their routed databases, into ``build/ppu/handoff/`` and ``build/ppu_slice/handoff/``. The views described here were built from the routed databases of run 13 (commit ``472fa66``).
 
 ======= ===========================================================
 view    content, for ``ppu`` and for ``ppu_slice``

@@ -22,8 +22,8 @@ Levels, clocks and modes
 ========= ============= ===================== ======================= ============================================= =======================
 level     module        instances             planned cells           built cells                                   SRAMs
 ========= ============= ===================== ======================= ============================================= =======================
-top       ``ppu``       1                     about 17,000 of its own 21,923 of its own at synthesis, 31,095 placed 4 remap, 2 swap buffers
-partition ``ppu_slice`` 4 (``u_slice0`` to 3) about 24,000            12,961 at synthesis                           8 counter
+top       ``ppu``       1                     about 17,000 of its own 22,713 of its own at synthesis, 31,696 placed 4 remap, 2 swap buffers
+partition ``ppu_slice`` 4 (``u_slice0`` to 3) about 24,000            12,898 at synthesis, 14,627 placed            8 counter
 ========= ============= ===================== ======================= ============================================= =======================
 
 The slice is hardened once and placed four times. The top instantiates it without parameter overrides. The depth of the candidate list moves the size of the slice more than anything else. It is the package parameter ``CANDIDATE_DEPTH``, which may lie between 16 and 48 and is chosen to bring the slice nearest 24,000 cells. A trial synthesis gave 7,442 cells at a depth of 16 and 12,028 at 48, so the depth is 48. The top's batch store holds four times that depth, 192 entries, and is clock-gated. The slice is therefore about half its planned size, which sets its outline ("Floorplan").
@@ -266,18 +266,18 @@ The core is 312 rows high (84.24 um), which holds two SRAM heights of 42.0 um. U
 ============================== ====================================== ===============================
 item                           planned (estimate)                     built
 ============================== ====================================== ===============================
-cells                          24,000                                 12,961 at synthesis
-cell area                      about 2,990 um2                        2,199 um2
-core outside the macros at 53% 2,990 / 0.53 = about 5,640 um2         2,199 / 0.53 = 4,149 um2
+cells                          24,000                                 12,898 at synthesis
+cell area                      about 2,990 um2                        2,191 um2
+core outside the macros at 53% 2,990 / 0.53 = about 5,640 um2         2,191 / 0.53 = 4,134 um2
 macro area                     8 x 16.72 x 42.0 = 5,618 um2           5,618 um2
-core width                     11,260 / 84 = about 134 um             116.2 um
-die                            about 134 x 84 um, 1.6:1               117.288 x 84.24 um, 1.39:1
+core width                     11,260 / 84 = about 134 um             116.64 um
+die                            about 134 x 84 um, 1.6:1               117.72 x 84.24 um, 1.40:1
 central region                 134 - 2 x (6 + 2 x 16.72) = 55 um wide about 37 um wide, 3,140 um2 (derived)
 ============================== ====================================== ===============================
 
 The outline misses the target of about 1.6:1. The slice has about half the planned cells, and its width follows from the 53% rule, so it is narrower than planned. The eight SRAMs form a group of four at the west edge and a group of four at the east edge, each two columns of two, flush with the north and south core edges so that no short rows remain. Sub-bank 0 is the west group and sub-bank 1 the east group. In each group the inner column faces the central region, and the outer column faces a channel of about 6 um at the core edge whose wires rise to M5 and M6 over the inner column. The west group therefore has its outer column in R0 and its inner column in MY, and the east group the reverse. The read registers, the forwarding datapath, the epoch-valid vector and the candidate list are placed in the central region.
 
-All 125 slice pins are on the west edge, which faces the top logic, and reach the central region on M5 and M6 over the west group. Nearly all cells land in the central region, where 2,199 um2 in about 3,140 um2 gives a local density of about 70% (derived). Routability is therefore judged on the local density at the trial placement, not on the average.
+All 125 slice pins are on the west edge, which faces the top logic, and reach the central region on M5 and M6 over the west group. Nearly all cells land in the central region, where 2,191 um2 in about 3,140 um2 gives a local density of about 70% (derived). Routability is therefore judged on the local density at the trial placement, not on the average.
 
 Top
 ~~~
@@ -288,11 +288,11 @@ The four slices stand in one column on the east side, ``u_slice0`` at the north,
 item                             planned (estimate)                              built
 ================================ =============================================== ===========================================
 die height                       4 x 84 + 3 x 12 = 372 um                        4 x 84.24 + 3 x 11.88 = 372.6 um
-die width                        372 / 1.6 = about 232 um                        232.9 um, 1.60:1
-band width                       232 - 134 - 4 um of separation = about 94 um    372.6 / 1.6 - 117.3 = 115.6 um
+die width                        372 / 1.6 = about 232 um                        115.6 + 117.72 = 233.3 um, 1.60:1
+band width                       232 - 134 - 4 um of separation = about 94 um    372.6 / 1.6 - 117.3 = 115.6 um (at RTL freeze)
 slice channels                   12 um                                           11.82 to 11.89 um
 band area outside its six macros about 26,600 um2                                about 34,700 um2
-top cells of its own             17,000, about 2,100 um2                         22,140 at synthesis, 31,622 placed
+top cells of its own             17,000, about 2,100 um2                         22,713 at synthesis, 31,696 placed
 ================================ =============================================== ===========================================
 
 The band is as wide as the 1.6:1 outline leaves beside the slices. It was widened from the planned 94 um to keep that outline with the narrower slices. The band is sized by the outline, not by its cell area. Its low density leaves room for the 256-bit swap datapath, the repeaters on the link paths and the hold delay cells at the SRAM pins. A cluster of two by two slices with a 105 um band would give 390 x 186 um, 2.1:1, and would route every slice interface through one channel.
@@ -406,13 +406,13 @@ Sign-off
 The SRAM paths of every timing figure below are estimates.
 
 ===================== ============================ ============================
-figure                ``ppu_slice`` at ``a0634bb`` ``ppu`` at ``b850e2b``
+figure                ``ppu_slice``, run 11        ``ppu``, run 14
 ===================== ============================ ============================
-setup slack at SS     +78.7 ps                     +79.9 ps
-hold slack at FF      +10.0 ps                     +8.4 ps
-static IR drop        0.46%, limit 1%
-power                 25.8 mW, SRAMs 20.5 mW
-result                SIGNOFF PASS
+setup slack at SS     +5.7 ps                      +82.0 ps
+hold slack at FF      +9.7 ps                      +8.0 ps
+static IR drop        0.47%, limit 1%              1.81%, limit 2%
+power                 25.8 mW, SRAMs 20.5 mW       131.5 mW, SRAMs 118.9 mW
+result                SIGNOFF PASS                 SIGNOFF PASS
 ===================== ============================ ============================
 
-The slice passed its whole sign-off. The routed top passes the slack, electrical, clock and routing checks of sign-off, with no router markers. Its whole sign-off run was still in progress when this document was revised.
+The slice's layout is that of commit f3d783b and the top's that of commit 472fa66. The top's power counts each slice with the 25.8 mW of its own run.

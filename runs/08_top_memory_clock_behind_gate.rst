@@ -19,5 +19,21 @@ figure                         run 12            run 13
 bank 0 SRAM clock fed from     gated leaf        band leaf
 setup at SS, flow              +35.5 ps          +78.0 ps
 hold at FF, flow               +9.2 ps           +7.5 ps
-sign-off equiv, rtl, gatesim   fail              see run 14
+sign-off equiv, rtl, gatesim   fail              pass (run 14)
 ============================== ================= =================
+
+Run 14 is the whole sign-off of the run 13 layout with ``--record``, which gave SIGNOFF PASS with the slice's passing run of the same slice layout (run 11). Its report lines are in ``runs/excerpts/ppu_signoff_472fa66.txt``.
+
+=============================== =========================
+figure                          sign-off, commit 472fa66
+=============================== =========================
+setup slack, func, SS           +82.0 ps
+setup slack, shift, SS          +606.3 ps
+hold slack, FF                  +8.0 ps
+mean clk arrival, port flops    334.0 ps at SS
+router violations, DRC          0, 0
+placed cells of the top         31,696
+cells over all levels           74,213 (sign-off's count)
+power (workload)                131.5 mW, of which SRAMs 118.9 mW
+static IR drop                  1.81% (limit 2%)
+=============================== =========================

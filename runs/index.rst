@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS and TNS are setup at SS, hold is the worst hold slack at FF, overflow is global-route overflow, and DRC is the router's or sign-off's marker count. Figures before the clock tree use ideal clocks.
+Each row is one run that decided something. WNS and TNS are setup at SS, hold is the worst hold slack at FF, overflow is global-route overflow, and DRC is the router's or sign-off's marker count. Figures before the clock tree use ideal clocks. Runs 7 to 10 tried slice port budgets that were not committed, and their record gives them.
 
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
 run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow     DRC   area (um2)   record
@@ -12,4 +12,19 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 3     a0634bb ppu        routing          -113.4    -170.1    +10.6     2,100 edges  4     5,551.3      :doc:`03_top_first_route`
 4     b850e2b ppu        routing          +43.4     0         +10.2     0            0     5,389.8      :doc:`04_top_pins_by_channel`
 5     b850e2b ppu        sign-off         +79.9     0         +8.4      0            0     5,389.8      :doc:`05_top_full_signoff`
+6     1e5fd44 ppu_slice  stopped          \-        \-        \-        \-           \-    \-           :doc:`06_clean_rebuild_and_ci`
+6     1e5fd44 ppu        routing          +43.4     0         +10.2     0            0     5,389.8      :doc:`06_clean_rebuild_and_ci`
+7     \-      ppu_slice  routing          +56.9     0         +6.6      not read     0     not read     :doc:`07_slice_port_budgets`
+7     \-      ppu        routing          +59.1     0         +9.1      not read     0     not read     :doc:`07_slice_port_budgets`
+8     \-      ppu_slice  routing          +13.3     0         +1.4      not read     0     not read     :doc:`07_slice_port_budgets`
+8     \-      ppu        routing          +87.3     0         +8.3      not read     0     not read     :doc:`07_slice_port_budgets`
+9     \-      ppu_slice  routing          +4.3      0         +10.9     not read     0     not read     :doc:`07_slice_port_budgets`
+10    \-      ppu_slice  routing          +46.1     0         +9.9      not read     0     not read     :doc:`07_slice_port_budgets`
+10    \-      ppu        routing          +24.7     0         +10.3     not read     0     not read     :doc:`07_slice_port_budgets`
+11    f3d783b ppu_slice  routing          +5.2      0         +9.6      1 track      0     2,191.0      :doc:`07_slice_port_budgets`
+11    f3d783b ppu        routing          +35.5     0         +9.2      9 tracks     0     5,428.3      :doc:`07_slice_port_budgets`
+11    f3d783b ppu_slice  sign-off         +5.7      0         +9.7      1 track      0     2,191.0      :doc:`07_slice_port_budgets`
+12    f3d783b ppu        sign-off, fail   +42.5     0         +10.4     9 tracks     0     5,428.3      :doc:`08_top_memory_clock_behind_gate`
+13    472fa66 ppu        routing          +78.0     0         +7.5      8 tracks     0     5,411.9      :doc:`08_top_memory_clock_behind_gate`
+14    472fa66 ppu        sign-off         +82.0     0         +8.0      8 tracks     0     5,411.9      :doc:`08_top_memory_clock_behind_gate`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================

@@ -1,31 +1,31 @@
 name,figure,value
 ppu,bench_lookup_latency_cycles,4
 ppu,bench_swap_cycles,4154
-ppu,cell_area_um2,5389.85
-ppu,core_area_um2,86779.3
-ppu,die_area_um2,86779.3
+ppu,cell_area_um2,5411.91
+ppu,core_area_um2,86940.2
+ppu,die_area_um2,86940.2
 ppu,excepted_endpoints,364
 ppu,exceptions,14
-ppu,hold_slack_ns,0.008373
+ppu,hold_slack_ns,0.008021
 ppu,max_delays_ns,1.111
 ppu,period_ns,1.111
-ppu,power_mw,131.213
-ppu,setup_slack_ns,0.079885
-ppu,synth_cells,21923
+ppu,power_mw,131.478
+ppu,setup_slack_ns,0.081956
+ppu,synth_cells,22713
 ppu,timed_endpoints,40910
-ppu,wire_length_um,391620
+ppu,wire_length_um,385163
 ppu_slice,bench_sample_latency_cycles,5
 ppu_slice,bench_samples_per_kcycle,1000
 ppu_slice,bench_samples_per_kcycle_one_bank,501
-ppu_slice,cell_area_um2,2199.31
-ppu_slice,core_area_um2,6878.03
-ppu_slice,die_area_um2,9880.34
+ppu_slice,cell_area_um2,2190.98
+ppu_slice,core_area_um2,6914.42
+ppu_slice,die_area_um2,9916.73
 ppu_slice,excepted_endpoints,0
 ppu_slice,exceptions,2
-ppu_slice,hold_slack_ns,0.009965
+ppu_slice,hold_slack_ns,0.00973
 ppu_slice,period_ns,1.111
-ppu_slice,power_mw,25.8079
-ppu_slice,setup_slack_ns,0.078682
-ppu_slice,synth_cells,12961
+ppu_slice,power_mw,25.833
+ppu_slice,setup_slack_ns,0.005671
+ppu_slice,synth_cells,12898
 ppu_slice,timed_endpoints,12782
-ppu_slice,wire_length_um,121228
+ppu_slice,wire_length_um,115019
