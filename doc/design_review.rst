@@ -118,3 +118,11 @@ Layout review
      - Misses a target
      - Stacked memories stand one row (0.27 um) apart.
      - Router check of the top (0 markers).
+   * - L4. Every slice port had 40% of the period each way. At the top's placement the top's share of twelve port groups was larger, up to 724 ps on ``epo_done``, and the flat timing passed only because the slice's side of those paths was short.
+     - Misses a target
+     - Each slice port budget is the largest top's share over five placements of the top with 10% of the period added, at least 40%. The scan ports in ``func`` get 83% and 85%, what the slice can spare.
+     - ``make check-budgets`` in CI and in ``make signoff``, with its demonstration on the former budgets.
+   * - L5. The top's memories were hung after the tree on the nearest clock buffer that drove registers. One such buffer lay behind a clock gate, so remap bank 0 lost its clock whenever the gate was off. Lookups of its pages then read zeros, and links answered homes that the table did not hold.
+     - Invariant broken
+     - Memories hang only on leaves found from the band's root through buffers.
+     - Sign-off ``equiv``, ``rtl`` and ``gatesim`` of the top.
