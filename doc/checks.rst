@@ -13,7 +13,7 @@ scan shift               ``check-scan-routed``    ``scripts/scan_sim.py``, ``tes
 slice port budgets       ``check-budgets``        ``scripts/port_budgets.tcl``, ``scripts/port_budgets.py`` top's share within the slice's budget
 ======================== ======================== ========================================================= =============================================
 
-``make checks`` runs the four on the routed hand-off views (``build/LEVEL/handoff/``) and is part of ``make signoff``. ``make checks-placed`` runs them on the placed databases, and ``make check-demos`` runs each one on a bad input, where it must fail. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
+``make checks`` runs the first four on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` runs the last on the top's placed database. ``make signoff`` runs all five, with the floorplan and memory checks. ``make checks-placed`` runs the first four on the placed databases. ``make check-demos`` runs each of them on a bad input, where it must fail, and ``make check-budgets-demo`` does so for the budgets. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
 
 Flat timing
 -----------
