@@ -27,4 +27,6 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 12    f3d783b ppu        sign-off, fail   +42.5     0         +10.4     9 tracks     0     5,428.3      :doc:`08_top_memory_clock_behind_gate`
 13    472fa66 ppu        routing          +78.0     0         +7.5      8 tracks     0     5,411.9      :doc:`08_top_memory_clock_behind_gate`
 14    472fa66 ppu        sign-off         +82.0     0         +8.0      8 tracks     0     5,411.9      :doc:`08_top_memory_clock_behind_gate`
+15    11869a3 ppu_slice  sign-off         +5.7      0         +9.7      1 track      0     2,191.0      :doc:`09_clean_make_signoff`
+15    11869a3 ppu        sign-off         +82.0     0         +8.0      8 tracks     0     5,411.9      :doc:`09_clean_make_signoff`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
