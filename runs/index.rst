@@ -29,4 +29,6 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 14    472fa66 ppu        sign-off         +82.0     0         +8.0      8 tracks     0     5,411.9      :doc:`08_top_memory_clock_behind_gate`
 15    11869a3 ppu_slice  sign-off         +5.7      0         +9.7      1 track      0     2,191.0      :doc:`09_clean_make_signoff`
 15    11869a3 ppu        sign-off         +82.0     0         +8.0      8 tracks     0     5,411.9      :doc:`09_clean_make_signoff`
+16    c2f1899 ppu_slice  sign-off         +5.7      0         +9.7      1 track      0     2,191.0      :doc:`09_clean_make_signoff`
+16    c2f1899 ppu        sign-off         +82.0     0         +8.0      8 tracks     0     5,411.9      :doc:`09_clean_make_signoff`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
