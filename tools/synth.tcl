@@ -31,6 +31,18 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
     lappend read_options -blackbox $module
   }
 }
+
+# module borders for the cells by unit
+# The grouped run optimises across the borders like the flat run and only then assigns each cell to a
+# module. Its cells are therefore those of the flat run.
+if {[info exists ::env(SYNTH_BOUNDARIES)]} {
+  switch -- $::env(SYNTH_BOUNDARIES) {
+    flat {}
+    grouped { set_keep_hierarchy -all -across }
+    strict { set_keep_hierarchy -all -ports }
+    default { error "synth.tcl: SYNTH_BOUNDARIES is flat, grouped or strict" }
+  }
+}
 read_rtl {*}$read_options {*}[setting SYNTH_RTL]
 
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
