@@ -12,7 +12,7 @@ include ci.mk
 include model/model.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan check-budgets \
-	check-budgets-demo doc-pictures clean FORCE
+	check-budgets-demo doc-pictures unit-cells clean FORCE
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -95,6 +95,18 @@ synthesis_settings = SYNTH_TOP=$(level) SYNTH_OUT=$(@D)/1_synth SYNTH_NETLIST=$@
 	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" SYNTH_RC=$(KIT)/setRC.tcl \
 	SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(EFFORT) SYNTH_BLACKBOX="$($(level)_BLACKBOX)"
+
+# cells by unit, from two more runs of each level that keep the module borders
+UNIT_RUNS := $(foreach level,ppu_slice ppu,$(foreach borders,grouped strict,$(BUILD)/$(level)/units_$(borders)/1_synth.v))
+$(BUILD)/%/units_grouped/1_synth.v: $(BUILD)/%/1_synth.v
+	$(call synthesize,$*/units_grouped,$(synthesis_settings) SYNTH_BOUNDARIES=grouped)
+$(BUILD)/%/units_strict/1_synth.v: $(BUILD)/%/1_synth.v
+	$(call synthesize,$*/units_strict,$(synthesis_settings) SYNTH_BOUNDARIES=strict)
+
+unit-cells: $(UNIT_RUNS)
+	$(PYTHON) scripts/unit_cells.py --document doc/specification.rst --liberty $(call cell_liberty,SS) \
+		--macros $(MEMORIES) --partitions ppu_slice $(foreach level,ppu_slice ppu,--level $(level) \
+		$(BUILD)/$(level)/1_synth.v $(BUILD)/$(level)/units_grouped/1_synth.v $(BUILD)/$(level)/units_strict/1_synth.v)
 
 # layout stages, each from the database of the one before
 # $(call layout_stage,STAGE,SCRIPT,INPUT,SETTINGS)
