@@ -20,13 +20,13 @@ Levels, clocks and modes
 ------------------------
 
 ========= ============= ===================== ======================= ============================================= =======================
-level     module        instances             planned cells           built cells                                   SRAMs
+level     module        instances             estimated cells         built cells                                   SRAMs
 ========= ============= ===================== ======================= ============================================= =======================
 top       ``ppu``       1                     about 17,000 of its own 22,713 of its own at synthesis, 31,696 placed 4 remap, 2 swap buffers
 partition ``ppu_slice`` 4 (``u_slice0`` to 3) about 24,000            12,898 at synthesis, 14,627 placed            8 counter
 ========= ============= ===================== ======================= ============================================= =======================
 
-The slice is hardened once and placed four times. The top instantiates it without parameter overrides. The depth of the candidate list moves the size of the slice more than anything else. It is the package parameter ``CANDIDATE_DEPTH``, which may lie between 16 and 48 and is chosen to bring the slice nearest 24,000 cells. A trial synthesis gave 7,442 cells at a depth of 16 and 12,028 at 48, so the depth is 48. The top's batch store holds four times that depth, 192 entries, and is clock-gated. The slice is therefore about half its planned size, which sets its outline ("Floorplan").
+The slice is hardened once and placed four times. The top instantiates it without parameter overrides. The depth of the candidate list moves the size of the slice more than anything else. It is the package parameter ``CANDIDATE_DEPTH``, which may lie between 16 and 48 and is chosen to bring the slice nearest 24,000 cells. A trial synthesis gave 7,442 cells at a depth of 16 and 12,028 at 48, so the depth is 48. The top's batch store holds four times that depth, 192 entries, and is clock-gated. The slice is therefore about half its estimated size, which sets its outline ("Floorplan"). The synthesized size replaces the estimates as the planned size ("Size").
 
 =========== ======== ========= =====================================================
 clock       ``func`` ``shift`` drives
@@ -40,6 +40,92 @@ The two clocks are asynchronous. The modes are ``func`` and ``shift``, in which 
 Paths between the two clock domains are constrained by a maximum delay of one core period, which is the specification's limit for crossings. A false path would be enough for the synchronized toggles, but the held request and read data must settle before the toggle that announces them is sampled.
 
 Both resets are asserted asynchronously and released through a two-stage synchronizer (``ppu_reset_sync``) in their own domain. The top drives the synchronized core reset to each slice as a synchronous input. Every other flop has a synchronous reset, because the ASAP7 scan flops have no reset pin. What each reset clears and how long it must be held is specified in "Umatilla-PPU interface, Clocks and resets".
+
+Size
+~~~~
+
+The requirements estimated about 24,000 cells for a slice and 17,000 for the top's own logic, or about 113,000 placed cells in all. Those estimates came before any synthesis. The planned size is now the synthesized size of the complete design at a ``CANDIDATE_DEPTH`` of 48. Nothing was added to reach a size. Counts below are of standard cells and leave out the SRAMs.
+
+=================================== ======== ===================== ======================
+cells                               estimate planned (synthesized) placed (current layout)
+=================================== ======== ===================== ======================
+``ppu_slice``                       24,000   12,898                14,627
+``ppu``, own logic                  17,000   22,713                31,696
+unique logic, one slice and the top 41,000   35,611                46,323
+all cells, four slices and the top  113,000  74,305                90,204
+=================================== ======== ===================== ======================
+
+The placed counts are sign-off's and leave out tap, fill and decap cells. From synthesis to the routed layout the slice gains 1,729 cells (529 buffers, 646 hold delay cells and 448 inverters) and the top gains 8,983 (4,800 buffers and 4,110 hold delay cells).
+
+The tables below give the synthesized cells of every unit. Each level was synthesized twice more with the script, libraries, settings and constraints of its flat run (``make unit-cells``). The grouped run keeps every module but optimises across the borders like the flat run and only then assigns each cell to the module that it came from. Its totals therefore equal the flat totals, and a cell that serves two units is counted in one of them. The strict run builds every module on its own and a repeated module once for its most critical instance, so no logic is shared or simplified across a border. It needs about 1% to 2% more cells, which shows how little logic the grouped run moves between units. A unit is an instance of the RTL with everything below it that no other row claims. The rows named after a level hold the cells left at that level itself, nearly all inverters and tie cells. Registers are the flip-flops of each unit. The slice holds no clock gate, and its SRAM wrappers hold nothing but the macros.
+
+.. cells by unit, generated by make unit-cells (scripts/unit_cells.py)
+
+``ppu_slice``
+
+================================= ========= ====== ========= ===== =====
+unit                              instances cells  registers share SRAMs
+================================= ========= ====== ========= ===== =====
+input queue                       1         309    75        2.4%
+counters and SRAM wrappers        1         410    128       3.2%  8
+update pipeline and majority test 1         1,176  377       9.1%
+epoch-valid vector                1         3,863  1,025     30.0%
+candidate list                    1         6,680  1,202     51.8%
+slice epoch control               1         173    56        1.3%
+``ppu_slice`` itself              1         287    0         2.2%
+total                                       12,898 2,863     100%
+================================= ========= ====== ========= ===== =====
+
+``ppu``
+
+================================= ========= ====== ========= ===== =====
+unit                              instances cells  registers share SRAMs
+================================= ========= ====== ========= ===== =====
+chiplet links                     4         1,466  516       6.5%
+outbound queues                   4         3,270  672       14.4%
+sample crossbar                   1         2,171  556       9.6%
+lookup crossbar                   1         123    68        0.5%
+remap banks and SRAM wrappers     4         2,427  520       10.7% 4
+table control and notices         1         784    28        3.5%
+table arbiter                     1         103    23        0.5%
+epoch control                     1         350    77        1.5%
+planner and batch store           1         5,788  5,320     25.5%
+swap sequence and buffer wrappers 1         833    164       3.7%  2
+copy engine                       1         286    72        1.3%
+AXI4 manager                      1         1,287  600       5.7%
+register file                     1         903    204       4.0%
+event counters                    13        1,868  447       8.2%
+register bridge and synchronizers 1         356    165       1.6%
+reset synchronizers               4         12     8         0.1%
+``ppu`` itself                    1         686    0         3.0%
+total                                       22,713 9,440     100%
+================================= ========= ====== ========= ===== =====
+
+The cells of each table are those of the level's flat synthesis, type for type. Runs with strict borders give 13,057 cells for ``ppu_slice`` (+1.2%) and 23,220 cells for ``ppu`` (+2.2%).
+
+.. end of the generated cells by unit
+
+Half of the slice is the candidate list, whose 48 entries each compare page and key with the operation and shift in the same cycle. Almost a third is the epoch-valid vector with its one-cycle clear. The counters themselves are in the SRAMs, so the read-modify-write logic around them is small. A quarter of the top is the planner, nearly all of it the batch store of 192 entries in flops, four times the list depth. The link side (links, outbound queues, both crossbars, remap banks and table control) takes another 45%.
+
+Every function of the requirements maps to units of the tables as below. Every unit serves at least one of these functions, apart from the cells left at the levels themselves.
+
+================================================================== ============================================================================================
+function                                                           units
+================================================================== ============================================================================================
+sampled accesses on four 32-bit valid/ready links                  chiplet links
+steering each sample to its slice                                  sample crossbar
+four 8-bit counters per page in eight 256x64 SRAMs, two sub-banks  counters and SRAM wrappers, input queue (sub-bank slots)
+read-modify-write at one sample per cycle with forwarding          update pipeline and majority test
+one epoch-valid bit per four pages, cleared in one cycle           epoch-valid vector, slice epoch control
+majority above the threshold and sorted candidate list             update pipeline and majority test, candidate list
+remap table of home, placed and swap-pending in four 256x64 SRAMs  remap banks and SRAM wrappers, table control and notices
+lookups on the four links and first-touch homes                    chiplet links, lookup crossbar, remap banks and SRAM wrappers, outbound queues
+pairing candidates into batched swaps at each epoch end            epoch control, slice epoch control, planner and batch store, table arbiter
+pending marks and the acknowledgements of freeze and new homes     swap sequence and buffer wrappers, table control and notices, outbound queues, table arbiter
+copy through two 256x256 swap buffers on the 256-bit AXI4 manager  swap sequence and buffer wrappers, copy engine, AXI4 manager
+32-bit request/acknowledge register port on its own clock          register bridge and synchronizers, register file, event counters
+a reset for each clock domain                                      reset synchronizers
+================================================================== ============================================================================================
 
 Page mapping
 ------------
