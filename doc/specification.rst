@@ -3,7 +3,7 @@ Umatilla-PPU specification
 
 Umatilla-PPU is the page placement unit on the base die of a four-chiplet GPU. It counts sampled accesses to a migratable window of 16,384 pages of 64 KB, finds the pages that a remote chiplet uses more than their home chiplet does, and exchanges them in pairwise swaps. It also keeps the remap table that gives every window page its home, answers home lookups from the four chiplets and installs a home at first touch. The block is implemented on ASAP7 at 900 MHz with 38 SRAM macros.
 
-What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. Figures marked as planned or derived date from before synthesis and are estimates. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
+What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. Figures marked as planned or derived date from before synthesis and are estimates, apart from the planned cell counts of "Size", which are synthesized. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
 
 One-home invariant
 ------------------
