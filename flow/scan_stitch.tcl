@@ -44,6 +44,41 @@ proc port_net {block name} {
   return $net
 }
 
+# the port behind a net, through the buffers of the port and of repair
+proc port_through_buffers {net direction} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match {[BH][UB]*} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {$direction eq "input" && [$iterm isOutputSignal]} {
+        set next [[$inst findITerm A] getNet]
+      } elseif {$direction eq "output" && ![$iterm isOutputSignal]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc port_net_of_flop {block inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    [$inst findITerm QN] connect $net
+  }
+  return $net
+}
+
 # scan flops by clock domain
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -56,6 +91,82 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   dict lappend flops $domain [list $inst $x $y]
+}
+
+# slice chains
+# Each slice chain enters and leaves the slice through a flop of the top placed next to the slice's
+# pin. The slice's scan ports then see a short path from a register in func, where the top's own scan
+# ports carry half the period as an outside budget and the wire from the port to a far slice would
+# take most of what is left.
+set through [dict create]
+if {[info exists slice_block]} {
+  set taken {}
+  proc nearest_flop {candidates taken x y} {
+    set best ""
+    foreach member $candidates {
+      lassign $member inst flop_x flop_y
+      if {$inst in $taken} {
+        continue
+      }
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_block} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+        continue
+      }
+      set input_net [$iterm getNet]
+      set output [$inst findITerm scan_out\[$bit\]]
+      set output_net [$output getNet]
+      set input_port [port_through_buffers $input_net input]
+      set output_port [port_through_buffers $output_net output]
+      if {$input_port eq "" || $output_port eq ""} {
+        error "scan: [$inst getName] chain $bit does not run between two ports"
+      }
+      regexp {\[(\d+)\]} $input_port -> chain
+
+      lassign [$iterm getAvgXY] found x y
+      set entry [nearest_flop [dict get $flops clk] $taken $x $y]
+      lappend taken $entry
+      lassign [$output getAvgXY] found x y
+      set exit [nearest_flop [dict get $flops clk] $taken $x $y]
+      lappend taken $exit
+
+      # port, entry flop, slice chain, exit flop, port
+      $iterm disconnect
+      [$entry findITerm SI] connect $input_net
+      $iterm connect [port_net_of_flop $block $entry]
+      set exit_net [port_net_of_flop $block $exit]
+      foreach bterm [$output_net getBTerms] {
+        $bterm disconnect
+        $bterm connect $exit_net
+      }
+      foreach load [$output_net getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $exit_net
+        }
+      }
+      [$exit findITerm SI] connect $output_net
+      dict set through $chain [list [$inst getName] $bit $entry $exit]
+    }
+  }
+  set remaining {}
+  foreach member [dict get $flops clk] {
+    if {[lindex $member 0] ni $taken} {
+      lappend remaining $member
+    }
+  }
+  dict set flops clk $remaining
 }
 
 # Each domain's flops are ordered along a serpentine of horizontal bands and cut into equal
@@ -132,6 +243,14 @@ dict for {domain chains} $scan_domains {
     }
     puts "scan: chain $chain on $domain, [llength $links] flops"
   }
+}
+dict for {chain route} $through {
+  lassign $route slice bit entry exit
+  puts $record "chain $chain clk 2"
+  puts $record "  [$entry getName]"
+  puts $record "  through $slice $bit"
+  puts $record "  [$exit getName]"
+  puts "scan: chain $chain through $slice chain $bit, entered at [$entry getName], left at [$exit getName]"
 }
 close $record
 

@@ -128,7 +128,9 @@ def box(component, macros):
 
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    # abutting outlines do not overlap
+    epsilon = 1e-6
+    return a[0] < b[2] - epsilon and b[0] < a[2] - epsilon and a[1] < b[3] - epsilon and b[1] < a[3] - epsilon
 
 
 def matches(name, patterns):
@@ -187,31 +189,46 @@ def check_cells(design, macros, settings, check, level):
 def check_macros_slice(design, macros, settings, check, blocks, core):
     counters = {name: item for name, item in blocks.items() if item["master"] == settings["counter_macro"]}
     check.expect(len(counters) == 8, f"{len(counters)} counter memories, 8 expected")
+    middle = (core[0] + core[2]) / 2
     for name, item in counters.items():
         outline = box(item, macros)
         west = fnmatch.fnmatchcase(name, settings["west_group"])
-        expected = "FN" if west else "N"
+        low = fnmatch.fnmatchcase(name, settings["low_column"])
+        near = fnmatch.fnmatchcase(name, settings["near_row"])
+        expected = "FN" if low else "N"
         check.expect(item["orientation"] == expected,
-                     f"{name} is {item['orientation']}, expected {expected} ({'MY' if west else 'R0'})")
-        flush = abs(outline[1] - core[1]) < 1e-3 or abs(outline[3] - core[3]) < 1e-3
-        check.expect(flush, f"{name} is not flush with the north or south core edge")
+                     f"{name} is {item['orientation']}, expected {expected} ({'MY' if low else 'R0'})")
         centre = (outline[0] + outline[2]) / 2
-        middle = (core[0] + core[2]) / 2
         check.expect((centre < middle) == west, f"{name} is not in the {'west' if west else 'east'} group")
+        height = outline[3] - outline[1]
+        row_bottom = core[1] + (height + float(settings["macro_gap"]) if near else 0.0)
+        check.expect(abs(outline[1] - row_bottom) < 1e-3,
+                     f"{name} is not in the {'north' if near else 'south'} row of the block at the south edge")
+    # the pins of each pair face each other across its channel
+    for group in ("west_group", "east_group"):
+        members = [item for name, item in counters.items() if fnmatch.fnmatchcase(name, settings[group])]
+        lows = [box(item, macros) for item in members if item["orientation"] == "FN"]
+        highs = [box(item, macros) for item in members if item["orientation"] == "N"]
+        if lows and highs:
+            channel = min(high[0] for high in highs) - max(low[2] for low in lows)
+            check.notes.append(f"{settings[group]} pin channel {channel:.3f} um")
+            check.expect(channel >= float(settings["macro_channel"]) - 1e-3,
+                         f"the pin channel of {settings[group]} is {channel:.3f} um")
 
 
 def check_macros_top(design, macros, settings, check, blocks, core):
     slices = sorted((name, item) for name, item in blocks.items() if item["master"] == settings["slice_block"])
     check.expect(len(slices) == 4, f"{len(slices)} slices, 4 expected")
-    tops = [item["y"] for _, item in slices]
-    check.expect(tops == sorted(tops, reverse=True), "the slices do not run from u_slice0 at the north")
-    for (name, item), (next_name, next_item) in zip(slices, slices[1:]):
-        channel = item["y"] - box(next_item, macros)[3]
-        check.expect(channel <= 12.0 + 1e-3, f"channel between {name} and {next_name} is {channel:.2f} um")
-    band = float(settings["band_width"])
+    lefts = [item["x"] for _, item in slices]
+    check.expect(lefts == sorted(lefts), "the slices do not run from u_slice0 at the west")
     for name, item in slices:
         check.expect(item["orientation"] == "N", f"{name} is {item['orientation']}, expected R0")
-        check.expect(item["x"] >= band - 0.1, f"{name} reaches into the west band")
+        check.expect(abs(box(item, macros)[1] - core[1]) < 1e-3, f"{name} is not on the south edge")
+    for (name, item), (next_name, next_item) in zip(slices, slices[1:]):
+        channel = next_item["x"] - box(item, macros)[2]
+        check.expect(channel <= 12.0 + 1e-3, f"channel between {name} and {next_name} is {channel:.2f} um")
+    band_bottom = max((box(item, macros)[3] for _, item in slices), default=core[1])
+    check.notes.append(f"band {core[3] - band_bottom:.3f} um high above the slices")
     for name, item in blocks.items():
         master = item["master"]
         if master == settings["swap_macro"]:
@@ -219,7 +236,8 @@ def check_macros_top(design, macros, settings, check, blocks, core):
         elif master == settings["remap_macro"]:
             check.expect(item["orientation"] == "FN", f"{name} is {item['orientation']}, expected MY")
         if master != settings["slice_block"]:
-            check.expect(box(item, macros)[2] <= band, f"{name} lies outside the west band")
+            check.expect(box(item, macros)[1] >= band_bottom - 1e-3, f"{name} lies outside the band")
+    return band_bottom
 
 
 def check_pins(design, settings, check, level, limits):
@@ -236,16 +254,18 @@ def check_pins(design, settings, check, level, limits):
             check.expect(edges[settings["pin_edge"]](pin), f"pin {name} is not on the {settings['pin_edge']} edge")
             check.expect(pin["layers"] == [settings["pin_layer"]], f"pin {name} is on {pin['layers']}")
         return
-    band = float(settings["band_width"])
+    band_bottom = float(settings["band_bottom"])
+    channels = settings["channels"]
     for name, pin in signal.items():
         if name.startswith(("lnk_a_", "lnk_b_")):
-            check.expect(edges["top"](pin) and pin["x"] <= band, f"pin {name} is not on the north edge of the band")
+            check.expect(edges["top"](pin), f"pin {name} is not on the north edge")
         elif name.startswith(("lnk_c_", "lnk_d_")):
-            check.expect(edges["bottom"](pin) and pin["x"] <= band, f"pin {name} is not on the south edge of the band")
+            inside = any(left - 1e-3 <= pin["x"] <= right + 1e-3 for left, right in channels)
+            check.expect(edges["bottom"](pin) and inside, f"pin {name} is not at the mouth of a channel on the south edge")
         elif name.startswith("axi_"):
-            check.expect(edges["left"](pin), f"pin {name} is not on the west edge")
+            check.expect(edges["left"](pin) and pin["y"] >= band_bottom, f"pin {name} is not on the west edge of the band")
         else:
-            check.expect(edges["right"](pin), f"pin {name} is not on the east edge")
+            check.expect(edges["right"](pin) and pin["y"] >= band_bottom, f"pin {name} is not on the east edge of the band")
 
 
 def check_layers(design, settings, check, limits):
@@ -299,24 +319,40 @@ def check_chains(design, macros, settings, chain_file, check):
     for line in Path(chain_file).read_text().splitlines():
         words = line.split()
         if words and words[0] == "chain":
-            chains.append({"bit": words[1], "domain": words[2], "flops": []})
+            chains.append({"bit": words[1], "domain": words[2], "flops": [], "through": None})
+        elif words and words[0] == "through":
+            chains[-1]["flops"].append(("through", plain(words[1]), words[2]))
+            chains[-1]["through"] = (plain(words[1]), words[2])
         elif words:
             chains[-1]["flops"].append(plain(words[0]))
     domains = settings["scan_domains"]
     expected = {domains[index]: domains[index + 1].split() for index in range(0, len(domains), 2)}
-    check.expect(sorted(chain["bit"] for chain in chains) == sorted(bit for bits in expected.values() for bit in bits),
+    own = [chain for chain in chains if chain["through"] is None]
+    check.expect(sorted(chain["bit"] for chain in own) == sorted(bit for bits in expected.values() for bit in bits),
                  "the chains are not those of the settings")
+    # every chain of a block runs between a flop of the level on each side
+    block_chains = {(name, pin[len("scan_in["):-1]) for name, item in components.items()
+                    for pin in macros[item["master"]]["pins"] if macros[item["master"]]["class"] == "BLOCK"
+                    and pin.startswith("scan_in[")}
+    passed = {chain["through"] for chain in chains if chain["through"]}
+    check.expect(passed == block_chains, f"{len(block_chains - passed)} chains of the blocks have no flop of the level around them")
 
     limit = int(settings["scan_chain_limit"])
     excluded = settings["scan_excluded"] if isinstance(settings["scan_excluded"], list) else settings["scan_excluded"].split()
     seen = set()
     for chain in chains:
         bit, flops = chain["bit"], chain["flops"]
-        check.expect(bit in expected.get(chain["domain"], []), f"chain {bit} is not a chain of {chain['domain']}")
-        check.expect(0 < len(flops) <= limit, f"chain {bit} has {len(flops)} flops")
+        check.expect(chain["through"] or bit in expected.get(chain["domain"], []), f"chain {bit} is not a chain of {chain['domain']}")
+        check.expect(0 < len(flops) <= limit, f"chain {bit} has {len(flops)} flops of its level")
         previous = ("PIN", f"scan_in[{bit}]")
         clocks = set()
         for flop in flops:
+            if isinstance(flop, tuple):
+                _, block, block_bit = flop
+                check.expect(source(block, f"scan_in[{block_bit}]") == previous,
+                             f"chain {bit}: {block} scan_in[{block_bit}] is not driven by {previous}")
+                previous = (block, f"scan_out[{block_bit}]")
+                continue
             if not check.expect(flop in components and components[flop]["master"].startswith("SDFH"),
                                 f"chain {bit}: {flop} is no scan flop of the layout"):
                 continue
@@ -359,7 +395,9 @@ def main():
         if args.level == "ppu_slice":
             check_macros_slice(design, macros, settings, check, blocks, core)
         else:
-            check_macros_top(design, macros, settings, check, blocks, core)
+            settings["band_bottom"] = check_macros_top(design, macros, settings, check, blocks, core)
+            slices = sorted(box(item, macros) for item in blocks.values() if item["master"] == settings["slice_block"])
+            settings["channels"] = [(left[2], right[0]) for left, right in zip(slices, slices[1:])]
         check_pins(design, settings, check, args.level, limits)
         check_layers(design, settings, check, limits)
         check_chains(design, macros, settings, args.folder / "reports" / "scan_chains.txt", check)

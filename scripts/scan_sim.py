@@ -266,14 +266,20 @@ def trace(level, nets_of, modules, port_in, port_out):
 
 def read_report(path):
     chains = {}
+    chain = None
     try:
         with open(path) as report:
             for number, line in enumerate(report, 1):
+                fields = line.split()
                 if line.startswith("chain"):
-                    fields = line.split()
                     if len(fields) != 4 or not fields[1].isdigit() or not fields[3].isdigit():
                         fail(f"{path}:{number}: cannot read '{line.strip()}'")
-                    chains[int(fields[1])] = (fields[2], int(fields[3]))
+                    chain = int(fields[1])
+                    chains[chain] = (fields[2], int(fields[3]), None)
+                elif fields and fields[0] == "through":
+                    if chain is None or len(fields) != 3 or not fields[2].isdigit():
+                        fail(f"{path}:{number}: cannot read '{line.strip()}'")
+                    chains[chain] = chains[chain][:2] + (int(fields[2]),)
     except OSError as error:
         fail(f"cannot read the scan report {path}: {error.strerror}")
     if not chains:
@@ -300,7 +306,12 @@ def prepare(arguments):
     own = reports[0]
     block_report = reports[1] if len(reports) > 1 else None
     for chain in range(count):
-        if chain in own:
+        if chain in own and own[chain][2] is not None:
+            # a block's chain between two flops of the level
+            if block_report is None or own[chain][2] not in block_report:
+                fail(f"chain {chain} runs through a block chain that no scan report gives")
+            expected[chain] = own[chain][1] + block_report[own[chain][2]][1]
+        elif chain in own:
             expected[chain] = own[chain][1]
         elif block_report is not None:
             per_block = len(block_report)

@@ -84,51 +84,62 @@ foreach iterm [concat $slice_pins $memory_pins] {
   $iterm disconnect
 }
 
-# trunk along the middle channel
+# trunk along the band's south edge
+# The trunk runs west from the clk pin just above the slices, a buffer every trunk step. Each slice pin
+# and the band's root tap the trunk net that passes them.
 lassign [$clock_port getFirstPinLocation] found pin_x pin_y
-set middle [microns $pin_y]
-set spine_x [expr {$band_width - $spine_offset}]
+set trunk_y [microns $pin_y]
 set die_x [microns [[$block getDieArea] xMax]]
+set die_y [microns [[$block getDieArea] yMax]]
+set west [microns [tcl::mathfunc::min {*}[lmap iterm $slice_pins {lindex [$iterm getAvgXY] 1}]]]
 set trunk [odb::dbNet_create $block clock_trunk_0]
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
   $iterm connect $trunk
 }
 set net $clock_net
+set segments {}
 set index 0
-for {set x [expr {$die_x - 2.0}]} {$x > $spine_x + $trunk_step / 2} {set x [expr {$x - $trunk_step}]} {
-  set net [add_buffer $trunk_buffer clock_trunk_$index $x $middle $net]
+for {set x [expr {$die_x - 2.0}]} {$x > $west - $trunk_step} {set x [expr {$x - $trunk_step}]} {
+  set net [add_buffer $trunk_buffer clock_trunk_$index [expr {max($x, $west)}] $trunk_y $net]
+  lappend segments [list [expr {max($x, $west)}] $net]
   incr index
 }
-set spine_root $net
+proc trunk_net {segments x} {
+  set found [lindex $segments 0 1]
+  foreach segment $segments {
+    lassign $segment start net
+    if {$start >= $x - 1e-3} {
+      set found $net
+    }
+  }
+  return $found
+}
 
-# band tree root at the channel's mouth
-set band_input [add_buffer $spine_buffer clock_band $spine_x $middle $spine_root]
+# band tree root in the middle of the band
+set band_x [expr {$die_x / 2}]
+set band_y [expr {($trunk_y + $die_y) / 2}]
+set band_feed [add_buffer $tap_buffer clock_band_feed $band_x $trunk_y [trunk_net $segments $band_x]]
+set band_input [add_buffer $tap_buffer clock_band $band_x $band_y $band_feed]
 foreach iterm [$trunk getITerms] {
   $iterm disconnect
   $iterm connect $band_input
 }
 odb::dbNet_destroy $trunk
 
-# a branch up or down the spine to each slice pin, a buffer every spine step
+# a tap from the trunk to each slice pin
 set branches {}
 foreach iterm $slice_pins {
   set name [[$iterm getInst] getName]
   lassign [$iterm getAvgXY] found x y
-  set target [microns $y]
-  set steps [expr {max(1, int(ceil(abs($target - $middle) / $spine_step)))}]
-  set net $spine_root
-  for {set step 1} {$step <= $steps} {incr step} {
-    set y [expr {$middle + ($target - $middle) * $step / $steps}]
-    set net [add_buffer $spine_buffer clock_${name}_$step $spine_x $y $net]
-  }
+  set net [add_buffer $tap_buffer clock_${name}_tap [microns $x] $trunk_y [trunk_net $segments [microns $x]]]
   $iterm connect $net
   dict set branches $name $net
-  puts "clock: $name tapped $steps buffers along the spine"
+  puts [format "clock: %s tapped at %.1f um" $name [microns $x]]
 }
 detailed_placement
 
-# The clock gates take a branch of their own from the spine root, so their trees can be balanced
+# The clock gates take a branch of their own from the band's feed, so their trees can be balanced
 # against the band's. Fed from a leaf of the band's tree, they clocked their registers 380 ps late.
 set gates {}
 foreach iterm [$band_input getITerms] {
@@ -136,7 +147,7 @@ foreach iterm [$band_input getITerms] {
     lappend gates $iterm
   }
 }
-set gate_input [add_buffer $spine_buffer clock_gates $spine_x [expr {$middle - 2 * $row_height}] $spine_root]
+set gate_input [add_buffer $tap_buffer clock_gates $band_x [expr {$band_y - 2 * $row_height}] $band_feed]
 foreach iterm $gates {
   $iterm disconnect
   $iterm connect $gate_input

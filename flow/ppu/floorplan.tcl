@@ -29,102 +29,77 @@ proc instances_of {block master {pattern *}} {
 set slice_master [$db findMaster $slice_block]
 set slice_width [expr {double([$slice_master getWidth]) / $units}]
 set slice_height [expr {double([$slice_master getHeight]) / $units}]
-set band_width [expr {round($band_width / $site_width) * $site_width}]
-set die_width [expr {$band_width + $slice_width}]
-set die_height [expr {4 * $slice_height + 3 * $slice_channel}]
-set middle [expr {round($die_height / 2 / $row_height) * $row_height}]
-puts [format "floorplan: die %.3f x %.3f um, slices %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+set die_width [expr {4 * $slice_width + 3 * $slice_channel}]
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set die_height [expr {round($die_width / $outline_ratio / $row_height) * $row_height}]
+set band_bottom $slice_height
+set band_height [expr {$die_height - $band_bottom}]
+puts [format "floorplan: die %.3f x %.3f um, slices %.3f x %.3f um, band %.3f um high" \
+  $die_width $die_height $slice_width $slice_height $band_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 source $::env(KIT)/openRoad/make_tracks.tcl
 
-# slices, u_slice0 at the north
+# slices, u_slice0 at the west
 set slices [instances_of $block $slice_block]
 if {[llength $slices] != 4} {
   error "floorplan: [llength $slices] slices found, 4 expected"
 }
-# Each slice's pins lie on its own M6 tracks, so its origin is brought down onto the top's M6 track
-# pitch, which moves the channels by 0.06 um at most.
-set y [expr {$die_height - $slice_height}]
 set channels {}
+set index 0
 foreach inst $slices {
-  set snapped [expr {floor($y / $slice_track_pitch + 1e-6) * $slice_track_pitch}]
-  place_macro -macro_name [$inst getName] -location [list $band_width $snapped] -orientation R0 -exact
+  set x [expr {$index * ($die_width - $slice_width) / 3}]
+  set x [expr {floor($x / $slice_track_pitch + 1e-6) * $slice_track_pitch}]
+  if {$index == 3} {
+    set x [expr {floor(($die_width - $slice_width) / $slice_track_pitch + 1e-6) * $slice_track_pitch}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   if {[llength $channels]} {
-    lset channels end 0 [expr {$snapped + $slice_height}]
+    lset channels end 1 $x
   }
-  lappend channels [list 0 $snapped]
-  set y [expr {$y - $slice_height - $slice_channel}]
+  lappend channels [list [expr {$x + $slice_width}] 0]
+  incr index
 }
 set channels [lrange $channels 0 end-1]
 
 # swap buffers
 set swap_width [expr {double([[$db findMaster $swap_macro] getWidth]) / $units}]
 set swap_height [expr {double([[$db findMaster $swap_macro] getHeight]) / $units}]
-foreach {pattern row} $swap_buffers {
+set swap_y [expr {floor(($die_height - $swap_height) / $row_height) * $row_height}]
+set x $axi_strip
+foreach pattern $swap_buffers {
   set inst [lindex [instances_of $block $swap_macro $pattern] 0]
   if {$inst eq ""} {
     error "floorplan: no swap buffer matches $pattern"
   }
-  set y [expr {$row eq "north" ? $middle + $macro_gap / 2 : $middle - $macro_gap / 2 - $swap_height}]
-  place_macro -macro_name [$inst getName] -location [list $axi_strip $y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x $swap_y] -orientation R0
   $inst setPlacementStatus FIRM
+  set x [expr {$x + $swap_width + $swap_channel}]
 }
+set swap_east [expr {$x - $swap_channel}]
 
-# remap banks, bank 0 at the north
+# remap banks, bank 0 at the west
+set remap_width [expr {double([[$db findMaster $remap_macro] getWidth]) / $units}]
 set remap_height [expr {double([[$db findMaster $remap_macro] getHeight]) / $units}]
-set x [expr {$axi_strip + $swap_width + $remap_gap}]
-set y [expr {$middle + 2 * ($remap_height + $macro_gap) + $macro_gap / 2}]
+set row_width [expr {4 * $remap_width + 3 * $remap_gap}]
+set x [expr {$remap_centre * $die_width - $row_width / 2}]
+set y [expr {round(($band_bottom + ($band_height - $remap_height) / 2) / $row_height) * $row_height}]
 foreach pattern $remap_banks {
   set inst [lindex [instances_of $block $remap_macro $pattern] 0]
   if {$inst eq ""} {
     error "floorplan: no remap bank matches $pattern"
   }
-  set y [expr {$y - $remap_height - $macro_gap}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   $inst setPlacementStatus FIRM
+  set x [expr {$x + $remap_width + $remap_gap}]
 }
 
-# unit regions
-set half [expr {$band_width / 2}]
-set north [expr {$die_height - $link_depth}]
-set boxes [dict create \
-  north_west [list 0 $north $half $die_height] \
-  north_east [list $half $north $band_width $die_height] \
-  south_west [list 0 0 $half $link_depth] \
-  south_east [list $half 0 $band_width $link_depth]]
-foreach {name patterns} $unit_regions {
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[lmap value [dict get $boxes $name] {expr {round($value * $units)}}]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    set path [string map {\\ {}} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $path]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  if {!$members} {
-    error "floorplan: no instance for the region $name"
-  }
-  puts "floorplan: region $name holds $members instances"
-}
-
-# The channels between the slices carry wires, so placement keeps out of them but for repair buffers.
-foreach channel $channels {
-  create_blockage -region [list $band_width {*}[lindex $channel 0] $die_width [lindex $channel 1]] -soft
-}
-
-# pins
-# Links A and B share the north edge above the band and C and D the south edge, AXI4 lies on the
-# west edge beside the swap buffers, and the rest enters on the east edge at the mouths of the channels.
+# links
+# A and B take a stretch of the north edge with their unit below it, C and D the mouth of a channel on
+# the south edge with their unit at the band's south edge above it.
 proc ports_like {block patterns} {
   set names {}
   foreach bterm [$block getBTerms] {
@@ -137,46 +112,53 @@ proc ports_like {block patterns} {
   }
   return $names
 }
-foreach {edge patterns} $link_pins {
-  lassign $patterns first second
-  set_io_pin_constraint -pin_names [ports_like $block $first] -region [format "%s:0-%.3f" $edge $half]
-  set_io_pin_constraint -pin_names [ports_like $block $second] -region [format "%s:%.3f-%.3f" $edge $half $band_width]
+set boxes {}
+foreach {ports unit centre} $north_links {
+  set left [expr {$centre * $die_width - $link_width / 2}]
+  set right [expr {$left + $link_width}]
+  set_io_pin_constraint -pin_names [ports_like $block $ports] -region [format "top:%.3f-%.3f" $left $right]
+  lappend boxes $unit [list $left [expr {$die_height - $link_depth}] $right $die_height]
 }
-set_io_pin_constraint -pin_names [ports_like $block axi_*] \
-  -region [format "left:%.3f-%.3f" [expr {$middle - $swap_height}] [expr {$middle + $swap_height}]]
+foreach {ports unit channel} $south_links {
+  lassign [lindex $channels [expr {$channel - 1}]] left right
+  set_io_pin_constraint -pin_names [ports_like $block $ports] -region [format "bottom:%.3f-%.3f" $left $right]
+  set centre [expr {($left + $right) / 2}]
+  lappend boxes $unit [list [expr {$centre - $link_width / 2}] $band_bottom \
+    [expr {$centre + $link_width / 2}] [expr {$band_bottom + $link_depth}]]
+}
 
-# east pins by channel mouth
-lassign $channels north_channel middle_channel south_channel
-set mouth_ports [dict create north {} middle [ports_like $block $east_pins] south {}]
-foreach inst $slices {
-  set mouth [expr {[lindex [$inst getLocation] 1] > [lindex $middle_channel 0] * $units ? "north" : "south"}]
-  foreach iterm [$inst getITerms] {
-    if {[regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
-      foreach bterm [[$iterm getNet] getBTerms] {
-        dict lappend mouth_ports $mouth [$bterm getName]
-      }
+# unit regions
+foreach {pattern box} $boxes {
+  set name [string map {* {} ? _ . {}} $pattern]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $units)}}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
     }
   }
-}
-# The chains of a domain are cut from the band's south end northwards in the order of their numbers,
-# so the first half ends at the south mouth.
-dict for {domain chains} $scan_domains {
-  set count [llength $chains]
-  for {set index 0} {$index < $count} {incr index} {
-    if {$domain in $middle_scan_domains} {
-      set mouth middle
-    } else {
-      set mouth [expr {$index < $count / 2 ? "south" : "north"}]
-    }
-    set chain [lindex $chains $index]
-    dict lappend mouth_ports $mouth "scan_in\[$chain\]" "scan_out\[$chain\]"
+  if {!$members} {
+    error "floorplan: no instance for the region $name"
   }
+  puts "floorplan: region $name holds $members instances"
 }
-foreach {mouth channel} [list north $north_channel middle $middle_channel south $south_channel] {
-  lassign $channel bottom top
-  set_io_pin_constraint -pin_names [dict get $mouth_ports $mouth] -region [format "right:%.3f-%.3f" $bottom $top]
-  puts "floorplan: [llength [dict get $mouth_ports $mouth]] pins at the mouth of the $mouth channel"
+
+# The channels between the slices carry wires, so placement keeps out of them but for repair buffers.
+foreach channel $channels {
+  lassign $channel left right
+  create_blockage -region [list $left 0 $right $band_bottom] -soft
 }
+
+# east and west pins
+set_io_pin_constraint -pin_names [ports_like $block axi_*] \
+  -region [format "left:%.3f-%.3f" $swap_y [expr {$swap_y + $swap_height}]]
+set clock_y [expr {$band_bottom + $clock_pin_offset}]
+set_io_pin_constraint -pin_names clk -region [format "right:%.3f-%.3f" [expr {$clock_y - 0.5}] [expr {$clock_y + 0.5}]]
+set_io_pin_constraint -pin_names [ports_like $block $east_pins] \
+  -region [format "right:%.3f-%.3f" [expr {$clock_y + 1.0}] $die_height]
 
 # taps and keep-outs
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
@@ -187,17 +169,16 @@ source flow/$::env(LEVEL)/grid.tcl
 
 place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_along -min_distance 1 -min_distance_in_tracks
 
-# AXI4 pins spread over both swap buffers
-# Every data bit reaches both buffers, so place_pins packs the AXI4 pins where the buffers meet, and the
-# routes into the strip and the buffers' pin edge overflowed there. The pins keep the order that
-# place_pins gave them and are spread evenly over the height of the two buffers.
+# AXI4 pins spread over the swap buffers' height
+# place_pins packs the AXI4 pins together, and the routes into the strip and the buffers' pin edge
+# overflowed there. The pins keep the order that place_pins gave them and are spread evenly.
 set axi_pins {}
 foreach name [ports_like $block axi_*] {
   set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
   lappend axi_pins [list $name [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set step [expr {2 * $swap_height / [llength $axi_pins]}]
-set y [expr {$middle - $swap_height + $step / 2}]
+set step [expr {$swap_height / [llength $axi_pins]}]
+set y [expr {$swap_y + $step / 2}]
 foreach pin [lsort -integer -index 2 $axi_pins] {
   lassign $pin name layer
   place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary

@@ -1,61 +1,60 @@
 # floorplan
-# The four slices stand in one column on the east side and all top logic lies in a band on the west.
-# The die is that band and the slice column side by side, four slices and three channels high. The
-# channels are 44 rows (11.88 um), so that the die is a whole number of rows. The band is as wide as
-# the 1.6:1 outline leaves beside the slices, 372.6 / 1.6 - 117.3 = 115.6 um.
-set band_width 115.6
+# The four slices stand in one row along the south edge, u_slice0 at the west, with their pins on
+# their north edges. All top logic lies in a band that runs the full width north of them. The die is
+# four slices and three channels wide, and 1.6 times as wide as it is high, in whole rows.
+set outline_ratio 1.6
 set slice_channel 11.88
 set row_height 0.27
 set site_width 0.054
 
 # slices
+# A slice's pins lie on its own M5 tracks, so each slice's origin is put on the top's M5 track pitch.
 set slice_block ppu_slice
 set slice_halo 1.08
-set slice_track_pitch 0.064
+set slice_track_pitch 0.048
 
 # memories
-# From the west edge: a strip for the AXI registers and copy datapath, the two swap buffers stacked at
-# mid-height with their pins towards that strip, and the four remap banks stacked in one column
-# with their pins towards the logic column and the slices.
+# The two swap buffers stand side by side at the band's west end, flush with the north edge, with
+# their pins to the west. The AXI4 strip lies west of buffer 0, and buffer 1's logic in the channel
+# between the two. The four remap banks form a row in the middle of the band, each with its pins
+# towards a channel of its own on the east.
 set swap_macro fakeram7_256x256
-set swap_buffers {*u_buffer0* north *u_buffer1* south}
+set swap_buffers {*u_buffer0* *u_buffer1*}
 set axi_strip 10.0
+set swap_channel 12.0
 set remap_macro fakeram_256x64
 set remap_banks {*g_bank?0?* *g_bank?1?* *g_bank?2?* *g_bank?3?*}
-set remap_gap 4.0
+set remap_gap 8.0
+set remap_centre 0.63
 set macro_halo 1.08
-# Stacked memories stand one row apart. Abutted, the lowest pin of the upper one lay 48 nm from the M4
-# blockage of the lower one, and the router left a spacing violation at every such pin.
-set macro_gap 0.27
 
 # unit regions
-# Each link's registers stay at the band's end below or above its pins. The placer closes a region to
-# all other cells, so each is kept to what its unit needs.
+# Each link's registers stay next to its pins, A and B under theirs on the north edge, and C and D at
+# the band's south edge above the channel that brings their wires up from the south edge. The placer
+# closes a region to all other cells, so each is kept to what its unit needs.
 # Synthesis keeps unit names on registers alone, so a region holds a unit's registers but not its logic,
 # which the placer then piles up just outside the region. The remap banks, the crossbars and the AXI4
 # strip therefore have no region. With one, the crossbar logic overflowed the routes along the region's
-# edges, and the copy datapath's read multiplexers landed east of the swap buffers, which doubled the
-# wires across them. Their macros and pins keep these units in place.
-set link_depth 30.0
-set unit_regions {
-  north_west {*g_link?0?.*}
-  north_east {*g_link?1?.*}
-  south_west {*g_link?2?.*}
-  south_east {*g_link?3?.*}
+# edges. Their macros and pins keep these units in place.
+set link_width 60.0
+set link_depth 24.0
+set north_links {
+  {lnk_a_*} {*g_link?0?.*} 0.34
+  {lnk_b_*} {*g_link?1?.*} 0.86
+}
+# C and D take the mouths of the channels east of u_slice1 and u_slice2.
+set south_links {
+  {lnk_c_*} {*g_link?2?.*} 2
+  {lnk_d_*} {*g_link?3?.*} 3
 }
 
 # pins
 set pin_layers_across {M4 M6}
 set pin_layers_along {M5 M7}
-set link_pins {
-  top    {lnk_a_* lnk_b_*}
-  bottom {lnk_c_* lnk_d_*}
-}
-# The register port, clocks, resets and scan_en enter at the mouth of the middle channel. The scan
-# pins would crowd that mouth, so each slice's chains use the mouth of the outer channel beside it, and
-# the top's chains of a domain that is not listed here are split between the two outer mouths.
-set east_pins {clk rst_n reg_* scan_en}
-set middle_scan_domains {reg_clk}
+# The register port, clocks, resets and scan pins are on the band's east edge, clk at its south end
+# where the clock trunk starts.
+set east_pins {reg_* rst_n scan_*}
+set clock_pin_offset 4.0
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -107,15 +106,13 @@ set eco_hold_margin 5
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
 # clock structure
-# The trunk runs from the clk pin along the middle channel to a spine just inside the band's east
-# edge. The spine feeds the band's tree at the channel's mouth and one branch to each slice pin.
+# The trunk runs west from the clk pin along the band's south edge, a buffer every trunk step. Each
+# slice pin and the band's root in the middle of the band tap it.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 40.0
-set spine_offset 3.0
-set spine_buffer BUFx12f_ASAP7_75t_L
-set spine_step 45.0
+set tap_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_R
 # The slice pin is the root of its tree, so its delay cell must keep the edge sharp.
 set slice_delay_buffer BUFx6f_ASAP7_75t_R

@@ -22,54 +22,60 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {($cell_area * $cell_growth / $target_utilization + $macro_area) / $core_height}]
+# The memories set the width, and the 53% rule then sets the height in whole rows.
+set macro_width 16.72
+set macro_height 42.0
+set core_width [expr {4 * $macro_width + 2 * $macro_channel}]
 set core_width [expr {ceil($core_width / $width_step) * $width_step}]
+set core_height [expr {($cell_area * $cell_growth / $target_utilization + $macro_area) / $core_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
 
-# The pin placer takes no slot beside a macro, so a margin without rows keeps the west group off the pin edge.
-set die_width [expr {$pin_margin + $core_width}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $core_height] \
-  -core_area [list $pin_margin 0 $die_width $core_height]
+  -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height]
 source $::env(KIT)/openRoad/make_tracks.tcl
 
 # counter memories
-# Each sub-bank is two columns of two, flush with the north and south edges. Both columns of a group
-# face east in the west group and west in the east group, so the inner column faces the central
-# logic and the outer column faces the channel between them.
-set macro_width 16.72
-set macro_height 42.0
-foreach {group pattern} [list west $west_group east $east_group] {
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] getName] ne $counter_macro || ![string match $pattern $name]} {
-      continue
-    }
-    set column [expr {[string match $inner_column $name] ? "inner" : "outer"}]
-    set row [expr {[string match $north_row $name] ? "north" : "south"}]
-    set y [expr {$row eq "north" ? $core_height - $macro_height : 0.0}]
-    if {$group eq "west"} {
-      set orientation MY
-      set x [expr {$pin_margin + ($column eq "outer" ? 0.0 : $macro_width + $macro_channel)}]
-    } else {
-      set orientation R0
-      set x [expr {$die_width - ($column eq "outer" ? $macro_width : 2 * $macro_width + $macro_channel)}]
-    }
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
-    lappend placed $name
+# The eight memories form one block of two rows of four at the south end, away from the pins. Each
+# sub-bank is a pair of columns whose pins face a channel between them: the low halves in MY on the
+# west of the channel, the high halves in R0 on its east. Pair 0 of each sub-bank takes the north
+# row, next to the logic, one row above the south row.
+set channel [expr {($core_width - 4 * $macro_width) / 2}]
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne $counter_macro} {
+    continue
   }
+  if {[string match $west_group $name]} {
+    set group_x 0.0
+  } elseif {[string match $east_group $name]} {
+    set group_x [expr {2 * $macro_width + $channel}]
+  } else {
+    error "floorplan: $name is in no sub-bank"
+  }
+  if {[string match $low_column $name]} {
+    set orientation MY
+    set x $group_x
+  } else {
+    set orientation R0
+    set x [expr {$group_x + $macro_width + $channel}]
+  }
+  set y [expr {[string match $near_row $name] ? $macro_height + $macro_gap : 0.0}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  lappend placed $name
 }
 if {[llength $placed] != 8} {
   error "floorplan: [llength $placed] counter memories placed, 8 expected"
 }
 
 # pins
-# Every port is on the west edge, in one stretch per interface, north to south.
+# Every port is on the north edge, in one stretch per interface, west to east.
 set ports [llength [$block getBTerms]]
-set top $core_height
+set left 0.0
 foreach {group patterns} $pin_groups {
   set names {}
   foreach pattern $patterns {
@@ -79,9 +85,9 @@ foreach {group patterns} $pin_groups {
       }
     }
   }
-  set bottom [expr {max(0.0, $top - $core_height * [llength $names] / $ports)}]
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $pin_edge $bottom $top]
-  set top $bottom
+  set right [expr {min($core_width, $left + $core_width * [llength $names] / $ports)}]
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $pin_edge $left $right]
+  set left $right
 }
 
 # taps and keep-outs
@@ -91,5 +97,5 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # power grid
 source flow/$::env(LEVEL)/grid.tcl
 
-place_pins -hor_layers $pin_layer -ver_layers $pin_cross_layer
+place_pins -hor_layers $pin_cross_layer -ver_layers $pin_layer
 save_stage

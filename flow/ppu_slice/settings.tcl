@@ -1,13 +1,13 @@
 # floorplan
 set row_height 0.27
 set site_width 0.054
-set core_rows 312
 set width_step 0.432
 
-# core width
+# core height
 # Standard cells are to fill 53% of the core outside the macros after the first placement. Scan flops,
 # taps and repair add to the synthesized cell area A first, by the factor cell_growth, so
-# width = (A * cell_growth / 0.53 + 8 * 16.72 * 42.0) / (312 * 0.27), rounded up to a whole step.
+# height = (A * cell_growth / 0.53 + 8 * 16.72 * 42.0) / width, rounded up to whole rows. The width
+# is that of the memory block, 4 * 16.72 um and two pin channels, rounded up to a whole step.
 set target_utilization 0.53
 set cell_growth 1.18
 
@@ -15,16 +15,19 @@ set cell_growth 1.18
 set counter_macro fakeram_256x64
 set west_group {*u_sub0_*}
 set east_group {*u_sub1_*}
-set inner_column {*pair0*}
-set north_row {*_lo*}
-set macro_channel 6.0
+set low_column {*_lo*}
+set near_row {*pair0*}
+set macro_channel 5.6
 set macro_halo 0.54
+# Abutted, the lowest pin of the north row lay 48 nm from the M4 blockage of the south row, and the
+# router left a spacing violation at every such pin. The gap is five M4 tracks, which keeps the north
+# row's pins on track.
+set macro_gap 0.24
 
 # pins
-set pin_layer M6
-set pin_margin 1.08
-set pin_cross_layer M5
-set pin_edge left
+set pin_layer M5
+set pin_cross_layer M6
+set pin_edge top
 set pin_groups {
   samples       {smp_*}
   reads         {crd_*}
