@@ -12,7 +12,7 @@ include ci.mk
 include model/model.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan check-budgets \
-	check-budgets-demo doc-pictures clean FORCE
+	check-budgets-demo doc-pictures doc-pins clean FORCE
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -154,31 +154,48 @@ $(BUILD)/%/12_final.gds: flow/stream_gds.py $(BUILD)/%/12_final.odb
 		|| (tail -20 $(@D)/12_final.gds.log; false)
 $(BUILD)/ppu/12_final.gds: $(SLICE_HANDOFF)/ppu_slice.gds
 
-# hand-off views of the routed levels: timing models one corner a session, then the SDC of each mode
+# hand-off views of the routed levels: timing models and parasitics one corner a session, then the SDC of
+# each mode
 # $(call handoff_view,LEVEL,VIEW,FILE)
 define handoff_view
 $(BUILD)/$(1)/handoff/$(3).inputs: flow/write_views.tcl flow/open.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc \
 		constraints/$(1).shift.sdc $(BUILD)/$(1)/12_final.odb $(KIT_STAMP) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/handoff/$(3): $(BUILD)/$(1)/handoff/$(3).inputs
-	$$(call layout,flow/write_views.tcl,$$(@D)/$(2).log,VIEW=$(2) DB_IN=$(BUILD)/$(1)/12_final.odb VIEWS=$$(@D))
+	$$(call layout,flow/write_views.tcl,$$(@D)/$(2).log,VIEW=$(2) DB_IN=$(BUILD)/$(1)/12_final.odb VIEWS=$$(@D) \
+		TYPICAL_ONLY="$(MEMORIES)")
+	@grep "^views:" $$(@D)/$(2).log || true
 endef
-HANDOFF = $(foreach level,ppu_slice ppu,$(addprefix $(BUILD)/$(level)/handoff/,$(level).gds $(level).lef $(level).v \
-	$(level).spef $(foreach corner,ss tt ff,$(level)_$(corner).lib) $(level).func.sdc $(level).shift.sdc))
-$(foreach level,ppu_slice ppu,$(eval $(call handoff_view,$(level),ss,$(level)_ss.lib)) \
-	$(eval $(call handoff_view,$(level),tt,$(level)_tt.lib)) \
-	$(eval $(call handoff_view,$(level),ff,$(level)_ff.lib)) \
+CORNERS := ss tt ff
+handoff_list = $(addprefix $(BUILD)/$(1)/handoff/,$(1).gds $(1).lef $(1).v $(foreach corner,$(CORNERS),$(1)_$(corner).lib \
+	$(1)_$(corner).spef) $(1).func.sdc $(1).shift.sdc $(1)_pins.rst)
+HANDOFF = $(foreach level,ppu_slice ppu,$(call handoff_list,$(level)) $(BUILD)/$(level)/handoff/manifest.txt)
+$(foreach level,ppu_slice ppu,$(foreach corner,$(CORNERS),$(eval $(call handoff_view,$(level),$(corner),$(level)_$(corner).lib))) \
 	$(eval $(call handoff_view,$(level),func,$(level).func.sdc)) \
 	$(eval $(call handoff_view,$(level),shift,$(level).shift.sdc)))
+
+# the GDS, the pin table from the routed DEF, and a manifest of every view
 define handoff_files
-$(BUILD)/$(1)/handoff/$(1).lef $(BUILD)/$(1)/handoff/$(1).v $(BUILD)/$(1)/handoff/$(1).spef: $(BUILD)/$(1)/handoff/$(1)_ss.lib
+$(BUILD)/$(1)/handoff/$(1).lef $(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/handoff/$(1)_ss.lib
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/handoff/$(1)_$(corner).spef: $(BUILD)/$(1)/handoff/$(1)_$(corner).lib
+)
 $(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/12_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
+$(BUILD)/$(1)/handoff/$(1)_pins.rst: scripts/pin_table.py $(BUILD)/$(1)/12_final.odb
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/pin_table.py $(BUILD)/$(1)/12_final.def --level $(1) --out $$@
+$(BUILD)/$(1)/handoff/manifest.txt: scripts/handoff_manifest.py $(call handoff_list,$(1))
+	$(PYTHON) scripts/handoff_manifest.py --level $(1) --folder $$(@D) --database $(BUILD)/$(1)/12_final.odb \
+		--out $$@ $(call handoff_list,$(1))
 endef
 $(foreach level,ppu_slice ppu,$(eval $(call handoff_files,$(level))))
 
 handoff: $(HANDOFF)
+
+# the pin tables of the routed levels in doc/
+doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.rst)
+	$(foreach level,ppu_slice ppu,cp $(BUILD)/$(level)/handoff/$(level)_pins.rst doc/$(level)_pins.inc &&) true
 
 # sign-off of every level, the slice first, then the project's own checks and targets
 SIGNOFF_OUT := $(BUILD)/flow_signoff

@@ -12,14 +12,53 @@ if {$view in {ss tt ff}} {
   open_stage [list $view]
   extract_routed
   read_sdc_with_tree
-  write_timing_model -library_name ${name}_$view -cell_name $name $folder/${name}_$view.lib
+  set model $folder/${name}_$view.lib
+  write_timing_model -library_name ${name}_$view -cell_name $name $model
+
+  # views that rest on typical-only memories
+  set typical_only {}
+  set pins {}
+  foreach master $::env(TYPICAL_ONLY) {
+    set cells [get_cells -quiet -filter "ref_name == $master" *]
+    if {[llength $cells]} {
+      lappend typical_only "[llength $cells] instances of $master"
+      lappend pins {*}[get_pins -of_objects $cells]
+    }
+  }
+  if {$view eq "tt" || [llength $typical_only] == 0} {
+    set note "Not an estimate: every cell inside has a view at this corner."
+  } else {
+    set crossing [llength [find_timing_paths -from [all_inputs] -to $pins -group_path_count 1000 -unconstrained]]
+    incr crossing [llength [find_timing_paths -from $pins -to [all_outputs] -group_path_count 1000 -unconstrained]]
+    set note "Estimate: [join $typical_only {, }] have a typical view only and are timed from it with a 10% derate."
+    if {$crossing == 0} {
+      append note " No port path passes through them, so only the minimum period and the clock tree arcs can rest on them."
+    } else {
+      append note " $crossing port paths pass through them."
+    }
+  }
+
+  # The note goes into the library's comment attribute, which tools print when they read the model.
+  set file [open $model]
+  set text [read $file]
+  close $file
+  if {![regsub {comment : "[^"]*";} $text "comment : \"$note\";" text]} {
+    regsub {(library \([^)]*\) \{\n)} $text "\\1  comment : \"$note\";\n" text
+  }
+  set file [open $model w]
+  puts -nonewline $file $text
+  close $file
+  puts "views: $model: $note"
 
   if {$view eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $folder/$name.lef
     write_verilog $folder/$name.v
-    extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
-    write_spef $folder/$name.spef
   }
+
+  # The kit's extraction rules hold a single model, so the three corners get the same resistance and
+  # capacitance. Each is still written under its corner's name, as the timing of that corner reads it.
+  extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+  write_spef $folder/${name}_$view.spef
 } else {
   if {$view eq "shift"} {
     set ::env(SDC) $::env(SDC_SHIFT)
