@@ -18,8 +18,8 @@ checks-placed: check-flat-placed check-clock-placed check-xcheck check-scan-plac
 # netlists and the placement estimate of their parasitics are written from the databases.
 routed_NETLIST_ppu = $(BUILD)/ppu/handoff/ppu.v
 routed_NETLIST_ppu_slice = $(BUILD)/ppu_slice/handoff/ppu_slice.v
-routed_PARASITICS_ppu = $(BUILD)/ppu/handoff/ppu.spef
-routed_PARASITICS_ppu_slice = $(BUILD)/ppu_slice/handoff/ppu_slice.spef
+routed_PARASITICS_ppu = $(BUILD)/ppu/handoff/ppu_CORNER.spef
+routed_PARASITICS_ppu_slice = $(BUILD)/ppu_slice/handoff/ppu_slice_CORNER.spef
 routed_KIND = extracted
 routed_TREE = 1
 placed_NETLIST_ppu = $(CHECKS)/placed/ppu/netlist.v
