@@ -132,6 +132,29 @@ foreach {corner side check} {ss max setup ff min hold} {
 }
 close $report
 
+# worst slack through each group of slice ports, to compare with the top timed on the slice's models
+if {[info exists ::env(BOUNDARY)]} {
+  set table [open $::env(BOUNDARY) w]
+  puts $table "# $::env(TOP) flat, mode $mode, $label, $clocks"
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [get_cells $slices]] {
+    set port [regsub {^.*/} [get_full_name $pin] {}]
+    set prefix [regsub {_.*|\[.*} $port {}]
+    if {$prefix ne "clk"} {
+      dict lappend groups "$prefix [get_property $pin direction]" $pin
+    }
+  }
+  foreach {corner side check} {ss max setup ff min hold} {
+    foreach group [lsort [dict keys $groups]] {
+      set paths [find_timing_paths -path_delay $side -corner $corner -through [dict get $groups $group] -group_path_count 1]
+      set slacks [lmap path $paths {sta::time_sta_ui [$path slack]}]
+      set worst [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+      puts $table "$corner $check $group $worst"
+    }
+  }
+  close $table
+}
+
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} >> $::env(REPORT)
 report_checks -path_delay min -corner ss -group_path_count 3 >> $::env(REPORT)
 report_checks -path_delay min -corner ff -group_path_count 5 >> $::env(REPORT)
