@@ -6,11 +6,11 @@ CHECK_CELLS := $(CHECKS)/cells.v
 CHECK_CELLS_DELAYED := $(CHECKS)/cells_delayed.v
 MEMORY_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeram7_256x256.sv
 
-.PHONY: checks checks-placed check-xcheck check-demos \
+.PHONY: checks checks-placed check-xcheck check-demos check-boundary \
 	$(foreach stage,routed placed,check-flat-$(stage) check-flat-$(stage)-func check-flat-$(stage)-shift \
 		check-clock-$(stage) check-scan-$(stage))
 
-checks: check-flat-routed check-clock-routed check-xcheck check-scan-routed
+checks: check-flat-routed check-clock-routed check-boundary check-xcheck check-scan-routed
 checks-placed: check-flat-placed check-clock-placed check-xcheck check-scan-placed
 
 # netlists and parasitics of each stage
@@ -49,7 +49,8 @@ define flat_timing
 		TOP_NETLIST=$($(1)_NETLIST_ppu) SLICE_NETLIST=$($(1)_NETLIST_ppu_slice) \
 		TOP_PARASITICS=$($(1)_PARASITICS_ppu) SLICE_PARASITICS=$($(1)_PARASITICS_ppu_slice) \
 		SDC=constraints/ppu.$(2).sdc REPORT=$(CHECKS)/$(1)/flat.$(2).rpt \
-		$(if $(filter func,$(2)),SINKS=$(CHECKS)/$(1)/clock_sinks.txt) $(FLAT_SETTINGS) \
+		$(if $(filter func,$(2)),SINKS=$(CHECKS)/$(1)/clock_sinks.txt BOUNDARY=$(CHECKS)/$(1)/boundary_flat.txt) \
+		$(FLAT_SETTINGS) \
 		$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit -log $(CHECKS)/$(1)/flat.$(2).log scripts/flat_timing.tcl \
 		> /dev/null 2>&1; echo $$? > $(CHECKS)/$(1)/flat.$(2).status
 endef
@@ -66,6 +67,26 @@ define clock_check
 	$(PYTHON) scripts/clock_report.py $(CHECKS)/$(1)/clock_sinks.txt --top-netlist $($(1)_NETLIST_ppu) \
 		--slice-netlist $($(1)_NETLIST_ppu_slice) --report $(CHECKS)/$(1)/clock.rpt $(CLOCK_LIMITS)
 endef
+
+# the top on the slice's timing models, one corner a session, against the flat timing at the slice ports
+# $(call model_timing,CORNER)
+define model_timing
+	@echo "top on the slice models, $(1)"
+	@THREADS=$(CHECK_THREADS) CORNER=$(1) TOP=ppu SLICE=ppu_slice SLICE_COUNT=4 SDC=constraints/ppu.func.sdc \
+		LIBERTY="$(call cell_liberty,$(if $(filter ss,$(1)),SS,FF)) $(MEMORY_LIBERTY) $(SLICE_HANDOFF)/ppu_slice_$(1).lib" \
+		TOP_NETLIST=$(routed_NETLIST_ppu) TOP_PARASITICS=$(subst CORNER,$(1),$(routed_PARASITICS_ppu)) \
+		BOUNDARY=$(CHECKS)/routed/boundary_model_$(1).txt \
+		$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit -log $(CHECKS)/routed/model.$(1).log scripts/model_timing.tcl \
+		> /dev/null 2>&1 || (grep -E "^(model: FAIL|Error)" $(CHECKS)/routed/model.$(1).log; false)
+endef
+
+check-boundary: $(CHECKS)/routed/flat.func.status
+	@test -s $(CHECKS)/routed/boundary_flat.txt || (echo "boundary: FAIL the flat session wrote no slice port figures"; false)
+	$(call model_timing,ss)
+	$(call model_timing,ff)
+	$(PYTHON) scripts/boundary_timing.py --flat $(CHECKS)/routed/boundary_flat.txt \
+		--model $(CHECKS)/routed/boundary_model_ss.txt --model $(CHECKS)/routed/boundary_model_ff.txt \
+		--report $(CHECKS)/routed/boundary.rpt
 
 # scan shift through every chain of one level: $(call scan_shift,FOLDER,LEVEL,NETLISTS,REPORTS,DEFINES)
 # The simulator's own status is not taken, because the log check below names the chains that failed.
