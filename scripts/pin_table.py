@@ -225,6 +225,8 @@ def main():
     lines += list_table(f"Signal pins of ``{args.level}`` ({width:.3f} x {height:.3f} um)",
                         ["interface", "ports", "direction", "pins", "edge", "layer", "from (um)", "to (um)"],
                         signals, [14, 36, 8, 6, 6, 12, 8, 8])
+    # the documents include the two tables apart, split at this comment
+    lines += [".. power grid", ""]
     lines += list_table(f"Power grid of ``{args.level}``",
                         ["layer", "kind", "direction", "width (um)", "segments", "pitch (um)", "median length (um)"],
                         straps, [6, 6, 10, 8, 16, 8, 10])
