@@ -1,40 +1,132 @@
 Integration notes
 =================
 
-Umatilla-PPU is handed to chip integration as the hard block ``ppu``, 233.3 x 372.6 um, which contains four instances of the hardened partition ``ppu_slice``. Its ports, messages and registers are specified in "Umatilla-PPU interface", and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide. Figures marked as planned are estimates. A figure that rests on the typical-only SRAM views is an estimate even where it is measured.
+Umatilla-PPU is handed to chip integration as the hard block ``ppu``, which contains four instances of the hardened partition ``ppu_slice`` (``u_slice0`` to ``u_slice3``) and six SRAMs of its own. Its ports, messages and registers are specified in "Umatilla-PPU interface" and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide and what each hand-off view is good for.
+
+Every figure below is of the current layout, which is the slice of run 11 (commit f3d783b) and the top of run 13 (commit 472fa66), signed off in runs 11 and 14 and rebuilt unchanged in runs 15 and 16. In that layout the four slices stand in a column on the east side. The floorplan of both levels is being changed to portrait slices in a row along the south edge of the top, so the outline, pin positions, power grid, clock figures, IR drop and the slice comparison will all change. The tables generated from the routed DEF are made again by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
+
+Outline and keep-outs
+---------------------
+
+=========================== ====================================== =====================================
+item                        ``ppu``                                ``ppu_slice``
+=========================== ====================================== =====================================
+outline (current layout)    233.334 x 372.600 um, 86,940 um2       117.720 x 84.240 um, 9,917 um2
+signal routing              M1 to M7                               M1 to M6
+power                       M1, M2 rails, M5 to M9 straps          M1, M2 rails, M5 and M6 straps
+supply pins                 ``VDD``, ``VSS`` on M9                 ``VDD``, ``VSS`` on M6
+LEF obstructions            M1 to M9 over the whole outline        M1 to M6 over the whole outline
+=========================== ====================================== =====================================
+
+The abstract obstructs every metal layer over the whole outline, so the chip may route nothing over the block. The chip's grid meets the block's M9 supply straps. Inside the block, soft placement blockages cover the three channels between the slices, the top's SRAMs and slices keep a halo of 1.08 um, and the slice's SRAMs one of 0.54 um. These lie inside the outline and ask nothing of the chip.
+
+The GDS of the block contains the slice's layout, merged at the top, and the standard cells. The SRAM cells ``fakeram_256x64`` and ``fakeram7_256x256`` are empty in it, because the kit ships them as LEF abstracts without layout. The layout of the released memories must be merged in their place before the chip is streamed out.
+
+Pins
+----
+
+Every signal pin stands on the die edge. The table is generated from the routed DEF by ``scripts/pin_table.py``, and the exact shapes are in the block's LEF. A position is the distance along the edge from the die's lower-left corner, and the two columns give the first and the last pin of the row.
+
+.. include:: ppu_pins.inc
+   :end-before: .. power grid
+
+The links of the north and south edges, the AXI4 port on the west edge and the register port, clocks, resets and scan on the east edge follow the edges that the specification's limits ask for. On the east edge the register port, both clocks and both resets stand at the mouth of the middle channel (between ``u_slice1`` and ``u_slice2``), and the scan pins at the mouths of the two outer channels.
 
 Clocks
 ------
 
-``clk`` (900 MHz) and ``reg_clk`` (250 MHz) are asynchronous to each other and enter on the east edge. In scan shift both run at 100 MHz.
+``clk`` (900 MHz) and ``reg_clk`` (250 MHz) are asynchronous to each other. In scan shift both run at 100 MHz. The clock root of ``clk`` is shared with the die-to-die adapters of links A to D and with the NoC port of the AXI4 manager. The register requester drives and samples its port on ``reg_clk``.
 
-The port budgets of the links (555 ps), the AXI4 port (445 ps) and the register port (1.6 ns) count from the mean clock arrival at the block's port registers, not from the ``clk`` pin. The die-to-die adapters of links A to D and the NoC port of the AXI4 manager are on the same clock root as the block and must be balanced to its insertion delay at the port registers. The register requester drives and samples its port on ``reg_clk``.
+Every port budget counts from the mean clock arrival at the block's own port registers, not from the clock pin. The neighbours on the clock root must therefore be balanced to that mean arrival. The minimum delays of the ports are 0 ps, so any difference between a neighbour's clock arrival and that mean comes out of the hold margin of the ports in one direction and out of the setup budget of those in the other.
 
-======================================================= ================== =============
-figure                                                  planned (estimate) measured
-======================================================= ================== =============
-``clk`` insertion delay to the port registers, mean, SS about 450 ps       334.0 ps
-``clk`` insertion delay to any sink, maximum, SS        600 ps at most     406.7 ps
-``clk`` insertion delay to any sink, maximum, FF        not planned        245.7 ps
-``clk`` skew over all sinks of the top and the slices   100 ps at most     59.9 ps at SS
-======================================================= ================== =============
+============================================================== ======== ======== ======== ========================
+figure                                                         SS       TT       FF       source
+============================================================== ======== ======== ======== ========================
+``clk`` mean arrival at the port registers                     334.0 ps 240.4 ps 188.6 ps top sign-off, run 14
+``reg_clk`` mean arrival at the port registers                 98.7 ps  72.8 ps  58.3 ps  top sign-off, run 14
+``clk`` insertion delay to any flop or SRAM, all levels        406.7 ps \-       245.7 ps flat clock check, run 13
+``clk`` earliest sink, all levels                              346.7 ps \-       191.5 ps flat clock check, run 13
+``clk`` skew over the top and the four slices                  59.9 ps  \-       54.2 ps  flat clock check, run 13
+``clk`` mean arrival at a slice's port registers, from its pin 139.5 ps 102.0 ps 81.4 ps  slice sign-off, run 11
+============================================================== ======== ======== ======== ========================
 
-The figures are taken on the routed database of commit ``472fa66`` (run 13). The maximum insertion and the skew come from the project's flat clock check over all levels, and the mean arrival at the port registers from sign-off's timing of the top (188.6 ps at FF, 240.4 ps at TT; ``reg_clk`` 98.7 ps at SS). The neighbours must be balanced to that mean arrival.
+The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices. The figure that the neighbours balance to is the first row at the chip's own corner.
+
+Port budgets
+------------
+
+The external delays of the block are set in its constraints and held by sign-off. A budget is the time that the chip takes outside the block, counted from the mean arrival above. Every input assumes a ``BUFx4_ASAP7_75t_L`` driver, and the loads are those in the table.
+
+==================== ================================================== =========== ============ ============= =====
+interface            ports                                              clock       ``func`` max ``shift`` max load
+==================== ================================================== =========== ============ ============= =====
+chiplet links A to D ``lnk_*``                                          ``clk``     555 ps       5,000 ps      10 fF
+AXI4 manager         ``axi_*``                                          ``clk``     445 ps       5,000 ps      5 fF
+register port        ``reg_*``                                          ``reg_clk`` 1,600 ps     5,000 ps      5 fF
+scan chains 0 to 55  ``scan_en``, ``scan_in[55:0]``, ``scan_out[55:0]`` ``clk``     556 ps       5,000 ps      5 fF
+scan chain 56        ``scan_in[56]``, ``scan_out[56]``                  ``reg_clk`` 2,000 ps     5,000 ps      5 fF
+core reset           ``rst_n``                                          ``clk``     0 ps         0 ps          \-
+register port reset  ``reg_rst_n``                                      ``reg_clk`` 0 ps         0 ps          \-
+==================== ================================================== =========== ============ ============= =====
+
+The same figure applies to inputs and outputs, and every minimum delay is 0 ps. With 33 ps of setup uncertainty the links leave 523 ps inside the block and the AXI4 port 633 ps, enough for the wire to a port register and no logic, so every port is registered at the boundary. The scan budgets in ``func`` are half the period, although the scan ports are static in that mode. The resets are asynchronous. Their paths are bounded to one ``clk`` period and have no hold check.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and everything that holds state learned from it. The chip must connect it to the reset of the chiplets' translations of window pages and to ARESETn of the AXI4 subordinate, so that all three are reset together. ``reg_rst_n`` resets the register port alone and can be driven from the register requester's own reset. Both are active low and may be asserted and released asynchronously. Their minimum lengths and what each clears are given in "Umatilla-PPU interface, Clocks and resets".
+``rst_n`` resets the core domain and everything that holds state learned from it. The chip must connect it to the reset of the chiplets' translations of window pages and to ARESETn of the AXI4 subordinate, so that all three are reset together. ``reg_rst_n`` resets the register port and both halves of the register bridge, and can be driven from the register requester's own reset. Both are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain, in any order and at any time.
+
+=============== ============== =============================================================================
+reset           minimum length alone
+=============== ============== =============================================================================
+``rst_n``       16 ns          empties the remap table, holds every link not ready, every AXI4 valid and ready output low and the register bridge in reset, and sweeps the table for 256 cycles after the release
+``reg_rst_n``   16 ns          resets the register port and both halves of the bridge and abandons a transfer in progress, and leaves the core domain, the table and all traffic as they are
+=============== ============== =============================================================================
+
+The release latency of each reset, the order in which the block's outputs come out of reset and the first cycle in which each port accepts a transfer are given in "Umatilla-PPU interface, Clocks and resets".
 
 After a core reset, software writes ``WINDOW``, ``FRAME_BASE`` and the other settings and then sets ``CTRL.ENABLE``. The links stay not ready until then. ENABLE cannot be cleared by software, so a new window or frame base needs a core reset. When ``STATUS`` shows an acknowledgement owed after a timeout, swaps stop until it arrives, and a core reset is the only other way to clear it ("Umatilla-PPU interface, Swaps").
 
-Chiplets
---------
+Scan
+----
+
+The block has ``SCAN_CHAINS`` = 57 chains on ``scan_in[56:0]`` and ``scan_out[56:0]``, with ``scan_en`` as the shift enable, all on the east edge. A chain stays within one clock domain and holds at most 400 flops. Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens every clock gate, and with ``rst_n`` and ``reg_rst_n`` held high. The synchronizers are on no chain.
+
+======== =============== =========== =============== ======
+bits     chains          clock       flops per chain flops
+======== =============== =========== =============== ======
+0 to 31  8 in each slice ``clk``     357 to 358      11,452
+32 to 55 24 in the top   ``clk``     377 to 390      9,347
+56       1 in the top    ``reg_clk`` 81              81
+======== =============== =========== =============== ======
+
+The scan flops have only an inverted output, and 6 of the 57 chains invert from input to output in the current netlists. Patterns must take the order and the polarity of each chain from the hand-off netlists, in which the chains are stitched (9,428 scan flops in the top's netlist and 2,863 in the slice's). The project's scan shift check passed every chain on these netlists ("Project checks, Scan shift").
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V typical. Its supply pins are the M9 straps of its grid, which run the full height of the block. The slice has its pins on its M6 straps, where the top's M7 straps meet them. The grid of the current layout, generated from the routed DEF:
+
+.. include:: ppu_pins.inc
+   :start-after: .. power grid
+
+The static IR-drop limit of 3% a rail counts from the block's supply pins, so the drop of the chip's grid up to them is outside it. It is shared as 2% in the top and 1% in each slice, because the drops of the two levels add. Sign-off feeds each level at its supply pins on their highest layer.
+
+=============================================== ============== ============== =====================
+figure (estimates)                              ``ppu``        ``ppu_slice``  source
+=============================================== ============== ============== =====================
+static IR drop                                  1.81%          0.47%          sign-off, runs 14, 11
+power at TT                                     131.5 mW       25.8 mW        sign-off, runs 14, 11
+of which SRAMs and slices                       118.9 mW       20.5 mW        sign-off, runs 14, 11
+planned SRAM power                              84 mW in all   16 mW          2 and 6 mW a macro
+=============================================== ============== ============== =====================
+
+The top's power counts its own cells from the activity of the top testbench's workload run on the final netlist (70,125 cycles with 4,122 lookups, 231 register transfers and 8 swaps) and each slice with its own figure. The slice's comes from the slice testbench's workload run (4,000 samples, three quarters of them to 40 hot pages, 80 counter reads and an epoch end every 1,500 cycles). The SRAM power comes from their typical-only Liberty views, so every power and IR-drop figure is an estimate.
+
+Chiplets and AXI4 port
+----------------------
 
 Each chiplet's link adapter must meet the obligations of "Umatilla-PPU interface, Chiplet obligations". Two of them bear on the adapter's design: responses and notices are taken without waiting on the request channel, and the chiplet must be able to hold the four acknowledgements it may owe. The frame addresses of "Umatilla-PPU interface, AXI4 manager" must reach each chiplet's memory through the system address map.
-
-AXI4 port
----------
 
 The AXI4 manager has one ID and omits the signals below. The subordinate's inputs for them are tied as follows.
 
@@ -50,59 +142,85 @@ ARCACHE, AWCACHE, ARPROT, AWPROT the system's values for ordinary memory
 ARQOS, AWQOS, ARREGION, AWREGION the system's values for ordinary memory
 ================================ ========================================================================
 
-Scan
-----
-
-The block has ``SCAN_CHAINS`` = 57 chains on ``scan_in[56:0]`` and ``scan_out[56:0]``, with ``scan_en`` as the shift enable, all on the east edge. A chain stays within one clock domain and holds at most 400 flops.
-
-======== =============== =========== ===============
-bits     chains          clock       flops per chain
-======== =============== =========== ===============
-0 to 31  8 in each slice ``clk``     357 to 358
-32 to 55 24 in the top   ``clk``     at most 390
-56       1 in the top    ``reg_clk`` 81
-======== =============== =========== ===============
-
-The scan flops have only an inverted output, so every chain inverts once per flop. Patterns must take the polarity of each chain from the hand-off netlist, which also gives the flop order. Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens every clock gate, and ``rst_n`` and ``reg_rst_n`` held high. The scan ports are constrained at half the shift period. The synchronizers are not on any chain.
-
-Pins
-----
-
-===== ====================================================================== ==== ======================================================================================================
-edge  ports                                                                  pins position
-===== ====================================================================== ==== ======================================================================================================
-north ``lnk_a_*``, ``lnk_b_*``                                               136  above the north end of the west band
-south ``lnk_c_*``, ``lnk_d_*``                                               136  below the south end of the west band
-west  ``axi_*``                                                              624  beside the swap buffers at mid-height
-east  ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``clk``, ``rst_n``, ``scan_en`` 86   mouth of the channel between ``u_slice1`` and ``u_slice2``
-east  ``scan_in``, ``scan_out``                                              112  mouths of the channels between ``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and ``u_slice3``
-===== ====================================================================== ==== ======================================================================================================
-
-The chains of ``u_slice0``, ``u_slice1`` and half of the top's chains leave at the northern of the two scan mouths, and the rest at the southern.
-
-The exact positions are in the block's LEF.
-
-Layers and power
-----------------
-
-The block routes signals on M1 to M7 and uses M8 and M9 for power alone, with its supply pins on M9. Nothing of the chip may be routed over it. Inside, the slices use M1 to M6 and have their supply pins on M6, where the top's grid meets them.
-
-The static IR-drop limit of 3% a rail counts from the block's supply pins. It is split into 2% in the top and 1% in each slice, so the chip grid's drop up to the pins is outside it. The SRAMs are planned at 84 mW in all (38 macros, estimate). At sign-off a slice draws 25.8 mW, of which its SRAMs take 20.5 mW, and its static IR drop is 0.46% (estimates). The figures of the whole block follow from the top's sign-off.
-
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from their routed databases, into ``build/ppu/handoff/`` and ``build/ppu_slice/handoff/``. The views described here were built from the routed databases of run 13 (commit ``472fa66``).
+``make handoff`` builds the views of both levels from their routed databases (``12_final``) into ``build/ppu/handoff/`` and ``build/ppu_slice/handoff/``. Each timing model and each SPEF is written in a session with that corner alone, because with several corners loaded the fast model gets the slow clock-to-output.
 
-======= ===========================================================
-view    content, for ``ppu`` and for ``ppu_slice``
-======= ===========================================================
-GDS     layout merged with the kit's standard cells and SRAM macros
-LEF     abstract with pins, obstructions and supply pins
-Liberty timing models at SS, FF and typical
-netlist gate-level Verilog after the last ECO, with scan stitched
-SPEF    parasitics at maximum and minimum RC
-SDC     constraints of the ``func`` and ``shift`` modes
-======= ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
 
-The SRAMs have a typical Liberty view only, so every timing figure of a path through an SRAM, in the Liberty models and in the sign-off reports, is an estimate.
+   * - view (``LEVEL`` is ``ppu`` or ``ppu_slice``)
+     - made from
+     - good for
+   * - ``LEVEL.gds``
+     - the routed DEF streamed with the cells' layouts, with the slice merged in the top's
+     - the tape-out merge, once the SRAM layouts are added
+   * - ``LEVEL.lef``
+     - an abstract of the routed database, with every metal layer obstructed
+     - chip floorplan and routing
+   * - ``LEVEL.v``
+     - the netlist after the last ECO, with the scan chains stitched
+     - chip netlist, gate-level simulation and scan patterns
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - a timing model of each corner, written without the clock port's driving cell
+     - chip timing, and the top's sign-off reads the slice's
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - the extraction of the routed database, once for each corner
+     - flat timing of the chip with the block's netlist
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode as read after the clock tree
+     - the block's own timing and the budgets at its ports
+   * - ``LEVEL_pins.rst``
+     - the pins by interface and the power grid, from the routed DEF
+     - the tables of these notes, copied into the documents by ``make doc-pins``
+   * - ``manifest.txt``
+     - every view above with its size and checksum, the database's checksum and the commit
+     - a record of what was handed off
+
+The models at SS and FF are estimates and say so in their comment attribute. The SRAMs have a typical view only and are timed from it with a 10% derate. No port path of either level passes through an SRAM, so in the models only the minimum period and the clock tree arcs can rest on them. The TT models are not estimates on that account.
+
+The kit's extraction rules hold a single model, so the three SPEF files of a level carry the same resistance and capacitance. Sign-off also extracts one set for all three corners. The hand-off extraction gives 7% to 8% more net capacitance than sign-off's own (58.2 against 54.2 pF in the top and 19.5 against 18.0 pF in a slice, on the current layout), so timing from these files is slightly more pessimistic for setup and more optimistic for hold than sign-off's.
+
+Slice models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off times the slices by their models, so a path across a slice port is never timed whole there. ``make checks`` (``check-boundary``) compares the flat timing of the top with the four slice netlists and their parasitics against the top alone on the slice models, one corner a session, on the hand-off views. Each row is the worst slack through a group of slice ports over the four slices, in ``func``. The figures are of the hand-off build of the current layout, whose routed DEFs are those signed off in runs 11 and 14.
+
+================== ================ ================ ================ ================ ================ ================
+slice ports        SS setup, flat   SS setup, models difference       FF hold, flat    FF hold, models  difference
+================== ================ ================ ================ ================ ================ ================
+``smp`` inputs     374.7 ps         376.6 ps         +1.9 ps          57.2 ps          55.1 ps          -2.1 ps
+``smp`` outputs    329.2 ps         326.3 ps         -2.9 ps          85.3 ps          87.1 ps          +1.8 ps
+``crd`` inputs     321.6 ps         323.6 ps         +2.0 ps          84.5 ps          82.3 ps          -2.2 ps
+``crd`` outputs    285.8 ps         282.9 ps         -2.9 ps          80.9 ps          82.9 ps          +2.0 ps
+``epo`` inputs     497.2 ps         499.2 ps         +2.0 ps          116.9 ps         114.8 ps         -2.1 ps
+``epo`` outputs    363.4 ps         360.2 ps         -3.2 ps          98.3 ps          100.2 ps         +1.9 ps
+``cnd`` inputs     410.6 ps         412.6 ps         +2.0 ps          92.0 ps          89.9 ps          -2.1 ps
+``cnd`` outputs    299.4 ps         296.3 ps         -3.1 ps          72.5 ps          74.5 ps          +2.0 ps
+``cfg`` inputs     450.3 ps         452.3 ps         +2.0 ps          100.7 ps         98.6 ps          -2.1 ps
+``evt`` outputs    367.9 ps         364.5 ps         -3.4 ps          124.5 ps         126.4 ps         +1.9 ps
+``rst_n``          346.5 ps         348.5 ps         +2.0 ps          93.2 ps          91.0 ps          -2.2 ps
+``scan`` inputs    178.7 ps         184.9 ps         +6.2 ps          29.5 ps          19.5 ps          -10.0 ps
+``scan`` outputs   185.9 ps         180.3 ps         -5.6 ps          77.9 ps          89.2 ps          +11.3 ps
+================== ================ ================ ================ ================ ================ ================
+
+The models agree with the flat timing within 3.4 ps on every functional group. There they read up to 2.0 ps more setup slack than the flat timing on inputs and up to 2.0 ps more hold slack on outputs. They differ most on the scan ports, where the models are optimistic by 6.2 ps in the setup of the scan inputs and by 11.3 ps in the hold of the scan outputs. The flat timing of the whole block passes with 38.2 ps of setup at SS and 7.5 ps of hold at FF ("Project checks, Flat timing").
+
+Slice views
+~~~~~~~~~~~
+
+The slice's views are what the top reads and are handed off with it. Its pins all stand on the west edge, facing the top logic. Its port budgets are given in "Umatilla-PPU specification, Slice port budgets".
+
+.. include:: ppu_slice_pins.inc
+   :end-before: .. power grid
+
+Open items and estimates
+------------------------
+
+- The floorplan of both levels is being changed. Every layout figure here, the pin table, the grid, the clock arrivals the neighbours balance to, the IR drop and the slice comparison must be taken again from the new layout.
+- The SRAM views are typical only. Timing through the SRAMs, the SS and FF models, every power figure and the IR drop are estimates.
+- The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
+- The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
+- The slice outline is 1.40:1 against about 1.6:1, listed as open in the sign-off configuration's pending list.
