@@ -3,17 +3,18 @@ Project checks
 
 The block ``ppu`` is signed off level by level. The top is timed against the Liberty views of ``ppu_slice``, so a path that starts in one level and ends in the other is never seen whole, and the clock spread across the top and its four slices is not measured at all. The post-layout testbench runs also leave two questions open: whether a control output can be unknown after reset, and whether every scan chain shifts. Four checks of the project's own cover these. Everything else, including the floorplan and macro checks of ``scripts/check_floorplan.py`` and ``scripts/check_macros.py``, belongs to sign-off or to CI.
 
-======================== ======================== ========================================================= =============================================
-check                    make target              scripts                                                   limit
-======================== ======================== ========================================================= =============================================
-flat timing              ``check-flat-routed``    ``scripts/flat_netlist.tcl``, ``scripts/flat_timing.tcl`` slack at least 0 ps in ``func`` and ``shift``
-clock insertion and skew ``check-clock-routed``   ``scripts/clock_report.py``                               insertion at most 600 ps, skew at most 100 ps
-four-state outputs       ``check-xcheck``         ``tests/xcheck/``                                         no unknown control output from reset on
-scan shift               ``check-scan-routed``    ``scripts/scan_sim.py``, ``tests/scan/``                  every chain shifts a pattern in and out
-slice port budgets       ``check-budgets``        ``scripts/port_budgets.tcl``, ``scripts/port_budgets.py`` top's share within the slice's budget
-======================== ======================== ========================================================= =============================================
+======================== ====================== ============================================================ =============================================
+check                    make target            scripts                                                      limit
+======================== ====================== ============================================================ =============================================
+flat timing              ``check-flat-routed``  ``scripts/flat_netlist.tcl``, ``scripts/flat_timing.tcl``    slack at least 0 ps in ``func`` and ``shift``
+clock insertion and skew ``check-clock-routed`` ``scripts/clock_report.py``                                  insertion at most 600 ps, skew at most 100 ps
+slice models             ``check-boundary``     ``scripts/model_timing.tcl``, ``scripts/boundary_timing.py`` none, a comparison with the flat timing
+four-state outputs       ``check-xcheck``       ``tests/xcheck/``                                            no unknown control output from reset on
+scan shift               ``check-scan-routed``  ``scripts/scan_sim.py``, ``tests/scan/``                     every chain shifts a pattern in and out
+slice port budgets       ``check-budgets``      ``scripts/port_budgets.tcl``, ``scripts/port_budgets.py``    top's share within the slice's budget
+======================== ====================== ============================================================ =============================================
 
-``make checks`` runs the first four on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` runs the last on the top's placed database. ``make signoff`` runs all five, with the floorplan and memory checks. ``make checks-placed`` runs the first four on the placed databases. ``make check-demos`` runs each of them on a bad input, where it must fail, and ``make check-budgets-demo`` does so for the budgets. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
+``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` runs the last on the top's placed database. ``make signoff`` runs all six, with the floorplan and memory checks. ``make checks-placed`` runs them on the placed databases, apart from the slice models. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` does so for the budgets. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
 
 Flat timing
 -----------
@@ -30,6 +31,11 @@ Clock insertion and skew
 The ``func`` session of the flat timing writes the clock arrival of ``clk`` at every flop and SRAM clock pin of the top and the four slices (``clock_sinks.txt``), early and late, at SS and FF. Clock gates are nodes of the tree and are not counted as sinks. The pins of ``reg_clk`` are not part of this check.
 
 The insertion delay is the latest late arrival. The skew is the spread of late arrivals, or of early arrivals if that is larger, at each corner. The limits are 600 ps and 100 ps at every corner. The check also fails when any slice shows fewer sinks than its netlist has flops and SRAMs, when fewer SRAM clock pins than the 38 in the netlists are sinks, or when the database has no clock tree.
+
+Slice models
+------------
+
+The top's sign-off times the slices by their Liberty models, so ``check-boundary`` compares the models with the flat timing at the slice ports. The ``func`` session of the flat timing writes the worst slack through each group of slice ports (``smp``, ``crd``, ``epo``, ``cnd``, ``cfg``, ``evt``, ``rst_n`` and ``scan``, inputs and outputs apart) over the four slices, setup at SS and hold at FF. ``model_timing.tcl`` then reads the top's netlist and hand-off parasitics with the slice's model of one corner, in a session of its own for SS and for FF as sign-off does, and writes the same groups. An input of the model ends the top's path at the slice pin with the model's own check. ``boundary_timing.py`` sets the two side by side in ``build/checks/routed/boundary.rpt``. No limit applies. The check fails when a session fails, a file is missing or a line cannot be read, and the differences are given in "Integration notes, Slice models against flat timing".
 
 Four-state outputs after reset
 ------------------------------
