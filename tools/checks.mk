@@ -155,7 +155,7 @@ endef
 
 # the make file that includes this one, for the runs with settings changed
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-DEMO_STAGE ?= $(if $(wildcard $(routed_PARASITICS_ppu)),routed,placed)
+DEMO_STAGE ?= $(if $(wildcard $(subst CORNER,ss,$(routed_PARASITICS_ppu))),routed,placed)
 demo_clock = $(PYTHON) scripts/clock_report.py $(1) --top-netlist $($(DEMO_STAGE)_NETLIST_ppu) \
 	--slice-netlist $($(DEMO_STAGE)_NETLIST_ppu_slice) $(2)
 
