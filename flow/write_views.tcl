@@ -15,7 +15,7 @@ if {$view in {ss tt ff}} {
   set model $folder/${name}_$view.lib
   write_timing_model -library_name ${name}_$view -cell_name $name $model
 
-  # views that rest on typical-only memories
+  # memories with a typical view only
   set typical_only {}
   set pins {}
   foreach master $::env(TYPICAL_ONLY) {
@@ -38,7 +38,7 @@ if {$view in {ss tt ff}} {
     }
   }
 
-  # The note goes into the library's comment attribute, which tools print when they read the model.
+  # note in the library header
   set file [open $model]
   set text [read $file]
   close $file
