@@ -181,12 +181,12 @@ Hand-off views
 
 The models at SS and FF are estimates and say so in their comment attribute. The SRAMs have a typical view only and are timed from it with a 10% derate. No port path of either level passes through an SRAM, so in the models only the minimum period and the clock tree arcs can rest on them. The TT models are not estimates on that account.
 
-The kit's extraction rules hold a single model, so the three SPEF files of a level carry the same resistance and capacitance. Sign-off also extracts one set for all three corners. The hand-off extraction gives 7% to 8% more net capacitance than sign-off's own (58.2 against 54.2 pF in the top and 19.5 against 18.0 pF in a slice, on the current layout), so timing from these files is slightly more pessimistic for setup and more optimistic for hold than sign-off's.
+The kit's extraction rules hold a single model, so the three SPEF files of a level carry the same resistance and capacitance. Sign-off also extracts one set for all three corners. The hand-off extraction gives 7% to 8% more net capacitance than sign-off's own (58.2 against 54.2 pF in the top and 19.5 against 18.0 pF in a slice, on the current layout at commit 78abadf), so timing from these files is slightly more pessimistic for setup and more optimistic for hold than sign-off's.
 
 Slice models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's sign-off times the slices by their models, so a path across a slice port is never timed whole there. ``make checks`` (``check-boundary``) compares the flat timing of the top with the four slice netlists and their parasitics against the top alone on the slice models, one corner a session, on the hand-off views. Each row is the worst slack through a group of slice ports over the four slices, in ``func``. The figures are of the hand-off build of the current layout, whose routed DEFs are those signed off in runs 11 and 14.
+The top's sign-off times the slices by their models, so a path across a slice port is never timed whole there. ``make checks`` (``check-boundary``) compares the flat timing of the top with the four slice netlists and their parasitics against the top alone on the slice models, one corner a session, on the hand-off views. Each row is the worst slack through a group of slice ports over the four slices, in ``func``. The figures are of the hand-off build at commit 78abadf, whose routed DEFs are those signed off in runs 11 and 14 (``runs/excerpts/handoff_78abadf.txt``).
 
 ================== ================ ================ ================ ================ ================ ================
 slice ports        SS setup, flat   SS setup, models difference       FF hold, flat    FF hold, models  difference
