@@ -170,7 +170,7 @@ $(BUILD)/ppu/12_final.gds: $(SLICE_HANDOFF)/ppu_slice.gds
 # each mode
 # $(call handoff_view,LEVEL,VIEW,FILE)
 define handoff_view
-$(BUILD)/$(1)/handoff/$(3).inputs: flow/write_views.tcl flow/open.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc \
+$(BUILD)/$(1)/handoff/$(3).inputs: flow/write_views.tcl flow/abstract.tcl flow/open.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc \
 		constraints/$(1).shift.sdc $(BUILD)/$(1)/12_final.odb $(KIT_STAMP) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/handoff/$(3): $(BUILD)/$(1)/handoff/$(3).inputs
@@ -217,7 +217,7 @@ signoff: handoff
 	$(MAKE) checks check-floorplan check-macros check-budgets
 
 # pictures of the placed and the routed levels
-pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/12_final.png)
+pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/9_groute.png $(BUILD)/$(level)/12_final.png)
 $(BUILD)/%/12_final.png: flow/picture_routed.py $(BUILD)/%/12_final.gds
 	GDS_IN=$(@D)/12_final.gds PICTURE=$@ klayout -zz -r flow/picture_routed.py > $(@D)/picture_routed.log 2>&1 \
 		|| (tail -20 $(@D)/picture_routed.log; false)
@@ -228,6 +228,10 @@ doc-pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/12_final.gds)
 $(BUILD)/%/6_place.png: flow/picture.py $(BUILD)/%/6_place.odb
 	DEF_IN=$(@D)/6_place.def PICTURE=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 \
 		|| (tail -20 $(@D)/picture.log; false)
+# the congestion map: cells as placed and the gcells that the first global route overfilled
+$(BUILD)/%/9_groute.png: flow/picture.py $(BUILD)/%/9_groute.odb
+	DEF_IN=$(@D)/6_place.def CONGESTION=$(@D)/reports/congestion.rpt PICTURE=$@ klayout -zz -r flow/picture.py \
+		> $(@D)/picture_congestion.log 2>&1 || (tail -20 $(@D)/picture_congestion.log; false)
 
 # equivalence of the placed slice with its RTL
 equivalence: $(BUILD)/ppu_slice/6_place.odb

@@ -31,7 +31,7 @@ ci-equivalence: $(BUILD)/ppu_slice/5_stitch.odb
 
 # Views of the placed slice, one corner a session, let the top be synthesized and placed without
 # routing the slice. They come from ideal clocks and the placement estimate.
-$(CI_VIEWS)/ppu_slice_%.lib: $(BUILD)/ppu_slice/6_place.odb flow/write_placed_views.tcl flow/open.tcl
+$(CI_VIEWS)/ppu_slice_%.lib: $(BUILD)/ppu_slice/6_place.odb flow/write_placed_views.tcl flow/abstract.tcl flow/open.tcl
 	@mkdir -p $(@D)
 	$(call layout,flow/write_placed_views.tcl,$(@D)/$*.log,LEVEL=ppu_slice SDC=constraints/ppu_slice.func.sdc VIEW=$* DB_IN=$< VIEWS=$(@D))
 $(CI_VIEWS)/ppu_slice.lef: $(CI_VIEWS)/ppu_slice_ss.lib

@@ -26,11 +26,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Port budgets are fractions of the period and count from the mean clock arrival at the slice's registers.
-# Each is the largest top's share of the path over five placements of the top, with 10% of the period
-# added for the tree and routing, rounded up to a whole percent and never under 40%. The scan ports in
-# func get what the slice can spare instead, because the top's share there is its own scan budget for
-# a port that is static in this mode. They are set one by one, because a loop variable here would
-# overwrite a flow script's own.
+# Each is the largest top's share of the path over the top's placements, with 10% of the period added
+# for the tree and routing, rounded up to a whole percent and never under 40%. They are set one by one,
+# because a loop variable here would overwrite a flow script's own.
 set budget(samples_in) [expr {0.40 * $period}]
 set budget(samples_out) [expr {0.40 * $period}]
 set budget(reads_in) [expr {0.40 * $period}]
@@ -44,8 +42,8 @@ set budget(candidates_data) [expr {0.40 * $period}]
 set budget(configuration_in) [expr {0.40 * $period}]
 set budget(events_out) [expr {0.40 * $period}]
 set budget(reset_in) [expr {0.40 * $period}]
-set budget(scan_in) [expr {0.64 * $period}]
-set budget(scan_out) [expr {0.63 * $period}]
+set budget(scan_in) [expr {0.40 * $period}]
+set budget(scan_out) [expr {0.40 * $period}]
 
 # samples
 set_input_delay {*}$outside -max $budget(samples_in) [get_ports {smp_valid smp_page[*] smp_requester[*] smp_home[*]}]

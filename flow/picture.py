@@ -22,7 +22,7 @@ die = [int(value) for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\
 layout = pya.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell(os.environ["LEVEL"])
-kinds = ["die", "macro", "flop", "buffer", "logic", "tap", "pin"]
+kinds = ["die", "macro", "flop", "buffer", "logic", "tap", "pin", "congestion"]
 layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(kinds)}
 top.shapes(layers["die"]).insert(pya.Box(*die))
 
@@ -52,12 +52,23 @@ for x, y in re.findall(r"\+ PLACED \( (-?\d+) (-?\d+) \)", pins):
     size = units // 2
     top.shapes(layers["pin"]).insert(pya.Box(int(x) - size, int(y) - size, int(x) + size, int(y) + size))
 
+# Global-route congestion from the router's report, each overfull gcell drawn at least 3 um wide so
+# that it shows at this scale.
+if os.environ.get("CONGESTION"):
+    report = open(os.environ["CONGESTION"]).read()
+    grow = 3 * units // 2
+    for box in re.findall(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)", report):
+        x1, y1, x2, y2 = (int(float(value) * units) for value in box)
+        middle_x, middle_y = (x1 + x2) // 2, (y1 + y2) // 2
+        top.shapes(layers["congestion"]).insert(pya.Box(min(x1, middle_x - grow), min(y1, middle_y - grow),
+                                                        max(x2, middle_x + grow), max(y2, middle_y + grow)))
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 colours = {"die": 0x303030, "macro": 0x8c8c8c, "flop": 0x1f5fbf, "buffer": 0xe08a1e,
-           "logic": 0x3f9f3f, "tap": 0xc8c8c8, "pin": 0xd02020}
+           "logic": 0x3f9f3f, "tap": 0xc8c8c8, "pin": 0xd02020, "congestion": 0xc000c0}
 for kind in kinds:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{kinds.index(kind) + 1}/0"

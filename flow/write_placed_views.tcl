@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/abstract.tcl
 set view $::env(VIEW)
 set name $::env(LEVEL)
 set folder $::env(VIEWS)
@@ -11,5 +12,5 @@ estimate_parasitics -placement
 write_timing_model -library_name ${name}_$view -cell_name $name $folder/${name}_$view.lib
 
 if {$view eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $folder/$name.lef
+  write_abstract $folder/$name.lef
 }

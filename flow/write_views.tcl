@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/abstract.tcl
 set view $::env(VIEW)
 set name $::env(LEVEL)
 set folder $::env(VIEWS)
@@ -51,7 +52,7 @@ if {$view in {ss tt ff}} {
   puts "views: $model: $note"
 
   if {$view eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $folder/$name.lef
+    write_abstract $folder/$name.lef
     write_verilog $folder/$name.v
   }
 

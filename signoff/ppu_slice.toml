@@ -14,63 +14,62 @@ sdc = ["constraints/ppu_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/ppu_slice.shift.sdc"]
 
-# Port budgets: the largest top's share of each path over five placements of the top, with 10% of
-# the period added, rounded up to a whole percent and never under 40% (scan in func: what the slice
-# can spare)
+# Port budgets: the largest top's share of each path over the top's placements, with 10% of the
+# period added, rounded up to a whole percent and never under 40%
 [[timing.port]]
 name = ["smp_valid", "smp_page[*]", "smp_requester[*]", "smp_home[*]"]
 modes = ["func"]
-input_pct = [0, 53]
+input_pct = [0, 63]
 
 [[timing.port]]
 name = ["smp_ready"]
 modes = ["func"]
-output_pct = [0, 75]
+output_pct = [0, 73]
 
 [[timing.port]]
 name = ["crd_valid", "crd_page[*]"]
 modes = ["func"]
-input_pct = [0, 55]
+input_pct = [0, 59]
 
 [[timing.port]]
 name = ["crd_ready", "crd_rvalid"]
 modes = ["func"]
-output_pct = [0, 73]
+output_pct = [0, 68]
 
 [[timing.port]]
 name = ["crd_rdata[*]"]
 modes = ["func"]
-output_pct = [0, 50]
+output_pct = [0, 43]
 
 [[timing.port]]
 name = ["epo_req", "epo_discard"]
 modes = ["func"]
-input_pct = [0, 47]
+input_pct = [0, 55]
 
 [[timing.port]]
 name = ["epo_done"]
 modes = ["func"]
-output_pct = [0, 76]
+output_pct = [0, 75]
 
 [[timing.port]]
 name = ["cnd_ready"]
 modes = ["func"]
-input_pct = [0, 48]
+input_pct = [0, 42]
 
 [[timing.port]]
 name = ["cnd_valid", "cnd_last"]
 modes = ["func"]
-output_pct = [0, 72]
+output_pct = [0, 75]
 
 [[timing.port]]
 name = ["cnd_page[*]", "cnd_home[*]", "cnd_target[*]", "cnd_key[*]"]
 modes = ["func"]
-output_pct = [0, 55]
+output_pct = [0, 54]
 
 [[timing.port]]
 name = ["cfg_threshold[*]"]
 modes = ["func"]
-input_pct = [0, 53]
+input_pct = [0, 51]
 
 [[timing.port]]
 name = ["evt_update", "evt_insert", "evt_drop"]
@@ -80,27 +79,7 @@ output_pct = [0, 60]
 [[timing.port]]
 name = ["rst_n", "scan_en"]
 modes = ["func"]
-input_pct = [0, 55]
-
-[[timing.port]]
-name = ["scan_in[*]"]
-modes = ["func"]
-input_pct = [0, 83]
-
-[[timing.port]]
-name = ["scan_out[*]"]
-modes = ["func"]
-output_pct = [0, 85]
-
-[[timing.port]]
-name = ["scan_in[*]"]
-modes = ["shift"]
-input_pct = [0, 64]
-
-[[timing.port]]
-name = ["scan_out[*]"]
-modes = ["shift"]
-output_pct = [0, 63]
+input_pct = [0, 65]
 
 [[timing.port]]
 name = ["*"]

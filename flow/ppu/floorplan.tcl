@@ -119,9 +119,12 @@ foreach {ports unit centre} $north_links {
   set_io_pin_constraint -pin_names [ports_like $block $ports] -region [format "top:%.3f-%.3f" $left $right]
   lappend boxes $unit [list $left [expr {$die_height - $link_depth}] $right $die_height]
 }
+# Their pins keep a halo's width from the slices, whose obstructions the wires at the outermost pins
+# touched on M4 and M6.
 foreach {ports unit channel} $south_links {
   lassign [lindex $channels [expr {$channel - 1}]] left right
-  set_io_pin_constraint -pin_names [ports_like $block $ports] -region [format "bottom:%.3f-%.3f" $left $right]
+  set_io_pin_constraint -pin_names [ports_like $block $ports] \
+    -region [format "bottom:%.3f-%.3f" [expr {$left + $slice_halo}] [expr {$right - $slice_halo}]]
   set centre [expr {($left + $right) / 2}]
   lappend boxes $unit [list [expr {$centre - $link_width / 2}] $band_bottom \
     [expr {$centre + $link_width / 2}] [expr {$band_bottom + $link_depth}]]

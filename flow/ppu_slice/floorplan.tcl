@@ -97,5 +97,5 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # power grid
 source flow/$::env(LEVEL)/grid.tcl
 
-place_pins -hor_layers $pin_cross_layer -ver_layers $pin_layer
+place_pins -hor_layers $pin_cross_layer -ver_layers $pin_layer -min_distance $pin_spacing -min_distance_in_tracks
 save_stage

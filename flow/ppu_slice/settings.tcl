@@ -28,6 +28,9 @@ set macro_gap 0.24
 set pin_layer M5
 set pin_cross_layer M6
 set pin_edge top
+# The top reaches each pin through a via stack from M7. Packed four M5 tracks apart, the stacks'
+# M6 pads and V6 cuts of neighbouring pins broke the spacing rules at every slice, 2,089 markers.
+set pin_spacing 10
 set pin_groups {
   samples       {smp_*}
   reads         {crd_*}
