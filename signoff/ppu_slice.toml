@@ -24,7 +24,7 @@ input_pct = [0, 63]
 [[timing.port]]
 name = ["smp_ready"]
 modes = ["func"]
-output_pct = [0, 73]
+output_pct = [0, 80]
 
 [[timing.port]]
 name = ["crd_valid", "crd_page[*]"]
@@ -34,7 +34,7 @@ input_pct = [0, 59]
 [[timing.port]]
 name = ["crd_ready", "crd_rvalid"]
 modes = ["func"]
-output_pct = [0, 68]
+output_pct = [0, 69]
 
 [[timing.port]]
 name = ["crd_rdata[*]"]
@@ -54,7 +54,7 @@ output_pct = [0, 75]
 [[timing.port]]
 name = ["cnd_ready"]
 modes = ["func"]
-input_pct = [0, 42]
+input_pct = [0, 47]
 
 [[timing.port]]
 name = ["cnd_valid", "cnd_last"]
@@ -69,17 +69,17 @@ output_pct = [0, 54]
 [[timing.port]]
 name = ["cfg_threshold[*]"]
 modes = ["func"]
-input_pct = [0, 51]
+input_pct = [0, 60]
 
 [[timing.port]]
 name = ["evt_update", "evt_insert", "evt_drop"]
 modes = ["func"]
-output_pct = [0, 60]
+output_pct = [0, 67]
 
 [[timing.port]]
 name = ["rst_n", "scan_en"]
 modes = ["func"]
-input_pct = [0, 65]
+input_pct = [0, 70]
 
 [[timing.port]]
 name = ["*"]
