@@ -17,15 +17,15 @@ ppu,wire_length_um,385163
 ppu_slice,bench_sample_latency_cycles,5
 ppu_slice,bench_samples_per_kcycle,1000
 ppu_slice,bench_samples_per_kcycle_one_bank,501
-ppu_slice,cell_area_um2,2190.98
-ppu_slice,core_area_um2,6914.42
-ppu_slice,die_area_um2,9916.73
+ppu_slice,cell_area_um2,2181.69
+ppu_slice,core_area_um2,9753.67
+ppu_slice,die_area_um2,9753.67
 ppu_slice,excepted_endpoints,0
 ppu_slice,exceptions,2
-ppu_slice,hold_slack_ns,0.00973
+ppu_slice,hold_slack_ns,0.014105
 ppu_slice,period_ns,1.111
-ppu_slice,power_mw,25.833
-ppu_slice,setup_slack_ns,0.005671
-ppu_slice,synth_cells,12898
+ppu_slice,power_mw,25.8236
+ppu_slice,setup_slack_ns,0.032981
+ppu_slice,synth_cells,12646
 ppu_slice,timed_endpoints,12782
-ppu_slice,wire_length_um,115019
+ppu_slice,wire_length_um,125211
