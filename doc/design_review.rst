@@ -126,3 +126,53 @@ Layout review
      - Invariant broken
      - Memories hang only on leaves found from the band's root through buffers.
      - Sign-off ``equiv``, ``rtl`` and ``gatesim`` of the top.
+   * - L6. In the portrait slice the two rows of the memory block abutted, and the lowest M4 pin of each north-row memory lay next to the south row's blockage. The router left four spacing markers there.
+     - Misses a target
+     - The north row stands 0.24 um (five M4 tracks) above the south row, which keeps its pins on track.
+     - Router check of the slice, run 19 (0 markers).
+   * - L7. The slice's 125 pins stood four M5 tracks apart on its north edge, and the abstract's obstructions reached 23 nm past that edge over the pins' outer ends. The top's router could not enter a pin along M5 and stacked vias onto each pin over the obstructions, 2,089 markers.
+     - Misses a target
+     - The slice pins stand ten tracks apart, and the obstructions of the abstract are clipped to the outline. The link C and D pins keep a halo's width from the slices at the channel mouths.
+     - Router check of the top, runs 20, 22 and 23.
+   * - L8. The top's own scan ports carry half the period in ``func``, and the wire from them to a slice took the top's share of the slice's ``scan_in`` paths to 893 ps of a 922 ps budget. The slice was left +5.7 ps.
+     - Margin
+     - Each slice chain enters through a top flop placed next to the slice's ``scan_in`` pin and leaves through one next to its ``scan_out`` pin. The top's share fell to at most 201 ps and 84 ps, and both scan budgets are 40%.
+     - ``make check-budgets``, runs 18 to 23. Scan shift check of the top.
+
+Outline review
+--------------
+
+The portrait slice and the row of four slices were reviewed from the requirements and the changed plan before the first attempt. The cases below were worked through and none broke the plan, so each row records what the attempt was to confirm and what its runs found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 32 18
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1. Sized from the built outline, a 79 x 126 um slice would hold its cells at 50.5% of the core outside the memories, not 53%.
+     - Misses a target
+     - The memory block sets the width (78.19 um) and the 53% rule sets the height in whole rows, 125.01 um once the slice's budgets were derived again.
+     - Floorplan check of the slice: 51.4% and 1.60:1, run 21.
+   * - O2. Each pin channel of the memory block carries about 282 pins over 42 um, against about 114 M5 and 152 M3 tracks, so its wires must jog out over the memories on M6.
+     - Margin
+     - None needed: the wires rise over the memories on M5 and M6.
+     - Global route of the slice: 24 gcell edges over the adjusted capacity by one track each, all in the pin channels at the boundary between the two rows, all with free tracks (congestion map, run 21). Router check, 0 markers.
+   * - O3. The farthest memory pin is about 125 um from the logic, about 600 ps on a read path against 1,020 ps, and the write-back to the far row about 300 ps.
+     - Margin
+     - None needed.
+     - Routed timing of the slice at SS (run 19): read paths from the far row +535.7 ps against +542.2 ps from the near row, write paths into the far row +422.1 ps against +448.0 ps.
+   * - O4. The 624 AXI4 pins on a 92 um band edge stand at 1.8 times the column's pin density, and the far swap buffer's nets cross the near one on M6 at about 40% of its tracks.
+     - Margin
+     - The AXI4 pins are spread over the swap buffers' full height.
+     - Global route of the top: the tightest area lies in the AXI4 strip at 103% of what detailed routing can fill, and no edge there is short of tracks (run 18). Router check of the top.
+   * - O5. The clock taps lie 39 to 312 um from the east pin, which gives about 440 ps of insertion with about 160 ps of padding on the near taps.
+     - Margin
+     - None needed: the near taps are padded by delay cells to the latest branch.
+     - The flow's estimate at the first tree: registers at 420.8 ps at SS with 30 delay cells (run 18). The project's clock check on the routed layout of the final run.
+   * - O6. M8 and M6 are both horizontal, so M7 straps over the slices must bring the supply from M8 to the slices' M6 pins, beside the wires of links C and D.
+     - Margin
+     - None needed: the top's M7 straps cross every slice and meet its M6 straps.
+     - Early sign-off of the top's placement (grid connection) and the IR-drop check of the top's sign-off in the final run.

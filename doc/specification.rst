@@ -347,45 +347,62 @@ Floorplan
 Slice
 ~~~~~
 
-The core is 312 rows high (84.24 um), which holds two SRAM heights of 42.0 um. Utilization is standard-cell area over the core area outside the macros, and the width follows from 53% of it. The cell area is the synthesized area grown by 18% for scan flops, tap cells and repair, and the width is rounded up to a whole placement step. A 1.08 um pin strip on the west edge lies outside the core.
+The slice is portrait, with its eight counter memories in one block at the south end and its logic at the north end under its pins. The block is two rows of four. In each sub-bank the low halves stand in MY and the high halves in R0, with their pins facing a channel of 5.66 um between them. Sub-bank 0 is the west pair of columns and sub-bank 1 the east pair, and pair 0 of each sub-bank takes the north row, next to the logic. The north row stands 0.24 um (five M4 tracks) above the south row, because abutted rows put the north row's lowest pins beside the south row's blockage.
 
-============================== ====================================== ===============================
+The block sets the width, four memories and two pin channels rounded up to a whole placement step (78.19 um). Utilization is standard-cell area over the core area outside the memories, and the height follows from 53% of it in whole rows. The cell area is the synthesized area grown by 18% for scan flops, tap cells and repair.
+
+============================== ====================================== =========================================
 item                           planned (estimate)                     built
-============================== ====================================== ===============================
+============================== ====================================== =========================================
 cells                          24,000                                 12,898 at synthesis
-cell area                      about 2,990 um2                        2,191 um2
-core outside the macros at 53% 2,990 / 0.53 = about 5,640 um2         2,191 / 0.53 = 4,134 um2
-macro area                     8 x 16.72 x 42.0 = 5,618 um2           5,618 um2
-core width                     11,260 / 84 = about 134 um             116.64 um
-die                            about 134 x 84 um, 1.6:1               117.72 x 84.24 um, 1.40:1
-central region                 134 - 2 x (6 + 2 x 16.72) = 55 um wide about 37 um wide, 3,140 um2 (derived)
-============================== ====================================== ===============================
+cell area after repair         about 2,990 um2                        2,191 um2
+core outside the memories      2,191 / 0.53 = 4,134 um2               4,136 um2, 52.7% used at placement
+memory area                    8 x 16.72 x 42.0 = 5,618 um2           5,618 um2
+width                          4 x 16.72 + 2 x 5.5 = 77.9 um          78.19 um (channels 5.66 um)
+height                         9,752 / 78.2 = about 124.7 um          124.74 um (462 rows)
+die                            about 78 x 124.7 um, 1.60:1            78.19 x 124.74 um, 1.60:1, 9,754 um2
+logic region                   about 78 x 40 um                       78.19 x 40.5 um above the block
+============================== ====================================== =========================================
 
-The outline misses the target of about 1.6:1. The slice has about half the planned cells, and its width follows from the 53% rule, so it is narrower than planned. The eight SRAMs form a group of four at the west edge and a group of four at the east edge, each two columns of two, flush with the north and south core edges so that no short rows remain. Sub-bank 0 is the west group and sub-bank 1 the east group. In each group the inner column faces the central region, and the outer column faces a channel of about 6 um at the core edge whose wires rise to M5 and M6 over the inner column. The west group therefore has its outer column in R0 and its inner column in MY, and the east group the reverse. The read registers, the forwarding datapath, the epoch-valid vector and the candidate list are placed in the central region.
+The read registers, the forwarding datapath, the epoch-valid vector and the candidate list are placed in the logic region, where the cells stand at 65% to 70% (derived). The pin channels hold the SRAM clock buffers and the hold delay cells at the memory pins. Each channel carries the wires of four memories, about 280 pins over 42 um against about 114 M5 and 152 M3 tracks, so the wires to the south row rise over the north row on M5 and M6. Global routing overfills a few gcell edges in the channels at the boundary between the rows, all with free tracks, and the longest read path, from the south row, has about 536 ps of slack at SS.
 
-All 125 slice pins are on the west edge, which faces the top logic, and reach the central region on M5 and M6 over the west group. Nearly all cells land in the central region, where 2,191 um2 in about 3,140 um2 gives a local density of about 70% (derived). Routability is therefore judged on the local density at the trial placement, not on the average.
+All 125 signal pins are on the north edge, on M5, ten tracks apart, in one stretch per interface from west to east: samples, counter reads, threshold, events, epoch, candidates, clock and reset, scan. The top reaches each pin along M5 from above.
 
 Top
 ~~~
 
-The four slices stand in one column on the east side, ``u_slice0`` at the north, all in R0 with their pins facing west. A band runs the full height on the west and holds all top logic, so every slice faces it directly and no slice interface runs through a channel.
+The four slices stand in one row along the south edge, ``u_slice0`` at the west, all in R0 with their pins facing north, 11.9 um apart. A band 92.9 um high runs the full width north of them and holds all top logic, so every slice faces it directly. The die is four slices and three channels wide, and as high as the 1.6:1 outline allows.
 
 ================================ =============================================== ===========================================
 item                             planned (estimate)                              built
 ================================ =============================================== ===========================================
-die height                       4 x 84 + 3 x 12 = 372 um                        4 x 84.24 + 3 x 11.88 = 372.6 um
-die width                        372 / 1.6 = about 232 um                        115.6 + 117.72 = 233.3 um, 1.60:1
-band width                       232 - 134 - 4 um of separation = about 94 um    372.6 / 1.6 - 117.3 = 115.6 um (at RTL freeze)
-slice channels                   12 um                                           11.82 to 11.89 um
-band area outside its six macros about 26,600 um2                                about 34,700 um2
-top cells of its own             17,000, about 2,100 um2                         22,713 at synthesis, 31,696 placed
+die width                        4 x 78 + 3 x 12 = about 350 um                  4 x 78.19 + 3 x 11.9 = 348.41 um
+die height                       350 / 1.6 = about 217 um                        217.62 um (806 rows), 1.60:1
+die area                         about 76,000 um2                                75,821 um2
+band                             about 350 x 92 um                               348.41 x 92.88 um
+slice channels                   12 um                                           11.86 to 11.90 um
+top cells of its own             17,000, about 2,100 um2                         22,713 at synthesis, 5,286 um2 placed
 ================================ =============================================== ===========================================
 
-The band is as wide as the 1.6:1 outline leaves beside the slices. It was widened from the planned 94 um to keep that outline with the narrower slices. The band is sized by the outline, not by its cell area. Its low density leaves room for the 256-bit swap datapath, the repeaters on the link paths and the hold delay cells at the SRAM pins. A cluster of two by two slices with a 105 um band would give 390 x 186 um, 2.1:1, and would route every slice interface through one channel.
+The band is sized by the outline, not by its cell area, and its cells stand at about 19% of the area outside its macros. The room takes the 256-bit swap datapath, the repeaters on the long paths along the band and the hold delay cells at the SRAM pins.
 
-Only each link's registers are held in a placement region at the band's end below or above its pins. Regions for the AXI4 strip and the bank area were tried and removed, because synthesis keeps unit names only on registers and the rest of each unit's logic piled up at the region edges (930 to 1,191 tracks of global-route overflow). Stacked memories stand one row (0.27 um) apart, because abutted ones put an M4 pin 48 nm from the neighbour's blockage. From the west edge the band holds a strip for the AXI4 registers and the copy datapath, the two swap buffers stacked at mid-height in R0 with their pins facing that strip, and then a logic column. The four remap banks and both crossbars sit at mid-height in the logic column. The units of links A and B are at the north end below their pins, and those of C and D at the south end. The planner, the batch store, the epoch control and the register file fill the rest of the column.
+The two swap buffers stand side by side at the band's west end, flush with the north edge, both in R0 with their pins facing west. The AXI4 strip lies west of buffer 0, and buffer 1's logic in a 12 um channel between the two, so buffer 1's wires cross buffer 0 on M5 to M7. The AXI4 pins are spread over the buffers' full height, because packed together they overfilled the routes into the strip. The four remap banks form a row in the middle of the band, each in MY with its pins towards a channel of 8 um on its east, and both crossbars lie around them.
 
-The middle channel, between ``u_slice1`` and ``u_slice2``, carries the clock trunk and brings the register port, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n`` and ``scan_en`` from the east edge to the band. The scan inputs and outputs use the two outer channels. The chains of ``u_slice0`` and ``u_slice1`` and half of the top's chains pass through the north channel, between ``u_slice0`` and ``u_slice1``, and the chains of ``u_slice2``, ``u_slice3`` and the rest of the top's through the south channel. The east pins stand on M4 and M6 at the mouth of their channel. The plan put all 198 east pins at the middle mouth, where the top's global route overflowed ("Design review, Layout review"). The pin edges are listed in "Integration notes, Pins".
+The units of links A and B are held in placement regions under their pins on the north edge, and those of C and D in regions at the band's south edge above the channels that bring their wires up from the south edge. A region holds a unit's registers only, because synthesis keeps unit names only on registers, so the crossbars, the remap banks and the AXI4 strip have none. The planner, the batch store, the epoch control and the register file fill the rest of the band. The channels between the slices are closed to placement but for repair buffers.
+
+==================== ============ ========================================================================
+pins                 edge         position
+==================== ============ ========================================================================
+``lnk_a_*``          north        60 um centred at 34% of the width
+``lnk_b_*``          north        60 um centred at 86% of the width
+``lnk_c_*``          south        mouth of the channel between ``u_slice1`` and ``u_slice2``
+``lnk_d_*``          south        mouth of the channel between ``u_slice2`` and ``u_slice3``
+``axi_*``            west         over the height of the swap buffers
+``clk``              east         4 um above the band's south edge, where the clock trunk starts
+other ports          east         the band's east edge, above ``clk``
+==================== ============ ========================================================================
+
+The link C and D pins keep 1.08 um from the slices, because wires at the outermost pins touched the slices' obstructions. The exact positions are listed in "Integration notes, Pins".
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -397,18 +414,19 @@ Clock
 
 Insertion delay is at most 600 ps and skew at most 100 ps from the ``clk`` pin to every flop and SRAM clock pin, in the top and in all four slices. SRAM clock pins are sinks of the same tree as the flops.
 
-The slice tree is built at the slice level. At the top the trunk runs from the ``clk`` pin on the east edge along the middle channel, about 140 um, to a vertical spine on the band's east side. The spine taps the four slice clock pins and feeds the band's tree for the top flops and the six top SRAMs. The far slices (``u_slice0``, ``u_slice3``) are about 144 um from the middle channel and the near slices (``u_slice1``, ``u_slice2``) about 48 um, so the near taps are delayed to match the far ones. The top balances each slice pin ahead of its own flops by the slice's insertion delay. Port registers are clocked near the mean arrival.
+The slice tree is built at the slice level, from its ``clk`` pin on the north edge. Each counter memory gets a leaf buffer of its own in its pin channel, fed like the nearest register leaf, so the south row is clocked about 50 ps after the registers.
+
+At the top the trunk runs west from the ``clk`` pin on the east edge, 4 um above the slices, with a buffer every 40 um. Each slice pin and the root of the band's tree in the middle of the band tap the trunk where it passes them, so the slice taps lie 39 to 312 um from the pin. Every branch is then brought to the latest one by delay cells at its root, each slice pin counting with its slice's own tree from the slice's slow model. Port registers are clocked near the mean arrival.
 
 Insertion and skew over all levels are measured by the project's own script on the flat timing of the routed hand-off views.
 
 ============================== ======================================= =========
 figure                         planned (estimate)                      measured
 ============================== ======================================= =========
-slice tree insertion at SS     about 250 ps                            136 ps
-slice tree skew                                                        11.8 ps
-insertion at SS, all levels    about 200 + 250 = 450 ps                404.6 ps
-insertion at FF, all levels                                            243.5 ps
-skew at SS, all levels         100 ps at most                          54.1 ps
+slice tree insertion at SS     about 250 ps                            131 ps
+insertion at SS, all levels    about 440 ps                            see the Clocks table of "Integration notes"
+skew at SS, all levels         100 ps at most                          see the Clocks table of "Integration notes"
+delay cells at the top         near taps padded by about 160 ps        16 cells (flow, run 25)
 ============================== ======================================= =========
 
 Test
@@ -416,15 +434,15 @@ Test
 
 Scan uses mux-D flops (SDFH). They have only an inverted output, so the chains invert. A chain stays within one clock domain and holds at most 400 flops. A slice holds 1,024 epoch-valid and 1,152 list flops besides its pipeline, well within the 3,200 that its eight chains can hold.
 
-Each slice declares its chain ports in the RTL, where they are tied off, and layout stitches the chains by location. The top brings every chain to ``scan_in`` and ``scan_out`` on the east edge. ``ppu_pkg`` sets ``SCAN_CHAINS`` to 57.
+Each slice declares its chain ports in the RTL, where they are tied off, and layout stitches the chains by location. The top brings every chain to ``scan_in`` and ``scan_out`` on the east edge. ``ppu_pkg`` sets ``SCAN_CHAINS`` to 57. A slice chain enters the slice through a flop of the top placed next to the slice's ``scan_in`` pin and leaves through one next to its ``scan_out`` pin. The top's scan ports carry half the period in ``func`` as an outside budget, and without those flops the wire from the east edge to a far slice left the slice a few ps of its own on a scan input.
 
-======== =============== =========== ===============
-bits     chains          clock       flops per chain
-======== =============== =========== ===============
-0 to 31  8 in each slice ``clk``     357 to 358
-32 to 55 24 in the top   ``clk``     at most 390
-56       1 in the top    ``reg_clk`` 81
-======== =============== =========== ===============
+======== ========================================= =========== ===============
+bits     chains                                    clock       flops per chain
+======== ========================================= =========== ===============
+0 to 31  8 in each slice, a top flop at each end   ``clk``     359 to 360
+32 to 55 24 in the top                             ``clk``     at most 387
+56       1 in the top                              ``reg_clk`` 81
+======== ========================================= =========== ===============
 
 Synchronizers are kept off the chains. Clock gates are ASAP7 ICG cells behind ``ppu_clock_gate``, with ``scan_en`` on their test enable.
 

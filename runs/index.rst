@@ -31,4 +31,14 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 15    11869a3 ppu        sign-off         +82.0     0         +8.0      8 tracks     0     5,411.9      :doc:`09_clean_make_signoff`
 16    c2f1899 ppu_slice  sign-off         +5.7      0         +9.7      1 track      0     2,191.0      :doc:`09_clean_make_signoff`
 16    c2f1899 ppu        sign-off         +82.0     0         +8.0      8 tracks     0     5,411.9      :doc:`09_clean_make_signoff`
+17    \-      ppu_slice  routing          +2.3      0         +8.9      6 tracks     4     2,189.7      :doc:`10_portrait_floorplan`
+18    6d1b6ad ppu        global route     +102.8    0         +10.0     22 tracks    \-    5,413.9      :doc:`10_portrait_floorplan`
+19    \-      ppu_slice  routing          +21.6     0         +13.3     24 tracks    0     2,129.4      :doc:`10_portrait_floorplan`
+20    \-      ppu        routing          +83.9     0         +10.0     not read     2,269 not read     :doc:`10_portrait_floorplan`
+21    \-      ppu_slice  routing          +51.3     0         +13.4     not read     0     2,137.3      :doc:`10_portrait_floorplan`
+22    \-      ppu        routing          +64.0     0         +4.3      not read     1,008 not read     :doc:`10_portrait_floorplan`
+23    \-      ppu        routing          +63.6     0         +6.9      not read     10    not read     :doc:`10_portrait_floorplan`
+24    \-      ppu        routing          +50.6     0         +8.3      not read     0     not read     :doc:`10_portrait_floorplan`
+25    f95fd6a ppu_slice  sign-off         +33.0     0         +14.1     30 tracks    0     2,179.3      :doc:`10_portrait_floorplan`
+25    f95fd6a ppu        routing          +68.3     0         +5.2      18 tracks    0     5,285.5      :doc:`10_portrait_floorplan`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
