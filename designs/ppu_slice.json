@@ -32,7 +32,8 @@
       "+test=reads",
       "+test=turns",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=meet"
     ]
   },
   "spec": "doc/specification.rst",
