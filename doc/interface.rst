@@ -147,17 +147,7 @@ Remap table
 
 The table holds one entry per window index: ``home[1:0]``, ``placed`` and ``pending``. A core reset clears every entry (not placed, not pending, home 0). The table is split into four banks by ``i[1:0]``. Each bank performs its operations one at a time in arrival order: lookups, first-touch installs, pending marks, home updates, pending clears, planner reads, register reads and the reset sweep.
 
-An operation that writes (an install, a pending mark, a home update or a pending clear) writes the SRAM two cycles after the bank takes it, and the bank takes no operation in that cycle. Two or more requests that meet on one entry are resolved by their order of arrival at the bank. Among requests that reach one bank in the same cycle, control operations (swap and planner) go first, then the register read, then lookups in round-robin order of the links. The outcomes:
-
-========================================== ==================================================================
-requests that meet                         outcome
-========================================== ==================================================================
-two links first-touch one page             the first to reach the bank installs; both get RSP_HOME with the installer's home
-lookup and pending mark on one page        a lookup that reaches the bank first gets RSP_HOME with the old home, and that response leaves its link ahead of the FREEZE; a later one gets RSP_PENDING
-lookup and home update on one page         the page is pending on both sides of the update, so the lookup gets RSP_PENDING
-lookup and pending clear on one page       a lookup ahead of the clear gets RSP_PENDING, one after it gets RSP_HOME with the new home
-lookups of different entries               order between links is free, except as stated for one link above
-========================================== ==================================================================
+An operation that writes (an install, a pending mark, a home update or a pending clear) writes the SRAM two cycles after the bank takes it, and the bank takes no operation in that cycle. Two or more requests that meet on one entry are resolved by their order of arrival at the bank. Among requests that reach one bank in the same cycle, control operations (swap and planner) go first, then the register read, then lookups in round-robin order of the links. Their outcomes are listed in Requests that meet.
 
 Slices and counting
 -------------------
@@ -337,3 +327,153 @@ The slice's ``rst_n`` clears every count and the candidate list, and abandons an
 A sample meets no contention when every operation accepted before it has reported (``evt_update`` or ``crd_rvalid``), or when the operation accepted just before it met no contention and was accepted at least two edges earlier, or one edge earlier on the other sub-bank. The candidate outputs ``cnd_*`` hold while ``cnd_valid`` is high and ``cnd_ready`` is low.
 
 ``epo_req`` ends the epoch. Samples and counter reads accepted at or before the edge at which ``epo_req`` is seen belong to the old epoch, and one accepted at the edge at which ``epo_done`` is high belongs to the new epoch. From that edge ``smp_ready`` and ``crd_ready`` are low. When the operations in flight have finished, the list is streamed on ``cnd_*`` from the head, with ``cnd_last`` on the final entry, unless ``epo_discard`` was set. An empty list streams nothing. Then the list and every count are cleared in one cycle, ``epo_done`` pulses for one cycle, and the slice takes samples again from the next cycle. ``epo_req`` is not given again before ``epo_done``.
+
+Requests that meet
+------------------
+
+Requests meet when they reach one page, remap bank, slice, queue or register close enough in time that their order could change the outcome. The table below gives the outcome of each such meeting, or states that the order is free, in which case a testbench must accept every order. Where a section above already gives the outcome, the row names that section.
+
+Swap steps are numbered as in Swaps. At the ports, step 1 lasts from FREEZE(P) to FREEZE(Q), step 2 until the last FREEZE_ACK, step 3 (the copy) until HOME(P), step 4 until HOME(Q) and step 5 until the last HOME_ACK. Step 6, the pending clear, takes effect a few cycles after the last HOME_ACK.
+
+The last column names the run of the top testbench (``+test=NAME +seed=N``) or of the slice testbench that produces the meeting, and the check that judges it. Each run prints a line that contains ``met NAME: N`` for every kind of meeting it produced, and a directed test fails when one of its meetings did not occur. The run ``+test=meet +seed=11`` runs the tests ``axi_error``, ``meet_lookups``, ``meet_swap_steps``, ``meet_registers``, ``meet_axi``, ``meet_epoch`` and ``reset_at_swap_step`` in turn, and each of them can also be run alone. Unless a row says otherwise, the outcome is judged by the testbench's reference model and monitor, which check every response, notice, AXI4 burst and register read and hold the one-home invariant in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 32 30
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+     - Run and check
+   * - Remap entry
+     - Lookups of one placed page from two to four links in one cycle
+     - Each link gets RSP_HOME with the entry's home. The order in which the bank takes them is free.
+     - ``+test=meet +seed=11``, ``met lookups of one placed page in one cycle``.
+   * -
+     - First touches of one page from two to four links in one cycle, or up to four cycles apart
+     - The first lookup to reach the bank installs its link's chiplet as home, and every link gets RSP_HOME with that home. Among lookups of one cycle the round robin of Remap table decides. ``INSTALLS`` counts one install.
+     - ``+test=first_touch``, which fails unless distances 0 to 4 occur, and ``+test=meet +seed=11``, ``met first touches of one page in one cycle``. The monitor accepts only a home whose link looked the page up.
+   * -
+     - A lookup and the pending mark of step 1
+     - A lookup that reaches the bank first gets RSP_HOME with the old home, and that response leaves its link ahead of the FREEZE. A later one gets RSP_PENDING.
+     - ``+test=bank_races +seed=10``, which fails unless RSP_HOME leaves one and two cycles ahead of a FREEZE and RSP_PENDING in the cycle after it. ``+test=meet +seed=11``, ``met lookup at swap step 1``.
+   * -
+     - A lookup in steps 2 to 5, the home update of step 4 included
+     - RSP_PENDING, counted in ``LOOKUPS``. The page is pending on both sides of the home update.
+     - ``+test=meet +seed=11``, ``met lookup at swap step 2`` to ``5``. The monitor requires RSP_PENDING on a link between the page's FREEZE and HOME.
+   * -
+     - A lookup and the pending clear of step 6
+     - A lookup that reaches the bank ahead of the clear gets RSP_PENDING, and one after it gets RSP_HOME with the new home.
+     - ``+test=meet +seed=11``, ``met lookup ahead of a pending clear`` and ``met lookup behind a pending clear``. Chiplet 3 holds its last two HOME_ACKs and releases them while links A to C look the pages up 0 to 11 cycles later.
+   * -
+     - A first touch of one page and the pending mark of another page in its SRAM word
+     - Both take effect, because the bank forwards the whole word.
+     - ``+test=bank_races +seed=10``, which fails unless marks follow a first touch in the word by one, three and four cycles. The installs are looked up again afterwards.
+   * -
+     - A ``TABLE_INDEX`` read and a write of the same entry
+     - The read returns the entry before or after the write, by their arrival at the bank, so the order is free while the write is in flight. In steps 2, 3 and 5 the entry does not change and reads pending with the home of that step.
+     - ``+test=meet +seed=11`` reads both pages of a swap in steps 2, 3 and 5. ``+test=candidates +seed=9`` reads other pages during a batch.
+   * -
+     - A ``TABLE_INDEX`` read during the reset sweep
+     - The read waits for the sweep to end and returns the cleared entry (Core reset).
+     - ``+test=bank_races +seed=10``.
+   * - Remap bank
+     - Lookups of different pages of one bank in one cycle
+     - The bank takes them one a cycle, in the order of Remap table. The order between links is free, and each link's responses keep the order of its lookups.
+     - ``+test=meet +seed=11``, ``met lookups of one remap bank in one cycle``, and most other runs.
+   * - Outbound queue
+     - A lookup response and a notice for one link
+     - Outbound queue and Remap table give the order. A notice never waits behind responses.
+     - ``+test=acks``, in which each link in turn holds ``rsp_ready`` low with lookups queued until both HOME notices wait for room, and ``+test=bank_races +seed=10``.
+   * - Sample crossbar
+     - Samples of one page from two or more links in one cycle
+     - Each is counted once. The order in which the slice counts them is free, so a listed candidate can take the home of either link.
+     - ``+test=meet +seed=11``, ``met samples of one page in one cycle``. ``COUNT_DATA``, ``SAMPLES`` and ``UPDATES`` are compared with the model.
+   * -
+     - Samples for one slice from several links in one cycle
+     - The slice takes them one at a time and the other links wait. The order is free.
+     - ``+test=meet +seed=11``, ``met samples of one slice in one cycle``, and ``+test=workload``.
+   * -
+     - A sample of a page at each swap step
+     - The sample is counted like any other, with its link taken as the page's home (Requests). The swap does not change the count.
+     - ``+test=meet +seed=11``, ``met sample at swap step 1`` to ``6``, with ``COUNT_DATA`` of both pages compared after the swaps.
+   * -
+     - A counter read (``COUNT_INDEX``) and samples of its page
+     - Slices and counting gives the outcome. For a sample still on its link or in the crossbar the order is free.
+     - At the top only with samples of other pages of the slice, in ``+test=candidates +seed=9``. The slice testbench checks the rule at the slice ports (below).
+   * - Slice ports
+     - A sample and a counter read of one counter row, accepted 1 to 5 edges apart in either order, of one page or of two pages of the row
+     - The counter read returns the counts after every sample accepted before it and none after it (Slice ports).
+     - Slice ``+test=meet``, ``met counter read N edges after a sample of its page`` (or ``row``) and ``met sample N edges after a counter read of its page`` (or ``row``). It fails unless N from 1 to 4 occurs in all four forms. The slice testbench compares every ``crd_rdata`` with its model.
+   * -
+     - A sample and a counter read valid in one cycle
+     - The counter read is taken first (Slice ports).
+     - Slice ``+test=reads`` and ``+test=turns``.
+   * -
+     - ``epo_req`` and samples or counter reads in flight, or accepted at its edge
+     - They belong to the old epoch (Slice ports).
+     - Slice ``+test=meet`` and ``+test=epoch``, ``met sample accepted at the epo_req edge`` and ``met sample in flight at epo_req``. The model streams and clears its list at ``epo_req``.
+   * - Epoch control
+     - ``CTRL.EPOCH_NOW`` and samples on the links
+     - A sample is counted in the epoch in which it reaches its slice. One accepted by its link after the write is acknowledged is counted in the new epoch. For one accepted earlier the order is free, because it can still wait in the sample crossbar while the slice ends the epoch.
+     - ``+test=meet +seed=11``, six epoch ends into samples on four links. Each count of the new epoch must be at least the samples accepted after the acknowledgement and at most those since the round began (``met sample of an EPOCH_NOW transfer counted in the new epoch``, ``... in the old epoch``, ``met sample taken before an EPOCH_NOW request counted in the new epoch``).
+   * -
+     - An epoch end from the timer and samples on the links
+     - As for ``EPOCH_NOW``. No port event marks the epoch end, so the order is free.
+     - ``+test=workload``, timer epochs under traffic, with ``EPOCHS``, ``SKIPPED_BATCHES`` and ``UPDATES`` checked.
+   * -
+     - An epoch end during a batch
+     - The lists are discarded and ``SKIPPED_BATCHES`` counts it (Epochs). A batch runs until its last swap has ended, and its re-check and pairing take time even when it holds no candidate, so ``STATUS`` bit 3 tells whether an epoch end will be skipped.
+     - ``+test=batches``, and ``+test=meet +seed=11`` with an ``EPOCH_NOW`` in a freeze wait, timer epoch ends in a copy and a home wait, and ``met epoch end during a batch without candidates``.
+   * -
+     - An epoch end during a readout
+     - Ignored (Epochs).
+     - ``+test=meet +seed=11``, ``met epoch end during a readout``. A second ``EPOCH_NOW`` follows while four full lists stream into the batch store, and ``EPOCHS`` must count one.
+   * - Swap
+     - An acknowledgement and the timeout of its wait
+     - Swaps gives the outcome. An acknowledgement that arrives after its wait has ended stays owed and clears its debt later.
+     - ``+test=acks`` times out waits with acknowledgements dropped and late. No run places an acknowledgement in the cycle of the timeout.
+   * - AXI4 manager
+     - An error response at each point of the copy: a read error before the first write burst, in mid-copy and after the last read burst was issued, a write error on the first, a middle and the last write response, and a read and a write error in one copy
+     - Swaps gives the outcome. ``ERROR.AXI`` is set, no further address is issued, the issued bursts complete, HOME carries the old homes and ``SWAPS_FAILED`` counts the swap.
+     - ``+test=meet +seed=11``, one ``met AXI4 ...`` line for each point. The monitor checks every address and beat, that no address follows an error, that the issued bursts complete before HOME, and the homes.
+   * - Register file
+     - A write of ``CTRL`` while a swap runs
+     - A write of 0 leaves ENABLE set. ``EPOCH_NOW`` ends the epoch, which is skipped because the batch runs.
+     - ``+test=meet +seed=11``, in steps 2, 3 and 5 (``met register writes at swap step 2``, ``3`` and ``5``).
+   * -
+     - A write of ``WINDOW`` or ``FRAME_BASE`` while a swap runs
+     - The write is refused and sets ``ERROR.CONFIG`` (Registers). The copy keeps its frame addresses.
+     - ``+test=meet +seed=11``, in steps 2, 3 and 5. The monitor checks every burst address against the frame base in force.
+   * -
+     - A write of ``ERROR`` while a swap runs, or in the cycle of an error
+     - Bits written with 1 are cleared. An error in the cycle of the write leaves its bit set (Registers).
+     - ``+test=meet +seed=11``, in steps 2, 3 and 5. No run places an error in the cycle of the write.
+   * -
+     - A write of ``THRESHOLD`` while a swap runs, or with samples in flight
+     - Registers gives the outcome, and for samples in flight the order is free. The swap is unaffected.
+     - ``+test=meet +seed=11``, in steps 2, 3 and 5, with no sample in flight. ``+test=batches`` changes the threshold between samples.
+   * -
+     - A write of ``EPOCH_CYCLES`` while a swap runs
+     - A nonzero value written while the timer is stopped starts it at once, and a value written while it runs applies from its next restart (Epochs). Its epoch ends during the batch are skipped.
+     - ``+test=meet +seed=11``, ``met timer epoch end during a swap``. The test requires at least two epoch ends, all skipped but possibly the last.
+   * -
+     - A write of ``ACK_TIMEOUT`` during a wait
+     - The running wait keeps its limit, and the next wait to start takes the new one (Registers).
+     - ``+test=meet +seed=11``. The value 1,200 is written in a freeze wait that started under 4,000 and lasts 1,500 cycles. The freeze wait must complete and the home wait must time out after 1,200 cycles.
+   * -
+     - A write of ``COUNT_INDEX`` or ``TABLE_INDEX`` while a swap runs
+     - The counts, or the entry as the remap entry rows above give it.
+     - ``+test=meet +seed=11``, in steps 2, 3 and 5.
+   * - Resets
+     - A core reset at each swap step
+     - Core reset gives the outcome. The swap is abandoned, the table is emptied and the chiplets drop their translations. No HOME follows, and swaps run again after the sweep and ENABLE.
+     - ``+test=meet +seed=11``, ``met core reset at swap step 1`` to ``6``, the one in step 3 with both resets, and ``+test=core_reset +seed=5``. ``ID`` is read in the first cycle after each reset, and registers, counters and table entries are checked.
+   * -
+     - A register port reset at each swap step
+     - The swap goes on unaffected (Register port reset).
+     - ``+test=meet +seed=11``, ``met register port reset at swap step 1`` to ``6``, with ``ID`` read in the first cycle after each reset.
+   * -
+     - A reset of either domain, or of both, at each ``reg_clk`` edge of a register transfer
+     - Register port reset and Register port give the outcome. An abandoned write has taken effect or not, and a request still high when a core reset ends is performed once.
+     - ``+test=register_reset +seed=6``, ``met core reset at reg_clk edge 0 of a register transfer`` to ``edge 6`` and the same for the register port, and ``+test=random_reset`` with seeds 7 and 8.

@@ -373,12 +373,13 @@ slice     ``reset``          reset in mid-traffic, first sample after release
 slice     ``reads``          counter reads mixed with samples, sample rate under back-to-back reads
 slice     ``turns``          samples on one sub-bank and counter reads on the other, offered together
 slice     ``random``         random samples and counter reads against the reference model, seeds 1 and 2
+slice     ``meet``           a sample and a counter read of one row at spacings 0 to 5 in either order, epoch ends into operations in flight
 top       ``workload``       sustained sampling and lookups on four links with swaps, for the figures and for power
 top       ``first_touch``    one page first touched from several links at distances 0 to 4 cycles, ``WINDOW`` and ``FRAME_BASE`` writes while enabled, attempts to clear ENABLE
 top       ``swap_traffic``   lookups queued at FREEZE, chiplet writes in flight at FREEZE, AXI4 ready stalls
 top       ``acks``           dropped, late, duplicated and unexpected acknowledgements, a late FREEZE_ACK after a timeout with a write in flight, a chiplet owing four, held notices
 top       ``batches``        a page listed again during the batch that moves it, an epoch end during a batch, full lists, a ``THRESHOLD`` change
-top       ``axi_error``      read and write error responses during a copy
+top       ``meet``           read and write error responses at each point of a copy, and every meeting that "Umatilla-PPU interface, Requests that meet" assigns to it
 top       ``core_reset``     core reset alone in mid-traffic and mid-copy, chiplet and memory models reset with it
 top       ``register_reset`` each reset alone and both together, at 16 ns, at 36 offsets across a register transfer
 top       ``random_reset``   resets from a random start state, two seeds
