@@ -423,7 +423,7 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
      - ``+test=workload``, timer epochs under traffic, with ``EPOCHS``, ``SKIPPED_BATCHES`` and ``UPDATES`` checked.
    * -
      - An epoch end during a batch
-     - The lists are discarded and ``SKIPPED_BATCHES`` counts it (Epochs). A batch runs until its last swap has ended, and its re-check and pairing take time even when it holds no candidate, so ``STATUS`` bit 3 tells whether an epoch end will be skipped.
+     - The lists are discarded and ``SKIPPED_BATCHES`` counts it (Epochs). A batch runs until its pairing has passed over every pair of chiplets and its last swap has ended. Its re-check and pairing take time even when it holds no candidate, so ``STATUS`` bit 3 tells whether an epoch end will be skipped.
      - ``+test=batches``, and ``+test=meet +seed=11`` with an ``EPOCH_NOW`` in a freeze wait, timer epoch ends in a copy and a home wait, and ``met epoch end during a batch without candidates``.
    * -
      - An epoch end during a readout
@@ -432,7 +432,7 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
    * - Swap
      - An acknowledgement and the timeout of its wait
      - Swaps gives the outcome. An acknowledgement that arrives after its wait has ended stays owed and clears its debt later.
-     - ``+test=acks`` times out waits with acknowledgements dropped and late. No run places an acknowledgement in the cycle of the timeout.
+     - ``+test=meet +seed=11``. Under a limit of 300 cycles chiplet 3 acknowledges each FREEZE 288 to 309 cycles after it, one swap a delay (``met FREEZE_ACK counted within 8 cycles of the timeout`` and ``met FREEZE_ACK owed within 8 cycles of the timeout``). The monitor accepts either outcome within 8 cycles of the timeout and follows the one that the start of the copy shows. ``+test=acks`` drops acknowledgements and sends them late.
    * - AXI4 manager
      - An error response at each point of the copy: a read error before the first write burst, in mid-copy and after the last read burst was issued, a write error on the first, a middle and the last write response, and a read and a write error in one copy
      - Swaps gives the outcome. ``ERROR.AXI`` is set, no further address is issued, the issued bursts complete, HOME carries the old homes and ``SWAPS_FAILED`` counts the swap.
