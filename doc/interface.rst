@@ -335,7 +335,7 @@ Requests meet when they reach one page, remap bank, slice, queue or register clo
 
 Swap steps are numbered as in Swaps. At the ports, step 1 lasts from FREEZE(P) to FREEZE(Q), step 2 until the last FREEZE_ACK, step 3 (the copy) until HOME(P), step 4 until HOME(Q) and step 5 until the last HOME_ACK. Step 6, the pending clear, takes effect a few cycles after the last HOME_ACK.
 
-The last column names the run of the top testbench (``+test=NAME +seed=N``) or of the slice testbench that produces the meeting, and the check that judges it. Each run prints a line that contains ``met NAME: N`` for every kind of meeting it produced, and a directed test fails when one of its meetings did not occur. The run ``+test=meet +seed=11`` runs the tests ``axi_error``, ``meet_lookups``, ``meet_swap_steps``, ``meet_registers``, ``meet_axi``, ``meet_epoch``, ``meet_ack_timeout`` and ``reset_at_swap_step`` in turn, and each of them can also be run alone. Unless a row says otherwise, the outcome is judged by the testbench's reference model and monitor, which check every response, notice, AXI4 burst and register read and hold the one-home invariant in every cycle.
+The last column names the run of the top testbench (``+test=NAME +seed=N``) or of the slice testbench that produces the meeting, and the check that judges it. Each run prints a line that contains ``met NAME: N`` for every kind of meeting it produced, and a directed test fails when one of its meetings did not occur. The run ``+test=meet +seed=11`` runs the tests ``axi_error``, ``meet_lookups``, ``meet_swap_steps``, ``meet_registers``, ``meet_axi``, ``meet_epoch``, ``meet_ack_timeout``, ``meet_error_write`` and ``reset_at_swap_step`` in turn, and each of them can also be run alone. Unless a row says otherwise, the outcome is judged by the testbench's reference model and monitor, which check every response, notice, AXI4 burst and register read and hold the one-home invariant in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +448,7 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
    * -
      - A write of ``ERROR`` while a swap runs, or in the cycle of an error
      - Bits written with 1 are cleared. An error in the cycle of the write leaves its bit set (Registers).
-     - ``+test=meet +seed=11``, in steps 2, 3 and 5. No run places an error in the cycle of the write.
+     - ``+test=meet +seed=11``, in steps 2, 3 and 5, and in 16 copies whose read error response moves one cycle at a time across a write of 1 to ``ERROR.AXI``. The bit must be clear after an error before the write's request and set after one that follows its acknowledgement, and both outcomes must occur in between (``met AXI4 error during a write of 1 to ERROR.AXI, bit left set`` and ``... bit cleared``). The cycle in which the write takes effect is not visible at the ports.
    * -
      - A write of ``THRESHOLD`` while a swap runs, or with samples in flight
      - Registers gives the outcome, and for samples in flight the order is free. The swap is unaffected.
