@@ -335,7 +335,7 @@ Requests meet when they reach one page, remap bank, slice, queue or register clo
 
 Swap steps are numbered as in Swaps. At the ports, step 1 lasts from FREEZE(P) to FREEZE(Q), step 2 until the last FREEZE_ACK, step 3 (the copy) until HOME(P), step 4 until HOME(Q) and step 5 until the last HOME_ACK. Step 6, the pending clear, takes effect a few cycles after the last HOME_ACK.
 
-The last column names the run of the top testbench (``+test=NAME +seed=N``) or of the slice testbench that produces the meeting, and the check that judges it. Each run prints a line that contains ``met NAME: N`` for every kind of meeting it produced, and a directed test fails when one of its meetings did not occur. The run ``+test=meet +seed=11`` runs the tests ``axi_error``, ``meet_lookups``, ``meet_swap_steps``, ``meet_registers``, ``meet_axi``, ``meet_epoch``, ``meet_ack_timeout``, ``meet_error_write`` and ``reset_at_swap_step`` in turn, and each of them can also be run alone. Unless a row says otherwise, the outcome is judged by the testbench's reference model and monitor, which check every response, notice, AXI4 burst and register read and hold the one-home invariant in every cycle.
+The last column names the run of the top testbench (``+test=NAME +seed=N``) or of the slice testbench that produces the meeting, and the check that judges it. Each run prints a line that contains ``met NAME: N`` for every kind of meeting it produced, and a directed test fails when one of its meetings did not occur. The run ``+test=meet +seed=11`` runs the tests ``axi_error``, ``meet_lookups``, ``meet_swap_steps``, ``meet_registers``, ``meet_axi``, ``meet_epoch``, ``meet_ack_timeout``, ``meet_error_write``, ``meet_threshold`` and ``reset_at_swap_step`` in turn, and each of them can also be run alone. Unless a row says otherwise, the outcome is judged by the testbench's reference model and monitor, which check every response, notice, AXI4 burst and register read and hold the one-home invariant in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +452,7 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
    * -
      - A write of ``THRESHOLD`` while a swap runs, or with samples in flight
      - Registers gives the outcome, and for samples in flight the order is free. The swap is unaffected.
-     - ``+test=meet +seed=11``, in steps 2, 3 and 5, with no sample in flight. ``+test=batches`` changes the threshold between samples.
+     - ``+test=meet +seed=11``, in steps 2, 3 and 5, and in 16 trials that raise the threshold from 10 to 40 while 45 samples of one page stream in. A page listed at 11 is dropped at the next sample under 40 and listed again at 41. When the eleventh sample is accepted after the acknowledgement ``CANDIDATE_INSERTS`` must count one insert, and before it one or two (``met sample taken after a THRESHOLD write's acknowledgement`` and ``... before ..., old threshold applied``, ``... new threshold applied``). ``+test=batches`` changes the threshold between samples.
    * -
      - A write of ``EPOCH_CYCLES`` while a swap runs
      - A nonzero value written while the timer is stopped starts it at once, and a value written while it runs applies from its next restart (Epochs). Its epoch ends during the batch are skipped.
