@@ -304,7 +304,7 @@ lookup cycle 0, link register to a remap SRAM about 180 um away 550 ps, plus 72 
 link pin to or from its port register                           wire only                1,111 - 555 - 33 = 523 ps
 AXI4 pin to or from its port register                           wire only                1,111 - 445 - 33 = 633 ps
 register port pin to or from its port register                  wire only                4,000 - 1,600 - 33 = 2,367 ps
-slice port, top side of the boundary                            wire and top logic       40% to 85% of the period
+slice port, top side of the boundary                            wire and top logic       40% to 80% of the period
 hold into SRAM pins at FF                                       37 ps + 8 ps needed      delay cells beside each pin face
 =============================================================== ======================== ================================
 
@@ -315,31 +315,33 @@ Slice port budgets
 
 A slice port budget is the time that the top takes on its side of the path, counted like the block's own from the mean clock arrival at the slice's registers. It is the set_input_delay or set_output_delay of the slice's constraints, and the slice's sign-off configuration holds each port to it. The top's share of a path is the arrival at the slice pin for an input, and for an output the period less uncertainty less the required time at the pin, both at SS with ideal clocks and the placement estimate.
 
-A budget is the largest top's share over five placements of the top, with 10% of the period added for the clock tree and routing, rounded up to a whole percent and never under 40%. The five placements are those of runs 4, 7, 8 and 10 and of the CI trial at 348e82c (see the run table). The top's repair does not shorten a path that has slack, so the share of one port group moved by up to 210 ps over these placements (``smp_page``, from 268 to 477 ps).
+A budget is the largest top's share over five placements of the top, with 10% of the period added for the clock tree and routing, rounded up to a whole percent and never under 40%. The five placements are those of runs 18, 20, 22, 23 and 24 of the floorplan with slices in a row (see the run table). The top's repair does not shorten a path that has slack, so the share of one port group moved by up to 174 ps over these placements (``smp_ready``, from 596 to 771 ps).
 
 ================= ============================================================ ========= ======================== =========
 group             ports                                                        direction largest top share (ps)   budget
 ================= ============================================================ ========= ======================== =========
-samples           ``smp_valid``, ``smp_page``, ``smp_requester``, ``smp_home`` in        477                      53%
-sample ready      ``smp_ready``                                                out       714                      75%
-counter reads     ``crd_valid``, ``crd_page``                                  in        492                      55%
-read handshake    ``crd_ready``, ``crd_rvalid``                                out       689                      73%
-read data         ``crd_rdata``                                                out       439                      50%
-epoch             ``epo_req``, ``epo_discard``                                 in        407                      47%
-epoch done        ``epo_done``                                                 out       724                      76%
-candidate ready   ``cnd_ready``                                                in        418                      48%
-candidate control ``cnd_valid``, ``cnd_last``                                  out       683                      72%
-candidate data    ``cnd_page``, ``cnd_home``, ``cnd_target``, ``cnd_key``      out       493                      55%
-threshold         ``cfg_threshold``                                            in        473                      53%
-events            ``evt_update``, ``evt_insert``, ``evt_drop``                 out       553                      60%
-reset             ``rst_n``, ``scan_en``                                       in        494                      55%
-scan in           ``scan_in``                                                  in        893 (5,327 in ``shift``) 83% (64%)
-scan out          ``scan_out``                                                 out       837 (5,281 in ``shift``) 85% (63%)
+samples           ``smp_valid``, ``smp_page``, ``smp_requester``, ``smp_home`` in        584                      63%
+sample ready      ``smp_ready``                                                out       771                      80%
+counter reads     ``crd_valid``, ``crd_page``                                  in        541                      59%
+read handshake    ``crd_ready``, ``crd_rvalid``                                out       646                      69%
+read data         ``crd_rdata``                                                out       357                      43%
+epoch             ``epo_req``, ``epo_discard``                                 in        495                      55%
+epoch done        ``epo_done``                                                 out       712                      75%
+candidate ready   ``cnd_ready``                                                in        407                      47%
+candidate control ``cnd_valid``, ``cnd_last``                                  out       720                      75%
+candidate data    ``cnd_page``, ``cnd_home``, ``cnd_target``, ``cnd_key``      out       486                      54%
+threshold         ``cfg_threshold``                                            in        547                      60%
+events            ``evt_update``, ``evt_insert``, ``evt_drop``                 out       628                      67%
+reset             ``rst_n``, ``scan_en``                                       in        666                      70%
+scan in           ``scan_in``                                                  in        201                      40%
+scan out          ``scan_out``                                                 out       126                      40%
 ================= ============================================================ ========= ======================== =========
 
-In ``shift`` every other port keeps 40% of the 10 ns period. The scan ports take most of the period in ``func`` because the top gives its own scan ports 50% of the period, as the specification's limits ask even though they are static in that mode, and the wire from the outer channel mouths to a slice is long. The 10% margin would leave the slice too little time to buffer a scan input for hold, so in ``func`` the scan ports get what the slice can spare, 83% and 85%. That leaves 29 ps over the largest share of ``scan_in``. The control outputs take more than the data because the top decodes them before its registers.
+In ``shift`` every port keeps 40% of the 10 ns period, which every share lies well within. The control outputs take more than the data because the top decodes them before its registers. The reset reaches all four slices from one synchronizer, so its share is that of the farthest slice.
 
-Before these budgets every port had 40% each way. The top's share then exceeded that on twelve port groups at the placement of run 4, by up to 280 ps (``epo_done``), and the flat timing passed only because the slice's own side was short. The check in "Project checks, Slice port budgets" holds every new placement of the top to these budgets, in ``make`` and in CI.
+Each slice chain enters and leaves the slice through a flop of the top next to the slice pin ("Test"). Before that, the top's own scan ports, which carry half the period in ``func``, drove the slice's scan inputs directly. The top's share then reached 893 ps, and the slice kept +5.7 ps on a scan input with a budget of 83%.
+
+The check in "Project checks, Slice port budgets" holds every new placement of the top to these budgets, in ``make`` and in CI.
 
 Floorplan
 ---------
