@@ -79,7 +79,7 @@ gated_by = ["u_bridge.u_answer_sync.sync_stage2"]
 reason = "the core holds the read data from its answer toggle on, and the port takes it only once the synchronized answer toggle matches its request"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained by location during layout"
+reason = "scan flops are swapped in and chained by location during layout, and each slice chain is entered from a flop of the top next to the slice's scan_in pin"
