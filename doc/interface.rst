@@ -17,6 +17,17 @@ port          period           use
 
 Both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain. Each reset must be held low for at least 16 ns, which is four ``reg_clk`` periods and more than fourteen ``clk`` periods. That length lets the two-stage synchronizer of the other domain's copy see two edges of its clock while the reset is low, so the register bridge is cleared on both sides even when the two clocks are at their slowest. The resets may be asserted and released in any order and at any time.
 
+After a release each port stays closed for a fixed number of edges of its own clock. Edge 1 is the first rising edge of that clock after the reset rises. The links count from ``rst_n``, and the register port from the later of ``rst_n`` and ``reg_rst_n``.
+
+=========================== =========== ============ =====================================================
+port                        clock       closed up to first edge that can take a transfer
+=========================== =========== ============ =====================================================
+register port (``reg_req``) ``reg_clk`` edge 1       edge 2
+links (``lnk_*_req_valid``) ``clk``     edge 260     edge 261, when ``CTRL.ENABLE`` has been set before it
+=========================== =========== ============ =====================================================
+
+The register port is closed for as long as its two-stage synchronizer holds the reset. ``reg_req`` is ignored while it is closed, so a request that is high at edge 1 and low at edge 2 is never performed, and a request that is high at edge 2 is performed once. At the links the latency adds up from the two synchronizer stages, the 256 cycles of the table sweep, the register that reports the end of the sweep and the register that drives ``lnk_*_req_ready``.
+
 Core reset
 ~~~~~~~~~~
 
