@@ -381,6 +381,7 @@ top       ``batches``        a page listed again during the batch that moves it,
 top       ``axi_error``      read and write error responses during a copy
 top       ``core_reset``     core reset alone in mid-traffic and mid-copy, chiplet and memory models reset with it
 top       ``register_reset`` each reset alone and both together, at 16 ns, at 36 offsets across a register transfer
+top       ``reset_release``  the release latency of each reset at the ports, a request withdrawn before it and one in its first cycle
 top       ``random_reset``   resets from a random start state, two seeds
 top       ``candidates``     a walk over the counter addresses, equal keys, ``TABLE`` reads during a batch
 top       ``bank_races``     a pending mark after a first-touch install, lookups at a pending mark, a table read during the sweep
