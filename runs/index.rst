@@ -31,4 +31,5 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 15    11869a3 ppu        sign-off         +82.0     0         +8.0      8 tracks     0     5,411.9      :doc:`09_clean_make_signoff`
 16    c2f1899 ppu_slice  sign-off         +5.7      0         +9.7      1 track      0     2,191.0      :doc:`09_clean_make_signoff`
 16    c2f1899 ppu        sign-off         +82.0     0         +8.0      8 tracks     0     5,411.9      :doc:`09_clean_make_signoff`
+17    f85d84c ppu        bench, mutants   \-        \-        \-        \-           \-    \-           :doc:`10_top_reset_release_mutants`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
