@@ -1,19 +1,19 @@
 name,figure,value
 ppu,bench_lookup_latency_cycles,4
 ppu,bench_swap_cycles,4154
-ppu,cell_area_um2,5411.91
-ppu,core_area_um2,86940.2
-ppu,die_area_um2,86940.2
+ppu,cell_area_um2,5319.94
+ppu,core_area_um2,75820.5
+ppu,die_area_um2,75820.5
 ppu,excepted_endpoints,364
 ppu,exceptions,14
-ppu,hold_slack_ns,0.008021
+ppu,hold_slack_ns,0.004026
 ppu,max_delays_ns,1.111
 ppu,period_ns,1.111
-ppu,power_mw,131.478
-ppu,setup_slack_ns,0.081956
-ppu,synth_cells,22713
+ppu,power_mw,130.86
+ppu,setup_slack_ns,0.07232
+ppu,synth_cells,22078
 ppu,timed_endpoints,40910
-ppu,wire_length_um,385163
+ppu,wire_length_um,337022
 ppu_slice,bench_sample_latency_cycles,5
 ppu_slice,bench_samples_per_kcycle,1000
 ppu_slice,bench_samples_per_kcycle_one_bank,501
