@@ -99,34 +99,32 @@ The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink
 Results
 -------
 
-On the routed hand-off views of both levels at commit 472fa66 (run 13), with extracted parasitics and propagated clocks (``make checks``):
+On the routed hand-off views of both levels of run 27 (``make signoff`` at commit e719664), with extracted parasitics and propagated clocks:
 
 ================================ ============================ ============================ =======
 figure                           ``func``                     ``shift``                    verdict
 ================================ ============================ ============================ =======
-setup at SS, worst               +38.2 ps                     +607.6 ps                    pass
-hold at SS, worst                +22.4 ps                     +22.4 ps                     pass
-hold at FF, worst                +7.5 ps                      +7.5 ps                      pass
-setup at FF, worst (reference)   +279.6 ps                    +831.4 ps
-across slice ports, setup at SS  +178.7 ps                    +4,623.7 ps
-across slice ports, hold at FF   +29.5 ps                     +29.5 ps
+setup at SS, worst               +42.9 ps                     +713.7 ps                    pass
+hold at SS, worst                +18.0 ps                     +18.0 ps                     pass
+hold at FF, worst                +2.5 ps                      +2.5 ps                      pass
+setup at FF, worst (reference)   +281.1 ps                    +878.1 ps
+across slice ports, setup at SS  +242.9 ps                    +9,131.9 ps
+across slice ports, hold at FF   +29.7 ps                     +29.7 ps
 ================================ ============================ ============================ =======
 
 ========================================= ========== ========== ======= =======
 clock figure                              SS         FF         limit   verdict
 ========================================= ========== ========== ======= =======
-insertion delay, latest sink              406.7 ps   245.7 ps   600 ps  pass
-skew over all 20,843 sinks                59.9 ps    54.2 ps    100 ps  pass
-latest sink in the top (9,359 sinks)      390.5 ps   220.4 ps
-latest sink in ``u_slice0``               400.1 ps   238.8 ps
-latest sink in ``u_slice1``               393.6 ps   229.4 ps
-latest sink in ``u_slice2``               398.5 ps   235.5 ps
-latest sink in ``u_slice3``               406.7 ps   245.7 ps
+insertion delay, latest sink              405.9 ps   245.8 ps   600 ps  pass
+skew over all 20,843 sinks                62.4 ps    49.9 ps    100 ps  pass
+latest sink in the top (9,359 sinks)      382.8 ps   235.1 ps
+latest sink in ``u_slice0``               404.1 ps   245.8 ps
+latest sink in ``u_slice1``               405.9 ps   237.1 ps
+latest sink in ``u_slice2``               391.5 ps   222.0 ps
+latest sink in ``u_slice3``               400.6 ps   220.4 ps
 ========================================= ========== ========== ======= =======
 
-The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists. The top's placement holds every slice port budget, and the former 40% budgets fail on 15 port groups of it. The lines are in ``runs/excerpts/own_checks_472fa66.txt``.
-
-The worst setup path in ``func`` lies inside each of the four slices (ending at ``u_update.list_key[3]``, +38.2 ps). The slice's own worst path, a scan input at its budget of 83% (+5.7 ps at the slice's sign-off), has +178.7 ps in the flat design, because the top uses less of the period than the budget gives it.
+The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,880 flops at the top). The slice models agree with the flat timing within 2.0 ps. The top's placement holds every slice port budget. The lines are in ``runs/excerpts/make_signoff_e719664.txt``. The flat hold margin at FF, +2.5 ps, lies on a path inside a slice.
 
 Figures on the placed databases (``make checks-placed``) were not taken again for this layout.
 

@@ -3,7 +3,7 @@ Integration notes
 
 Umatilla-PPU is handed to chip integration as the hard block ``ppu``, which contains four instances of the hardened partition ``ppu_slice`` (``u_slice0`` to ``u_slice3``) and six SRAMs of its own. Its ports, messages and registers are specified in "Umatilla-PPU interface" and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide and what each hand-off view is good for.
 
-Every figure below is of the current layout, which is the slice of run 11 (commit f3d783b) and the top of run 13 (commit 472fa66), signed off in runs 11 and 14 and rebuilt unchanged in runs 15 and 16. In that layout the four slices stand in a column on the east side. The floorplan of both levels is being changed to portrait slices in a row along the south edge of the top, so the outline, pin positions, power grid, clock figures, IR drop and the slice comparison will all change. The tables generated from the routed DEF are made again by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
+Every figure below is of the layout of run 27, ``make signoff`` from a clean clone of commit e719664, in which four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
 
 Outline and keep-outs
 ---------------------
@@ -11,7 +11,7 @@ Outline and keep-outs
 =========================== ====================================== =====================================
 item                        ``ppu``                                ``ppu_slice``
 =========================== ====================================== =====================================
-outline (current layout)    233.334 x 372.600 um, 86,940 um2       117.720 x 84.240 um, 9,917 um2
+outline                     348.408 x 217.620 um, 75,821 um2       78.192 x 124.740 um, 9,754 um2
 signal routing              M1 to M7                               M1 to M6
 power                       M1, M2 rails, M5 to M9 straps          M1, M2 rails, M5 and M6 straps
 supply pins                 ``VDD``, ``VSS`` on M9                 ``VDD``, ``VSS`` on M6
@@ -30,7 +30,7 @@ Every signal pin stands on the die edge. The table is generated from the routed 
 .. include:: ppu_pins.inc
    :end-before: .. power grid
 
-The links of the north and south edges, the AXI4 port on the west edge and the register port, clocks, resets and scan on the east edge follow the edges that the specification's limits ask for. On the east edge the register port, both clocks and both resets stand at the mouth of the middle channel (between ``u_slice1`` and ``u_slice2``), and the scan pins at the mouths of the two outer channels.
+Links A and B stand on the north edge, links C and D on the south edge at the mouths of the channels east of ``u_slice1`` and ``u_slice2``, the AXI4 port on the west edge over the height of the swap buffers, and the register port, clocks, resets and scan on the east edge of the band, with ``clk`` 4 um above the band's south edge.
 
 Clocks
 ------
@@ -42,12 +42,11 @@ Every port budget counts from the mean clock arrival at the block's own port reg
 ============================================================== ======== ======== ======== ========================
 figure                                                         SS       TT       FF       source
 ============================================================== ======== ======== ======== ========================
-``clk`` mean arrival at the port registers                     334.0 ps 240.4 ps 188.6 ps top sign-off, run 14
-``reg_clk`` mean arrival at the port registers                 98.7 ps  72.8 ps  58.3 ps  top sign-off, run 14
-``clk`` insertion delay to any flop or SRAM, all levels        406.7 ps \-       245.7 ps flat clock check, run 13
-``clk`` earliest sink, all levels                              346.7 ps \-       191.5 ps flat clock check, run 13
-``clk`` skew over the top and the four slices                  59.9 ps  \-       54.2 ps  flat clock check, run 13
-``clk`` mean arrival at a slice's port registers, from its pin 139.5 ps 102.0 ps 81.4 ps  slice sign-off, run 11
+``clk`` mean arrival at the port registers                     340.5 ps 256.3 ps 208.8 ps top sign-off, run 27
+``reg_clk`` mean arrival at the port registers                 67.1 ps  49.0 ps  38.8 ps  top sign-off, run 27
+``clk`` insertion delay to any flop or SRAM, all levels        405.9 ps \-       245.8 ps flat clock check, run 27
+``clk`` skew over the top and the four slices                  62.4 ps  \-       49.9 ps  flat clock check, run 27
+``clk`` mean arrival at a slice's port registers, from its pin 135.3 ps 100.3 ps 81.1 ps  slice sign-off, run 27
 ============================================================== ======== ======== ======== ========================
 
 The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices. The figure that the neighbours balance to is the first row at the chip's own corner.
@@ -95,8 +94,8 @@ The block has ``SCAN_CHAINS`` = 57 chains on ``scan_in[56:0]`` and ``scan_out[56
 ======== =============== =========== =============== ======
 bits     chains          clock       flops per chain flops
 ======== =============== =========== =============== ======
-0 to 31  8 in each slice ``clk``     357 to 358      11,452
-32 to 55 24 in the top   ``clk``     377 to 390      9,347
+0 to 31  8 in each slice ``clk``     359 to 360      11,516
+32 to 55 24 in the top   ``clk``     382 to 387      9,283
 56       1 in the top    ``reg_clk`` 81              81
 ======== =============== =========== =============== ======
 
@@ -115,9 +114,9 @@ The static IR-drop limit of 3% a rail counts from the block's supply pins, so th
 =============================================== ============== ============== =====================
 figure (estimates)                              ``ppu``        ``ppu_slice``  source
 =============================================== ============== ============== =====================
-static IR drop                                  1.81%          0.47%          sign-off, runs 14, 11
-power at TT                                     131.5 mW       25.8 mW        sign-off, runs 14, 11
-of which SRAMs and slices                       118.9 mW       20.5 mW        sign-off, runs 14, 11
+static IR drop                                  1.57%          0.46%          sign-off, run 27
+power at TT                                     130.9 mW       25.8 mW        sign-off, run 27
+of which SRAMs and slices                       118.7 mW       20.5 mW        sign-off, run 27
 planned SRAM power                              84 mW in all   16 mW          2 and 6 mW a macro
 =============================================== ============== ============== =====================
 
@@ -211,7 +210,7 @@ The models agree with the flat timing within 3.4 ps on every functional group. T
 Slice views
 ~~~~~~~~~~~
 
-The slice's views are what the top reads and are handed off with it. Its pins all stand on the west edge, facing the top logic. Its port budgets are given in "Umatilla-PPU specification, Slice port budgets".
+The slice's views are what the top reads and are handed off with it. Its pins all stand on the north edge on M5, ten tracks apart, facing the top logic. Its port budgets are given in "Umatilla-PPU specification, Slice port budgets".
 
 .. include:: ppu_slice_pins.inc
    :end-before: .. power grid
@@ -219,8 +218,7 @@ The slice's views are what the top reads and are handed off with it. Its pins al
 Open items and estimates
 ------------------------
 
-- The floorplan of both levels is being changed. Every layout figure here, the pin table, the grid, the clock arrivals the neighbours balance to, the IR drop and the slice comparison must be taken again from the new layout.
 - The SRAM views are typical only. Timing through the SRAMs, the SS and FF models, every power figure and the IR drop are estimates.
 - The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
 - The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
-- The slice outline is 1.40:1 against about 1.6:1, listed as open in the sign-off configuration's pending list.
+- The slice comparison table and the SPEF capacitance figures above are of the column floorplan (commit 78abadf) and were not taken again for run 27, where ``check-boundary`` passed with a largest difference of 2.0 ps.

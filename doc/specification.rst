@@ -22,8 +22,8 @@ Levels, clocks and modes
 ========= ============= ===================== ======================= ============================================= =======================
 level     module        instances             estimated cells         built cells                                   SRAMs
 ========= ============= ===================== ======================= ============================================= =======================
-top       ``ppu``       1                     about 17,000 of its own 22,713 of its own at synthesis, 31,696 placed 4 remap, 2 swap buffers
-partition ``ppu_slice`` 4 (``u_slice0`` to 3) about 24,000            12,898 at synthesis, 14,627 placed            8 counter
+top       ``ppu``       1                     about 17,000 of its own 22,078 of its own at synthesis, 30,509 placed 4 remap, 2 swap buffers
+partition ``ppu_slice`` 4 (``u_slice0`` to 3) about 24,000            12,646 at synthesis, 14,136 placed            8 counter
 ========= ============= ===================== ======================= ============================================= =======================
 
 The slice is hardened once and placed four times. The top instantiates it without parameter overrides. The depth of the candidate list moves the size of the slice more than anything else. It is the package parameter ``CANDIDATE_DEPTH``, which may lie between 16 and 48 and is chosen to bring the slice nearest 24,000 cells. A trial synthesis gave 7,442 cells at a depth of 16 and 12,028 at 48, so the depth is 48. The top's batch store holds four times that depth, 192 entries, and is clock-gated. The slice is therefore about half its estimated size, which sets its outline ("Floorplan"). The synthesized size replaces the estimates as the planned size ("Size").
@@ -49,15 +49,15 @@ The requirements estimated about 24,000 cells for a slice and 17,000 for the top
 =================================== ======== ===================== ======================
 cells                               estimate planned (synthesized) placed (current layout)
 =================================== ======== ===================== ======================
-``ppu_slice``                       24,000   12,898                14,627
-``ppu``, own logic                  17,000   22,713                31,696
-unique logic, one slice and the top 41,000   35,611                46,323
-all cells, four slices and the top  113,000  74,305                90,204
+``ppu_slice``                       24,000   12,646                14,136
+``ppu``, own logic                  17,000   22,078                30,509
+unique logic, one slice and the top 41,000   34,724                44,645
+all cells, four slices and the top  113,000  72,662                87,053
 =================================== ======== ===================== ======================
 
-The placed counts are sign-off's and leave out tap, fill and decap cells. From synthesis to the routed layout the slice gains 1,729 cells (529 buffers, 646 hold delay cells and 448 inverters) and the top gains 8,983 (4,800 buffers and 4,110 hold delay cells).
+The placed counts are sign-off's and leave out tap, fill and decap cells. From synthesis to the routed layout the slice gains 1,490 cells (564 buffers, 588 hold delay cells and 321 inverters) and the top gains 8,431 (5,018 buffers and 3,283 hold delay cells). The synthesized counts are those of the slice's final port budgets. At the RTL freeze, with the column floorplan's budgets, the same RTL gave 12,898 and 22,713 cells.
 
-The tables below give the synthesized cells of every unit. Each level was synthesized twice more with the script, libraries, settings and constraints of its flat run (``make unit-cells``). The grouped run keeps every module but optimises across the borders like the flat run and only then assigns each cell to the module that it came from. Its totals therefore equal the flat totals, and a cell that serves two units is counted in one of them. The strict run builds every module on its own and a repeated module once for its most critical instance, so no logic is shared or simplified across a border. It needs about 1% to 2% more cells, which shows how little logic the grouped run moves between units. A unit is an instance of the RTL with everything below it that no other row claims. The rows named after a level hold the cells left at that level itself, nearly all inverters and tie cells. Registers are the flip-flops of each unit. The slice holds no clock gate, and its SRAM wrappers hold nothing but the macros.
+The tables below give the synthesized cells of every unit. Each level was synthesized twice more with the script, libraries, settings and constraints of its flat run (``make unit-cells``). The grouped run keeps every module but optimises across the borders like the flat run and only then assigns each cell to the module that it came from. Its totals therefore equal the flat totals, and a cell that serves two units is counted in one of them. The strict run builds every module on its own and a repeated module once for its most critical instance, so no logic is shared or simplified across a border. It needs about 3% to 5% more cells, which shows how little logic the grouped run moves between units. A unit is an instance of the RTL with everything below it that no other row claims. The rows named after a level hold the cells left at that level itself, nearly all inverters and tie cells. Registers are the flip-flops of each unit. The slice holds no clock gate, and its SRAM wrappers hold nothing but the macros.
 
 .. cells by unit, generated by make unit-cells (scripts/unit_cells.py)
 
@@ -66,14 +66,14 @@ The tables below give the synthesized cells of every unit. Each level was synthe
 ================================= ========= ====== ========= ===== =====
 unit                              instances cells  registers share SRAMs
 ================================= ========= ====== ========= ===== =====
-input queue                       1         309    75        2.4%
-counters and SRAM wrappers        1         410    128       3.2%  8
-update pipeline and majority test 1         1,176  377       9.1%
-epoch-valid vector                1         3,863  1,025     30.0%
-candidate list                    1         6,680  1,202     51.8%
-slice epoch control               1         173    56        1.3%
-``ppu_slice`` itself              1         287    0         2.2%
-total                                       12,898 2,863     100%
+input queue                       1         307    75        2.4%
+counters and SRAM wrappers        1         411    128       3.3%  8
+update pipeline and majority test 1         1,170  377       9.3%
+epoch-valid vector                1         3,788  1,025     30.0%
+candidate list                    1         6,509  1,202     51.5%
+slice epoch control               1         175    56        1.4%
+``ppu_slice`` itself              1         286    0         2.3%
+total                                       12,646 2,863     100%
 ================================= ========= ====== ========= ===== =====
 
 ``ppu``
@@ -81,27 +81,27 @@ total                                       12,898 2,863     100%
 ================================= ========= ====== ========= ===== =====
 unit                              instances cells  registers share SRAMs
 ================================= ========= ====== ========= ===== =====
-chiplet links                     4         1,466  516       6.5%
-outbound queues                   4         3,270  672       14.4%
-sample crossbar                   1         2,171  556       9.6%
-lookup crossbar                   1         123    68        0.5%
-remap banks and SRAM wrappers     4         2,427  520       10.7% 4
-table control and notices         1         784    28        3.5%
-table arbiter                     1         103    23        0.5%
-epoch control                     1         350    77        1.5%
-planner and batch store           1         5,788  5,320     25.5%
-swap sequence and buffer wrappers 1         833    164       3.7%  2
-copy engine                       1         286    72        1.3%
-AXI4 manager                      1         1,287  600       5.7%
-register file                     1         903    204       4.0%
-event counters                    13        1,868  447       8.2%
-register bridge and synchronizers 1         356    165       1.6%
+chiplet links                     4         1,419  516       6.4%
+outbound queues                   4         3,154  672       14.3%
+sample crossbar                   1         2,122  556       9.6%
+lookup crossbar                   1         118    68        0.5%
+remap banks and SRAM wrappers     4         2,284  520       10.3% 4
+table control and notices         1         762    28        3.5%
+table arbiter                     1         92     23        0.4%
+epoch control                     1         339    77        1.5%
+planner and batch store           1         5,770  5,320     26.1%
+swap sequence and buffer wrappers 1         818    164       3.7%  2
+copy engine                       1         267    72        1.2%
+AXI4 manager                      1         1,280  600       5.8%
+register file                     1         890    204       4.0%
+event counters                    13        1,709  447       7.7%
+register bridge and synchronizers 1         349    165       1.6%
 reset synchronizers               4         12     8         0.1%
-``ppu`` itself                    1         686    0         3.0%
-total                                       22,713 9,440     100%
+``ppu`` itself                    1         693    0         3.1%
+total                                       22,078 9,440     100%
 ================================= ========= ====== ========= ===== =====
 
-The cells of each table are those of the level's flat synthesis, type for type. Runs with strict borders give 13,057 cells for ``ppu_slice`` (+1.2%) and 23,220 cells for ``ppu`` (+2.2%).
+The cells of each table are those of the level's flat synthesis, type for type. Runs with strict borders give 13,030 cells for ``ppu_slice`` (+3.0%) and 23,226 cells for ``ppu`` (+5.2%).
 
 .. end of the generated cells by unit
 
@@ -356,7 +356,7 @@ The block sets the width, four memories and two pin channels rounded up to a who
 ============================== ====================================== =========================================
 item                           planned (estimate)                     built
 ============================== ====================================== =========================================
-cells                          24,000                                 12,898 at synthesis
+cells                          24,000                                 12,646 at synthesis
 cell area after repair         about 2,990 um2                        2,191 um2
 core outside the memories      2,191 / 0.53 = 4,134 um2               4,136 um2, 52.7% used at placement
 memory area                    8 x 16.72 x 42.0 = 5,618 um2           5,618 um2
@@ -383,7 +383,7 @@ die height                       350 / 1.6 = about 217 um                       
 die area                         about 76,000 um2                                75,821 um2
 band                             about 350 x 92 um                               348.41 x 92.88 um
 slice channels                   12 um                                           11.86 to 11.90 um
-top cells of its own             17,000, about 2,100 um2                         22,713 at synthesis, 5,286 um2 placed
+top cells of its own             17,000, about 2,100 um2                         22,078 at synthesis, 5,286 um2 placed
 ================================ =============================================== ===========================================
 
 The band is sized by the outline, not by its cell area, and its cells stand at about 19% of the area outside its macros. The room takes the 256-bit swap datapath, the repeaters on the long paths along the band and the hold delay cells at the SRAM pins.
