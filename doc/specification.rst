@@ -426,8 +426,8 @@ Insertion and skew over all levels are measured by the project's own script on t
 figure                         planned (estimate)                      measured
 ============================== ======================================= =========
 slice tree insertion at SS     about 250 ps                            131 ps
-insertion at SS, all levels    about 440 ps                            see the Clocks table of "Integration notes"
-skew at SS, all levels         100 ps at most                          see the Clocks table of "Integration notes"
+insertion at SS, all levels    about 440 ps                            405.9 ps (run 27)
+skew at SS, all levels         100 ps at most                          62.4 ps (run 27)
 delay cells at the top         near taps padded by about 160 ps        16 cells (flow, run 25)
 ============================== ======================================= =========
 
