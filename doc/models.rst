@@ -10,7 +10,7 @@ Reference model
 
 ``model/ppu_model.py`` is plain Python at transaction level, without clocks except for the timeouts and the epoch timer. A test drives a ``Ppu`` through ``request()`` or through ``sample()``, ``lookup()`` and ``ack()``, reads and writes registers with ``read()`` and ``write()``, ends epochs with ``epoch_end()``, lets time pass with ``tick()`` and plays ideal chiplets with ``run_batch()``, which can hold back chosen acknowledgements. Responses and notices collect in one list per link in the order in which they would leave it. ``Slice`` and ``RemapTable`` can be used alone. The copy moves a token between entries of ``memory``, keyed by chiplet and window index, and ``copy_bursts()`` gives the burst addresses in issue order.
 
-The unit tests in ``tests/model`` pin the corner cases: saturation at 255, the majority test at its threshold, equal keys, an update that keeps its key, a full list, the pairing order, the re-check drop of a page listed again while its swap runs, freeze and home timeouts, a late acknowledgement after a timeout, owed acknowledgements blocking the next swap, stray acknowledgements, AXI errors, ENABLE, refused writes and ``ERROR``.
+The unit tests in ``tests/model`` pin the corner cases: saturation at 255, the majority test at its threshold, equal keys, an update that keeps its key, a full list, the pairing order, the re-check drop of a page listed again while its swap runs, freeze and home timeouts, a late acknowledgement after a timeout, owed acknowledgements blocking the next swap, stray acknowledgements, AXI errors, ENABLE, refused writes, ``ERROR`` and the epoch timer.
 
 Swap protocol model
 -------------------
@@ -89,7 +89,7 @@ Writing the models required the following choices. The models hold with them, an
 8. An update of a listed page moves it behind every entry with an equal or higher key, even when its key did not change. The reference model follows this rule. The sentence that puts the older entry first among equal keys holds only for entries that were not updated since.
 9. A batch stays running while it has swaps left that wait for owed acknowledgements, so epoch ends meanwhile are skipped. A batch whose last swap has ended is finished even while acknowledgements are owed.
 10. ``LOOKUPS`` counts every in-window lookup, including those answered RSP_PENDING. ``UPDATES`` counts every sample, including one whose count is already saturated.
-11. The epoch timer loads ``EPOCH_CYCLES`` when ENABLE is set and at every epoch end. A value written while the timer is stopped therefore starts it only at the next epoch end, which software can cause with ``CTRL.EPOCH_NOW``.
+11. The epoch timer counts only while ENABLE is set. While it is stopped it follows ``EPOCH_CYCLES``, so a nonzero value written then starts it at once, even before ENABLE is set. A value written while it runs applies from its next restart at an epoch end, and a 0 written then stops it at that restart. This is the rule of "Umatilla-PPU interface", section Epochs. The reference model followed an older rule, under which a value written while the timer was stopped waited for the next epoch end, until the tests of the class ``EpochTimer`` showed the difference.
 
 What the models leave out
 -------------------------

@@ -457,7 +457,7 @@ class Ppu:
                 else:
                     self.error |= ERROR_HOME_TIMEOUT
                     self._finish(swap)
-            if self.enable and self.epoch_cycles and self.timer:
+            if self.enable and self.timer:
                 self.timer -= 1
                 if self.timer == 0:
                     self.epoch_end()
@@ -496,9 +496,8 @@ class Ppu:
     def write(self, address, data):
         data &= WORD_MASK
         if address == REG_CTRL:
-            if data & 1 and not self.enable:
+            if data & 1:
                 self.enable = True
-                self.timer = self.epoch_cycles
             if data & 2:
                 self.epoch_end()
         elif address == REG_ERROR:
@@ -514,6 +513,9 @@ class Ppu:
             self.threshold = data & 0xFF
         elif address == REG_EPOCH_CYCLES:
             self.epoch_cycles = data
+            # a stopped timer follows the register, a running one takes it at its next restart
+            if self.timer == 0:
+                self.timer = data
         elif address == REG_ACK_TIMEOUT:
             self.ack_timeout = data
         elif address == REG_COUNT_INDEX:

@@ -8,7 +8,7 @@ from ppu_model import (  # noqa: E402
     CHIPLETS, ERROR_AXI, ERROR_CONFIG, ERROR_FREEZE_TIMEOUT, ERROR_HOME_TIMEOUT,
     OP_FREEZE, OP_FREEZE_ACK, OP_HOME, OP_HOME_ACK, OP_LOOKUP, OP_RSP_HOME,
     OP_RSP_OUTSIDE, OP_RSP_PENDING, OP_SAMPLE, PPU_ID, REG_COUNT_DATA,
-    REG_COUNT_INDEX, REG_CTRL, REG_ERROR, REG_ID, REG_STATUS, REG_TABLE_DATA,
+    REG_COUNT_INDEX, REG_CTRL, REG_EPOCH_CYCLES, REG_ERROR, REG_ID, REG_STATUS, REG_TABLE_DATA,
     REG_TABLE_INDEX, REG_WINDOW, BatchEntry, Ppu, Slice, copy_bursts, encode,
 )
 
@@ -309,3 +309,48 @@ class Registers(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class EpochTimer(unittest.TestCase):
+    """Epochs in the interface: the timer counts while ENABLE is set, follows EPOCH_CYCLES while it
+    is stopped and takes a new value while it runs only at its next restart."""
+
+    def epochs_after(self, ppu, cycles):
+        ppu.tick(cycles)
+        return ppu.counters["EPOCHS"]
+
+    def test_write_while_stopped_starts_at_once(self):
+        ppu = enabled_ppu()
+        ppu.write(REG_EPOCH_CYCLES, 10)
+        self.assertEqual(self.epochs_after(ppu, 9), 0)
+        self.assertEqual(self.epochs_after(ppu, 1), 1)
+        self.assertEqual(self.epochs_after(ppu, 10), 2)
+
+    def test_write_while_running_applies_at_restart(self):
+        ppu = enabled_ppu()
+        ppu.write(REG_EPOCH_CYCLES, 10)
+        ppu.tick(3)
+        ppu.write(REG_EPOCH_CYCLES, 4)
+        self.assertEqual(self.epochs_after(ppu, 6), 0)
+        self.assertEqual(self.epochs_after(ppu, 1), 1)
+        self.assertEqual(self.epochs_after(ppu, 3), 1)
+        self.assertEqual(self.epochs_after(ppu, 1), 2)
+
+    def test_zero_stops_at_restart(self):
+        ppu = enabled_ppu()
+        ppu.write(REG_EPOCH_CYCLES, 10)
+        ppu.tick(2)
+        ppu.write(REG_EPOCH_CYCLES, 0)
+        self.assertEqual(self.epochs_after(ppu, 8), 1)
+        self.assertEqual(self.epochs_after(ppu, 100), 1)
+
+    def test_counts_only_while_enabled(self):
+        ppu = Ppu()
+        ppu.write(REG_EPOCH_CYCLES, 5)
+        ppu.write(REG_EPOCH_CYCLES, 7)
+        self.assertEqual(self.epochs_after(ppu, 20), 0)
+        ppu.write(REG_CTRL, 1)
+        self.assertEqual(self.epochs_after(ppu, 4), 0)
+        self.assertEqual(self.epochs_after(ppu, 1), 1)
+        self.assertEqual(self.epochs_after(ppu, 6), 1)
+        self.assertEqual(self.epochs_after(ppu, 1), 2)
