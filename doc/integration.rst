@@ -180,32 +180,32 @@ Hand-off views
 
 The models at SS and FF are estimates and say so in their comment attribute. The SRAMs have a typical view only and are timed from it with a 10% derate. No port path of either level passes through an SRAM, so in the models only the minimum period and the clock tree arcs can rest on them. The TT models are not estimates on that account.
 
-The kit's extraction rules hold a single model, so the three SPEF files of a level carry the same resistance and capacitance. Sign-off also extracts one set for all three corners. The hand-off extraction gives 7% to 8% more net capacitance than sign-off's own (58.2 against 54.2 pF in the top and 19.5 against 18.0 pF in a slice, on the current layout at commit 78abadf), so timing from these files is slightly more pessimistic for setup and more optimistic for hold than sign-off's.
+The kit's extraction rules hold a single model, so the three SPEF files of a level carry the same resistance and capacitance. Sign-off also extracts one set for all three corners. The hand-off extraction gives 8% to 9% more net capacitance than sign-off's own (50.5 against 46.4 pF in the top and 22.1 against 20.5 pF in a slice, run 27, totals by ``scripts/spef_total.py``), so timing from these files is slightly more pessimistic for setup and more optimistic for hold than sign-off's.
 
 Slice models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's sign-off times the slices by their models, so a path across a slice port is never timed whole there. ``make checks`` (``check-boundary``) compares the flat timing of the top with the four slice netlists and their parasitics against the top alone on the slice models, one corner a session, on the hand-off views. Each row is the worst slack through a group of slice ports over the four slices, in ``func``. The figures are of the hand-off build at commit 78abadf, whose routed DEFs are those signed off in runs 11 and 14 (``runs/excerpts/handoff_78abadf.txt``).
+The top's sign-off times the slices by their models, so a path across a slice port is never timed whole there. ``make checks`` (``check-boundary``) compares the flat timing of the top with the four slice netlists and their parasitics against the top alone on the slice models, one corner a session, on the hand-off views. Each row is the worst slack through a group of slice ports over the four slices, in ``func``. The figures are of run 27, ``make signoff`` from a clean clone of commit e719664 (``runs/excerpts/handoff_e719664.txt``).
 
 ================== ================ ================ ================ ================ ================ ================
 slice ports        SS setup, flat   SS setup, models difference       FF hold, flat    FF hold, models  difference
 ================== ================ ================ ================ ================ ================ ================
-``smp`` inputs     374.7 ps         376.6 ps         +1.9 ps          57.2 ps          55.1 ps          -2.1 ps
-``smp`` outputs    329.2 ps         326.3 ps         -2.9 ps          85.3 ps          87.1 ps          +1.8 ps
-``crd`` inputs     321.6 ps         323.6 ps         +2.0 ps          84.5 ps          82.3 ps          -2.2 ps
-``crd`` outputs    285.8 ps         282.9 ps         -2.9 ps          80.9 ps          82.9 ps          +2.0 ps
-``epo`` inputs     497.2 ps         499.2 ps         +2.0 ps          116.9 ps         114.8 ps         -2.1 ps
-``epo`` outputs    363.4 ps         360.2 ps         -3.2 ps          98.3 ps          100.2 ps         +1.9 ps
-``cnd`` inputs     410.6 ps         412.6 ps         +2.0 ps          92.0 ps          89.9 ps          -2.1 ps
-``cnd`` outputs    299.4 ps         296.3 ps         -3.1 ps          72.5 ps          74.5 ps          +2.0 ps
-``cfg`` inputs     450.3 ps         452.3 ps         +2.0 ps          100.7 ps         98.6 ps          -2.1 ps
-``evt`` outputs    367.9 ps         364.5 ps         -3.4 ps          124.5 ps         126.4 ps         +1.9 ps
-``rst_n``          346.5 ps         348.5 ps         +2.0 ps          93.2 ps          91.0 ps          -2.2 ps
-``scan`` inputs    178.7 ps         184.9 ps         +6.2 ps          29.5 ps          19.5 ps          -10.0 ps
-``scan`` outputs   185.9 ps         180.3 ps         -5.6 ps          77.9 ps          89.2 ps          +11.3 ps
+``smp`` inputs     399.3 ps         400.2 ps         +0.9 ps          91.8 ps          90.7 ps          -1.1 ps
+``smp`` outputs    303.5 ps         301.9 ps         -1.6 ps          42.7 ps          43.7 ps          +1.0 ps
+``crd`` inputs     346.8 ps         347.7 ps         +0.9 ps          89.3 ps          88.2 ps          -1.1 ps
+``crd`` outputs    295.9 ps         294.5 ps         -1.4 ps          47.9 ps          48.8 ps          +0.9 ps
+``epo`` inputs     451.2 ps         452.3 ps         +1.1 ps          99.8 ps          98.7 ps          -1.1 ps
+``epo`` outputs    242.9 ps         241.4 ps         -1.5 ps          62.1 ps          63.1 ps          +1.0 ps
+``cnd`` inputs     368.0 ps         369.0 ps         +1.0 ps          92.4 ps          91.3 ps          -1.1 ps
+``cnd`` outputs    248.5 ps         246.7 ps         -1.8 ps          64.7 ps          65.6 ps          +0.9 ps
+``cfg`` inputs     467.8 ps         468.7 ps         +0.9 ps          110.4 ps         109.2 ps         -1.2 ps
+``evt`` outputs    403.9 ps         401.9 ps         -2.0 ps          71.7 ps          72.8 ps          +1.1 ps
+``rst_n``          346.7 ps         347.3 ps         +0.6 ps          180.7 ps         180.0 ps         -0.7 ps
+``scan`` inputs    617.7 ps         618.7 ps         +1.0 ps          61.1 ps          60.3 ps          -0.8 ps
+``scan`` outputs   681.4 ps         679.6 ps         -1.8 ps          29.7 ps          30.6 ps          +0.9 ps
 ================== ================ ================ ================ ================ ================ ================
 
-The models agree with the flat timing within 3.4 ps on every functional group. There they read up to 2.0 ps more setup slack than the flat timing on inputs and up to 2.0 ps more hold slack on outputs. They differ most on the scan ports, where the models are optimistic by 6.2 ps in the setup of the scan inputs and by 11.3 ps in the hold of the scan outputs. The flat timing of the whole block passes with 38.2 ps of setup at SS and 7.5 ps of hold at FF ("Project checks, Flat timing").
+The models agree with the flat timing within 2.0 ps on every group, the scan ports included. On inputs they read up to 1.1 ps more setup slack and up to 1.2 ps less hold slack than the flat timing, and on outputs up to 2.0 ps less setup slack and up to 1.1 ps more hold slack. The flat timing of the whole block passes with 42.9 ps of setup at SS and 2.5 ps of hold at FF ("Project checks, Flat timing"). The column floorplan's build at commit 78abadf differed by up to 3.4 ps on the functional groups and by 11.3 ps on the scan outputs (``runs/excerpts/handoff_78abadf.txt``); the scan ports now enter and leave each slice through a top flop beside its pins.
 
 Slice views
 ~~~~~~~~~~~
@@ -221,4 +221,3 @@ Open items and estimates
 - The SRAM views are typical only. Timing through the SRAMs, the SS and FF models, every power figure and the IR drop are estimates.
 - The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
 - The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
-- The slice comparison table and the SPEF capacitance figures above are of the column floorplan (commit 78abadf) and were not taken again for run 27, where ``check-boundary`` passed with a largest difference of 2.0 ps.
