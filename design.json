@@ -79,7 +79,7 @@
       "+test=batches",
       "+test=meet +seed=11",
       "+test=core_reset +seed=5",
-      "+test=register_reset,reset_release +seed=6",
+      "+test=register_reset,reset_release,abandoned_read +seed=6",
       "+test=random_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=candidates +seed=9",
