@@ -133,19 +133,19 @@ Reset tests
 
 Every reset test that the requirements ask for is done by a run of the top testbench, which sign-off repeats on the RTL, on both netlists and for every mutant. The runs are named by their plusargs as they stand in ``design.json``. The reset length and the release latencies are those of "Umatilla-PPU interface, Clocks and resets".
 
-================================================== ============================================== ================================================================================================================
-reset test                                         run                                            what the run does
-================================================== ============================================== ================================================================================================================
-core reset alone, in mid-traffic                   ``+test=core_reset +seed=5``                   resets during lookups and accesses on four links, during a copy and during a freeze wait
-register port reset alone, in mid-traffic          ``+test=register_reset,reset_release +seed=6`` resets while the links carry lookups and accesses, which go on unaffected
-access in the first cycle after the core reset     ``+test=register_reset,reset_release +seed=6`` a register write for ``reg_clk`` edge 2 is performed, and every link takes its first request at ``clk`` edge 261
-access in the first cycle after the register reset ``+test=register_reset,reset_release +seed=6`` a request for ``reg_clk`` edge 2 is performed, and one withdrawn before that edge is not
-core reset at its minimum length                   ``+test=core_reset +seed=5``                   16 ns in mid-traffic, and four more of 16 ns in ``reset_release``
-register port reset at its minimum length          ``+test=register_reset,reset_release +seed=6`` 16 ns in mid-traffic and at 36 offsets across a register transfer
-both resets together at the minimum length         ``+test=register_reset,reset_release +seed=6`` 16 ns in mid-traffic, at 36 offsets across a register transfer and at four releases
-from a random start state                          ``+test=random_reset +seed=7`` and ``+seed=8`` every register and memory bit random, one reset released after 16 ns, then ten random resets
-in each cycle of a transfer between the clocks     ``+test=register_reset,reset_release +seed=6`` each reset and both together at 36 offsets 0.93 ns apart, from one ``reg_clk`` cycle before ``reg_req`` rises
-================================================== ============================================== ================================================================================================================
+================================================== ============================================================= ================================================================================================================
+reset test                                         run                                                           what the run does
+================================================== ============================================================= ================================================================================================================
+core reset alone, in mid-traffic                   ``+test=core_reset +seed=5``                                  resets during lookups and accesses on four links, during a copy and during a freeze wait
+register port reset alone, in mid-traffic          ``+test=register_reset,reset_release,abandoned_read +seed=6`` resets while the links carry lookups and accesses, which go on unaffected
+access in the first cycle after the core reset     ``+test=register_reset,reset_release,abandoned_read +seed=6`` a register write for ``reg_clk`` edge 2 is performed, and every link takes its first request at ``clk`` edge 261
+access in the first cycle after the register reset ``+test=register_reset,reset_release,abandoned_read +seed=6`` a request for ``reg_clk`` edge 2 is performed, and one withdrawn before that edge is not
+core reset at its minimum length                   ``+test=core_reset +seed=5``                                  16 ns in mid-traffic, and four more of 16 ns in ``reset_release``
+register port reset at its minimum length          ``+test=register_reset,reset_release,abandoned_read +seed=6`` 16 ns in mid-traffic and at 36 offsets across a register transfer
+both resets together at the minimum length         ``+test=register_reset,reset_release,abandoned_read +seed=6`` 16 ns in mid-traffic, at 36 offsets across a register transfer and at four releases
+from a random start state                          ``+test=random_reset +seed=7`` and ``+seed=8``                every register and memory bit random, one reset released after 16 ns, then ten random resets
+in each cycle of a transfer between the clocks     ``+test=register_reset,reset_release,abandoned_read +seed=6`` each reset and both together at 36 offsets 0.93 ns apart, from one ``reg_clk`` cycle before ``reg_req`` rises
+================================================== ============================================================= ================================================================================================================
 
 The random-start runs add ``+verilator+rand+reset+2`` and a simulator seed of their own. The 36 offsets span 33.5 ns and a whole four-phase transfer takes about 24 ns at the stated clock periods, so every ``reg_clk`` and ``clk`` cycle of the transfer, the crossing included, sees each reset begin. Each run checks that no port is ready or valid while the logic behind it is in reset, and the monitors check the one-home invariant across every reset.
 
