@@ -487,7 +487,7 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
    * -
      - A reset of either domain, or of both, at each ``reg_clk`` edge of a register transfer
      - Register port reset and Register port give the outcome. An abandoned write has taken effect or not, and a request still high when a core reset ends is performed once.
-     - ``+test=register_reset +seed=6``, ``met core reset at reg_clk edge 0 of a register transfer`` to ``edge 6`` and the same for the register port, and ``+test=random_reset`` with seeds 7 and 8.
+     - ``+test=register_reset,reset_release,abandoned_read +seed=6``, ``met core reset at reg_clk edge 0 of a register transfer`` to ``edge 6`` and the same for the register port, and ``+test=random_reset`` with seeds 7 and 8.
    * -
      - A register port reset while a ``COUNT_INDEX`` write waits for its slice's epoch end, then a new request whose data names another page
      - The write has taken effect (Register port reset). The new request is performed once the counter read has ended, and ``COUNT_DATA`` returns the counts of the written page after the epoch's clear.

@@ -489,6 +489,7 @@ top       ``meet``           read and write error responses at each point of a c
 top       ``core_reset``     core reset alone in mid-traffic and mid-copy, chiplet and memory models reset with it
 top       ``register_reset`` each reset alone and both together, at 16 ns, at 36 offsets across a register transfer
 top       ``reset_release``  the release latency of each reset at the ports, a request withdrawn before it and one in its first cycle
+top       ``abandoned_read`` a register port reset while a counter read waits out an epoch's readout, and a new request held behind it
 top       ``random_reset``   resets from a random start state, two seeds
 top       ``candidates``     a walk over the counter addresses, equal keys, ``TABLE`` reads during a batch
 top       ``bank_races``     a pending mark after a first-touch install, lookups at a pending mark, a table read during the sweep
