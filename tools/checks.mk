@@ -4,6 +4,7 @@ CHECK_LIBERTY_SS = $(call cell_liberty,SS) $(MEMORY_LIBERTY)
 CHECK_LIBERTY_FF = $(call cell_liberty,FF) $(MEMORY_LIBERTY)
 CHECK_CELLS := $(CHECKS)/cells.v
 CHECK_CELLS_DELAYED := $(CHECKS)/cells_delayed.v
+XCHECK_TOP_RTL = $(TOP_RTL)
 MEMORY_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeram7_256x256.sv
 
 .PHONY: checks checks-placed check-xcheck check-demos check-boundary \
@@ -142,7 +143,7 @@ endef
 
 check-xcheck: $(CHECK_CELLS)
 	@$(call xcheck,ppu_slice,$(SLICE_RTL),ppu_slice_xcheck)
-	@$(call xcheck,ppu,$(TOP_RTL),ppu_xcheck)
+	@$(call xcheck,ppu,$(XCHECK_TOP_RTL),ppu_xcheck)
 
 # each check on a bad input, where it must fail
 # $(call must_fail,NAME,PATTERN,COMMAND): COMMAND must fail and print a line that matches PATTERN
