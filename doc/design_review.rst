@@ -176,3 +176,37 @@ The portrait slice and the row of four slices were reviewed from the requirement
      - Margin
      - None needed: the top's M7 straps cross every slice and meet its M6 straps.
      - Early sign-off of the top's placement (grid connection) and the IR-drop check of the top's sign-off in the final run.
+
+ECO 1 review
+------------
+
+ECO 1 (release 1.1) makes a read beat whose ``axi_rlast`` disagrees with the beat count an AXI4 error, as a script on the signed-off 1.0 top database. One reviewer who had no part in the change read the requirements, the plan with the change, and the sign-off command's notes on frozen checks, equivalence and mutants. The plan was changed for E1 to E4. E5 has no fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 32 18
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1. The ECO removes and routes again the new flop's nets at the west end, where the clock trunk runs to the first slice's tap. The router also moves neighbouring wires and the trunk, so clock arrivals and hold on untouched 1.0 paths change, while the frozen clock-tree check (cells, places and sinks) still passes. A bound that counts only the changed nets then fails.
+     - Hold miss
+     - The ECO stage holds the other wiring where it can, routes the changed nets, times the whole design again in both modes at both corners and repairs hold wherever a path moved. The bound on nets routed again comes from a trial run of the stage.
+     - Sign-off slack of configuration ``ppu_eco1`` in ``func`` and ``shift`` at SS and FF. Flat timing script on the ECO top. The rerouted-net figures of the ECO's run record.
+   * - E2. Stitching cuts a chain link into two wires through the new flop. If the next flop's clock arrives later than the new flop's by more than the clock to output less hold and 8 ps, shift hold fails at FF.
+     - Fails sign-off
+     - The new flop is stitched by location into a core-clock chain below 400 flops, between neighbours whose clock arrivals leave hold margin in shift. Hold is repaired on every net of the new flop in both modes, scan-in and scan-out included.
+     - Sign-off slack of ``ppu_eco1`` in ``shift``. Scan shift simulation of the ECO top through the changed chain.
+   * - E3. If a stage after the input register held a beat's data and response (a skid entry), a flag registered only at the input would belong to the next beat by the time its own beat is compared. A 16th beat held at a burst boundary would meet the low flag of the next burst's first beat.
+     - False failures, missed errors
+     - The flag travels with its beat through every stage that holds the beat. The input register of ``ppu_axi`` is the only such stage, and ``r_last`` stands in it beside ``r_response``.
+     - Top testbench, run rlast_gaps, and run rlast_position.
+   * - E4. The ECO's synthesis, run with the 1.0 make settings, either reads the 1.0 RTL, which has no changed cone to copy, or writes the 1.0 netlist. The 1.0 sign-off then fails equivalence, and the next build rebuilds 1.0 from the patched RTL and moves the ECO's frozen start.
+     - Release 1.0 not rebuilt exactly
+     - The ECO synthesizes the patched copy with the 1.0 script and options into its own build folder. The 1.0 outputs are inputs of the ECO and never its targets.
+     - A clean ``make signoff`` whose 1.0 figures equal those of run 27.
+   * - E5. A subordinate returns 15 beats with RLAST on the 15th. The check reports the error, but the copy waits by count for beats that never come, and step 3 has no timeout, so both pages answer RSP_PENDING until a core reset. With 17 beats every later burst is misaligned.
+     - Hang
+     - None in ECO 1. The hang is that of release 1.0, and such a burst is outside the AXI4 protocol, so the change stays the flag check. The subordinate's obligation of exactly 16 beats is stated in "Umatilla-PPU interface, AXI4 manager" and "Integration notes, Chiplets and AXI4 port".
+     - No test. The limitation is listed in "Integration notes, Open items and estimates".

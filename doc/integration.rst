@@ -141,6 +141,10 @@ ARCACHE, AWCACHE, ARPROT, AWPROT the system's values for ordinary memory
 ARQOS, AWQOS, ARREGION, AWREGION the system's values for ordinary memory
 ================================ ========================================================================
 
+The subordinate must return exactly 16 beats for every read burst, with RLAST high on the 16th beat and low on the others, as the AXI4 protocol requires for the ARLEN of 15 that the block always sends. Release 1.1 checks RLAST against its own beat count (ECO 1). A misplaced flag is an AXI4 error like a response other than OKAY, so it sets ``ERROR.AXI``, the swap ends with the old homes and ``SWAPS_FAILED`` counts it ("Umatilla-PPU interface, AXI4 manager"). Release 1.0 ignored RLAST. A read burst of another length is not handled in either release. A short one holds the swap until a core reset, with ``STATUS`` bit 4 set. If it carries RLAST on its last beat, the check also sets ``ERROR.AXI``, but the copy still waits by count for beats that never come.
+
+ECO 1 changes no pin, pin shape, LEF or constraint, and no view of ``ppu_slice``. ``axi_rlast``, which had no load in release 1.0, now ends at a port register like the other AXI4 inputs, under the same 445 ps budget. The block's timing models therefore carry a setup and hold check on ``axi_rlast`` that the models of release 1.0 did not have.
+
 Hand-off views
 --------------
 
@@ -221,3 +225,4 @@ Open items and estimates
 - The SRAM views are typical only. Timing through the SRAMs, the SS and FF models, every power figure and the IR drop are estimates.
 - The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
 - The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
+- A read burst of another length than 16 beats still hangs the copy in release 1.1 (design review case E5). Step 3 has no timeout, so a short burst holds both pages of the swap pending and stops every later swap until a core reset. The subordinate's obligation above is the only protection, and no test produces such a burst.

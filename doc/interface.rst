@@ -1,7 +1,7 @@
 Umatilla-PPU interface
 ======================
 
-This document specifies everything that is seen at the ports and registers of the top ``ppu`` and of the hardened partition ``ppu_slice``. A testbench can be written from it alone. Chiplets are numbered 0 to 3 and reach the block over links A to D in that order, so link A is chiplet 0 and link D is chiplet 3.
+This document specifies everything that is seen at the ports and registers of the top ``ppu`` and of the hardened partition ``ppu_slice``. A testbench can be written from it alone. It describes release 1.1, which adds the check of ``axi_rlast`` (ECO 1) to release 1.0, and each section says where release 1.0 differed. Chiplets are numbered 0 to 3 and reach the block over links A to D in that order, so link A is chiplet 0 and link D is chiplet 3.
 
 Clocks and resets
 -----------------
@@ -201,7 +201,7 @@ A swap exchanges page P (home X, target Y) with page Q (home Y, target X). It st
 
 An acknowledgement counts only while its step waits, only once for each link and page, and only for the pages of the running swap. The wait for a page's FREEZE_ACK opens when its pending mark is made in the table, and the wait for its HOME_ACK when its home update is made, so an acknowledgement of P that arrives before Q is marked still counts. A wait ends after ``ACK_TIMEOUT`` cycles from the start of the step (0 waits without limit). A timeout in step 2 sets ``ERROR.FREEZE_TIMEOUT``, skips the copy and continues at step 4 with the old homes. A timeout in step 5 sets ``ERROR.HOME_TIMEOUT`` and clears pending at once. After a timeout every missing acknowledgement stays owed. An owed acknowledgement that arrives later clears its debt and is not counted as stray. While any acknowledgement is owed no swap starts, and only a core reset clears the debt. A chiplet that never answers (a lost notice, say) therefore stops every later swap until a core reset, and software can see this in ``STATUS`` bit 5. The batch counts as running meanwhile, so epoch ends are skipped.
 
-A read or write response other than OKAY during step 3 sets ``ERROR.AXI``, stops the issue of further addresses, lets the transactions already issued complete, and makes step 4 write the old homes. A swap that ends with the old homes for any reason increments ``SWAPS_FAILED``.
+An AXI4 error during step 3 sets ``ERROR.AXI``, stops the issue of further read and write addresses, lets the bursts already issued complete, and makes step 4 write the old homes. An AXI4 error is a read or write response other than OKAY, or a read beat whose ``axi_rlast`` disagrees with its beat count (AXI4 manager). A beat that has both is one error, and errors after the first change nothing further. A swap that ends with the old homes for any reason increments ``SWAPS_FAILED``. In release 1.0 only the responses were errors.
 
 Both failures are safe. A chiplet that missed FREEZE still holds the old home, which is kept, and one that missed HOME holds no translation and will look the page up again.
 
@@ -217,7 +217,7 @@ port            dir   width   use
 ``axi_arready`` in    1
 ``axi_rdata``   in    256
 ``axi_rresp``   in    2       any value other than OKAY (0) is an error
-``axi_rlast``   in    1
+``axi_rlast``   in    1       high on the 16th beat of each read burst, checked
 ``axi_rvalid``  in    1
 ``axi_rready``  out   1
 ``axi_awaddr``  out   40      byte address of a write burst
@@ -233,9 +233,13 @@ port            dir   width   use
 ``axi_bready``  out   1
 =============== ===== ======= =====================================================
 
-The port uses one ID and has no ID signals. Signals that it omits take the defaults of the AXI4 specification: AxSIZE is the full bus width (32 bytes), AxBURST is INCR and WSTRB has every byte enabled. The integrator ties AxCACHE, AxPROT, AxLOCK, AxQOS and AxREGION to the system's values for ordinary memory. ``axi_rlast`` is not used to count beats, since every burst has 16.
+The port uses one ID and has no ID signals. Signals that it omits take the defaults of the AXI4 specification: AxSIZE is the full bus width (32 bytes), AxBURST is INCR and WSTRB has every byte enabled. The integrator ties AxCACHE, AxPROT, AxLOCK, AxQOS and AxREGION to the system's values for ordinary memory.
 
 The frame of window index ``i`` at chiplet ``c`` starts at byte address ``{FRAME_BASE[7:0], c[1:0], i[13:0], 16'h0000}``, which is ``FRAME_BASE * 4 GiB + c * 1 GiB + i * 64 KiB``. A page is 128 bursts of 512 bytes. The read bursts are issued in the order P0, Q0, P1, Q1 and so on to P127, Q127, where Pk is burst k of P's source frame, and the write bursts follow in the same order once all the read data of each burst has arrived. At most four read bursts and four write bursts are outstanding.
+
+The subordinate must return exactly 16 beats for every read burst, with ``axi_rlast`` high on the 16th beat and low on the first 15. The PPU frames the beats of each burst by counting them and compares the flag of every beat with that count. A beat whose flag is low on the 16th beat or high on any of the first 15 is an AXI4 error with the outcome given in Swaps, like a response other than OKAY. Beats stay framed by count, so a burst of 16 beats with a wrong flag leaves the following bursts aligned, and each flag is compared with its own beat however ``axi_rvalid`` pauses. Release 1.0 ignored ``axi_rlast`` and counted beats alone.
+
+A read burst of another length breaks the AXI4 protocol and is not handled. A short burst leaves step 3 waiting for beats that never come, so both pages of the swap answer RSP_PENDING and no further swap starts until a core reset. A long burst shifts the count of every later burst by its extra beats, and the check reports the misplaced flag as an error.
 
 Register port
 -------------
@@ -448,6 +452,18 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
      - An error response at each point of the copy: a read error before the first write burst, in mid-copy and after the last read burst was issued, a write error on the first, a middle and the last write response, and a read and a write error in one copy
      - Swaps gives the outcome. ``ERROR.AXI`` is set, no further address is issued, the issued bursts complete, HOME carries the old homes and ``SWAPS_FAILED`` counts the swap.
      - ``+test=meet +seed=11``, one ``met AXI4 ...`` line for each point. The monitor checks every address and beat, that no address follows an error, that the issued bursts complete before HOME, and the homes.
+   * -
+     - A read beat with a wrong ``axi_rlast`` and a response other than OKAY
+     - One error. ``ERROR.AXI`` is set and ``SWAPS_FAILED`` counts the swap once, as for the response alone (Swaps).
+     - ``+test=rlast_with_error``.
+   * -
+     - A wrong ``axi_rlast`` after an earlier read or write error of the same copy
+     - The earlier error has already stopped the issue of addresses, and the wrong flag changes nothing further. The issued bursts complete, HOME carries the old homes and ``SWAPS_FAILED`` counts the swap once.
+     - ``+test=rlast_with_error``.
+   * -
+     - A wrong ``axi_rlast`` in a read burst in flight at a core reset
+     - Core reset gives the outcome, whether the beat arrived before the reset or not. The swap is abandoned without HOME, the reset clears ``ERROR`` and the counters, and the subordinate, reset with the core domain, returns no more beats of the burst. No later swap sees a beat of that burst.
+     - ``+test=rlast_reset``.
    * - Register file
      - A write of ``CTRL`` while a swap runs
      - A write of 0 leaves ENABLE set. ``EPOCH_NOW`` ends the epoch, which is skipped because the batch runs.

@@ -8,9 +8,9 @@ The page placement unit has one reference model in Python and two Murphi models 
 Reference model
 ---------------
 
-``model/ppu_model.py`` is plain Python at transaction level, without clocks except for the timeouts and the epoch timer. A test drives a ``Ppu`` through ``request()`` or through ``sample()``, ``lookup()`` and ``ack()``, reads and writes registers with ``read()`` and ``write()``, ends epochs with ``epoch_end()``, lets time pass with ``tick()`` and plays ideal chiplets with ``run_batch()``, which can hold back chosen acknowledgements. Responses and notices collect in one list per link in the order in which they would leave it. ``Slice`` and ``RemapTable`` can be used alone. The copy moves a token between entries of ``memory``, keyed by chiplet and window index, and ``copy_bursts()`` gives the burst addresses in issue order.
+``model/ppu_model.py`` is plain Python at transaction level, without clocks except for the timeouts and the epoch timer. A test drives a ``Ppu`` through ``request()`` or through ``sample()``, ``lookup()`` and ``ack()``, reads and writes registers with ``read()`` and ``write()``, ends epochs with ``epoch_end()``, lets time pass with ``tick()`` and plays ideal chiplets with ``run_batch()``, which can hold back chosen acknowledgements. Responses and notices collect in one list per link in the order in which they would leave it. ``Slice`` and ``RemapTable`` can be used alone. The copy moves a token between entries of ``memory``, keyed by chiplet and window index, and ``copy_bursts()`` gives the burst addresses in issue order. A copy fails when ``axi_fault`` is set, which stands for an error response on any channel, or when a beat of ``read_beats`` is in error. ``read_beats`` lists the beats that the subordinate returns for the copy's 256 read bursts, 4,096 pairs of response and last-beat flag in arrival order. A beat is in error when its response is not OKAY or when its flag disagrees with the beat count, so a flag must be high on every 16th beat and low on all others. The beats are framed by count alone, and ``read_beat_errors()`` lists the beats in error. Both inputs are cleared when the copy takes them and at a core reset. Release 1.0 had no ``read_beats`` and ignored the flag.
 
-The unit tests in ``tests/model`` pin the corner cases: saturation at 255, the majority test at its threshold, equal keys, an update that keeps its key, a full list, the pairing order, the re-check drop of a page listed again while its swap runs, freeze and home timeouts, a late acknowledgement after a timeout, owed acknowledgements blocking the next swap, stray acknowledgements, AXI errors, ENABLE, refused writes, ``ERROR`` and the epoch timer.
+The unit tests in ``tests/model`` pin the corner cases: saturation at 255, the majority test at its threshold, equal keys, an update that keeps its key, a full list, the pairing order, the re-check drop of a page listed again while its swap runs, freeze and home timeouts, a late acknowledgement after a timeout, owed acknowledgements blocking the next swap, stray acknowledgements, AXI errors, the last-beat flag of a read beat, ENABLE, refused writes, ``ERROR`` and the epoch timer. The tests of the class ``ReadLastFlag`` put a wrong flag on the 1st, 15th and 16th beat of a burst and in the first, a middle and the last read burst, put a wrong flag and an error response on one beat, and follow an earlier read or write error with a wrong flag. Each of these fails the swap once, a stream with every flag right completes it, and a core reset drops the beats of a copy that has not taken them.
 
 Swap protocol model
 -------------------
@@ -95,5 +95,7 @@ What the models leave out
 -------------------------
 
 The swap protocol model has two chiplets rather than four. Every collision it checks needs only two, and a run with three chiplets was stopped after five minutes with more than 18 million states explored. Only chiplet 0 writes and only to P, because Q's copy mirrors P's. A frozen chiplet retries its lookup only after its HOME was lost. Without a loss the HOME is ahead of every retry's answer, and with four buffer entries a retry cannot block the link. Only notices are lost, because a lost acknowledgement looks to the table like a late one that never arrives, which a lost notice already produces, and at most one message is lost in a run. Table operations are atomic here, samples, epochs and batching are absent, the re-check is reduced to both pages being placed, not pending and on different homes, and the copy is one step.
+
+The reference model decides a copy as a whole, so it does not say which addresses are issued after an error or when the issued bursts complete. It refuses a beat list of another length than 4,096, because a burst of another length than 16 beats hangs the copy ("Umatilla-PPU interface, AXI4 manager").
 
 The remap bank model has one SRAM word with two of its entries, three lookups per link and one swap's control operations on P. Planner reads, register reads and the reset sweep are not modelled. They read without writing and pass through the same stages. The controller's waits for acknowledgements are modelled by the links taking the notices.

@@ -3,7 +3,7 @@ Umatilla-PPU specification
 
 Umatilla-PPU is the page placement unit on the base die of a four-chiplet GPU. It counts sampled accesses to a migratable window of 16,384 pages of 64 KB, finds the pages that a remote chiplet uses more than their home chiplet does, and exchanges them in pairwise swaps. It also keeps the remap table that gives every window page its home, answers home lookups from the four chiplets and installs a home at first touch. The block is implemented on ASAP7 at 900 MHz with 38 SRAM macros.
 
-What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. Figures marked as planned or derived date from before synthesis and are estimates, apart from the planned cell counts of "Size", which are synthesized. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
+What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. It describes release 1.1, which adds the read check of ECO 1 to release 1.0, and says where release 1.0 differed. Figures marked as planned or derived date from before synthesis and are estimates, apart from the planned cell counts of "Size", which are synthesized. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
 
 One-home invariant
 ------------------
@@ -215,7 +215,7 @@ unit                   work
 ``ppu_epoch``          epoch timer, slice drain and list readout
 ``ppu_planner``        batch store, re-check, pairing and the swap list
 ``ppu_swap``           swap sequence, acknowledgement record, copy engine and the two swap buffers
-``ppu_axi``            AXI4 manager, 16-beat INCR bursts in order
+``ppu_axi``            AXI4 manager, 16-beat INCR bursts in order, each read beat registered with its flag
 ``ppu_regs``           register file in the core domain
 ``ppu_reg_bridge``     four-phase register port and the handshake crossing
 wrappers               ``ppu_sram_256x64``, ``ppu_sram_256x256``, ``ppu_clock_gate``, ``ppu_sync``, ``ppu_reset_sync``
@@ -253,10 +253,16 @@ The acknowledgement record holds the two pages of the last swap and one bit per 
 
 Two failures decided this rule. A FREEZE_ACK that arrives late for a timed-out swap must never count for a later swap of the same page, because the chiplet may have translated the page again and issued writes that the copy would then overtake. A chiplet can owe four acknowledgements after a freeze timeout (FREEZE_ACK and HOME_ACK for both pages), and one that buffers only two stops taking responses and deadlocks its link. Chiplets must buffer four, and the record never lets the debt grow beyond one swap.
 
+Step 3 ends when the copy engine reports that it is done. It reports a failure when a read beat or a write response of the copy was in error (Copy engine), and ``ppu_swap`` then runs step 4 with the old homes, as after a freeze timeout. Each beat or response in error pulses ``error_response`` once, and a registered copy of it sets ``ERROR.AXI``. A beat with both a wrong flag and an error response therefore gives one pulse, and ``SWAPS_FAILED`` counts the swap once whatever the number of errors. In release 1.0 a read beat was in error only by its response.
+
 Copy engine
 ~~~~~~~~~~~
 
-A swap copies two pages of 2,048 beats of 32 bytes each, 256 bursts of 16 beats in each direction, in the burst order of "Umatilla-PPU interface, AXI4 manager". Buffer 0 stages the bursts of P and buffer 1 those of Q, 16 bursts each. Both buffers are single-port. The read stream alternates bursts of P and Q, and the write stream trails it by one burst, so the buffer written from the read data channel and the buffer read for the write data channel differ. When a stalled subordinate brings both onto one buffer, the write side takes the port and ``axi_rready`` is held low for that cycle.
+A swap copies two pages of 2,048 beats of 32 bytes each, 256 bursts of 16 beats in each direction, in the burst order of "Umatilla-PPU interface, AXI4 manager". Buffer 0 stages the bursts of P and buffer 1 those of Q, 16 bursts each. Both buffers are single-port. The read stream alternates bursts of P and Q, and the write stream trails it by one burst, so the buffer written from the read data channel and the buffer read for the write data channel differ. When a stalled subordinate brings both onto one buffer, the read beat takes the port and the write side waits. ``axi_rready`` is high whenever the core domain is out of reset, because the buffers have room for every burst that the engine asks for.
+
+The copy engine frames the read beats by count. ``r_beat`` counts the beats of the current burst and ``r_burst`` the completed bursts, and a beat with ``r_beat`` at 15 completes its burst. ``ppu_axi`` registers ``axi_rlast`` into ``r_last`` in the same cycle as ``axi_rdata`` and ``axi_rresp`` (``r_data`` and ``r_response``). That input register is the only stage that holds a beat, so the flag reaches the copy engine through ``ppu_swap`` together with its own beat. For every valid beat the engine compares ``r_last`` with ``r_beat == 15`` and ORs a mismatch into the beat's error, ``r_beat_error``, which is otherwise the response check ``r_error``. ``r_beat_error`` takes the place that ``r_error`` had in release 1.0. It sets the engine's error flop, which stops the read and write address requests, and it drives ``error_response``. The count is not changed by the flag, so the bursts after a wrong flag stay aligned. The change adds one flop (``r_last``) and the gates of the comparison, and no port of ``ppu`` or ``ppu_slice`` changes.
+
+A read burst of another length than 16 beats is not handled ("Umatilla-PPU interface, AXI4 manager"). There is no timeout in step 3, so a short burst holds the swap in step 3 until a core reset, as in release 1.0.
 
 With the testbench memory (first read beat after 32 cycles, one beat a cycle, write response 8 cycles after the last beat) and four read bursts outstanding, the read stream runs at one beat a cycle. A swap then takes about 32 + 4,096 + 16 + 8, or 4,150 cycles from its first read request to its last write response (estimate), against the bound of 4,200.
 
@@ -464,36 +470,42 @@ remap bank    274,101    16 s
 
 Each counterexample of a broken variant is covered by a testbench run, as "Umatilla-PPU models, Counterexamples" lists.
 
-The slice has its own testbench. The top testbench is written from the interface specification alone, independently of the RTL. It models four chiplets that keep translations and checks the one-home invariant in every cycle. Its AXI4 memory returns the first read beat after 32 cycles, takes one beat a cycle, answers a write 8 cycles after its last beat and gives an error response on request.
+The slice has its own testbench. The top testbench is written from the interface specification alone, independently of the RTL. It models four chiplets that keep translations and checks the one-home invariant in every cycle. Its AXI4 memory returns the first read beat after 32 cycles, takes one beat a cycle, answers a write 8 cycles after its last beat and gives an error response on request. In release 1.1 it can also give a wrong ``axi_rlast`` on a chosen beat and pause ``axi_rvalid`` at chosen beats.
 
-========= ================== =======================================================================================================================================================
-testbench run                content
-========= ================== =======================================================================================================================================================
-slice     ``workload``       sustained samples, alternating and on one sub-bank, for the figures and for power
-slice     ``same_row``       samples to one row at spacings 1 to 5, with gaps and counter reads mixed in
-slice     ``gap``            alternating samples with gaps of either parity, throughput after each gap
-slice     ``saturate``       counters driven to 255, majority test at saturation
-slice     ``full_list``      more candidates than entries, equal keys, eviction and refusal
-slice     ``epoch``          epoch ends with and without discard, counts read as zero afterwards
-slice     ``reset``          reset in mid-traffic, first sample after release
-slice     ``reads``          counter reads mixed with samples, sample rate under back-to-back reads
-slice     ``turns``          samples on one sub-bank and counter reads on the other, offered together
-slice     ``random``         random samples and counter reads against the reference model, seeds 1 and 2
-slice     ``meet``           a sample and a counter read of one row at spacings 0 to 5 in either order, epoch ends into operations in flight
-top       ``workload``       sustained sampling and lookups on four links with swaps, for the figures and for power
-top       ``first_touch``    one page first touched from several links at distances 0 to 4 cycles, ``WINDOW`` and ``FRAME_BASE`` writes while enabled, attempts to clear ENABLE
-top       ``swap_traffic``   lookups queued at FREEZE, chiplet writes in flight at FREEZE, AXI4 ready stalls
-top       ``acks``           dropped, late, duplicated and unexpected acknowledgements, a late FREEZE_ACK after a timeout with a write in flight, a chiplet owing four, held notices
-top       ``batches``        a page listed again during the batch that moves it, an epoch end during a batch, full lists, a ``THRESHOLD`` change
-top       ``meet``           read and write error responses at each point of a copy, and every meeting that "Umatilla-PPU interface, Requests that meet" assigns to it
-top       ``core_reset``     core reset alone in mid-traffic and mid-copy, chiplet and memory models reset with it
-top       ``register_reset`` each reset alone and both together, at 16 ns, at 36 offsets across a register transfer
-top       ``reset_release``  the release latency of each reset at the ports, a request withdrawn before it and one in its first cycle
-top       ``abandoned_read`` a register port reset while a counter read waits out an epoch's readout, and a new request held behind it
-top       ``random_reset``   resets from a random start state, two seeds
-top       ``candidates``     a walk over the counter addresses, equal keys, ``TABLE`` reads during a batch
-top       ``bank_races``     a pending mark after a first-touch install, lookups at a pending mark, a table read during the sweep
-========= ================== =======================================================================================================================================================
+========= ==================== =======================================================================================================================================================
+testbench run                  content
+========= ==================== =======================================================================================================================================================
+slice     ``workload``         sustained samples, alternating and on one sub-bank, for the figures and for power
+slice     ``same_row``         samples to one row at spacings 1 to 5, with gaps and counter reads mixed in
+slice     ``gap``              alternating samples with gaps of either parity, throughput after each gap
+slice     ``saturate``         counters driven to 255, majority test at saturation
+slice     ``full_list``        more candidates than entries, equal keys, eviction and refusal
+slice     ``epoch``            epoch ends with and without discard, counts read as zero afterwards
+slice     ``reset``            reset in mid-traffic, first sample after release
+slice     ``reads``            counter reads mixed with samples, sample rate under back-to-back reads
+slice     ``turns``            samples on one sub-bank and counter reads on the other, offered together
+slice     ``random``           random samples and counter reads against the reference model, seeds 1 and 2
+slice     ``meet``             a sample and a counter read of one row at spacings 0 to 5 in either order, epoch ends into operations in flight
+top       ``workload``         sustained sampling and lookups on four links with swaps, for the figures and for power
+top       ``first_touch``      one page first touched from several links at distances 0 to 4 cycles, ``WINDOW`` and ``FRAME_BASE`` writes while enabled, attempts to clear ENABLE
+top       ``swap_traffic``     lookups queued at FREEZE, chiplet writes in flight at FREEZE, AXI4 ready stalls
+top       ``acks``             dropped, late, duplicated and unexpected acknowledgements, a late FREEZE_ACK after a timeout with a write in flight, a chiplet owing four, held notices
+top       ``batches``          a page listed again during the batch that moves it, an epoch end during a batch, full lists, a ``THRESHOLD`` change
+top       ``meet``             read and write error responses at each point of a copy, and every meeting that "Umatilla-PPU interface, Requests that meet" assigns to it
+top       ``core_reset``       core reset alone in mid-traffic and mid-copy, chiplet and memory models reset with it
+top       ``register_reset``   each reset alone and both together, at 16 ns, at 36 offsets across a register transfer
+top       ``reset_release``    the release latency of each reset at the ports, a request withdrawn before it and one in its first cycle
+top       ``abandoned_read``   a register port reset while a counter read waits out an epoch's readout, and a new request held behind it
+top       ``random_reset``     resets from a random start state, two seeds
+top       ``candidates``       a walk over the counter addresses, equal keys, ``TABLE`` reads during a batch
+top       ``bank_races``       a pending mark after a first-touch install, lookups at a pending mark, a table read during the sweep
+top       ``rlast_position``   a wrong ``axi_rlast`` on the 1st, 15th and 16th beat of a burst, in the first, a middle and the last read burst of a copy, and copies with every flag right
+top       ``rlast_with_error`` a wrong ``axi_rlast`` and an error response on one beat, and a wrong flag after an earlier read or write error of the same copy, each one failure of the swap
+top       ``rlast_gaps``       wrong and right flags with gaps in ``axi_rvalid`` at the burst boundaries, so a flag whose beat waits is still compared with that beat (review case E3)
+top       ``rlast_reset``      a core reset while a read burst that carries a wrong flag is in flight
+========= ==================== =======================================================================================================================================================
+
+The four ``rlast`` runs are part of the ECO 1 patch of the testbench, so release 1.0 has none of them.
 
 Each ``workload`` run prints the figures below and writes the activity for power.
 
