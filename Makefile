@@ -12,7 +12,7 @@ include ci.mk
 include model/model.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan check-budgets \
-	check-budgets-demo doc-pictures doc-pins unit-cells clean FORCE
+	check-budgets-demo doc-pictures doc-pins unit-cells clean FORCE handoff-1.0 handoff-1.1
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -89,12 +89,14 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 	$(call synthesize,$*,$(synthesis_settings))
 	$(PYTHON) scripts/check_macros.py $@
 
-synthesis_settings = SYNTH_TOP=$(level) SYNTH_OUT=$(@D)/1_synth SYNTH_NETLIST=$@ \
-	SYNTH_RTL="$($(level)_RTL)" \
-	SYNTH_LIBERTY="$(call cell_liberty,SS) $(LIB_DIR)/fakeram_256x64.lib $($(level)_SYNTH_LIBERTY)" \
+# $(call synthesis_options,DESIGN,RTL), which an ECO shares with its release
+synthesis_options = SYNTH_TOP=$(1) SYNTH_OUT=$(@D)/1_synth SYNTH_NETLIST=$@ \
+	SYNTH_RTL="$(2)" \
+	SYNTH_LIBERTY="$(call cell_liberty,SS) $(LIB_DIR)/fakeram_256x64.lib $($(1)_SYNTH_LIBERTY)" \
 	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" SYNTH_RC=$(KIT)/setRC.tcl \
-	SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=/opt/signoff \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(EFFORT) SYNTH_BLACKBOX="$($(level)_BLACKBOX)"
+	SYNTH_SDC=constraints/$(1).func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(EFFORT) SYNTH_BLACKBOX="$($(1)_BLACKBOX)"
+synthesis_settings = $(call synthesis_options,$(level),$($(level)_RTL))
 
 # cells by unit, from two more runs of each level that keep the module borders
 UNIT_RUNS := $(foreach level,ppu_slice ppu,$(foreach borders,grouped strict,$(BUILD)/$(level)/units_$(borders)/1_synth.v))
@@ -203,7 +205,9 @@ $(BUILD)/$(1)/handoff/manifest.txt: scripts/handoff_manifest.py $(call handoff_l
 endef
 $(foreach level,ppu_slice ppu,$(eval $(call handoff_files,$(level))))
 
-handoff: $(HANDOFF)
+# release 1.1, the ECO top with the 1.0 slice, and release 1.0
+handoff: handoff-1.1
+handoff-1.0: $(HANDOFF)
 
 # the pin tables of the routed levels in doc/
 doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.rst)
@@ -211,10 +215,12 @@ doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.
 
 # sign-off of every level, the slice first, then the project's own checks and targets
 SIGNOFF_OUT := $(BUILD)/flow_signoff
-signoff: handoff
+signoff: handoff handoff-1.0 $(ECO)/1_synth.v
 	signoff run signoff/ppu_slice.toml --out $(SIGNOFF_OUT)/ppu_slice -j 8
 	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4
+	signoff run signoff/ppu_eco1.toml --out $(SIGNOFF_OUT)/ppu_eco1 -j 4
 	$(MAKE) checks check-floorplan check-macros check-budgets
+	$(MAKE) eco-checks
 
 # pictures of the placed and the routed levels
 pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/9_groute.png $(BUILD)/$(level)/12_final.png)
@@ -244,13 +250,14 @@ check-floorplan: $(BUILD)/ppu_slice/6_place.odb $(BUILD)/ppu/6_place.odb
 
 # the slice's port budgets against the top's share of each port path at the top's placement
 BUDGETS := $(BUILD)/ppu/reports/port_budgets
-check-budgets: $(BUILD)/ppu/6_place.odb
+BUDGET_DATABASE := $(BUILD)/ppu/6_place.odb
+check-budgets: $(BUDGET_DATABASE)
 	@mkdir -p $(BUDGETS)
 	$(call layout,scripts/port_budgets.tcl,$(BUDGETS)/func.log,$(call budget_settings,func))
 	$(call layout,scripts/port_budgets.tcl,$(BUDGETS)/shift.log,$(call budget_settings,shift))
 	$(PYTHON) scripts/port_budgets.py --config $(BUDGET_CONFIG) --report $(BUDGETS)/budgets.rpt \
 		--mode func $(BUDGETS)/func.txt --mode shift $(BUDGETS)/shift.txt
-budget_settings = LEVEL=ppu SDC=constraints/ppu.$(1).sdc DB_IN=$(BUILD)/ppu/6_place.odb REPORT=$(BUDGETS)/$(1).txt \
+budget_settings = LEVEL=ppu SDC=constraints/ppu.$(1).sdc DB_IN=$(BUDGET_DATABASE) REPORT=$(BUDGETS)/$(1).txt \
 	LIBERTY_SS="$(call cell_liberty,SS) $(MEMORY_LIBERTY) $(subst CORNER,ss,$(ppu_VIEWS))"
 BUDGET_CONFIG := signoff/ppu_slice.toml
 
@@ -266,6 +273,8 @@ check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 
 clean:
 	rm -rf $(BUILD)/ppu_slice $(BUILD)/ppu
+
+include eco/eco1.mk
 
 FORCE:
 
