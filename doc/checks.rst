@@ -14,7 +14,7 @@ scan shift               ``check-scan-routed``  ``scripts/scan_sim.py``, ``tests
 slice port budgets       ``check-budgets``      ``scripts/port_budgets.tcl``, ``scripts/port_budgets.py``    top's share within the slice's budget
 ======================== ====================== ============================================================ =============================================
 
-``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` runs the last on the top's placed database. ``make signoff`` runs all six, with the floorplan and memory checks. ``make checks-placed`` runs them on the placed databases, apart from the slice models. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` does so for the budgets. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
+``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` runs the last on the top's placed database. ``make eco-checks`` runs all six, with the floorplan and scan check, on the top of release 1.1: the hand-off views of the ECO top in ``build/ppu_eco1/handoff/``, its scan chain report, the patched RTL for the four-state run and its final database for the budgets, into ``build/checks_eco1/``. ``make signoff`` runs all six, with the floorplan and memory checks. ``make checks-placed`` runs them on the placed databases, apart from the slice models. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` does so for the budgets. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
 
 Flat timing
 -----------
@@ -150,3 +150,8 @@ in each cycle of a transfer between the clocks     ``+test=register_reset,reset_
 The random-start runs add ``+verilator+rand+reset+2`` and a simulator seed of their own. The 36 offsets span 33.5 ns and a whole four-phase transfer takes about 24 ns at the stated clock periods, so every ``reg_clk`` and ``clk`` cycle of the transfer, the crossing included, sees each reset begin. Each run checks that no port is ready or valid while the logic behind it is in reset, and the monitors check the one-home invariant across every reset.
 
 All rows passed in run 26, on the RTL in Verilator through sign-off (``--only design,bench,coverage,mutants``). The netlist runs of these tests were not repeated for it. No reset test is a miss.
+
+Surviving mutants of the top
+----------------------------
+
+Top mutants 16 (the reset value of ``u_slice3.u_epoch.state``) and 108 (``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``) survive the top testbench. Each breaks a rule inside the design that no port shows: the state of a slice's epoch control in the first cycle after a core reset, and the hold of ``crd_page`` while ``crd_valid`` waits for ``crd_ready``. A testbench assertion on either rule cannot be used, because sign-off simulates the mutants, and the unmutated design with them, on a netlist that it has flattened and renamed before the bench is compiled, so no path such as ``dut.u_slice3.u_epoch.state`` exists there. A bench that refers into the design fails the compile of every mutant run, and sign-off's design check fails any reference into ``dut`` or ``bind`` in the bench. The two mutants therefore stay listed as survivors, on the 1.0 RTL and on the patched RTL of ECO 1 alike.

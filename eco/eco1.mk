@@ -8,7 +8,7 @@ ECO_COPIED := $(TOP_RTL) $(wildcard rtl/models/*.sv) $(wildcard tb/*.sv tb/*.svh
 	$(wildcard tests/model/*.py)
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
-.PHONY: eco-src eco-synth eco-route eco-model eco-checks eco-difference handoff-1.1
+.PHONY: eco-src eco-synth eco-route eco-model eco-checks eco-difference eco-pictures handoff-1.1
 
 # the patched copy
 $(ECO_SRC)/applied.inputs: $(ECO_PATCH) $(ECO_COPIED) FORCE
@@ -121,3 +121,13 @@ $(ECO)/reports/difference.txt: scripts/eco_difference.py $(BUILD)/ppu/1_synth.v 
 	$(PYTHON) scripts/eco_difference.py $(BUILD)/ppu/1_synth.v $(ECO)/1_synth.v > $@
 	cat $@
 eco-difference: $(ECO)/reports/difference.txt
+
+# pictures of the ECO top: the whole routed top, and its new cells framed on the wires up to M4
+$(ECO)/16_final.png: flow/picture_routed.py $(ECO)/16_final.gds
+	GDS_IN=$(ECO)/16_final.gds PICTURE=$@ klayout -zz -r flow/picture_routed.py > $(ECO)/picture_routed.log 2>&1 \
+		|| (tail -20 $(ECO)/picture_routed.log; false)
+$(ECO)/eco1_cells.png: flow/picture_eco.py $(ECO)/16_final.gds
+	GDS_IN=$(ECO)/16_final.gds CHANGES=$(ECO)/reports/eco1_changes.txt PICTURE=$@ PICTURE_WIDTH=800 \
+		klayout -zz -r flow/picture_eco.py > $(ECO)/picture_eco.log 2>&1 || (tail -20 $(ECO)/picture_eco.log; false)
+eco-pictures: $(ECO)/16_final.png $(ECO)/eco1_cells.png
+	cp $(ECO)/eco1_cells.png doc/images/ppu_eco1_cells.png
