@@ -151,6 +151,26 @@ The random-start runs add ``+verilator+rand+reset+2`` and a simulator seed of th
 
 All rows passed in run 26, on the RTL in Verilator through sign-off (``--only design,bench,coverage,mutants``). The netlist runs of these tests were not repeated for it. No reset test is a miss.
 
+
+
+Read-burst flag tests
+---------------------
+
+Release 1.1 checks ``axi_rlast`` against the beat count of each read burst. Its tests belong to the top testbench as ECO 1 patches it, and run at the end of the run ``+test=meet +seed=11``, so that the bench keeps its twelve runs, and each can be run alone (``+test=rlast_position +seed=21`` and so on). The testbench memory frames its bursts by count, so it can send a wrong flag on any beat of any burst, an error response on any beat, and gaps in ``axi_rvalid`` before and after the last beat of every burst.
+
+==================================================== ============================================== ======================================================================================================================================================================================================================
+read-burst test                                      run                                            what the run does
+==================================================== ============================================== ======================================================================================================================================================================================================================
+wrong flag on the first, a middle and the last burst ``+test=meet +seed=11`` (``rlast_position``)   RLAST high on beat 1 and beat 15 and low on beat 16 of bursts 0, 127 and 255 of a copy, one swap each
+wrong flag with an error response                    ``+test=meet +seed=11`` (``rlast_with_error``) a wrong flag and SLVERR on one beat (beat 6 and beat 16), a wrong flag after an error response in the same and the next burst, and an error response in the burst after a wrong flag
+gaps in ``axi_rvalid`` at burst boundaries           ``+test=meet +seed=11`` (``rlast_gaps``)       three copies with right flags and gaps of one to three cycles before or after beat 16, ``axi_rlast`` high or low in the gaps, then a wrong flag on beat 16 before a gap, on beat 1 after one and on beat 15 before one
+core reset with a wrong flag in flight               ``+test=meet +seed=11`` (``rlast_reset``)      a core reset while the flagged burst waits for its beats, with the flagged beat on the bus, and 20 cycles after it with the next burst in flight, then the registers, the status and a clean swap
+==================================================== ============================================== ======================================================================================================================================================================================================================
+
+Outside the reset test, the copy that carries a wrong flag must fail and the next copy in its batch must succeed. After each reset the registers and the status must read as after any core reset, and the next swap must succeed. The test checks that ``ERROR.AXI`` is set, that ``SWAPS_FAILED`` and ``SWAPS_DONE`` each count one, that every chiplet holds the old home of both pages, that no read or write address follows the error by more than the pipeline's six cycles and that every issued burst has completed at HOME. The monitor's reference model treats a wrong flag as an error response and checks each copy, address and home as it does in every other run.
+
+All four tests pass on the release 1.1 RTL, alone and in the meet run, and fail on the release 1.0 RTL, which issues further bursts after the wrong flag and completes the swap.
+
 Surviving mutants of the top
 ----------------------------
 

@@ -350,7 +350,7 @@ Requests meet when they reach one page, remap bank, slice, queue or register clo
 
 Swap steps are numbered as in Swaps. At the ports, step 1 lasts from FREEZE(P) to FREEZE(Q), step 2 until the last FREEZE_ACK, step 3 (the copy) until HOME(P), step 4 until HOME(Q) and step 5 until the last HOME_ACK. Step 6, the pending clear, takes effect a few cycles after the last HOME_ACK.
 
-The last column names the run of the top testbench (``+test=NAME +seed=N``) or of the slice testbench that produces the meeting, and the check that judges it. Each run prints a line that contains ``met NAME: N`` for every kind of meeting it produced, and a directed test fails when one of its meetings did not occur. The run ``+test=meet +seed=11`` runs the tests ``axi_error``, ``meet_lookups``, ``meet_swap_steps``, ``meet_registers``, ``meet_axi``, ``meet_epoch``, ``meet_ack_timeout``, ``meet_error_write``, ``meet_threshold`` and ``reset_at_swap_step`` in turn, and each of them can also be run alone. Unless a row says otherwise, the outcome is judged by the testbench's reference model and monitor, which check every response, notice, AXI4 burst and register read and hold the one-home invariant in every cycle.
+The last column names the run of the top testbench (``+test=NAME +seed=N``) or of the slice testbench that produces the meeting, and the check that judges it. Each run prints a line that contains ``met NAME: N`` for every kind of meeting it produced, and a directed test fails when one of its meetings did not occur. The run ``+test=meet +seed=11`` runs the tests ``axi_error``, ``meet_lookups``, ``meet_swap_steps``, ``meet_registers``, ``meet_axi``, ``meet_epoch``, ``meet_ack_timeout``, ``meet_error_write``, ``meet_threshold``, ``reset_at_swap_step``, ``rlast_position``, ``rlast_with_error``, ``rlast_gaps`` and ``rlast_reset`` in turn (the last four in the testbench of release 1.1), and each of them can also be run alone. Unless a row says otherwise, the outcome is judged by the testbench's reference model and monitor, which check every response, notice, AXI4 burst and register read and hold the one-home invariant in every cycle.
 
 .. list-table::
    :header-rows: 1

@@ -14,6 +14,21 @@ ppu,setup_slack_ns,0.07232
 ppu,synth_cells,22078
 ppu,timed_endpoints,40910
 ppu,wire_length_um,337022
+ppu_eco1,bench_lookup_latency_cycles,4
+ppu_eco1,bench_swap_cycles,4154
+ppu_eco1,cell_area_um2,5320.83
+ppu_eco1,core_area_um2,75820.5
+ppu_eco1,die_area_um2,75820.5
+ppu_eco1,excepted_endpoints,364
+ppu_eco1,exceptions,14
+ppu_eco1,hold_slack_ns,0.004026
+ppu_eco1,max_delays_ns,1.111
+ppu_eco1,period_ns,1.111
+ppu_eco1,power_mw,130.863
+ppu_eco1,setup_slack_ns,0.072322
+ppu_eco1,synth_cells,22085
+ppu_eco1,timed_endpoints,40914
+ppu_eco1,wire_length_um,337128
 ppu_slice,bench_sample_latency_cycles,5
 ppu_slice,bench_samples_per_kcycle,1000
 ppu_slice,bench_samples_per_kcycle_one_bank,501
