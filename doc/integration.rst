@@ -148,7 +148,7 @@ ECO 1 changes no pin, pin shape, LEF or constraint, and no view of ``ppu_slice``
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from their routed databases (``12_final``) into ``build/ppu/handoff/`` and ``build/ppu_slice/handoff/``. Each timing model and each SPEF is written in a session with that corner alone, because with several corners loaded the fast model gets the slow clock-to-output.
+``make handoff`` builds the views of release 1.1: those of the slice from its routed database (``12_final``) into ``build/ppu_slice/handoff/``, and those of the top from the database of ECO 1 (``build/ppu_eco1/16_final``) into ``build/ppu_eco1/handoff/``, under the same names as in release 1.0. The make target fails unless the top's LEF equals the one of release 1.0. ``make handoff-1.0`` builds the views of release 1.0, the top's into ``build/ppu/handoff/``. Each timing model and each SPEF is written in a session with that corner alone, because with several corners loaded the fast model gets the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
