@@ -58,6 +58,8 @@ $(ECO)/$(1).odb: $(ECO)/$(1).inputs
 endef
 $(eval $(call eco_stage,13_eco1,flow/eco1.tcl,$(ECO_START),SCAN_CHAINS_IN=$(ECO_CHAINS)))
 $(ECO)/13_eco1.inputs: $(ECO_CHAINS)
+# the 1.0 top's chain report is written by its scan stitch
+$(ECO_CHAINS): $(BUILD)/ppu/5_stitch.odb ;
 $(eval $(call eco_stage,14_eco1_func,flow/eco1_hold.tcl,$(ECO)/13_eco1.odb,MODE=func))
 $(eval $(call eco_stage,15_eco1_shift,flow/eco1_hold.tcl,$(ECO)/14_eco1_func.odb,MODE=shift))
 $(eval $(call eco_stage,16_final,flow/finish.tcl,$(ECO)/15_eco1_shift.odb,DEF_OUT=$(ECO)/16_final.def NETLIST_OUT=$(ECO)/16_final.v))
