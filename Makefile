@@ -217,7 +217,7 @@ doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.
 SIGNOFF_OUT := $(BUILD)/flow_signoff
 # SIGNOFF_OPTIONS=--release holds each of the three runs to the release bars.
 SIGNOFF_OPTIONS ?=
-signoff: handoff handoff-1.0 $(ECO)/1_synth.v
+signoff: handoff handoff-1.0 eco-synth
 	signoff run signoff/ppu_slice.toml --out $(SIGNOFF_OUT)/ppu_slice -j 8 $(SIGNOFF_OPTIONS)
 	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4 $(SIGNOFF_OPTIONS)
 	signoff run signoff/ppu_eco1.toml --out $(SIGNOFF_OUT)/ppu_eco1 -j 4 $(SIGNOFF_OPTIONS)
