@@ -48,4 +48,7 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 29    27e7926 ppu_slice  sign-off         +33.0     0         +14.1     30 tracks    0     2,181.7      :doc:`14_eco1_rlast_check`
 29    27e7926 ppu        sign-off         +72.3     0         +4.0      18 tracks    0     5,319.9      :doc:`14_eco1_rlast_check`
 29    27e7926 ppu_eco1   sign-off         +72.3     0         +4.0      not read     0     5,320.8      :doc:`14_eco1_rlast_check`
+30    3246320 ppu_slice  release          +33.0     0         +14.1     30 tracks    0     2,181.7      :doc:`15_clean_release_1_1`
+30    3246320 ppu        release          +72.3     0         +4.0      18 tracks    0     5,319.9      :doc:`15_clean_release_1_1`
+30    3246320 ppu_eco1   release          +72.3     0         +4.0      not read     0     5,320.8      :doc:`15_clean_release_1_1`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
