@@ -10,16 +10,16 @@ The patched copy of the RTL was synthesized with the options of the 1.0 top into
 
 The stage therefore writes the changed cone by hand. In the 1.0 netlist the copy engine reads the response only through ``~r_response[0] & ~r_response[1]`` (pins B2 and B3 of one AO331 gate), so a read error and a wrong flag can share that term. The stage adds:
 
-======================= ============== ========================================================================
-cell                    kind           function
-======================= ============== ========================================================================
-``eco1_input``          BUFx2          input buffer of ``axi_rlast``, as on every other input
-``eco1_flag_delay``     HB3xp67        hold delay ahead of the new flop
-``u_axi.r_last$_DFF_P_`` SDFHx1        the flag's register, a scan flop like its neighbours
-``eco1_last_beat``      OR4x1          1 unless the beat count is 15, from the count's inverted outputs
-``eco1_agree``          XNOR2x1        1 when the flag agrees with the count
-``eco1_response_gate``  AND2x2         ``~r_response[0]`` and the agreement, into the AO331 pin that took ``~r_response[0]``
-======================= ============== ========================================================================
+========================== ============== ========================================================================
+cell                       kind           function
+========================== ============== ========================================================================
+``eco1_input``             BUFx2          input buffer of ``axi_rlast``, as on every other input
+``eco1_flag_delay``        HB3xp67        hold delay ahead of the new flop
+``u_axi.r_last$_DFF_P_``   SDFHx1         the flag's register, a scan flop like its neighbours
+``eco1_last_beat``         OR4x1          1 unless the beat count is 15, from the count's inverted outputs
+``eco1_agree``             XNOR2x1        1 when the flag agrees with the count
+``eco1_response_gate``     AND2x2         ``~r_response[0]`` and the agreement, into the AO331 pin that took ``~r_response[0]``
+========================== ============== ========================================================================
 
 The scan chain keeps ``r_response[0]``'s own output. Sign-off's ``equiv`` proved the final netlist equal to the patched synthesis register by register, and ``rtl`` proved it equal to the patched RTL.
 
