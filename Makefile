@@ -12,7 +12,7 @@ include ci.mk
 include model/model.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan check-budgets \
-	check-budgets-demo doc-pictures doc-pins unit-cells clean FORCE handoff-1.0 handoff-1.1
+	check-budgets-demo doc-pictures doc-pins unit-cells clean FORCE
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -89,7 +89,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 	$(call synthesize,$*,$(synthesis_settings))
 	$(PYTHON) scripts/check_macros.py $@
 
-# $(call synthesis_options,DESIGN,RTL), which an ECO shares with its release
+# $(call synthesis_options,DESIGN,RTL)
 synthesis_options = SYNTH_TOP=$(1) SYNTH_OUT=$(@D)/1_synth SYNTH_NETLIST=$@ \
 	SYNTH_RTL="$(2)" \
 	SYNTH_LIBERTY="$(call cell_liberty,SS) $(LIB_DIR)/fakeram_256x64.lib $($(1)_SYNTH_LIBERTY)" \
@@ -205,9 +205,7 @@ $(BUILD)/$(1)/handoff/manifest.txt: scripts/handoff_manifest.py $(call handoff_l
 endef
 $(foreach level,ppu_slice ppu,$(eval $(call handoff_files,$(level))))
 
-# release 1.1, the ECO top with the 1.0 slice, and release 1.0
-handoff: handoff-1.1
-handoff-1.0: $(HANDOFF)
+handoff: $(HANDOFF)
 
 # the pin tables of the routed levels in doc/
 doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.rst)
@@ -215,14 +213,12 @@ doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.
 
 # sign-off of every level, the slice first, then the project's own checks and targets
 SIGNOFF_OUT := $(BUILD)/flow_signoff
-# SIGNOFF_OPTIONS=--release holds each of the three runs to the release bars.
+# SIGNOFF_OPTIONS=--release holds both runs to the release bars.
 SIGNOFF_OPTIONS ?=
-signoff: handoff handoff-1.0 eco-synth
+signoff: handoff
 	signoff run signoff/ppu_slice.toml --out $(SIGNOFF_OUT)/ppu_slice -j 8 $(SIGNOFF_OPTIONS)
 	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4 $(SIGNOFF_OPTIONS)
-	signoff run signoff/ppu_eco1.toml --out $(SIGNOFF_OUT)/ppu_eco1 -j 4 $(SIGNOFF_OPTIONS)
 	$(MAKE) checks check-floorplan check-macros check-budgets
-	$(MAKE) eco-checks
 
 # pictures of the placed and the routed levels
 pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/9_groute.png $(BUILD)/$(level)/12_final.png)
@@ -275,8 +271,6 @@ check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 
 clean:
 	rm -rf $(BUILD)/ppu_slice $(BUILD)/ppu
-
-include eco/eco1.mk
 
 FORCE:
 

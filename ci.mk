@@ -5,20 +5,14 @@ CI_SDC ?= constraints/ppu_slice.func.sdc
 CI_VIEWS := $(CI)/slice_views
 CI_SLICE_VIEWS := $(CI_VIEWS)/ppu_slice.lef $(foreach corner,ss tt ff,$(CI_VIEWS)/ppu_slice_$(corner).lib)
 
-.PHONY: ci ci-function ci-function-eco ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks ci-model ci-model-eco
+.PHONY: ci ci-function ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks ci-model
 
-ci: ci-model ci-model-eco ci-function ci-function-eco ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks
+ci: ci-model ci-function ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks
 
 ci-model:
 	$(PYTHON) -m unittest discover -s tests/model
 
-# the reference model's tests on the ECO's patched model
-ci-model-eco: eco-model
-
-# testbench, coverage and mutants at both levels and on the ECO's patched RTL
-ci-function-eco: eco-src
-	signoff run signoff/ppu_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI)/ppu_eco1.function -j $(CI_THREADS)
-
+# testbench, coverage and mutants at both levels
 ci-function:
 	signoff run signoff/ppu_slice.toml --only lock,design,bench,coverage,mutants --out $(CI)/ppu_slice.function -j $(CI_THREADS)
 	signoff run signoff/ppu.toml --only lock,design,bench,coverage,mutants --out $(CI)/ppu.function -j $(CI_THREADS)

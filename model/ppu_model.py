@@ -61,6 +61,9 @@ ERROR_HOME_TIMEOUT = 1 << 3
 
 BURSTS_PER_PAGE = 128
 BURST_BYTES = 512
+BEATS_PER_BURST = 16
+READ_BEATS = 2 * BURSTS_PER_PAGE * BEATS_PER_BURST
+OKAY = 0
 
 
 def encode(opcode, field, page):
@@ -85,6 +88,16 @@ def copy_bursts(frame_base, p_index, q_index, x, y):
         writes.append(frame_address(frame_base, y, p_index) + offset)
         writes.append(frame_address(frame_base, x, q_index) + offset)
     return reads, writes
+
+
+def read_beat_errors(beats):
+    # beats are framed by count, so a wrong flag never moves the bursts behind it
+    errors = []
+    for number, (response, last) in enumerate(beats):
+        counted_last = number % BEATS_PER_BURST == BEATS_PER_BURST - 1
+        if response != OKAY or last != counted_last:
+            errors.append(number)
+    return errors
 
 
 @dataclass
@@ -245,6 +258,7 @@ class Ppu:
         self.swap = None
         self.owed = set()
         self.axi_fault = False
+        self.read_beats = None
 
     def _count(self, name):
         self.counters[name] = (self.counters[name] + 1) & WORD_MASK
@@ -417,8 +431,7 @@ class Ppu:
     def _copy(self, swap):
         p, q = swap.p, swap.q
         x, y = p.home, q.home
-        if self.axi_fault:
-            self.axi_fault = False
+        if self._copy_failed():
             self.error |= ERROR_AXI
             swap.failed = True
             self.memory[(y, p.index)] = None
@@ -426,6 +439,18 @@ class Ppu:
             return
         self.memory[(y, p.index)] = self.memory.get((x, p.index))
         self.memory[(x, q.index)] = self.memory.get((y, q.index))
+
+    def _copy_failed(self):
+        failed = self.axi_fault
+        self.axi_fault = False
+        beats = self.read_beats
+        self.read_beats = None
+        if beats is None:
+            return failed
+        # a burst of another length hangs the copy, which the model leaves out
+        if len(beats) != READ_BEATS:
+            raise ValueError(f"a copy reads {READ_BEATS} beats, not {len(beats)}")
+        return failed or bool(read_beat_errors(beats))
 
     def _set_homes(self, swap):
         p, q = swap.p, swap.q

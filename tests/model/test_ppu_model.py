@@ -4,6 +4,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
+import ppu_model  # noqa: E402
 from ppu_model import (  # noqa: E402
     CHIPLETS, ERROR_AXI, ERROR_CONFIG, ERROR_FREEZE_TIMEOUT, ERROR_HOME_TIMEOUT,
     OP_FREEZE, OP_FREEZE_ACK, OP_HOME, OP_HOME_ACK, OP_LOOKUP, OP_RSP_HOME,
@@ -354,3 +355,117 @@ class EpochTimer(unittest.TestCase):
         self.assertEqual(self.epochs_after(ppu, 1), 1)
         self.assertEqual(self.epochs_after(ppu, 6), 1)
         self.assertEqual(self.epochs_after(ppu, 1), 2)
+
+
+def clean_beats():
+    return [(0, beat == 15) for _ in range(256) for beat in range(16)]
+
+
+def set_beat(beats, burst, beat, response=None, last=None):
+    number = 16 * burst + beat
+    old_response, old_last = beats[number]
+    beats[number] = (old_response if response is None else response,
+                     old_last if last is None else last)
+    return beats
+
+
+def flip_last(beats, burst, beat):
+    return set_beat(beats, burst, beat, last=not beats[16 * burst + beat][1])
+
+
+class ReadLastFlag(unittest.TestCase):
+    """Bursts and beats count from 0 here: beat 15 is the 16th of its burst and burst 255 is Q127."""
+
+    def setUp(self):
+        self.ppu = enabled_ppu()
+        make_hot(self.ppu, 8, 0, 1)
+        make_hot(self.ppu, 13, 1, 0)
+        make_hot(self.ppu, 24, 2, 3)
+        make_hot(self.ppu, 29, 3, 2)
+        self.ppu.memory[(0, 8)] = "p"
+        self.ppu.memory[(1, 13)] = "q"
+        self.ppu.epoch_end()
+
+    def assert_first_swap_failed(self):
+        ppu = self.ppu
+        self.assertEqual(ppu.read(REG_ERROR), ERROR_AXI)
+        self.assertEqual(ppu.table.home[8], 0)
+        self.assertEqual(ppu.table.home[13], 1)
+        self.assertFalse(ppu.table.pending[8] or ppu.table.pending[13])
+        self.assertIsNone(ppu.memory[(1, 8)])
+        self.assertEqual(ppu.counters["SWAPS_FAILED"], 1)
+        self.assertEqual(ppu.counters["SWAPS_DONE"], 1)
+        self.assertEqual(ppu.table.home[24], 3)
+
+    def run_with(self, beats):
+        self.ppu.read_beats = beats
+        self.ppu.run_batch()
+
+    def test_right_flags_give_no_error(self):
+        self.run_with(clean_beats())
+        ppu = self.ppu
+        self.assertEqual(ppu.read(REG_ERROR), 0)
+        self.assertEqual(ppu.table.home[8], 1)
+        self.assertEqual(ppu.memory[(1, 8)], "p")
+        self.assertEqual(ppu.counters["SWAPS_DONE"], 2)
+        self.assertEqual(ppu.counters["SWAPS_FAILED"], 0)
+
+    def test_flag_high_on_first_beat(self):
+        self.run_with(flip_last(clean_beats(), 0, 0))
+        self.assert_first_swap_failed()
+
+    def test_flag_high_on_fifteenth_beat(self):
+        self.run_with(flip_last(clean_beats(), 0, 14))
+        self.assert_first_swap_failed()
+
+    def test_flag_low_on_sixteenth_beat(self):
+        self.run_with(flip_last(clean_beats(), 0, 15))
+        self.assert_first_swap_failed()
+
+    def test_wrong_flag_in_middle_burst(self):
+        self.run_with(flip_last(clean_beats(), 127, 15))
+        self.assert_first_swap_failed()
+
+    def test_wrong_flag_in_last_burst(self):
+        self.run_with(flip_last(clean_beats(), 255, 15))
+        self.assert_first_swap_failed()
+
+    def test_wrong_flag_with_error_response_is_one_error(self):
+        self.run_with(set_beat(clean_beats(), 64, 15, response=2, last=False))
+        self.assert_first_swap_failed()
+
+    def test_wrong_flag_after_earlier_error(self):
+        beats = set_beat(clean_beats(), 3, 7, response=2)
+        self.run_with(flip_last(beats, 5, 0))
+        self.assert_first_swap_failed()
+
+    def test_wrong_flag_after_write_error(self):
+        self.ppu.axi_fault = True
+        self.run_with(flip_last(clean_beats(), 200, 15))
+        self.assert_first_swap_failed()
+
+    def test_beats_stay_framed_by_count(self):
+        beats = flip_last(clean_beats(), 10, 15)
+        beats = flip_last(beats, 10, 14)
+        self.assertEqual(ppu_model.read_beat_errors(beats), [10 * 16 + 14, 10 * 16 + 15])
+        both = set_beat(clean_beats(), 64, 15, response=2, last=False)
+        self.assertEqual(ppu_model.read_beat_errors(both), [64 * 16 + 15])
+
+    def test_core_reset_drops_the_beats_in_flight(self):
+        ppu = self.ppu
+        ppu.read_beats = flip_last(clean_beats(), 0, 3)
+        ppu.core_reset()
+        self.assertEqual(ppu.read(REG_ERROR), 0)
+        ppu.write(REG_WINDOW, 3)
+        ppu.write(REG_CTRL, 1)
+        make_hot(ppu, 8, 0, 1)
+        make_hot(ppu, 13, 1, 0)
+        ppu.epoch_end()
+        ppu.run_batch()
+        self.assertEqual(ppu.read(REG_ERROR), 0)
+        self.assertEqual(ppu.counters["SWAPS_DONE"], 1)
+
+    def test_short_stream_is_refused(self):
+        self.ppu.read_beats = clean_beats()[:-1]
+        with self.assertRaises(ValueError):
+            self.ppu.run_batch()
