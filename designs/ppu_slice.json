@@ -2,6 +2,7 @@
   "top": "ppu_slice",
   "files": [
     "rtl/ppu_pkg.sv",
+    "rtl/ppu_clock_gate.sv",
     "rtl/ppu_sram_256x64.sv",
     "rtl/ppu_slice_counters.sv",
     "rtl/ppu_epoch_valid.sv",
