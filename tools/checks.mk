@@ -176,3 +176,19 @@ check-demos: $(CHECK_CELLS) $(CHECK_CELLS_DELAYED) $(CHECKS)/$(DEMO_STAGE)/flat.
 	$(call must_fail,scan_open_chain,scan: FAIL ppu_slice: chain from scan_in.* stops,$(call scan_shift,$(CHECKS)/demo/open_chain,ppu_slice,$(CHECKS)/demo/open_chain.v,$(SCAN_REPORT_ppu_slice)))
 	$(call must_fail,scan_stuck_enable,scan: FAIL ppu_slice: 1 of 8 chains,$(call scan_shift,$(CHECKS)/demo/stuck_enable,ppu_slice,$(CHECKS)/demo/stuck_enable.v,$(SCAN_REPORT_ppu_slice)))
 	@echo "demo: every check failed on its bad input"
+
+# share of the workload's cycles in which each clock gate is open, from each bench's workload run
+# $(call gate_activity,NAME,FILES,BENCH,INCLUDES)
+define gate_activity
+	echo "workload run of $(1)" && mkdir -p $(CHECKS)/activity && \
+	printf '%s\n' $(CHECK_CELLS) $(MEMORY_MODELS) $(2) scripts/gate_activity.sv > $(CHECKS)/activity/$(1).f && \
+	{ $(POPPY) sim -f $(CHECKS)/activity/$(1).f --top $(3) --timescale 1ns/1ps $(4) --seed 1 +test=workload \
+		> $(CHECKS)/activity/$(1).log 2>&1; status=$$?; \
+	[ $$status -eq 0 ] && grep -q "^gate .* open [0-9]* of [0-9]* cycles" $(CHECKS)/activity/$(1).log \
+		|| { tail -20 $(CHECKS)/activity/$(1).log; false; }; }
+endef
+
+gate-activity: $(CHECK_CELLS)
+	@$(call gate_activity,ppu_slice,$(SLICE_RTL) tb/ppu_slice_tb.sv,ppu_slice_tb,)
+	@$(call gate_activity,ppu,$(TOP_RTL) tb/ppu_chiplet.sv tb/ppu_axi_memory.sv tb/ppu_tb.sv,ppu_tb,-I tb)
+.PHONY: gate-activity
