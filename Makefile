@@ -12,7 +12,7 @@ include ci.mk
 include model/model.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan check-budgets \
-	check-budgets-demo doc-pictures doc-pins unit-cells clean FORCE
+	check-budgets-demo gate-table doc-pictures doc-pins unit-cells clean FORCE
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -265,6 +265,12 @@ check-budgets-demo: check-budgets
 		--mode func $(BUDGETS)/func.txt --mode shift $(BUDGETS)/shift.txt > $(BUDGETS)/demo.log
 	grep -q "^FAIL budgets: [0-9]* port groups" $(BUDGETS)/demo.log
 	@echo "budget check failed on its bad input"
+
+# every clock gate of the synthesized levels with the flops or macros behind it and its share of the
+# workload's cycles
+gate-table: gate-activity $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
+	$(PYTHON) scripts/gate_table.py --level ppu_slice $(CHECKS)/activity/ppu_slice.log $(BUILD)/ppu_slice/1_synth.v \
+		--level ppu $(CHECKS)/activity/ppu.log $(BUILD)/ppu/1_synth.v --out $(CHECKS)/activity/gates.txt
 
 check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 	$(PYTHON) scripts/check_macros.py $^
