@@ -83,3 +83,8 @@ hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location during layout, and each slice chain is entered from a flop of the top next to the slice's scan_in pin"
+
+# release 2.0: workload power at the typical corner with the four slices, every SRAM behind a clock gate
+[[goal]]
+figure = "power_mw"
+max = 95

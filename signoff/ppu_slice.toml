@@ -98,3 +98,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location during layout"
+
+# release 2.0: workload power at the typical corner, with every counter macro behind a clock gate
+[[goal]]
+figure = "power_mw"
+max = 18.0
