@@ -210,3 +210,29 @@ ECO 1 (release 1.1) makes a read beat whose ``axi_rlast`` disagrees with the bea
      - Hang
      - None in ECO 1. The hang is that of release 1.0, and such a burst is outside the AXI4 protocol, so the change stays the flag check. The subordinate's obligation of exactly 16 beats is stated in "Umatilla-PPU interface, AXI4 manager" and "Integration notes, Chiplets and AXI4 port".
      - No test. The limitation is listed in "Integration notes, Open items and estimates".
+
+Release 2.0
+-----------
+
+Release 2.0 recovers power by clock gates in front of every SRAM and of the register banks that load seldom, with the function, ports, pins and outlines of release 1.1. One reviewer read the requirements, the plan with its release 2.0 section, the sign-off command's notes and the kit's SRAM views. The reviewer recomputed the power targets (a slice at about 16.0 mW against 18.0, the top at about 80 mW against 95) and found no enable path that fails on the plan's own estimates. The plan was changed for G1 and G2 and gained a verification paragraph for G3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 32 18
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1. Registers reset synchronously, so a reset reaches a gated flop only through an open gate. With ``rst_n`` low from an all-ones start, an epoch-valid group sees neither a set nor the clear, its gate stays closed for all of reset and its bits stay 1. The first sample to such a page then takes the SRAM's power-up word as its counts. A core reset in mid-traffic likewise leaves old epoch bits, list entries, event counters and bridge registers behind closed gates.
+     - Breaks function
+     - Every gate's enable includes the reset of the logic behind it, and the gates in the register bridge's core half also open on the synchronized register-port reset. A registered enable resets to open.
+     - Slice testbench, run reset. Top testbench, runs core_reset, register_reset and random_reset. Four-state run of both levels. Sign-off's gate-level runs from three random starts and from all ones.
+   * - G2. One gate serves the epoch-valid bits of 32 rows. If the gate replaced each bit's enable multiplexer, a sample to row 1 would open the gate and bit 0 would load its set term (0), so the count of the page in row 0 would be lost. A list insert at position k would likewise reload entries 0 to k-1.
+     - Breaks function
+     - A gate replaces the enable multiplexer only of flops whose load enable is exactly the gate's (the readout spare word). Each epoch-valid bit and each list entry keeps its own hold behind its shared gate.
+     - Slice testbench against the reference model (counter reads, candidate lists and streamed batches), and the workload figures of both testbenches.
+   * - G3. A mutant that only widens a gate's enable, for example an SRAM gate's enable tied to 1, leaves every access with its clock edge. The function is that of release 1.1 and no testbench can see it, and a testbench that counts gated edges would have to refer into the design, which sign-off's design check and its flattened mutant netlist do not allow.
+     - Margin on the mutant bars
+     - Such a mutant is equivalent in function. Where one survives, an equivalence proof of the mutated design against the design shows it, and it is listed with the other survivors.
+     - Sign-off's mutant draw of the 2.0 RTL, and the proof of each such survivor ("Project checks, Surviving mutants").
