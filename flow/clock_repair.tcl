@@ -1,5 +1,5 @@
 source flow/open.tcl
-open_stage
+open_stage {ss ff} 1
 estimate_parasitics -placement
 read_sdc_with_tree
 estimate_parasitics -placement

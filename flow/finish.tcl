@@ -1,6 +1,6 @@
 source flow/open.tcl
 set ::clock_tree_built 1
-open_stage
+open_stage {ss ff} 1
 
 filler_placement $filler_cells
 global_connect

@@ -1,6 +1,6 @@
 source flow/open.tcl
 set ::clock_tree_built 1
-open_stage
+open_stage {ss ff} 1
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -72,15 +72,15 @@ set place_density 0.62
 
 # clock tree
 # Clock wires are estimated on M5, whose resistance is far below the platform's default for clocks.
-# The counter memories are kept off the tree builder, which would give them a macro tree of their own,
-# and go on the register tree afterwards.
+# Each counter memory hangs on its own clock gate, placed beside its clock pin.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_cells ICG*
 set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 25
-set memory_buffer_offset 1.5
+set memory_gate_offset 1.5
 
 # repair
 set hold_margin 10
