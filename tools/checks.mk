@@ -160,6 +160,9 @@ DEMO_STAGE ?= $(if $(wildcard $(subst CORNER,ss,$(routed_PARASITICS_ppu))),route
 demo_clock = $(PYTHON) scripts/clock_report.py $(1) --top-netlist $($(DEMO_STAGE)_NETLIST_ppu) \
 	--slice-netlist $($(DEMO_STAGE)_NETLIST_ppu_slice) $(2)
 
+demo_pins = $(PYTHON) scripts/compare_pins.py --level ppu_slice --table $(CHECKS)/demo/$(1) \
+	--reference doc/ppu_slice_pins.inc --lef $(SLICE_HANDOFF)/ppu_slice.lef
+
 check-demos: $(CHECK_CELLS) $(CHECK_CELLS_DELAYED) $(CHECKS)/$(DEMO_STAGE)/flat.func.status
 	@mkdir -p $(CHECKS)/demo
 	$(call must_fail,flat_limit,flat: FAIL shift .*under 1000,$(CHECK_MAKE) check-flat-$(DEMO_STAGE)-shift FLAT_SETTINGS=MIN_SLACK=1000)
@@ -175,4 +178,8 @@ check-demos: $(CHECK_CELLS) $(CHECK_CELLS_DELAYED) $(CHECKS)/$(DEMO_STAGE)/flat.
 	$(PYTHON) tests/checks/break_chain.py $($(DEMO_STAGE)_NETLIST_ppu_slice) $(CHECKS)/demo/stuck_enable.v --fault enable
 	$(call must_fail,scan_open_chain,scan: FAIL ppu_slice: chain from scan_in.* stops,$(call scan_shift,$(CHECKS)/demo/open_chain,ppu_slice,$(CHECKS)/demo/open_chain.v,$(SCAN_REPORT_ppu_slice)))
 	$(call must_fail,scan_stuck_enable,scan: FAIL ppu_slice: 1 of 8 chains,$(call scan_shift,$(CHECKS)/demo/stuck_enable,ppu_slice,$(CHECKS)/demo/stuck_enable.v,$(SCAN_REPORT_ppu_slice)))
+	sed 's/ (\([0-9.]*\) x/ (1\1 x/' doc/ppu_slice_pins.inc > $(CHECKS)/demo/outline_pins.rst
+	sed '0,/M5 (/s//M6 (/' doc/ppu_slice_pins.inc > $(CHECKS)/demo/moved_pins.rst
+	$(call must_fail,handoff_outline,handoff: FAIL ppu_slice outline,$(call demo_pins,outline_pins.rst))
+	$(call must_fail,handoff_pins,handoff: FAIL ppu_slice pin table row,$(call demo_pins,moved_pins.rst))
 	@echo "demo: every check failed on its bad input"
