@@ -69,18 +69,25 @@ proc arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# sinks by kind
-set slice_pins {}
+# memory gates beside the memory clock pins
+set memory_gates [memory_gates]
 set memory_pins {}
+foreach gate $memory_gates {
+  lassign $gate inst pin
+  place_beside_pin $inst $pin $memory_gate_offset
+  join_region $inst
+  lappend memory_pins $pin
+}
+detailed_placement
+
+# slice pins off the net until the trunk is built
+set slice_pins {}
 foreach iterm [$clock_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if {[$master getName] eq $slice_block} {
+  if {[[[$iterm getInst] getMaster] getName] eq $slice_block} {
     lappend slice_pins $iterm
-  } elseif {[$master isBlock]} {
-    lappend memory_pins $iterm
   }
 }
-foreach iterm [concat $slice_pins $memory_pins] {
+foreach iterm $slice_pins {
   $iterm disconnect
 }
 
@@ -139,25 +146,40 @@ foreach iterm $slice_pins {
 }
 detailed_placement
 
-# The clock gates take a branch of their own from the band's feed, so their trees can be balanced
+# The clock gates take branches of their own from the band's feed, so their trees can be balanced
 # against the band's. Fed from a leaf of the band's tree, they clocked their registers 380 ps late.
+# The gates of the memories and those of registers take separate branches, because a memory's pin
+# follows its gate by the gate's delay alone and the registers by a tree as well.
+set memory_gate_pins {}
+foreach gate $memory_gates {
+  lappend memory_gate_pins [[lindex $gate 0] findITerm CLK]
+}
 set gates {}
 foreach iterm [$band_input getITerms] {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  if {[string match $clock_gate_cells [[[$iterm getInst] getMaster] getName]] && $iterm ni $memory_gate_pins} {
     lappend gates $iterm
   }
 }
-set gate_input [add_buffer $tap_buffer clock_gates $band_x [expr {$band_y - 2 * $row_height}] $band_feed]
-foreach iterm $gates {
-  $iterm disconnect
-  $iterm connect $gate_input
+set branches [list clock_gates $gates clock_memory_gates $memory_gate_pins]
+set offset 2
+foreach {name pins} $branches {
+  if {![llength $pins]} {
+    continue
+  }
+  set input [add_buffer $tap_buffer $name $band_x [expr {$band_y - $offset * $row_height}] $band_feed]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  dict set gate_inputs $name $input
+  incr offset 2
 }
 
 # samples of the registers on each branch, for their mean arrival
 proc registers_of {net} {
   set found {}
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match $::clock_gate_cells [[[$iterm getInst] getMaster] getName]]} {
       lappend found [[$iterm getInst] getName]/CLK
     }
   }
@@ -177,6 +199,14 @@ foreach iterm $gates {
   set gated [[[$iterm getInst] findITerm GCLK] getNet]
   dict lappend groups clock_gates {*}[sample [registers_of $gated] $balance_sample]
   lappend tree_nets [$gated getName]
+}
+if {[llength $memory_pins]} {
+  dict set groups clock_memory_gates [lmap iterm $memory_pins {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+dict for {name input} $gate_inputs {
+  lappend tree_nets [$input getName]
 }
 lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -213,57 +243,6 @@ foreach inst [$block getInsts] {
       }
     }
   }
-}
-detailed_placement
-
-# Each memory gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
-# nearest leaf buffer of the band's tree, so it is clocked at the depth of the registers around it.
-# The leaves are found from the band's root through buffers only. A search over all clock buffers
-# once took a leaf behind a clock gate, and the remap bank behind it lost its clock whenever the
-# gate was off.
-set leaf_buffers {}
-set nets [list $band_input]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    lappend nets $output
-    if {[llength [registers_of $output]]} {
-      lappend leaf_buffers [list $inst {*}[$inst getLocation]]
-    }
-  }
-}
-puts "clock: [llength $leaf_buffers] leaf buffers on the band's tree"
-set index 0
-foreach iterm $memory_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach leaf $leaf_buffers {
-    lassign $leaf buffer leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  set inst [$iterm getInst]
-  if {[$inst getOrient] eq "MY"} {
-    set x [expr {[microns $x] + $memory_buffer_offset}]
-  } else {
-    set x [expr {[microns $x] - $memory_buffer_offset - [microns [[$best getMaster] getWidth]]}]
-  }
-  set net [add_buffer [[$best getMaster] getName] memory_clock_$index $x [microns $y] [[$best findITerm A] getNet]]
-  $iterm connect $net
-  incr index
-  puts "clock: [$inst getName] on memory_clock_$index, fed like [$best getName]"
 }
 global_connect
 detailed_placement
@@ -335,6 +314,10 @@ puts [format "clock: %d delay cells, registers at %.1f ps" $delays $latest]
 foreach iterm $slice_pins {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   puts [format "clock: %s pin at %.1f ps ss, %.1f ps ff" [get_full_name $pin] [arrival $pin ss] [arrival $pin ff]]
+}
+foreach iterm $memory_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "clock: %s at %.1f ps ss, %.1f ps ff" [get_full_name $pin] [arrival $pin ss] [arrival $pin ff]]
 }
 report_clock_latency -corner ss
 report_clock_latency -corner ff

@@ -119,7 +119,8 @@ set slice_delay_buffer BUFx6f_ASAP7_75t_R
 set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 25
-set memory_buffer_offset 1.5
+set clock_gate_cells ICG*
+set memory_gate_offset 1.5
 set balance_tolerance 8
 set delay_step 20.0
 set balance_sample 200
