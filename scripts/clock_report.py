@@ -54,7 +54,13 @@ def read_sinks(path):
         fail(f"cannot read {path}: {error.strerror}")
     if not header or not sinks:
         fail(f"{path} holds no sinks")
-    return header[0], sinks
+    unclocked = [line for line in header if line.startswith("unclocked registers:")]
+    if not unclocked:
+        fail(f"{path} gives no count of registers that no clock reaches")
+    fields = unclocked[0].split(":", 1)[1].split()
+    if not fields or not fields[0].isdigit():
+        fail(f"{path}: the count of registers that no clock reaches is not a number")
+    return header[0], sinks, int(fields[0]), fields[1:]
 
 
 def group_of(pin, slices):
@@ -73,11 +79,11 @@ def main():
     parser.add_argument("--report", help="file for the figures")
     arguments = parser.parse_args()
 
-    source, sinks = read_sinks(arguments.sinks)
+    source, sinks, unclocked, examples = read_sinks(arguments.sinks)
     top_registers, top_memories = count_instances(arguments.top_netlist)
     slice_registers, slice_memories = count_instances(arguments.slice_netlist)
 
-    # every flop and memory of a slice is on clk, so a slice must show each of them as a sink
+    # every flop and memory of a slice is on clk, gated or not, so a slice must show each of them as a sink
     groups = defaultdict(list)
     for pin, cell, times in sinks:
         groups[group_of(pin, arguments.slices)].append((pin, cell, times))
@@ -91,6 +97,8 @@ def main():
     expected_memories = top_memories + len(arguments.slices) * slice_memories
     if memories != expected_memories:
         problems.append(f"{memories} memory clock pins are sinks, the netlists hold {expected_memories}")
+    if unclocked:
+        problems.append(f"{unclocked} registers are reached by no clock, such as {' '.join(examples)}")
     if len(groups["top"]) == 0 or len(groups["top"]) > top_registers + top_memories:
         problems.append(f"top has {len(groups['top'])} sinks of {top_registers + top_memories} registers and memories")
 
@@ -106,6 +114,17 @@ def main():
         late_ff = [times[3] for _, _, times in members]
         lines.append(f"{name:<10} {len(members):>6} {min(late_ss):>9.1f} {max(late_ss):>9.1f} "
                      f"{min(late_ff):>9.1f} {max(late_ff):>9.1f}")
+    lines.append("")
+
+    # flops and memory clock pins apart, each behind a clock gate or not
+    lines.append(f"{'sinks':<10} {'count':>6} {'ss min':>9} {'ss max':>9} {'ff min':>9} {'ff max':>9}")
+    for kind, members in (("flops", [sink for sink in sinks if not sink[1].startswith("fakeram")]),
+                          ("memories", [sink for sink in sinks if sink[1].startswith("fakeram")])):
+        if not members:
+            continue
+        lines.append(f"{kind:<10} {len(members):>6} {min(t[1] for _, _, t in members):>9.1f} "
+                     f"{max(t[1] for _, _, t in members):>9.1f} {min(t[3] for _, _, t in members):>9.1f} "
+                     f"{max(t[3] for _, _, t in members):>9.1f}")
     lines.append("")
 
     worst_insertion = 0.0

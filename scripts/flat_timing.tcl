@@ -161,13 +161,27 @@ report_checks -path_delay min -corner ff -group_path_count 5 >> $::env(REPORT)
 report_checks -path_delay max -corner ss -through $boundary -group_path_count 3 >> $::env(REPORT)
 
 # clock arrival at every sink of clk, for the insertion and skew check
-# A clock gate is a node of the tree, not a sink, so cells that drive a clock are passed by.
+# A clock gate is a node of the tree, not a sink, so cells that drive a clock are passed by. Registers
+# that no clock reaches, such as those behind a gate that the timer holds closed, are counted.
 if {[info exists ::env(SINKS)]} {
   if {!$clock_tree} {
     set_propagated_clock [all_clocks]
   }
+  set clocked [dict create]
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock [get_full_name $clock] -clock_pins] {
+      dict set clocked [get_full_name $pin] 1
+    }
+  }
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    if {![dict exists $clocked [get_full_name $pin]]} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
   set sinks [open $::env(SINKS) w]
   puts $sinks "# $::env(TOP) flat, $label, [expr {$clock_tree ? {clock tree} : {no clock tree}}]"
+  puts $sinks "# unclocked registers: [llength $unclocked] [lrange $unclocked 0 2]"
   puts $sinks "# pin cell early_ss late_ss early_ff late_ff"
   set count 0
   foreach pin [all_registers -clock clk -clock_pins] {
