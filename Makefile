@@ -122,7 +122,7 @@ $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).inputs
 	@grep -E "^(floorplan|scan|place|clock|timing|route):" $$(@D)/$(1).log || true
 endef
 
-$(eval $(call layout_stage,2_floorplan,flow/%/floorplan.tcl,1_synth.v,NETLIST=$$(@D)/1_synth.v))
+$(eval $(call layout_stage,2_floorplan,flow/%/floorplan.tcl,1_synth.v,NETLIST=$$(@D)/1_synth.v RELEASED_PINS=$$(RELEASED_PINS)))
 $(eval $(call layout_stage,3_scan,flow/scan_swap.tcl,2_floorplan.odb))
 $(eval $(call layout_stage,4_gplace,flow/global_place.tcl,3_scan.odb))
 $(eval $(call layout_stage,5_stitch,flow/scan_stitch.tcl,4_gplace.odb))
@@ -135,8 +135,29 @@ $(eval $(call layout_stage,10_route,flow/detail_route.tcl,9_groute.odb))
 $(eval $(call layout_stage,11_eco,flow/eco.tcl,10_route.odb))
 $(eval $(call layout_stage,12_final,flow/finish.tcl,11_eco.odb,DEF_OUT=$$(@D)/12_final.def NETLIST_OUT=$$(@D)/12_final.v))
 
-$(BUILD)/%/2_floorplan.inputs: flow/%/grid.tcl
-$(BUILD)/%/11_eco.inputs: tools/routed_repair.tcl
+# pins of the released abstracts
+# Both levels keep release 1.0's pins, which release 1.1 kept as well. They are written from 1.0's own
+# floorplans, built from its commit in a folder of their own. RELEASED_PINS= places them by rule.
+RELEASED_COMMIT := e719664
+RELEASED := $(BUILD)/release_1.0
+RELEASED_PINS = $(BUILD)/$(level)/released_pins.tcl
+$(RELEASED)/source/Makefile:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(RELEASED_COMMIT) | tar -x -C $(@D)
+$(BUILD)/%/released_pins.tcl: flow/released_pins.tcl $(RELEASED)/source/Makefile
+	@mkdir -p $(@D)
+	@echo "release 1.0 floorplan of $*"
+	cd $(RELEASED)/source && env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory \
+		build/$*/2_floorplan.odb THREADS=$(THREADS) > $(abspath $(@D))/released_build.log 2>&1 \
+		|| (tail -20 $(abspath $(@D))/released_build.log; false)
+	$(call layout,flow/released_pins.tcl,$(@D)/released_pins.log,DB_IN=$(RELEASED)/source/build/$*/2_floorplan.odb PINS_OUT=$@)
+
+# Prerequisites beyond the stage's own are given level by level, because a pattern rule without a
+# recipe adds none.
+$(foreach level,ppu_slice ppu,$(eval $(BUILD)/$(level)/2_floorplan.inputs: flow/$(level)/grid.tcl \
+	$$(if $$(RELEASED_PINS),$(BUILD)/$(level)/released_pins.tcl)))
+$(foreach level,ppu_slice ppu,$(eval $(BUILD)/$(level)/11_eco.inputs: tools/routed_repair.tcl))
 
 # the top reads the slice's views in every step
 SLICE_VIEWS := $(SLICE_HANDOFF)/ppu_slice.lef $(foreach corner,ss tt ff,$(SLICE_HANDOFF)/ppu_slice_$(corner).lib)
@@ -205,7 +226,12 @@ $(BUILD)/$(1)/handoff/manifest.txt: scripts/handoff_manifest.py $(call handoff_l
 endef
 $(foreach level,ppu_slice ppu,$(eval $(call handoff_files,$(level))))
 
+# The abstracts keep the released outlines and pins: the top's of release 1.1 and the slice's of 1.0,
+# which the pin tables in doc/ hold.
 handoff: $(HANDOFF)
+	$(foreach level,ppu_slice ppu,$(PYTHON) scripts/compare_pins.py --level $(level) \
+		--table $(BUILD)/$(level)/handoff/$(level)_pins.rst --reference doc/$(level)_pins.inc \
+		--lef $(BUILD)/$(level)/handoff/$(level).lef &&) true
 
 # the pin tables of the routed levels in doc/
 doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.rst)

@@ -170,22 +170,28 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # power grid
 source flow/$::env(LEVEL)/grid.tcl
 
-place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_along -min_distance 1 -min_distance_in_tracks
+# Integration keeps the pins of the released abstract, which the build writes from that release's own
+# floorplan (RELEASED_PINS). Without them the pins are placed by the constraints above.
+if {[info exists ::env(RELEASED_PINS)] && $::env(RELEASED_PINS) ne ""} {
+  source $::env(RELEASED_PINS)
+} else {
+  place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_along -min_distance 1 -min_distance_in_tracks
 
-# AXI4 pins spread over the swap buffers' height
-# place_pins packs the AXI4 pins together, and the routes into the strip and the buffers' pin edge
-# overflowed there. The pins keep the order that place_pins gave them and are spread evenly.
-set axi_pins {}
-foreach name [ports_like $block axi_*] {
-  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-  lappend axi_pins [list $name [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  # AXI4 pins spread over the swap buffers' height
+  # place_pins packs the AXI4 pins together, and the routes into the strip and the buffers' pin edge
+  # overflowed there. The pins keep the order that place_pins gave them and are spread evenly.
+  set axi_pins {}
+  foreach name [ports_like $block axi_*] {
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    lappend axi_pins [list $name [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set step [expr {$swap_height / [llength $axi_pins]}]
+  set y [expr {$swap_y + $step / 2}]
+  foreach pin [lsort -integer -index 2 $axi_pins] {
+    lassign $pin name layer
+    place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
+    set y [expr {$y + $step}]
+  }
+  puts [format "floorplan: %d AXI4 pins %.3f um apart" [llength $axi_pins] $step]
 }
-set step [expr {$swap_height / [llength $axi_pins]}]
-set y [expr {$swap_y + $step / 2}]
-foreach pin [lsort -integer -index 2 $axi_pins] {
-  lassign $pin name layer
-  place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
-  set y [expr {$y + $step}]
-}
-puts [format "floorplan: %d AXI4 pins %.3f um apart" [llength $axi_pins] $step]
 save_stage

@@ -22,15 +22,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The memories set the width, and the 53% rule then sets the height in whole rows.
+# The memories set the width, and the released outline the height.
 set macro_width 16.72
 set macro_height 42.0
 set core_width [expr {4 * $macro_width + 2 * $macro_channel}]
 set core_width [expr {ceil($core_width / $width_step) * $width_step}]
-set core_height [expr {($cell_area * $cell_growth / $target_utilization + $macro_area) / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+set rule_height [expr {($cell_area * $cell_growth / $target_utilization + $macro_area) / $core_width}]
+set rule_height [expr {ceil($rule_height / $row_height) * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.3f um by the 53%% rule)" \
+  $cell_area $macro_area $core_width $core_height $rule_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $core_width $core_height] \
@@ -97,5 +98,11 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # power grid
 source flow/$::env(LEVEL)/grid.tcl
 
-place_pins -hor_layers $pin_cross_layer -ver_layers $pin_layer -min_distance $pin_spacing -min_distance_in_tracks
+# Integration keeps the pins of the released abstract, which the build writes from that release's own
+# floorplan (RELEASED_PINS). Without them the pins are placed by the groups above.
+if {[info exists ::env(RELEASED_PINS)] && $::env(RELEASED_PINS) ne ""} {
+  source $::env(RELEASED_PINS)
+} else {
+  place_pins -hor_layers $pin_cross_layer -ver_layers $pin_layer -min_distance $pin_spacing -min_distance_in_tracks
+}
 save_stage

@@ -8,8 +8,11 @@ set width_step 0.432
 # taps and repair add to the synthesized cell area A first, by the factor cell_growth, so
 # height = (A * cell_growth / 0.53 + 8 * 16.72 * 42.0) / width, rounded up to whole rows. The width
 # is that of the memory block, 4 * 16.72 um and two pin channels, rounded up to a whole step.
+# The outline is fixed at release 1.0's 462 rows, which that rule gave for 1.0's cell area, because
+# integration keeps it. The clock gates add about 1% of cell area inside it.
 set target_utilization 0.53
 set cell_growth 1.18
+set core_rows 462
 
 # memories
 set counter_macro fakeram_256x64
