@@ -9,6 +9,30 @@ check_placement
 extract_routed
 read_sdc_with_tree
 report_stage final
+
+# gating checks at the clock gates' enable pins, in both modes
+set enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    lappend enables [get_pins [$inst getName]/ENA]
+  }
+}
+if {[llength $enables]} {
+  foreach {mode scene} {func ss func ff shift ss_shift shift ff_shift} {
+    set_mode $mode
+    foreach {side check} {max setup min hold} {
+      set paths [find_timing_paths -scene $scene -path_delay $side -to $enables -group_path_count 1]
+      if {![llength $paths]} {
+        puts "timing: gates $scene $check no path to [llength $enables] enable pins"
+        continue
+      }
+      set path [lindex $paths 0]
+      puts [format "timing: gates %s %s worst %.1f ps at %s, %d enable pins" $scene $check \
+        [sta::time_sta_ui [$path slack]] [get_full_name [$path endpoint]] [llength $enables]]
+    }
+  }
+  set_mode func
+}
 report_clock_latency -corner ss
 report_clock_latency -corner ff
 report_check_types -max_slew -max_capacitance -max_fanout -violators
