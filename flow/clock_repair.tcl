@@ -8,6 +8,10 @@ report_stage clock
 # setup at the slow corner, then hold at both
 repair_design
 repair_timing -setup
+add_shift_mode
+estimate_parasitics -placement
+read_sdc_with_tree
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

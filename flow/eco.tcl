@@ -1,6 +1,6 @@
 source flow/open.tcl
 set ::clock_tree_built 1
-open_stage {ss ff} 1
+open_stage
 extract_routed
 read_sdc_with_tree
 report_stage routed
@@ -10,14 +10,13 @@ report_stage routed
 # Hold under the ECO margin counts as a miss too, because flat timing of the top reads hold inside
 # a slice a few ps worse than the slice alone.
 set misses 0
-foreach {scene side margin} [list ss max 0 ss min $eco_hold_margin ff min $eco_hold_margin \
-    ss_shift min $eco_hold_margin ff_shift min $eco_hold_margin] {
-  if {[sta::worst_slack -scene $scene -$side] < $margin} {
+foreach {corner side margin} [list ss max 0 ss min $eco_hold_margin ff min $eco_hold_margin] {
+  if {[sta::worst_slack -corner $corner -$side] < $margin} {
     incr misses
   }
 }
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $misses scenes with a timing miss, $limits slew and load violations"
+puts "eco: $misses corners with a timing miss, $limits slew and load violations"
 
 # Slew and load are repaired first. The layout tool's settings for this repair keep it to the limits,
 # because its own buffering against crosstalk took thousands of cells here that did not route cleanly.

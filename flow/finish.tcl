@@ -6,6 +6,7 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
+add_shift_mode
 extract_routed
 read_sdc_with_tree
 report_stage final

@@ -16,6 +16,10 @@ report_stage route
 # against crosstalk, which no limit asks for, and overflowed the channel between the slices.
 global_route -start_incremental
 repair_timing -setup
+add_shift_mode
+estimate_parasitics -global_routing
+read_sdc_with_tree
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

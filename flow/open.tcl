@@ -17,8 +17,7 @@ proc read_corners {corners} {
   }
 }
 
-# With shift set, the scan shift mode is timed beside the functional one in scenes of its own
-# (ss_shift, ff_shift), so that hold repair also sees the scan paths in shift.
+# With shift set, the session names its mode func, so that add_shift_mode can time scan shift beside it.
 proc open_stage {{corners {ss ff}} {shift 0}} {
   read_corners $corners
   read_db $::env(DB_IN)
@@ -29,13 +28,18 @@ proc open_stage {{corners {ss ff}} {shift 0}} {
   source $::env(KIT)/setRC.tcl
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::clock_layers
   set_wire_rc -clock -layer $::clock_wire_layer
-  if {$shift} {
-    read_sdc -mode shift $::env(SDC_SHIFT)
-    foreach corner $corners {
-      define_scene ${corner}_shift -mode shift -liberty $::env(LIBERTY_[string toupper $corner])
-    }
-    set_mode func
+}
+
+# The scan shift mode in scenes of its own (ss_shift, ff_shift), so that hold repair and the reports see
+# shift too. Setup repair runs before it is added. scan_en is constant in both modes, so its tree is
+# timed in neither, and setup repair with shift loaded shrank that tree's drivers to the smallest
+# inverters (0.54 ns of slew at the slice's SE pins at sign-off).
+proc add_shift_mode {{corners {ss ff}}} {
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  foreach corner $corners {
+    define_scene ${corner}_shift -mode shift -liberty $::env(LIBERTY_[string toupper $corner])
   }
+  set_mode func
 }
 
 # Behind the tree, port delays count from the registers' mean clock arrival, which the SDC finds from
