@@ -40,13 +40,13 @@ proc add_cell {master name x y} {
   return $inst
 }
 
-# a delay cell ahead of one pin, beside the driver of its net
+# A delay cell ahead of one pin is placed beside that pin. Beside the driver, a small delay cell drove
+# the wire up to the band's root and added twice the delay expected of it.
 proc add_delay {pin name {cell ""}} {
   if {$cell eq ""} {
     set cell $::delay_buffer
   }
-  set driver [[$pin getNet] getFirstOutput]
-  lassign [[$driver getInst] getLocation] x y
+  lassign [$pin getAvgXY] found x y
   set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] \
     -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net]
   join_region [[ord::get_db_block] findInst [get_full_name $inst]]
