@@ -70,9 +70,9 @@ proc arrival {pin corner} {
 }
 
 # memory gates beside the memory clock pins
-set memory_gates [memory_gates]
+set gated_memories [memory_gates]
 set memory_pins {}
-foreach gate $memory_gates {
+foreach gate $gated_memories {
   lassign $gate inst pin
   place_beside_pin $inst $pin $memory_gate_offset
   join_region $inst
@@ -151,7 +151,7 @@ detailed_placement
 # The gates of the memories and those of registers take separate branches, because a memory's pin
 # follows its gate by the gate's delay alone and the registers by a tree as well.
 set memory_gate_pins {}
-foreach gate $memory_gates {
+foreach gate $gated_memories {
   lappend memory_gate_pins [[lindex $gate 0] findITerm CLK]
 }
 set gates {}
@@ -161,6 +161,7 @@ foreach iterm [$band_input getITerms] {
   }
 }
 set branches [list clock_gates $gates clock_memory_gates $memory_gate_pins]
+set gate_inputs [dict create]
 set offset 2
 foreach {name pins} $branches {
   if {![llength $pins]} {
