@@ -8,8 +8,11 @@ set width_step 0.432
 # taps and repair add to the synthesized cell area A first, by the factor cell_growth, so
 # height = (A * cell_growth / 0.53 + 8 * 16.72 * 42.0) / width, rounded up to whole rows. The width
 # is that of the memory block, 4 * 16.72 um and two pin channels, rounded up to a whole step.
+# The outline is fixed at release 1.0's 462 rows, which that rule gave for 1.0's cell area, because
+# integration keeps it. The clock gates add about 1% of cell area inside it.
 set target_utilization 0.53
 set cell_growth 1.18
+set core_rows 462
 
 # memories
 set counter_macro fakeram_256x64
@@ -72,15 +75,15 @@ set place_density 0.62
 
 # clock tree
 # Clock wires are estimated on M5, whose resistance is far below the platform's default for clocks.
-# The counter memories are kept off the tree builder, which would give them a macro tree of their own,
-# and go on the register tree afterwards.
+# Each counter memory hangs on its own clock gate, placed beside its clock pin.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_cells ICG*
 set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 25
-set memory_buffer_offset 1.5
+set memory_gate_offset 1.5
 
 # repair
 set hold_margin 10
