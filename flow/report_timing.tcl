@@ -28,6 +28,25 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 30 
   puts $report [format "%8.1f %3d  %s -> %s" [sta::time_sta_ui [$path slack]] [expr {[llength $cells] - 1}] \
     [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
 }
+
+# the clock gates' enable pins, whose setup is to the gate's own clock pin
+set enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    lappend enables [get_pins [$inst getName]/ENA]
+  }
+}
+puts $report "\nclock gate enables: [llength $enables] pins"
+foreach {corner side} {ss max ff min} {
+  if {![llength $enables]} {
+    break
+  }
+  set path [lindex [find_timing_paths -path_delay $side -corner $corner -to $enables -group_path_count 1] 0]
+  set line [format "%s %s: worst slack %.1f ps at %s from %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+    [sta::time_sta_ui [$path slack]] [get_full_name [$path endpoint]] [get_full_name [$path startpoint]]]
+  puts $report $line
+  puts "timing: gates $::env(MODE) $line"
+}
 close $report
 
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} >> $::env(REPORT)
