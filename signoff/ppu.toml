@@ -40,11 +40,6 @@ names = ["axi_arlen", "axi_awlen", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr
          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_awaddr[8]"]
 reason = "every burst is 16 beats of 32 bytes from a 512-byte boundary, so the burst length and the nine low address bits are constant"
 
-[[allow]]
-what = "unread_input"
-names = ["axi_rlast"]
-reason = "the manager counts the 16 beats of each read burst itself, so the last-beat flag is not needed"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
