@@ -6,6 +6,23 @@ estimate_parasitics -placement
 
 # a buffer at every port, then electrical and setup repair
 buffer_ports
+
+# Sign-off wants a cell between every port and its logic, and setup repair removed the buffer of a
+# port whose load sat beside the pin, so the port buffers are kept out of repair.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement
@@ -14,7 +31,6 @@ detailed_placement
 optimize_mirroring
 check_placement
 
-set block [ord::get_db_block]
 set cell_area 0.0
 set cells 0
 foreach inst [$block getInsts] {

@@ -14,33 +14,18 @@ ppu,setup_slack_ns,0.07232
 ppu,synth_cells,22078
 ppu,timed_endpoints,40910
 ppu,wire_length_um,337022
-ppu_eco1,bench_lookup_latency_cycles,4
-ppu_eco1,bench_swap_cycles,4154
-ppu_eco1,cell_area_um2,5320.83
-ppu_eco1,core_area_um2,75820.5
-ppu_eco1,die_area_um2,75820.5
-ppu_eco1,excepted_endpoints,364
-ppu_eco1,exceptions,14
-ppu_eco1,hold_slack_ns,0.004026
-ppu_eco1,max_delays_ns,1.111
-ppu_eco1,period_ns,1.111
-ppu_eco1,power_mw,130.863
-ppu_eco1,setup_slack_ns,0.072322
-ppu_eco1,synth_cells,22085
-ppu_eco1,timed_endpoints,40914
-ppu_eco1,wire_length_um,337128
 ppu_slice,bench_sample_latency_cycles,5
 ppu_slice,bench_samples_per_kcycle,1000
 ppu_slice,bench_samples_per_kcycle_one_bank,501
-ppu_slice,cell_area_um2,2181.69
+ppu_slice,cell_area_um2,2203.71
 ppu_slice,core_area_um2,9753.67
 ppu_slice,die_area_um2,9753.67
 ppu_slice,excepted_endpoints,0
 ppu_slice,exceptions,2
-ppu_slice,hold_slack_ns,0.014105
+ppu_slice,hold_slack_ns,0.012208
 ppu_slice,period_ns,1.111
-ppu_slice,power_mw,25.8236
-ppu_slice,setup_slack_ns,0.032981
-ppu_slice,synth_cells,12646
-ppu_slice,timed_endpoints,12782
-ppu_slice,wire_length_um,125211
+ppu_slice,power_mw,8.93249
+ppu_slice,setup_slack_ns,0.029847
+ppu_slice,synth_cells,12679
+ppu_slice,timed_endpoints,12866
+ppu_slice,wire_length_um,122500
