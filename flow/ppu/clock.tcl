@@ -196,9 +196,15 @@ proc sample {pins count} {
 }
 set groups [dict create clock_band [sample [registers_of $band_input] $balance_sample]]
 set tree_nets [list [$band_input getName]]
+# Each register gate is balanced on its own, since a gate with a few registers has a shallow tree
+# and clocked them up to 67 ps ahead of the port registers' mean when all gates shared one delay.
+set gate_groups [dict create]
 foreach iterm $gates {
   set gated [[[$iterm getInst] findITerm GCLK] getNet]
-  dict lappend groups clock_gates {*}[sample [registers_of $gated] $balance_sample]
+  set registers [registers_of $gated]
+  if {[llength $registers]} {
+    dict set gate_groups $iterm [sample $registers $balance_sample]
+  }
   lappend tree_nets [$gated getName]
 }
 if {[llength $memory_pins]} {
@@ -287,6 +293,9 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   foreach iterm $slice_pins {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     dict set times $iterm [expr {[arrival $pin ss] + $internal}]
+  }
+  dict for {iterm pins} $gate_groups {
+    dict set times $iterm [mean_arrival $pins ss]
   }
   dict for {iterm time} $before {
     dict set steps $iterm [expr {max(1.0, [dict get $times $iterm] - $time)}]
