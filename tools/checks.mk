@@ -163,7 +163,7 @@ demo_clock = $(PYTHON) scripts/clock_report.py $(1) --top-netlist $($(DEMO_STAGE
 demo_pins = $(PYTHON) scripts/compare_pins.py --level ppu_slice --table $(CHECKS)/demo/$(1) \
 	--reference doc/ppu_slice_pins.inc --lef $(SLICE_HANDOFF)/ppu_slice.lef
 
-check-demos: $(CHECK_CELLS) $(CHECK_CELLS_DELAYED) $(CHECKS)/$(DEMO_STAGE)/flat.func.status
+check-demos: $(CHECK_CELLS) $(CHECK_CELLS_DELAYED) $(CHECKS)/$(DEMO_STAGE)/flat.func.status gate-activity
 	@mkdir -p $(CHECKS)/demo
 	$(call must_fail,flat_limit,flat: FAIL shift .*under 1000,$(CHECK_MAKE) check-flat-$(DEMO_STAGE)-shift FLAT_SETTINGS=MIN_SLACK=1000)
 	$(call must_fail,flat_no_parasitics,flat: FAIL no extracted parasitics,$(CHECK_MAKE) check-flat-$(DEMO_STAGE) \
@@ -182,6 +182,8 @@ check-demos: $(CHECK_CELLS) $(CHECK_CELLS_DELAYED) $(CHECKS)/$(DEMO_STAGE)/flat.
 	sed '0,/M5 (/s//M6 (/' doc/ppu_slice_pins.inc > $(CHECKS)/demo/moved_pins.rst
 	$(call must_fail,handoff_outline,handoff: FAIL ppu_slice outline,$(call demo_pins,outline_pins.rst))
 	$(call must_fail,handoff_pins,handoff: FAIL ppu_slice pin table row,$(call demo_pins,moved_pins.rst))
+	$(call must_fail,gate_table,gates: FAIL ppu_slice: .* is not in,$(PYTHON) scripts/gate_table.py \
+		--level ppu_slice $(CHECKS)/activity/ppu.log $(BUILD)/ppu_slice/1_synth.v --out $(CHECKS)/demo/gates.txt)
 	@echo "demo: every check failed on its bad input"
 
 # share of the workload's cycles in which each clock gate is open, from each bench's workload run
