@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Power of sign-off runs by group: SRAMs, clock gates and tree, registers, logic."""
 import argparse
+import csv
 import json
 import sys
 
@@ -12,7 +13,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", nargs="+", help="LABEL=FOLDER of a sign-off run with a power check")
     args = parser.parse_args()
-    print("   ".join(["run", "total (mW)"] + [name for name, _ in GROUPS]))
+    print("   ".join(["run", "total (mW)", "slices"] + [name for name, _ in GROUPS]))
     for item in args.run:
         label, _, folder = item.partition("=")
         with open(f"{folder}/report.json") as handle:
@@ -21,10 +22,18 @@ def main():
         if missing:
             sys.exit(f"power: FAIL {folder} has no {', '.join(missing)}")
         values = [figures[key] for _, key in GROUPS]
-        # a partition placed in a top is none of the four groups, so the groups may add up to less
-        if sum(values) > figures["power_mw"] * 1.001:
-            sys.exit(f"power: FAIL {label}: the groups add up to more than the total")
-        print("   ".join([label, f"{figures['power_mw']:.1f}"] + [f"{value:.1f}" for value in values]))
+        # a hardened slice counts as a macro with its own run's power, which its row does not show,
+        # so the SRAMs are summed from their own rows and the rest of the macro power is the slices'
+        memories = 0.0
+        with open(f"{folder}/power/instances.tsv") as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                if row["cell"].startswith("fakeram"):
+                    memories += float(row["total_w"]) * 1000
+        slices = values[0] - memories
+        values[0] = memories
+        if abs(sum(values) + slices - figures["power_mw"]) > 0.01 * figures["power_mw"]:
+            sys.exit(f"power: FAIL {label}: the groups do not add up to the total")
+        print("   ".join([label, f"{figures['power_mw']:.1f}", f"{slices:.1f}"] + [f"{value:.1f}" for value in values]))
 
 
 if __name__ == "__main__":
