@@ -12,9 +12,11 @@ slice models             ``check-boundary``     ``scripts/model_timing.tcl``, ``
 four-state outputs       ``check-xcheck``       ``tests/xcheck/``                                            no unknown control output from reset on
 scan shift               ``check-scan-routed``  ``scripts/scan_sim.py``, ``tests/scan/``                     every chain shifts a pattern in and out
 slice port budgets       ``check-budgets``      ``scripts/port_budgets.tcl``, ``scripts/port_budgets.py``    top's share within the slice's budget
+clock gate table         ``gate-table``         ``scripts/gate_activity.sv``, ``scripts/gate_table.py``      every gate of each netlist opens in the workload run and drives flops or macros
+released pins            ``handoff``            ``scripts/compare_pins.py``                                  outline and signal pins equal the released tables
 ======================== ====================== ============================================================ =============================================
 
-``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` runs the last on the top's placed database. ``make eco-checks`` runs all six, with the floorplan and scan check, on the top of release 1.1: the hand-off views of the ECO top in ``build/ppu_eco1/handoff/``, its scan chain report, the patched RTL for the four-state run and its final database for the budgets, into ``build/checks_eco1/``. ``make signoff`` runs all six, with the floorplan and memory checks. ``make checks-placed`` runs them on the placed databases, apart from the slice models. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` does so for the budgets. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
+``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` runs the last on the top's placed database. ``make signoff`` runs the first six, with the floorplan and memory checks, and ``make handoff`` compares the pins. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs them on the placed databases, apart from the slice models. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` does so for the budgets. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
 
 Flat timing
 -----------
@@ -92,6 +94,9 @@ demonstration               bad input                                           
 ``scan_open_chain``         the scan input of one slice flop tied low                        ``scan: FAIL ppu_slice: chain from scan_in[6] stops after 211 flops ...``
 ``scan_stuck_enable``       the scan enable of the same flop tied low                        ``scan: FAIL ppu_slice: 1 of 8 chains did not shift their pattern, first [6]``
 ``check-budgets-demo``      every slice port at 40% (``tests/checks/flat_budgets.toml``)     ``FAIL budgets: ... port groups need more than the slice's budget``
+``handoff_outline``         the slice's pin table with a wider outline                       ``handoff: FAIL ppu_slice outline ...``
+``handoff_pins``            the slice's pin table with one pin moved from M5 to M6           ``handoff: FAIL ppu_slice pin table row ...``
+``gate_table``              the top's workload run read against the slice's netlist          ``gates: FAIL ppu_slice: ... is not in ...``
 =========================== ================================================================ ==============================================================
 
 The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
@@ -99,32 +104,33 @@ The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink
 Results
 -------
 
-On the routed hand-off views of both levels of run 27 (``make signoff`` at commit e719664), with extracted parasitics and propagated clocks:
+On the routed hand-off views of both levels of run 34 (``make signoff SIGNOFF_OPTIONS=--release`` at commit a2dea1f), with extracted parasitics and propagated clocks. Release 1.1's figures of run 27 stand in brackets.
 
 ================================ ============================ ============================ =======
 figure                           ``func``                     ``shift``                    verdict
 ================================ ============================ ============================ =======
-setup at SS, worst               +42.9 ps                     +713.7 ps                    pass
-hold at SS, worst                +18.0 ps                     +18.0 ps                     pass
-hold at FF, worst                +2.5 ps                      +2.5 ps                      pass
-setup at FF, worst (reference)   +281.1 ps                    +878.1 ps
-across slice ports, setup at SS  +242.9 ps                    +9,131.9 ps
-across slice ports, hold at FF   +29.7 ps                     +29.7 ps
+setup at SS, worst               +17.5 ps (+42.9)             +533.8 ps (+713.7)           pass
+hold at SS, worst                +27.5 ps (+18.0)             +27.5 ps (+18.0)             pass
+hold at FF, worst                +9.8 ps (+2.5)               +9.8 ps (+2.5)               pass
+setup at FF, worst (reference)   +242.7 ps                    +783.5 ps
+across slice ports, setup at SS  +161.2 ps                    +9,050.2 ps
+across slice ports, hold at FF   +28.6 ps                     +28.6 ps
 ================================ ============================ ============================ =======
 
-========================================= ========== ========== ======= =======
-clock figure                              SS         FF         limit   verdict
-========================================= ========== ========== ======= =======
-insertion delay, latest sink              405.9 ps   245.8 ps   600 ps  pass
-skew over all 20,843 sinks                62.4 ps    49.9 ps    100 ps  pass
-latest sink in the top (9,359 sinks)      382.8 ps   235.1 ps
-latest sink in ``u_slice0``               404.1 ps   245.8 ps
-latest sink in ``u_slice1``               405.9 ps   237.1 ps
-latest sink in ``u_slice2``               391.5 ps   222.0 ps
-latest sink in ``u_slice3``               400.6 ps   220.4 ps
-========================================= ========== ========== ======= =======
+==================================== ================= ================= ====== =======
+clock figure                         SS                FF                limit  verdict
+==================================== ================= ================= ====== =======
+insertion delay, latest sink         535.9 ps          311.8 ps          600 ps pass
+skew over all 20,844 sinks           65.0 ps           41.8 ps           100 ps pass
+latest sink in the top (9,360 sinks) 514.0 ps          301.7 ps
+latest sink in ``u_slice0``          522.8 ps          311.8 ps
+latest sink in ``u_slice1``          526.9 ps          307.5 ps
+latest sink in ``u_slice2``          535.9 ps          304.9 ps
+latest sink in ``u_slice3``          513.4 ps          285.2 ps
+the 38 SRAM clock pins               470.9 to 533.6 ps 272.8 to 308.3 ps
+==================================== ================= ================= ====== =======
 
-The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,880 flops at the top). The slice models agree with the flat timing within 2.0 ps. The top's placement holds every slice port budget. The lines are in ``runs/excerpts/make_signoff_e719664.txt``. The flat hold margin at FF, +2.5 ps, lies on a path inside a slice.
+The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,881 flops at the top, the gated flops included). The slice models agree with the flat timing within 2.8 ps. The top's placement holds every slice port budget. The verdict lines are in ``runs/excerpts/release_2_0_run34.txt``.
 
 Figures on the placed databases (``make checks-placed``) were not taken again for this layout.
 
@@ -156,7 +162,7 @@ All rows passed in run 26, on the RTL in Verilator through sign-off (``--only de
 Read-burst flag tests
 ---------------------
 
-Release 1.1 checks ``axi_rlast`` against the beat count of each read burst. Its tests belong to the top testbench as ECO 1 patches it, and run at the end of the run ``+test=meet +seed=11``, so that the bench keeps its twelve runs, and each can be run alone (``+test=rlast_position +seed=21`` and so on). The testbench memory frames its bursts by count, so it can send a wrong flag on any beat of any burst, an error response on any beat, and gaps in ``axi_rvalid`` before and after the last beat of every burst.
+Releases 1.1 and 2.0 check ``axi_rlast`` against the beat count of each read burst. Its tests came into the top testbench with ECO 1, and run at the end of the run ``+test=meet +seed=11``, so that the bench keeps its twelve runs, and each can be run alone (``+test=rlast_position +seed=21`` and so on). The testbench memory frames its bursts by count, so it can send a wrong flag on any beat of any burst, an error response on any beat, and gaps in ``axi_rvalid`` before and after the last beat of every burst.
 
 ==================================================== ============================================== ======================================================================================================================================================================================================================
 read-burst test                                      run                                            what the run does
@@ -171,7 +177,13 @@ Outside the reset test, the copy that carries a wrong flag must fail and the nex
 
 All four tests pass on the release 1.1 RTL, alone and in the meet run, and fail on the release 1.0 RTL, which issues further bursts after the wrong flag and completes the swap.
 
-Surviving mutants of the top
-----------------------------
+Surviving mutants
+-----------------
 
-Top mutants 16 (the reset value of ``u_slice3.u_epoch.state``) and 108 (``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``) survive the top testbench. Each breaks a rule inside the design that no port shows: the state of a slice's epoch control in the first cycle after a core reset, and the hold of ``crd_page`` while ``crd_valid`` waits for ``crd_ready``. A testbench assertion on either rule cannot be used, because sign-off simulates the mutants, and the unmutated design with them, on a netlist that it has flattened and renamed before the bench is compiled, so no path such as ``dut.u_slice3.u_epoch.state`` exists there. A bench that refers into the design fails the compile of every mutant run, and sign-off's design check fails any reference into ``dut`` or ``bind`` in the bench. The two mutants therefore stay listed as survivors, on the 1.0 RTL and on the patched RTL of ECO 1 alike.
+Sign-off draws its mutants from the RTL as it stands, so the draw of release 2.0 differs from that of 1.x. In run 34 the slice's benches caught 29 of 30 mutants and 20 of 20 in control logic, and the top's 29 of 30 and 20 of 20.
+
+The slice's survivor is mutant 9, which removes ``!rst_n`` from the candidate list gate's enable. It narrows the enable, so it is not the equivalent kind of review case G3. A core reset then clears the list only if the gate happens to be open, and after a reset in mid-traffic the list kept up to 22 stale entries in a trial. The slice testbench misses it, because its reset run keeps sampling the same pages, which removes or replaces every stale entry before the next epoch end. The four-state run misses it too, because the unknown enable in the first cycle of reset gives an unknown clock edge, which the simulator takes as a rising one. The testbench is locked for release 2.0, so no test can be added, and the mutant stays listed. A reset test that leaves list pages unsampled until the next epoch end would catch it.
+
+The top's survivor is mutant 17, the reset value of ``u_slice3.u_epoch.state``, which is release 1.x's survivor 16 under a new number. It breaks the state of a slice's epoch control in the first cycle after a core reset, which no port shows. Release 1.x's survivor 108, ``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``, was set aside by sign-off's rule in this draw, since it now changes the register only in reset or in scan. A testbench assertion on either rule cannot be used, because sign-off simulates the mutants, and the unmutated design with them, on a netlist that it has flattened and renamed before the bench is compiled, so no path such as ``dut.u_slice3.u_epoch.state`` exists there, and its design check fails any reference into ``dut`` or ``bind`` in the bench.
+
+No mutant that only widens a gate's enable survived (review case G3), so no equivalence proof of one was needed.

@@ -3,7 +3,7 @@ Integration notes
 
 Umatilla-PPU is handed to chip integration as the hard block ``ppu``, which contains four instances of the hardened partition ``ppu_slice`` (``u_slice0`` to ``u_slice3``) and six SRAMs of its own. Its ports, messages and registers are specified in "Umatilla-PPU interface" and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide and what each hand-off view is good for.
 
-Every figure below is of the layout of run 27, ``make signoff`` from a clean clone of commit e719664, in which four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
+Every figure below is of the layout of release 2.0, run 34, ``make signoff`` from a clean clone of commit a2dea1f, unless a row names another run. Four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. Release 2.0 keeps the outlines, pins and power grids of releases 1.0 and 1.1, and its function is that of release 1.1, so nothing changes for integration but the block's power, its clock arrivals and the timing inside its views. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
 
 Outline and keep-outs
 ---------------------
@@ -42,14 +42,15 @@ Every port budget counts from the mean clock arrival at the block's own port reg
 ============================================================== ======== ======== ======== ========================
 figure                                                         SS       TT       FF       source
 ============================================================== ======== ======== ======== ========================
-``clk`` mean arrival at the port registers                     340.5 ps 256.3 ps 208.8 ps top sign-off, run 27
-``reg_clk`` mean arrival at the port registers                 67.1 ps  49.0 ps  38.8 ps  top sign-off, run 27
-``clk`` insertion delay to any flop or SRAM, all levels        405.9 ps \-       245.8 ps flat clock check, run 27
-``clk`` skew over the top and the four slices                  62.4 ps  \-       49.9 ps  flat clock check, run 27
-``clk`` mean arrival at a slice's port registers, from its pin 135.3 ps 100.3 ps 81.1 ps  slice sign-off, run 27
+``clk`` mean arrival at the port registers                     463.1 ps 341.8 ps 273.1 ps top sign-off, run 34
+``reg_clk`` mean arrival at the port registers                 68.1 ps  49.9 ps  39.7 ps  top sign-off, run 34
+``clk`` insertion delay to any flop or SRAM, all levels        535.9 ps \-       311.8 ps flat clock check, run 34
+``clk`` skew over the top and the four slices                  65.0 ps  \-       41.8 ps  flat clock check, run 34
+``clk`` mean arrival at a slice's port registers, from its pin 155.4 ps 114.1 ps 91.3 ps  slice sign-off, run 34
+``clk`` mean arrival at the port registers, release 1.1        340.5 ps 256.3 ps 208.8 ps top sign-off, run 27
 ============================================================== ======== ======== ======== ========================
 
-The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices. The figure that the neighbours balance to is the first row at the chip's own corner.
+The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. The figure that the neighbours balance to is the first row at the chip's own corner. In release 2.0 it is 123 ps later at SS than in 1.1, because the top's tree is balanced to the latest of the register gates' branches, so the neighbours must be balanced again.
 
 Port budgets
 ------------
@@ -114,13 +115,13 @@ The static IR-drop limit of 3% a rail counts from the block's supply pins, so th
 =============================================== ============== ============== =====================
 figure (estimates)                              ``ppu``        ``ppu_slice``  source
 =============================================== ============== ============== =====================
-static IR drop                                  1.57%          0.46%          sign-off, run 27
-power at TT                                     130.9 mW       25.8 mW        sign-off, run 27
-of which SRAMs and slices                       118.7 mW       20.5 mW        sign-off, run 27
-planned SRAM power                              84 mW in all   16 mW          2 and 6 mW a macro
+static IR drop                                  1.64%          0.38%          sign-off, run 34
+power at TT, release 2.0                        49.2 mW        8.9 mW         sign-off, run 34
+of which SRAMs and slices                       39.1 mW        6.8 mW         sign-off, run 34
+power at TT, release 1.1                        130.9 mW       25.8 mW        sign-off, run 30
 =============================================== ============== ============== =====================
 
-The top's power counts its own cells from the activity of the top testbench's workload run on the final netlist (70,125 cycles with 4,122 lookups, 231 register transfers and 8 swaps) and each slice with its own figure. The slice's comes from the slice testbench's workload run (4,000 samples, three quarters of them to 40 hot pages, 80 counter reads and an epoch end every 1,500 cycles). The SRAM power comes from their typical-only Liberty views, so every power and IR-drop figure is an estimate.
+The top's power counts its own cells from the activity of the top testbench's workload run on the final netlist (70,125 cycles with 4,122 lookups, 231 register transfers and 8 swaps) and each slice with its own figure. The slice's comes from the slice testbench's workload run (4,000 samples, three quarters of them to 40 hot pages, 80 counter reads and an epoch end every 1,500 cycles). The SRAM power comes from their typical-only Liberty views, so every power and IR-drop figure is an estimate. Release 2.0 clocks each SRAM only in the cycles that access it, and the views charge every clock edge whether the macro is selected or not, so most of its saving against 1.1 rests on that charge and would be smaller on silicon ("Umatilla-PPU specification, Clock gates").
 
 Chiplets and AXI4 port
 ----------------------
@@ -148,7 +149,7 @@ ECO 1 changes no pin, pin shape, LEF or constraint, and no view of ``ppu_slice``
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 1.1: those of the slice from its routed database (``12_final``) into ``build/ppu_slice/handoff/``, and those of the top from the database of ECO 1 (``build/ppu_eco1/16_final``) into ``build/ppu_eco1/handoff/``, under the same names as in release 1.0. The make target fails unless the top's LEF equals the one of release 1.0. ``make handoff-1.0`` builds the views of release 1.0, the top's into ``build/ppu/handoff/``. Each timing model and each SPEF is written in a session with that corner alone, because with several corners loaded the fast model gets the slow clock-to-output.
+``make handoff`` builds the views of release 2.0 from each level's routed database (``12_final``) into ``build/LEVEL/handoff/``, under the same names as in release 1.x. The make target fails unless each level's outline and every signal pin (name, layer, shape and order) equal those in the pin tables of these notes, which are release 1.0's and 1.1's. Releases 1.0 and 1.1 are rebuilt from their own commits, as the README says. Each timing model and each SPEF is written in a session with that corner alone, because with several corners loaded the fast model gets the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -225,4 +226,4 @@ Open items and estimates
 - The SRAM views are typical only. Timing through the SRAMs, the SS and FF models, every power figure and the IR drop are estimates.
 - The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
 - The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
-- A read burst of another length than 16 beats still hangs the copy in release 1.1 (design review case E5). Step 3 has no timeout, so a short burst holds both pages of the swap pending and stops every later swap until a core reset. The subordinate's obligation above is the only protection, and no test produces such a burst.
+- A read burst of another length than 16 beats still hangs the copy in releases 1.1 and 2.0 (design review case E5). Step 3 has no timeout, so a short burst holds both pages of the swap pending and stops every later swap until a core reset. The subordinate's obligation above is the only protection, and no test produces such a burst.

@@ -1,7 +1,7 @@
 Umatilla-PPU interface
 ======================
 
-This document specifies everything that is seen at the ports and registers of the top ``ppu`` and of the hardened partition ``ppu_slice``. A testbench can be written from it alone. It describes release 1.1, which adds the check of ``axi_rlast`` (ECO 1) to release 1.0, and each section says where release 1.0 differed. Chiplets are numbered 0 to 3 and reach the block over links A to D in that order, so link A is chiplet 0 and link D is chiplet 3.
+This document specifies everything that is seen at the ports and registers of the top ``ppu`` and of the hardened partition ``ppu_slice``. A testbench can be written from it alone. It describes releases 1.1 and 2.0, which add the check of ``axi_rlast`` (ECO 1) to release 1.0, and each section says where release 1.0 differed. Release 2.0 has the function and ports of 1.1. Chiplets are numbered 0 to 3 and reach the block over links A to D in that order, so link A is chiplet 0 and link D is chiplet 3.
 
 Clocks and resets
 -----------------

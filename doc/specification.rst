@@ -22,8 +22,8 @@ Levels, clocks and modes
 ========= ============= ===================== ======================= ============================================= =======================
 level     module        instances             estimated cells         built cells                                   SRAMs
 ========= ============= ===================== ======================= ============================================= =======================
-top       ``ppu``       1                     about 17,000 of its own 22,078 of its own at synthesis, 30,509 placed 4 remap, 2 swap buffers
-partition ``ppu_slice`` 4 (``u_slice0`` to 3) about 24,000            12,646 at synthesis, 14,136 placed            8 counter
+top       ``ppu``       1                     about 17,000 of its own 21,817 of its own at synthesis, 34,154 placed 4 remap, 2 swap buffers
+partition ``ppu_slice`` 4 (``u_slice0`` to 3) about 24,000            12,679 at synthesis, 14,922 placed            8 counter
 ========= ============= ===================== ======================= ============================================= =======================
 
 The slice is hardened once and placed four times. The top instantiates it without parameter overrides. The depth of the candidate list moves the size of the slice more than anything else. It is the package parameter ``CANDIDATE_DEPTH``, which may lie between 16 and 48 and is chosen to bring the slice nearest 24,000 cells. A trial synthesis gave 7,442 cells at a depth of 16 and 12,028 at 48, so the depth is 48. The top's batch store holds four times that depth, 192 entries, and is clock-gated. The slice is therefore about half its estimated size, which sets its outline ("Floorplan"). The synthesized size replaces the estimates as the planned size ("Size").
@@ -49,15 +49,15 @@ The requirements estimated about 24,000 cells for a slice and 17,000 for the top
 =================================== ======== ===================== ======================
 cells                               estimate planned (synthesized) placed (current layout)
 =================================== ======== ===================== ======================
-``ppu_slice``                       24,000   12,646                14,136
-``ppu``, own logic                  17,000   22,078                30,509
-unique logic, one slice and the top 41,000   34,724                44,645
-all cells, four slices and the top  113,000  72,662                87,053
+``ppu_slice``                       24,000   12,679                14,922
+``ppu``, own logic                  17,000   21,817                34,154
+unique logic, one slice and the top 41,000   34,496                49,076
+all cells, four slices and the top  113,000  72,533                93,842
 =================================== ======== ===================== ======================
 
-The placed counts are sign-off's and leave out tap, fill and decap cells. From synthesis to the routed layout the slice gains 1,490 cells (564 buffers, 588 hold delay cells and 321 inverters) and the top gains 8,431 (5,018 buffers and 3,283 hold delay cells). The synthesized counts are those of the slice's final port budgets. At the RTL freeze, with the column floorplan's budgets, the same RTL gave 12,898 and 22,713 cells.
+The placed counts are those of the routed netlists of release 2.0 (run 34) without tap, fill and decap cells. From synthesis to the routed layout the slice gains 2,243 cells and the top 12,337, against 1,490 and 8,431 in release 1.x. The likely causes are the hold repair, which in release 2.0 also works in ``shift``, and the delay cells that balance each register gate of the top, but the split was not measured. At the RTL freeze of release 1.x, with the column floorplan's budgets, the RTL gave 12,898 and 22,713 cells.
 
-The tables below give the synthesized cells of every unit. Each level was synthesized twice more with the script, libraries, settings and constraints of its flat run (``make unit-cells``). The grouped run keeps every module but optimises across the borders like the flat run and only then assigns each cell to the module that it came from. Its totals therefore equal the flat totals, and a cell that serves two units is counted in one of them. The strict run builds every module on its own and a repeated module once for its most critical instance, so no logic is shared or simplified across a border. It needs about 3% to 5% more cells, which shows how little logic the grouped run moves between units. A unit is an instance of the RTL with everything below it that no other row claims. The rows named after a level hold the cells left at that level itself, nearly all inverters and tie cells. Registers are the flip-flops of each unit. The slice holds no clock gate, and its SRAM wrappers hold nothing but the macros.
+The tables below give the synthesized cells of every unit. Each level was synthesized twice more with the script, libraries, settings and constraints of its flat run (``make unit-cells``). The grouped run keeps every module but optimises across the borders like the flat run and only then assigns each cell to the module that it came from. Its totals therefore equal the flat totals, and a cell that serves two units is counted in one of them. The strict run builds every module on its own and a repeated module once for its most critical instance, so no logic is shared or simplified across a border. In release 1.x it needed 3% to 5% more cells, which shows how little logic the grouped run moves between units. A unit is an instance of the RTL with everything below it that no other row claims. The rows named after a level hold the cells left at that level itself, nearly all inverters and tie cells. Registers are the flip-flops of each unit. Each SRAM wrapper holds its macro and the macro's clock gate, and the clock gate of a register bank is counted in the unit whose flops it drives.
 
 .. cells by unit, generated by make unit-cells (scripts/unit_cells.py)
 
@@ -66,14 +66,14 @@ The tables below give the synthesized cells of every unit. Each level was synthe
 ================================= ========= ====== ========= ===== =====
 unit                              instances cells  registers share SRAMs
 ================================= ========= ====== ========= ===== =====
-input queue                       1         307    75        2.4%
-counters and SRAM wrappers        1         411    128       3.3%  8
-update pipeline and majority test 1         1,170  377       9.3%
-epoch-valid vector                1         3,788  1,025     30.0%
-candidate list                    1         6,509  1,202     51.5%
-slice epoch control               1         175    56        1.4%
-``ppu_slice`` itself              1         286    0         2.3%
-total                                       12,646 2,863     100%
+input queue                       1         302    75        2.4%
+counters and SRAM wrappers        1         418    128       3.3%  8
+update pipeline and majority test 1         1,188  377       9.4%
+epoch-valid vector                1         3,724  1,025     29.4%
+candidate list                    1         6,601  1,202     52.1%
+slice epoch control               1         152    56        1.2%
+``ppu_slice`` itself              1         294    0         2.3%
+total                                       12,679 2,863     100%
 ================================= ========= ====== ========= ===== =====
 
 ``ppu``
@@ -81,27 +81,27 @@ total                                       12,646 2,863     100%
 ================================= ========= ====== ========= ===== =====
 unit                              instances cells  registers share SRAMs
 ================================= ========= ====== ========= ===== =====
-chiplet links                     4         1,419  516       6.4%
-outbound queues                   4         3,154  672       14.3%
-sample crossbar                   1         2,122  556       9.6%
-lookup crossbar                   1         118    68        0.5%
-remap banks and SRAM wrappers     4         2,284  520       10.3% 4
-table control and notices         1         762    28        3.5%
-table arbiter                     1         92     23        0.4%
-epoch control                     1         339    77        1.5%
-planner and batch store           1         5,770  5,320     26.1%
-swap sequence and buffer wrappers 1         818    164       3.7%  2
-copy engine                       1         267    72        1.2%
-AXI4 manager                      1         1,280  600       5.8%
-register file                     1         890    204       4.0%
-event counters                    13        1,709  447       7.7%
-register bridge and synchronizers 1         349    165       1.6%
+chiplet links                     4         1,328  516       6.1%
+outbound queues                   4         3,110  672       14.3%
+sample crossbar                   1         2,140  556       9.8%
+lookup crossbar                   1         114    68        0.5%
+remap banks and SRAM wrappers     4         2,254  520       10.3% 4
+table control and notices         1         747    28        3.4%
+table arbiter                     1         98     23        0.4%
+epoch control                     1         366    77        1.7%
+planner and batch store           1         5,763  5,320     26.4%
+swap sequence and buffer wrappers 1         793    164       3.6%  2
+copy engine                       1         269    72        1.2%
+AXI4 manager                      1         1,284  601       5.9%
+register file                     1         794    204       3.6%
+event counters                    18        1,735  447       8.0%
+register bridge and synchronizers 1         327    165       1.5%
 reset synchronizers               4         12     8         0.1%
-``ppu`` itself                    1         693    0         3.1%
-total                                       22,078 9,440     100%
+``ppu`` itself                    1         683    0         3.1%
+total                                       21,817 9,441     100%
 ================================= ========= ====== ========= ===== =====
 
-The cells of each table are those of the level's flat synthesis, type for type. Runs with strict borders give 13,030 cells for ``ppu_slice`` (+3.0%) and 23,226 cells for ``ppu`` (+5.2%).
+The cells of each table are those of the level's flat synthesis, type for type. Runs with strict borders give 12,155 cells for ``ppu_slice`` (-4.1%) and 23,127 cells for ``ppu`` (+6.0%).
 
 .. end of the generated cells by unit
 
@@ -287,7 +287,7 @@ remap table  ``fakeram_256x64``   4                   16.72 x 42.0 2 mW each
 swap buffers ``fakeram7_256x256`` 2                   33.25 x 84.0 6 mW each
 ============ ==================== =================== ============ =============
 
-All 38 macros are single-port. Their Liberty gives 218 ps clock to output and 50 ps setup and hold, at the typical corner only. The pins are on M4 along one edge, and M1 to M4 are blocked over the macro. Only R0 (pins west) and MY (pins east) are used, which keeps the pins on track. The kit's behavioural models OR each write into the old word, so the project supplies correct models of both macros.
+All 38 macros are single-port. Their Liberty gives 218 ps clock to output and 50 ps setup and hold, at the typical corner only. The assumed power is the plan's of release 1.0. The views charge 1.345 pJ on every clock edge, so in release 2.0 each macro's clock is gated by its accesses ("Clock gates"). The pins are on M4 along one edge, and M1 to M4 are blocked over the macro. Only R0 (pins west) and MY (pins east) are used, which keeps the pins on track. The kit's behavioural models OR each write into the old word, so the project supplies correct models of both macros.
 
 The memory release withdraws ``fakeram_256x128``, for which the counters and the remap table were first laid out. The kit set-up step makes a run-time copy of the platform without that macro and fails if any view still names it. Synthesis and layout read only that copy, and CI fails on any 256x128 macro in a netlist.
 
@@ -415,16 +415,16 @@ The link C and D pins keep 1.08 um from the slices, because wires at the outermo
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-Slices route and strap on M1 to M6 and have their supply pins on M6. The top routes signals on M1 to M7, crosses the slices only on M7, and uses M8 and M9 for power alone. The static IR-drop limit of 3% a rail is split into 1% inside a slice and 2% at the top, because the drops of the two levels add. The power plan takes 2 mW for each 256x64 and 6 mW for each 256x256 macro, 16 mW in each slice and 20 mW in the band (84 mW of SRAM in all). Standard-cell power is taken from the activity of the sustained workload runs. At sign-off a slice draws 25.8 mW, of which its SRAMs take 20.5 mW, and its static IR drop is 0.46% (estimates).
+Slices route and strap on M1 to M6 and have their supply pins on M6. The top routes signals on M1 to M7, crosses the slices only on M7, and uses M8 and M9 for power alone. The static IR-drop limit of 3% a rail is split into 1% inside a slice and 2% at the top, because the drops of the two levels add. The power plan of release 1.0 took 2 mW for each 256x64 and 6 mW for each 256x256 macro, 16 mW in each slice and 20 mW in the band (84 mW of SRAM in all). Standard-cell power is taken from the activity of the sustained workload runs. In release 1.1 a slice drew 25.8 mW at sign-off, of which its SRAMs took 20.5 mW. With the clock gates of release 2.0 it draws 8.9 mW, and its static IR drop is 0.38% (estimates, "Clock gates").
 
 Clock
 -----
 
-Insertion delay is at most 600 ps and skew at most 100 ps from the ``clk`` pin to every flop and SRAM clock pin, in the top and in all four slices. SRAM clock pins are sinks of the same tree as the flops.
+Insertion delay is at most 600 ps and skew at most 100 ps from the ``clk`` pin to every flop and SRAM clock pin, in the top and in all four slices, whether a clock gate stands in front of it or not ("Clock gates").
 
-The slice tree is built at the slice level, from its ``clk`` pin on the north edge. Each counter memory gets a leaf buffer of its own in its pin channel, fed like the nearest register leaf, so the south row is clocked about 50 ps after the registers.
+The slice tree is built at the slice level, from its ``clk`` pin on the north edge. Each counter memory hangs on its own clock gate, which is placed beside the memory's clock pin before the tree is built, so the gated net is a few microns long. The tree builder then builds one tree to the flops and to the clock pins of all gates, and a tree below each register-bank gate. It clocks the memory gates about 56 ps ahead of the flops, which their own delay makes up.
 
-At the top the trunk runs west from the ``clk`` pin on the east edge, 4 um above the slices, with a buffer every 40 um. Each slice pin and the root of the band's tree in the middle of the band tap the trunk where it passes them, so the slice taps lie 39 to 312 um from the pin. Every branch is then brought to the latest one by delay cells at its root, each slice pin counting with its slice's own tree from the slice's slow model. Port registers are clocked near the mean arrival.
+At the top the trunk runs west from the ``clk`` pin on the east edge, 4 um above the slices, with a buffer every 40 um. Each slice pin and the root of the band's tree in the middle of the band tap the trunk where it passes them, so the slice taps lie 39 to 312 um from the pin. The clock gates of the memories and those of the register banks take two further branches from the band's feed, since a memory's pin follows its gate by the gate's delay alone and a gated register by a tree as well. Every branch is then brought to the latest one by delay cells beside the pin that each delays, each slice pin counting with its slice's own tree from the slice's slow model. Port registers are clocked near the mean arrival.
 
 Insertion and skew over all levels are measured by the project's own script on the flat timing of the routed hand-off views.
 
@@ -436,6 +436,62 @@ insertion at SS, all levels    about 440 ps                            405.9 ps 
 skew at SS, all levels         100 ps at most                          62.4 ps (run 27)
 delay cells at the top         near taps padded by about 160 ps        16 cells (flow, run 25)
 ============================== ======================================= =========
+
+Clock gates
+~~~~~~~~~~~
+
+Release 2.0 gates the clock of every SRAM and of every register bank of 16 or more flops that loads in fewer than half of the workload's cycles. The kit's SRAM views charge their clock-pin energy (1.345 pJ) on every edge whether ``ce_in`` is asserted or not, so an ungated macro draws about 2.4 mW at 900 MHz however seldom it is used. Every gate is a ``ppu_clock_gate`` (an ASAP7 ICG cell) with ``scan_en`` on its test enable, so every gate is open in ``shift`` and every gated flop keeps its place in a scan chain.
+
+An SRAM gate is opened by the macro's own enable, which reaches the macro's ``ce_in`` unchanged. It comes from registers through a few gates (the head of the input queue and its sub-bank slot, or stage 3 of the update pipeline, in a slice), so the gate's setup, which is to its own clock pin and therefore earlier than the macro's, holds with over 250 ps to spare. A register-bank gate is opened by the bank's load enable or by a shallow superset of it. A gate replaces the enable multiplexer only of flops whose load enable is exactly the gate's. Where flops with different load enables share a gate, each keeps its own hold, so a set to one epoch-valid row leaves the other 31 rows of its group alone and a list entry holds unless an insert, a removal or a pop moves it.
+
+Registers reset synchronously, so a reset reaches a gated flop only through an open gate. Every gate's enable therefore includes the reset of the logic behind it: the core reset, and in the core half of the register bridge the synchronized register-port reset as well. A core reset then clears every epoch-valid bit, list entry, event counter and bridge register as in release 1.1, from any start.
+
+The table gives every gate with the flops or macros behind it in the synthesized netlists and the share of the workload's cycles in which it is open (``make gate-table``). Each bench's workload run gives the shares, the slice's for the slice and the top's for the top. A gate in the register bridge's port half counts ``reg_clk`` cycles.
+
+===== ============================================ ===== ============================================================= ============= ==================
+level gate                                         gates enable besides reset                                       fl ops        op en
+===== ============================================ ===== ============================================================= ============= ==================
+slice counter SRAMs, ``u_counters.u_sub*_pair*_*`` 8     the macro's enable                                            8 macros      21 to 35%
+slice epoch-valid groups of 32 rows                32    the epoch clear, or a set to a row of the group               1,024         2.0%, at most 3.8%
+slice candidate list                               1     the clear, a pop, a set or a removal that finds its page      1,200         1.3%
+slice readout spare word                           1     a pop                                                         25            0.3%
+top   remap bank SRAMs                             4     the macro's enable                                            4 macros      2.0%
+top   swap buffers                                 2     the macro's enable                                            2 macros      45.9%
+top   planner's batch store (since release 1.0)    1     a shift of the store                                          5,184         24.8%
+top   planner's pick registers                     1     the planner in its pairing or decision state                  108           21.7%
+top   links' held requests                         4     a held request or an arrival                                  68 each       21.6%
+top   outbound queue slots                         4     a valid first or second word                                  128 each      1.5%
+top   event counters but samples and updates       11    a nonzero amount to add                                       32 each       at most 5.2%
+top   register file                                5     a write of configuration, a register access, a counter read   30 to 60    a t most 0.3%
+top   register bridge                              3     a request taken, an answer ready, an answer taken             32 to 45    a t most 1.2%
+top   table control, table arbiter                 2     an operation accepted                                         16, 18        0.2%
+top   swap pages and timer                         2     a swap started, the timer started or running                  32 each       at most 0.2%
+top   copy engine counters                         1     a copy starting or active                                     56            46.7%
+top   AXI4 write data                              1     the next write beat                                           256           46.0%
+===== ============================================ ===== ============================================================= ============= ==================
+
+In all, 2,249 of a slice's 2,863 flops and 7,133 of the top's 9,441 stand behind gates. The counters of samples and updates move in 53% of the top's workload cycles and the readout output word loads whenever the output is free, so they stay ungated, as do pipeline registers that load in every cycle.
+
+Power
+~~~~~
+
+Power is sign-off's, at TT on each level's workload run with extracted parasitics. The top's figure holds its four slices at their own sign-off figure. The SRAM views are typical only and charge every clock edge, so every figure is an estimate, and the saving rests on that charge. A real macro draws less when it is not selected, so the saving on silicon would be smaller.
+
+=========================== ========= ========= ========= =========
+power at TT (mW)            slice 1.1 slice 2.0 top 1.1   top 2.0
+=========================== ========= ========= ========= =========
+four slices                 \-        \-        103.3     35.7
+SRAMs                       20.5      6.8       15.4      3.4
+clock gates and tree        1.4       0.6       2.8       2.6
+registers                   3.2       0.8       8.2       6.4
+logic                       0.7       0.7       1.2       1.2
+total                       25.8      8.9       130.9     49.2
+goal                        \-        18.0      \-        95
+=========================== ========= ========= ========= =========
+
+The groups are sign-off's macro, clock, sequential and combinational power (``scripts/power_groups.py``), and the clock group holds the clock gates. Release 1.1's figures come from sign-off's power check on 1.1 rebuilt from commit 3246320, its top's own cells apart from the slices, which count at four times the slice's figure as in run 30. Release 2.0's come from run 34.
+
+In the slice's workload a counter macro is clocked in 21% to 35% of the cycles, 2.3 of the eight in an average cycle and at most four, since a slice reads one pair and writes one pair in a cycle. At the top the remap banks are clocked in 2% of the cycles and the swap buffers in 46%, while copies run.
 
 Test
 ----
@@ -452,7 +508,7 @@ bits     chains                                    clock       flops per chain
 56       1 in the top                              ``reg_clk`` 81
 ======== ========================================= =========== ===============
 
-Synchronizers are kept off the chains. Clock gates are ASAP7 ICG cells behind ``ppu_clock_gate``, with ``scan_en`` on their test enable.
+Synchronizers are kept off the chains. Clock gates are ASAP7 ICG cells behind ``ppu_clock_gate``, with ``scan_en`` on their test enable, so the flops behind them shift like every other flop.
 
 Verification
 ------------
@@ -505,7 +561,7 @@ top       ``rlast_gaps``       wrong and right flags with gaps in ``axi_rvalid``
 top       ``rlast_reset``      a core reset while a read burst that carries a wrong flag is in flight
 ========= ==================== =======================================================================================================================================================
 
-The four ``rlast`` runs are part of the ECO 1 patch of the testbench, so release 1.0 has none of them.
+The four ``rlast`` runs came into the testbench with ECO 1, so release 1.0 has none of them.
 
 Each ``workload`` run prints the figures below and writes the activity for power.
 

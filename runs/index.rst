@@ -51,4 +51,14 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 30    3246320 ppu_slice  release          +33.0     0         +14.1     30 tracks    0     2,181.7      :doc:`15_clean_release_1_1`
 30    3246320 ppu        release          +72.3     0         +4.0      18 tracks    0     5,319.9      :doc:`15_clean_release_1_1`
 30    3246320 ppu_eco1   release          +72.3     0         +4.0      not read     0     5,320.8      :doc:`15_clean_release_1_1`
+31    3462783 ppu_slice  routing, power   +24.9     0         +11.7     not recorded 0     not recorded :doc:`16_trial_clock_gates`
+31    3462783 ppu        routing, power   +90.8     0         +5.6      not recorded 0     not recorded :doc:`16_trial_clock_gates`
+31    1516b65 ppu_slice  routing, power   +26.3     0         +10.3     not recorded 0     not recorded :doc:`16_trial_clock_gates`
+31    1516b65 ppu        routing, power   +106.9    0         +6.1      not recorded 0     not recorded :doc:`16_trial_clock_gates`
+32    7d49f79 ppu_slice  sign-off         +29.8     0         +12.2     not recorded 0     2,203.7      :doc:`17_first_signoff_2_0`
+32    7d49f79 ppu        sign-off         +17.4     0         +5.2      not recorded 0     5,913.1      :doc:`17_first_signoff_2_0`
+33    c794c12 ppu_slice  sign-off         +8.6      0         +7.9      9 tracks     0     2,205.5      :doc:`17_first_signoff_2_0`
+33    c794c12 ppu        sign-off         +24.6     0         +9.8      53 tracks    0     5,579.6      :doc:`17_first_signoff_2_0`
+34    a2dea1f ppu_slice  release          +8.6      0         +7.9      9 tracks     0     2,205.5      :doc:`18_clean_release_2_0`
+34    a2dea1f ppu        release          +24.6     0         +9.8      53 tracks    0     5,579.6      :doc:`18_clean_release_2_0`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
