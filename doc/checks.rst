@@ -186,4 +186,6 @@ The slice's survivor is mutant 9, which removes ``!rst_n`` from the candidate li
 
 The top's survivor is mutant 17, the reset value of ``u_slice3.u_epoch.state``, which is release 1.x's survivor 16 under a new number. It breaks the state of a slice's epoch control in the first cycle after a core reset, which no port shows. Release 1.x's survivor 108, ``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``, was set aside by sign-off's rule in this draw, since it now changes the register only in reset or in scan. A testbench assertion on either rule cannot be used, because sign-off simulates the mutants, and the unmutated design with them, on a netlist that it has flattened and renamed before the bench is compiled, so no path such as ``dut.u_slice3.u_epoch.state`` exists there, and its design check fails any reference into ``dut`` or ``bind`` in the bench.
 
+Coverage holds its bar at both levels. The slice reaches every line and branch. The top misses 3 of its 520 branches, the hold branches of flops that kept their own enable behind a shared gate (``ppu_copy.sv`` line 162, ``ppu_regs.sv`` line 178 and ``ppu_table_arbiter.sv`` line 74). Their gate opens only when the flops load, so outside scan those branches cannot be reached.
+
 No mutant that only widens a gate's enable survived (review case G3), so no equivalence proof of one was needed.
