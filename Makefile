@@ -155,6 +155,7 @@ released-pins:
 $(foreach level,ppu_slice ppu,$(eval $(BUILD)/$(level)/2_floorplan.inputs: flow/$(level)/grid.tcl \
 	$$(if $$(RELEASED_PINS),flow/$(level)/pins.tcl)))
 $(foreach level,ppu_slice ppu,$(eval $(BUILD)/$(level)/11_eco.inputs: tools/routed_repair.tcl))
+$(foreach level,ppu_slice ppu,$(eval $(BUILD)/$(level)/4_gplace.inputs: flow/spares.tcl))
 
 # the top reads the slice's views in every step
 SLICE_VIEWS := $(SLICE_HANDOFF)/ppu_slice.lef $(foreach corner,ss tt ff,$(SLICE_HANDOFF)/ppu_slice_$(corner).lib)

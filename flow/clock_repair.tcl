@@ -1,5 +1,6 @@
 source flow/open.tcl
 open_stage {ss ff} 1
+set_opt_config -keep_port_buffers 1
 estimate_parasitics -placement
 read_sdc_with_tree
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 source flow/open.tcl
 set ::clock_tree_built 1
 open_stage
+set_opt_config -keep_port_buffers 1
 extract_routed
 read_sdc_with_tree
 report_stage routed

@@ -6,4 +6,8 @@ estimate_parasitics -placement
 
 global_placement -density $place_density -timing_driven -routability_driven
 
+# Spare islands join after global placement, so that they take no part in it. Detailed placement
+# legalizes them with the rest.
+source flow/spares.tcl
+
 save_stage

@@ -1,6 +1,7 @@
 source flow/open.tcl
 set ::clock_tree_built 1
 open_stage {ss ff} 1
+set_opt_config -keep_port_buffers 1
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

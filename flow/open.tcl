@@ -178,3 +178,13 @@ proc report_clock_sinks {corners} {
       [tcl::mathfunc::max {*}$all_late] $skew]
   }
 }
+
+# Spare flops are held by dont_touch, so that repair keeps their size and flavor, except while the
+# clock tree is built, which must connect them.
+proc hold_spare_flops {hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_dff* [$inst getName]]} {
+      $inst setDoNotTouch $hold
+    }
+  }
+}

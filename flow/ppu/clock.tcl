@@ -8,6 +8,7 @@ set units [$block getDbUnitsPerMicron]
 set row [expr {round($row_height * $units)}]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
+hold_spare_flops 0
 
 proc microns {value} {
   return [expr {double($value) / $::units}]
@@ -219,6 +220,7 @@ lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
+hold_spare_flops 1
 
 # The tree builder keeps its buffers out of the unit regions, which left the AXI strip's registers
 # behind the swap buffers, 35 um from their leaf buffer. A tree buffer whose loads lie in a region

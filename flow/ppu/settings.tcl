@@ -92,6 +92,17 @@ for {set chain 32} {$chain < 56} {incr chain} {
   dict lappend scan_domains clk $chain
 }
 
+# spare cells
+# Islands are spread so that every free point of the rows lies within spare_reach of one along x plus
+# y. The island's own width, legalization and the grid of points add about 2.5 um to that, which
+# leaves the 30 um that a metal-only change may span. The band is cut into strips by the memories and
+# the slice channels, so a wider reach than the slice's saves islands here.
+set spare_reach 26.0
+set spare_step 2.0
+set spare_keepout $macro_halo
+set spare_channel_width 6.0
+set spare_clock clk
+
 # placement
 set place_density 0.55
 

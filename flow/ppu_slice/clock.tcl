@@ -19,8 +19,10 @@ foreach gate [memory_gates] {
 }
 
 # tree through the gates
+hold_spare_flops 0
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+hold_spare_flops 1
 detailed_placement
 
 estimate_parasitics -placement

@@ -70,6 +70,16 @@ set scan_chain_limit 400
 set scan_band 4.32
 set scan_domains {clk {0 1 2 3 4 5 6 7}}
 
+# spare cells
+# Islands are spread so that every free point of the rows lies within spare_reach of one along x plus
+# y. The island's own width, legalization and the grid of points add about 2.5 um to that, which
+# leaves room under the 30 um that a metal-only change may span.
+set spare_reach 22.0
+set spare_step 2.0
+set spare_keepout $macro_halo
+set spare_channel_width 6.0
+set spare_clock clk
+
 # placement
 set place_density 0.62
 
