@@ -12,7 +12,7 @@ include ci.mk
 include model/model.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan check-budgets \
-	check-budgets-demo gate-table released-pins doc-pictures doc-pins unit-cells clean FORCE
+	check-budgets-demo gate-table spare-table released-pins doc-pictures doc-pins unit-cells clean FORCE
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -294,6 +294,19 @@ check-budgets-demo: check-budgets
 gate-table: gate-activity $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 	$(PYTHON) scripts/gate_table.py --level ppu_slice $(CHECKS)/activity/ppu_slice.log $(BUILD)/ppu_slice/1_synth.v \
 		--level ppu $(CHECKS)/activity/ppu.log $(BUILD)/ppu/1_synth.v --out $(CHECKS)/activity/gates.txt
+
+# spare islands of each routed level, with the distance from every cell to the nearest spare of each function
+# SPARE_LAYOUT and SPARE_STAGE select another build or stage (6_place), SLICE_HANDOFF the slice's abstract.
+SPARE_LAYOUT = $(BUILD)
+SPARE_STAGE = 12_final
+SPARE_TABLES = $(CHECKS)/spares
+spare_settings_ppu = --near u_swap.u_copy. --near-islands 3
+spare_table = $(PYTHON) scripts/spare_table.py $(1) --level $(2) --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_LEF) $(3) \
+	--out $(4)
+spare-table: $(KIT_STAMP)
+	@mkdir -p $(SPARE_TABLES)
+	$(call spare_table,$(SPARE_LAYOUT)/ppu_slice/$(SPARE_STAGE).def,ppu_slice,,$(SPARE_TABLES)/ppu_slice.rst)
+	$(call spare_table,$(SPARE_LAYOUT)/ppu/$(SPARE_STAGE).def,ppu,$(ppu_LEF) $(spare_settings_ppu),$(SPARE_TABLES)/ppu.rst)
 
 check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 	$(PYTHON) scripts/check_macros.py $^
