@@ -12,7 +12,7 @@ include ci.mk
 include model/model.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan check-budgets \
-	check-budgets-demo gate-table spare-table released-pins doc-pictures doc-pins unit-cells clean FORCE
+	check-budgets-demo gate-table spare-table spare-table-demo released-pins doc-pictures doc-pins unit-cells clean FORCE
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -307,6 +307,26 @@ spare-table: $(KIT_STAMP)
 	@mkdir -p $(SPARE_TABLES)
 	$(call spare_table,$(SPARE_LAYOUT)/ppu_slice/$(SPARE_STAGE).def,ppu_slice,,$(SPARE_TABLES)/ppu_slice.rst)
 	$(call spare_table,$(SPARE_LAYOUT)/ppu/$(SPARE_STAGE).def,ppu,$(ppu_LEF) $(spare_settings_ppu),$(SPARE_TABLES)/ppu.rst)
+
+# the same check on a small layout with one complete island, which must pass, and on copies of it with one fault
+# each, which must fail
+SPARE_CASE := tests/checks/spares.def
+SPARE_FAULTS = $(CHECKS)/demo/spares
+spare_case = $(call spare_table,$(1),spare_case,,$(CHECKS)/demo/spares.rst)
+spare-table-demo: $(KIT_STAMP)
+	@mkdir -p $(CHECKS)/demo
+	$(call spare_case,$(SPARE_CASE))
+	$(PYTHON) tests/checks/spare_faults.py $(SPARE_CASE) $(SPARE_FAULTS)
+	$(call must_fail,spares_no_island,spares: FAIL spare_case holds no island,$(call spare_case,$(SPARE_FAULTS)/no_island.def))
+	$(call must_fail,spares_missing_function,spares: FAIL spare_case island 0 has 0 XOR2 of 1,\
+		$(call spare_case,$(SPARE_FAULTS)/missing_function.def))
+	$(call must_fail,spares_loaded_output,spares: FAIL spare_case spare output spare_0_nand2_0 Y is loaded,\
+		$(call spare_case,$(SPARE_FAULTS)/loaded_output.def))
+	$(call must_fail,spares_floating_input,spares: FAIL spare_case spare input spare_0_aoi22_1 B2 floats,\
+		$(call spare_case,$(SPARE_FAULTS)/floating_input.def))
+	$(call must_fail,spares_far_cell,spares: FAIL spare_case u_logic is [0-9.]* um from the nearest flop spare,\
+		$(call spare_case,$(SPARE_FAULTS)/far_cell.def))
+	@echo "spare check failed on every bad layout"
 
 check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 	$(PYTHON) scripts/check_macros.py $^

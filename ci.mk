@@ -52,9 +52,9 @@ ci-early: ci-place ci-top
 	signoff run signoff/ppu_slice.toml --early $(CI)/ppu_slice.stitch.def --out $(CI)/ppu_slice.early -j $(CI_THREADS)
 	signoff run signoff/ppu.toml --early $(CI)/ppu.stitch.def -D slice_views=$(CI_VIEWS) --out $(CI)/ppu.early -j $(CI_THREADS)
 
-# floorplan, scan, memory and port budget targets
+# floorplan, scan, memory and port budget targets, and the spare check on its small layouts
 ci-checks: ci-top
-	$(MAKE) --no-print-directory SLICE_HANDOFF=$(CI_VIEWS) check-floorplan check-macros check-budgets-demo
+	$(MAKE) --no-print-directory SLICE_HANDOFF=$(CI_VIEWS) check-floorplan check-macros check-budgets-demo spare-table-demo
 
 # the placement gate on bad inputs: a constraint on a missing port, scan inputs left unstitched,
 # a macro outside the core and a cut ground pin must each fail it

@@ -424,17 +424,18 @@ def check_level(arguments):
         print(f"spares: {level} islands within {arguments.reach:g} um of {arguments.near}*: "
               + (", ".join(map(str, near)) or "none"))
 
-    for problem in problems:
-        print(f"spares: FAIL {level} {problem}")
-    if problems:
-        sys.exit(1)
-
     spare_cells = [cells[name] for name in spares]
     share = (f"{len(islands)} island{'s' if len(islands) > 1 else ''}, {len(spare_cells)} spare cells, "
              f"{100 * len(spare_cells) / len(counted):.2f}% of {len(counted)} cells and "
              f"{100 * sum(map(area, spare_cells)) / sum(map(area, counted)):.2f}% of their area "
              f"(fillers, decaps and taps left out), "
              f"{sum(len(functions['flop']) for functions in islands.values())} spare flops")
+    for problem in problems:
+        print(f"spares: FAIL {level} {problem}")
+    if problems:
+        print(f"spares: {level} {share}")
+        sys.exit(1)
+
     write_table(arguments, islands, places, worst, channels, share)
     reach, function, name = max((reach, function, name or "") for function, (reach, name) in worst.items())
     print(f"spares: PASS {level} {share}, farthest cell {reach:.1f} um from a spare ({function}), "
