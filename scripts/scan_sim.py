@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|\S")
 SCAN_FLOP = re.compile(r"^SDF")
+FLOP = re.compile(r"^(DFF|SDF)")
+SYNCHRONIZER = "*sync_stage*"
+# The skid buffers hold registers named spare_data and spare_valid, so a spare flop is known by its island number.
+SPARE = re.compile(r"^spare_\d+_")
 PASSING = re.compile(r"^(BUF|HB)")
 INVERTING = re.compile(r"^INV")
 SEARCH_DEPTH = 100
@@ -226,7 +231,7 @@ def targets_from(nets, modules, start, end):
     return []
 
 
-def trace(level, nets_of, modules, port_in, port_out):
+def trace(level, nets_of, modules, port_in, port_out, members, prefix=""):
     """follows one chain from an input port bit to its output port bit: (flops, inversions)"""
     nets = nets_of[level]
     net = nets.find(port_in)
@@ -252,16 +257,44 @@ def trace(level, nets_of, modules, port_in, port_out):
         if kind == "flop":
             flops += 1
             inversions += 1
+            members.add(prefix + name)
             net = nets.pins[name].get("QN")
         else:
             instance, pin = name
             output = pin.replace("scan_in", "scan_out")
-            inner_flops, inner_inversions = trace(cell, nets_of, modules, pin, output)
+            inner_flops, inner_inversions = trace(cell, nets_of, modules, pin, output, members, f"{prefix}{instance}/")
             flops += inner_flops
             inversions += inner_inversions
             net = nets.pins[instance].get(output)
         if net is None:
             fail(f"{level}: the scan output after {name} is open")
+
+
+def all_flops(level, modules, prefix=""):
+    """every flop below a module, by its instance path"""
+    for cell, name, _ in modules[level].instances:
+        if cell in modules:
+            yield from all_flops(cell, modules, f"{prefix}{name}/")
+        elif FLOP.match(cell):
+            yield prefix + name
+
+
+def outside_chains(level, modules, members):
+    """the flops that no chain holds: (synchronizer stages, spare flops), failing on any other"""
+    synchronizers, spares, others = [], [], []
+    for path in all_flops(level, modules):
+        if path in members:
+            continue
+        if fnmatch.fnmatchcase(path, SYNCHRONIZER):
+            synchronizers.append(path)
+        elif SPARE.match(re.split(r"[/.]", path)[-1]):
+            spares.append(path)
+        else:
+            others.append(path)
+    if others:
+        fail(f"{level}: {len(others)} flop{'s' if len(others) > 1 else ''} outside every chain, "
+             f"neither synchronizer stage nor spare: " + ", ".join(others[:5]) + (" ..." if len(others) > 5 else ""))
+    return synchronizers, spares
 
 
 def read_report(path):
@@ -322,8 +355,9 @@ def prepare(arguments):
 
     lengths = []
     inverts = []
+    members = set()
     for chain in range(count):
-        flops, inversions = trace(arguments.top, nets_of, modules, f"scan_in[{chain}]", f"scan_out[{chain}]")
+        flops, inversions = trace(arguments.top, nets_of, modules, f"scan_in[{chain}]", f"scan_out[{chain}]", members)
         if flops != expected[chain]:
             fail(f"chain {chain} has {flops} flops in the netlist, the scan report {expected[chain]}")
         lengths.append(flops)
@@ -331,22 +365,29 @@ def prepare(arguments):
     if max(lengths) > arguments.limit:
         fail(f"chain {lengths.index(max(lengths))} holds {max(lengths)} flops, over {arguments.limit}")
 
+    synchronizers, spares = outside_chains(arguments.top, modules, members)
+    outside = f"{len(synchronizers)} synchronizer stages and {len(spares)} spare flops outside the chains"
+
     with open(arguments.parameters, "w") as output:
         output.write(f"localparam int CHAINS = {count};\n")
         output.write(f"localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
         output.write(f"localparam bit INVERT [CHAINS] = '{{{', '.join(map(str, inverts))}}};\n")
+        output.write(f"// {outside}\n")
     print(f"scan: {arguments.top} {count} chains traced, {min(lengths)} to {max(lengths)} flops, "
-          f"{sum(lengths)} in all, {sum(inverts)} inverting")
+          f"{sum(lengths)} in all, {sum(inverts)} inverting, {outside}")
 
 
 def check(arguments):
     lengths = None
+    outside = None
     with open(arguments.parameters) as parameters:
         for line in parameters:
             if line.startswith("localparam int LENGTH"):
                 lengths = [int(value) for value in re.findall(r"\d+", line.split("=", 1)[1])]
-    if not lengths:
-        fail(f"no chain lengths in {arguments.parameters}")
+            elif line.startswith("// ") and line.rstrip().endswith("outside the chains"):
+                outside = line[3:].strip()
+    if not lengths or not outside:
+        fail(f"no chain lengths or flops outside the chains in {arguments.parameters}")
     try:
         with open(arguments.log) as log:
             text = log.read()
@@ -360,7 +401,7 @@ def check(arguments):
     if wrong or errors or not re.search(r"^scan: PASS", text, re.M):
         fail(f"{arguments.top}: {len(wrong)} of {len(lengths)} chains did not shift their pattern"
              + (f", first {wrong[:8]}" if wrong else ""))
-    print(f"scan: PASS {arguments.top}, {len(lengths)} chains shifted in and out, {sum(lengths)} flops")
+    print(f"scan: PASS {arguments.top}, {len(lengths)} chains shifted in and out, {sum(lengths)} flops in them, {outside}")
 
 
 def main():
