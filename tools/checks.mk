@@ -163,7 +163,7 @@ demo_clock = $(PYTHON) scripts/clock_report.py $(1) --top-netlist $($(DEMO_STAGE
 demo_pins = $(PYTHON) scripts/compare_pins.py --level ppu_slice --table $(CHECKS)/demo/$(1) \
 	--reference doc/ppu_slice_pins.inc --lef $(SLICE_HANDOFF)/ppu_slice.lef
 
-check-demos: $(CHECK_CELLS) $(CHECK_CELLS_DELAYED) $(CHECKS)/$(DEMO_STAGE)/flat.func.status gate-activity
+check-demos: $(CHECK_CELLS) $(CHECK_CELLS_DELAYED) $(CHECKS)/$(DEMO_STAGE)/flat.func.status gate-activity spare-table-demo
 	@mkdir -p $(CHECKS)/demo
 	$(call must_fail,flat_limit,flat: FAIL shift .*under 1000,$(CHECK_MAKE) check-flat-$(DEMO_STAGE)-shift FLAT_SETTINGS=MIN_SLACK=1000)
 	$(call must_fail,flat_no_parasitics,flat: FAIL no extracted parasitics,$(CHECK_MAKE) check-flat-$(DEMO_STAGE) \
@@ -178,6 +178,8 @@ check-demos: $(CHECK_CELLS) $(CHECK_CELLS_DELAYED) $(CHECKS)/$(DEMO_STAGE)/flat.
 	$(PYTHON) tests/checks/break_chain.py $($(DEMO_STAGE)_NETLIST_ppu_slice) $(CHECKS)/demo/stuck_enable.v --fault enable
 	$(call must_fail,scan_open_chain,scan: FAIL ppu_slice: chain from scan_in.* stops,$(call scan_shift,$(CHECKS)/demo/open_chain,ppu_slice,$(CHECKS)/demo/open_chain.v,$(SCAN_REPORT_ppu_slice)))
 	$(call must_fail,scan_stuck_enable,scan: FAIL ppu_slice: 1 of 8 chains,$(call scan_shift,$(CHECKS)/demo/stuck_enable,ppu_slice,$(CHECKS)/demo/stuck_enable.v,$(SCAN_REPORT_ppu_slice)))
+	$(PYTHON) tests/checks/break_chain.py $($(DEMO_STAGE)_NETLIST_ppu_slice) $(CHECKS)/demo/extra_flop.v --fault extra
+	$(call must_fail,scan_extra_flop,scan: FAIL ppu_slice: 1 flop outside every chain.*extra_flop,$(call scan_shift,$(CHECKS)/demo/extra_flop,ppu_slice,$(CHECKS)/demo/extra_flop.v,$(SCAN_REPORT_ppu_slice)))
 	sed 's/ (\([0-9.]*\) x/ (1\1 x/' doc/ppu_slice_pins.inc > $(CHECKS)/demo/outline_pins.rst
 	sed '0,/M5 (/s//M6 (/' doc/ppu_slice_pins.inc > $(CHECKS)/demo/moved_pins.rst
 	$(call must_fail,handoff_outline,handoff: FAIL ppu_slice outline,$(call demo_pins,outline_pins.rst))
