@@ -14,9 +14,10 @@ scan shift               ``check-scan-routed``  ``scripts/scan_sim.py``, ``tests
 slice port budgets       ``check-budgets``      ``scripts/port_budgets.tcl``, ``scripts/port_budgets.py``    top's share within the slice's budget
 clock gate table         ``gate-table``         ``scripts/gate_activity.sv``, ``scripts/gate_table.py``      every gate of each netlist opens in the workload run and drives flops or macros
 released pins            ``handoff``            ``scripts/compare_pins.py``                                  outline and signal pins equal the released tables
+spare cells              ``spare-table``        ``scripts/spare_table.py``                                   every island complete and tied, every cell within reach of each spare function
 ======================== ====================== ============================================================ =============================================
 
-``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` runs the last on the top's placed database. ``make signoff`` runs the first six, with the floorplan and memory checks, and ``make handoff`` compares the pins. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs them on the placed databases, apart from the slice models. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` does so for the budgets. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
+``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` runs the last on the top's placed database. ``make signoff`` runs the first six, with the floorplan and memory checks, and ``make handoff`` compares the pins. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs them on the placed databases, apart from the slice models. ``make spare-table`` reads the routed DEF of both levels. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` and ``make spare-table-demo`` do so for the budgets and the spare cells. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
 
 Flat timing
 -----------
@@ -62,12 +63,14 @@ Scan shift
 
 The testbench then holds ``scan_en`` high and shifts a pseudo-random pattern into every chain at once for twice the longest chain plus 16 edges, with ``clk`` and ``reg_clk`` in phase at 100 MHz. After edge e the output of a chain of L flops must show the bit that entered at edge e - L + 1, inverted when the polarity is odd. The chain starts unknown, so a chain that is shorter, longer or broken gives a wrong or unknown bit. The netlist runs with the kit's cell models and without timing. Flop outputs are given 50 ps so that a zero-delay clock tree cannot race the data from one flop to the next.
 
-============= ====== =============== =========
-level         chains flops per chain all flops
-============= ====== =============== =========
-``ppu_slice`` 8      357 to 358      2,863
-``ppu``       57     81 to 390       20,880
-============= ====== =============== =========
+The script also counts every flop of the level (masters beginning with ``DFF`` or ``SDF``), inside the slice instances at the top as well, and takes away those that it traced. A flop left over must be a synchronizer stage (instance name matching ``*sync_stage*``), which is kept out of the chains on purpose, or a spare flop (last component of its name beginning with ``spare_`` and an island number). The island number is needed because the skid buffers hold registers named ``spare_data`` and ``spare_valid``. Any other flop outside the chains fails the check, which names up to five of them. Both counts are printed in the pass line.
+
+============= ====== =============== =============== =======================================
+level         chains flops per chain flops in chains outside the chains in release 2.0
+============= ====== =============== =============== =======================================
+``ppu_slice`` 8      357 to 358      2,863           none
+``ppu``       57     81 to 390       20,881          12 synchronizer stages, no spare flop
+============= ====== =============== =============== =======================================
 
 Slice port budgets
 ------------------
@@ -75,6 +78,35 @@ Slice port budgets
 ``port_budgets.tcl`` opens the top's placed database with the slice's SS view, reads the top's constraints of one mode with ideal clocks and estimates the wires from the placement. For every pin of the four slice instances it writes the top's share of the path (the arrival at an input pin, or for an output the period less 33 ps of uncertainty less the required time at the pin). ``port_budgets.py`` takes the worst share of each port over the four instances and compares it with the budget that the slice's sign-off configuration sets for that port and mode. The check fails when a share exceeds its budget, and also when a pin file holds no period, a line cannot be read or a port has no budget. Its report also gives the budget that the derivation in the specification would give from that placement alone.
 
 The slice's scan enable is under case analysis in both modes at the top and is listed as not timed there. CI runs the check on the top that it places on the views of the placed slice (``make ci``), and ``make check-budgets`` runs it on the top of the full flow.
+
+Spare cells
+-----------
+
+``spare_table.py`` reads the routed DEF of a level (``build/LEVEL/12_final.def``) with the kit's cell and memory LEFs and, at the top, the slice's abstract. A spare cell is an instance whose name begins with ``spare_``, and the number after the prefix is its island (``spare_3_nand2_0`` belongs to island 3). Its function is taken from its master. Every island must hold at least these cells.
+
+========= ============================= =========
+function  masters                       per island
+========= ============================= =========
+flop      ``DFFHQNx*``                  2
+NAND2     ``NAND2x*``                   3
+NOR2      ``NOR2x*``                    3
+AND2      ``AND2x*``                    1
+OR2       ``OR2x*``                     1
+XOR2      ``XOR2x*``                    1
+XNOR2     ``XNOR2x*``                   1
+AOI22     ``AOI22x*``                   3
+OAI22     ``OAI22x*``                   1
+INV       ``INVx*``                     2
+BUF       ``BUFx*``                     1
+TIEHI     ``TIEHIx*``                   1
+TIELO     ``TIELOx*``                   1
+========= ============================= =========
+
+The kit has no 2-input multiplexer, so the third AOI22 stands in for it. Every data input of a spare must be driven by a tie of its own island, and a tie may drive nothing but data inputs of spares of its island. The clock pin of a spare flop must reach the ``clk`` port through buffers and inverters alone, so a flop on an undriven net or behind a clock gate fails. No spare output, the flops' ``QN`` included, may have a load.
+
+For each function the check finds the standard cell farthest from the nearest spare of that function, measured as x plus y between cell centres. Spares, ties, fillers, decaps and taps are not measured. The bound is 30 um. A pin channel is a gap narrower than 6 um between facing vertical edges of two macros, the slices included at the top, and gaps stacked along the same x span form one channel. The slice has two, each 5.66 um wide and 84.24 um long. A cell whose centre lies in a channel is measured only to the island nearest to the channel's open end (the end farther than one channel width from the die edge), its bound is the channel's length, and it is reported apart. At the top, at least three islands must have a cell within 30 um of a cell of the copy engine. Synthesis leaves the engine's own name only on its flops and clock gate (``u_swap.u_copy.*``), so these stand for the engine.
+
+The check fails when a level holds no island, an island has fewer cells of a function than listed, a spare input floats or is not tied to its island's tie, a spare flop is clocked otherwise than from ``clk``, a spare output is loaded, a distance exceeds its bound or fewer than three islands lie near the copy engine. A file, section or line that cannot be read and a master that no LEF gives also fail it. It prints each island with its place and cells, the largest distance for each function and channel, the counts of islands, spare cells and spare flops, and the spares' share of the level's cells by count and by area. Fillers, decaps and taps are left out of that share. When it passes it writes ``build/checks/spares/LEVEL.rst``, with a table of the islands and one of the distances, for "Umatilla-PPU specification, Spare cells". ``SPARE_STAGE=6_place`` checks the placed DEF instead.
 
 Failure on bad input
 --------------------
@@ -97,9 +129,15 @@ demonstration               bad input                                           
 ``handoff_outline``         the slice's pin table with a wider outline                       ``handoff: FAIL ppu_slice outline ...``
 ``handoff_pins``            the slice's pin table with one pin moved from M5 to M6           ``handoff: FAIL ppu_slice pin table row ...``
 ``gate_table``              the top's workload run read against the slice's netlist          ``gates: FAIL ppu_slice: ... is not in ...``
+``scan_extra_flop``         a plain flop added to the slice netlist outside every chain      ``scan: FAIL ppu_slice: 1 flop outside every chain, neither synchronizer stage nor spare: extra_flop``
+``spares_no_island``        the small layout without its island                              ``spares: FAIL spare_case holds no island ...``
+``spares_missing_function`` the small layout without its XOR2                                ``spares: FAIL spare_case island 0 has 0 XOR2 of 1``
+``spares_loaded_output``    a plain buffer moved onto the output of a spare NAND2            ``spares: FAIL spare_case spare output spare_0_nand2_0 Y is loaded by output2 A``
+``spares_floating_input``   one input of a spare AOI22 taken off its tie                     ``spares: FAIL spare_case spare input spare_0_aoi22_1 B2 floats``
+``spares_far_cell``         a plain cell moved 41 um from the island                         ``spares: FAIL spare_case u_logic is 41.4 um from the nearest flop spare, over 30 um``
 =========================== ================================================================ ==============================================================
 
-The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
+The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. The small layout of the spare check, ``tests/checks/spares.def``, holds one complete island beside a few plain cells and must pass, and ``tests/checks/spare_faults.py`` writes its bad copies. The spare demonstrations need no layout of the design, so CI runs them (``make spare-table-demo``). The spare check also fails on the routed slice of release 2.0, which holds no spare (``spares: FAIL ppu_slice holds no island``). A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
 
 Results
 -------
