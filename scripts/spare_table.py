@@ -88,7 +88,7 @@ def statements(lines, start):
         if line.endswith(";"):
             yield " ".join(current)
             current = []
-    fail("a section has no END")
+    fail(f"a section from line {start} has no END")
 
 
 def read_def(path, level, masters):
@@ -141,18 +141,20 @@ def read_def(path, level, masters):
             fail(f"{path}: cannot read the pin '{entry[:120]}'")
         direction = re.search(r"\+ DIRECTION (\w+)", entry)
         ports[match.group(1)] = direction.group(1) if direction else "INOUT"
+    if len(ports) != declared:
+        fail(f"{path} declares {declared} pins and holds {len(ports)}")
 
     # net connections come before the first option of each net
     nets = {}
     start, declared = sections["NETS"]
-    connection = re.compile(r"\( (\S+) (\S+)(?: \+ \w+)? \)")
+    connection = re.compile(r"\( (\S+) (\S+) \)")
     for entry in statements(lines, start):
         match = re.match(r"^- (\S+)(.*?)(?: \+ .*)?;$", entry)
         if not match:
             fail(f"{path}: cannot read the net '{entry[:120]}'")
         name, text = match.groups()
         pins = connection.findall(text)
-        if re.sub(r"\( \S+ \S+(?: \+ \w+)? \)", "", text).strip():
+        if connection.sub("", text).strip():
             fail(f"{path}: cannot read the connections of net {name}")
         nets[name] = [(cell, pin) for cell, pin in pins if cell != "*"]
     if len(nets) != declared:
