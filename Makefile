@@ -12,7 +12,7 @@ include ci.mk
 include model/model.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan check-budgets \
-	check-budgets-demo gate-table released-pins doc-pictures doc-pins unit-cells clean FORCE
+	check-budgets-demo gate-table spare-table spare-table-demo released-pins doc-pictures doc-pins unit-cells clean FORCE
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -295,6 +295,39 @@ check-budgets-demo: check-budgets
 gate-table: gate-activity $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 	$(PYTHON) scripts/gate_table.py --level ppu_slice $(CHECKS)/activity/ppu_slice.log $(BUILD)/ppu_slice/1_synth.v \
 		--level ppu $(CHECKS)/activity/ppu.log $(BUILD)/ppu/1_synth.v --out $(CHECKS)/activity/gates.txt
+
+# spare islands of each routed level, with the distance from every cell to the nearest spare of each function
+# SPARE_LAYOUT and SPARE_STAGE select another build or stage (6_place), SLICE_HANDOFF the slice's abstract.
+SPARE_LAYOUT = $(BUILD)
+SPARE_STAGE = 12_final
+SPARE_TABLES = $(CHECKS)/spares
+spare_settings_ppu = --near u_swap.u_copy. --near-islands 3
+spare_table = $(PYTHON) scripts/spare_table.py $(1) --level $(2) --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_LEF) $(3) \
+	--out $(4)
+spare-table: $(KIT_STAMP)
+	@mkdir -p $(SPARE_TABLES)
+	$(call spare_table,$(SPARE_LAYOUT)/ppu_slice/$(SPARE_STAGE).def,ppu_slice,,$(SPARE_TABLES)/ppu_slice.rst)
+	$(call spare_table,$(SPARE_LAYOUT)/ppu/$(SPARE_STAGE).def,ppu,$(ppu_LEF) $(spare_settings_ppu),$(SPARE_TABLES)/ppu.rst)
+
+# the same check on a small layout with one complete island, which must pass, and on copies of it with one fault
+# each, which must fail
+SPARE_CASE := tests/checks/spares.def
+SPARE_FAULTS = $(CHECKS)/demo/spares
+spare_case = $(call spare_table,$(1),spare_case,,$(CHECKS)/demo/spares.rst)
+spare-table-demo: $(KIT_STAMP)
+	@mkdir -p $(CHECKS)/demo
+	$(call spare_case,$(SPARE_CASE))
+	$(PYTHON) tests/checks/spare_faults.py $(SPARE_CASE) $(SPARE_FAULTS)
+	$(call must_fail,spares_no_island,spares: FAIL spare_case holds no island,$(call spare_case,$(SPARE_FAULTS)/no_island.def))
+	$(call must_fail,spares_missing_function,spares: FAIL spare_case island 0 has 0 XOR2 of 1,\
+		$(call spare_case,$(SPARE_FAULTS)/missing_function.def))
+	$(call must_fail,spares_loaded_output,spares: FAIL spare_case spare output spare_0_nand2_0 Y is loaded,\
+		$(call spare_case,$(SPARE_FAULTS)/loaded_output.def))
+	$(call must_fail,spares_floating_input,spares: FAIL spare_case spare input spare_0_aoi22_1 B2 floats,\
+		$(call spare_case,$(SPARE_FAULTS)/floating_input.def))
+	$(call must_fail,spares_far_cell,spares: FAIL spare_case u_logic is [0-9.]* um from the nearest flop spare,\
+		$(call spare_case,$(SPARE_FAULTS)/far_cell.def))
+	@echo "spare check failed on every bad layout"
 
 check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 	$(PYTHON) scripts/check_macros.py $^
