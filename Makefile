@@ -285,7 +285,7 @@ BUDGET_CONFIG := signoff/ppu_slice.toml
 
 # the same check on a configuration that gives every port 40% must fail
 check-budgets-demo: check-budgets
-	! $(PYTHON) scripts/port_budgets.py --config tests/checks/flat_budgets.toml --report $(BUDGETS)/demo.rpt \
+	! $(PYTHON) scripts/port_budgets.py --config tests/cases/flat_budgets.toml --report $(BUDGETS)/demo.rpt \
 		--mode func $(BUDGETS)/func.txt --mode shift $(BUDGETS)/shift.txt > $(BUDGETS)/demo.log
 	grep -q "^FAIL budgets: [0-9]* port groups" $(BUDGETS)/demo.log
 	@echo "budget check failed on its bad input"
@@ -311,7 +311,7 @@ spare-table: $(KIT_STAMP)
 
 # the same check on a small layout with one complete island, which must pass, and on copies of it with one fault
 # each, which must fail
-SPARE_CASE := tests/checks/spares.def
+SPARE_CASE := tests/cases/spares.def
 SPARE_FAULTS = $(CHECKS)/demo/spares
 spare_case = $(call spare_table,$(1),spare_case,,$(CHECKS)/demo/spares.rst)
 spare-table-demo: $(KIT_STAMP)

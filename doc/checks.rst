@@ -104,7 +104,7 @@ TIELO     ``TIELOx*``                   1
 
 The kit has no 2-input multiplexer, so the third AOI22 stands in for it. Every data input of a spare must be driven by a tie of its own island, and a tie may drive nothing but data inputs of spares of its island. The clock pin of a spare flop must reach the ``clk`` port through buffers and inverters alone, so a flop on an undriven net or behind a clock gate fails. No spare output, the flops' ``QN`` included, may have a load.
 
-For each function the check finds the standard cell farthest from the nearest spare of that function, measured as x plus y between cell centres. Spares, ties, fillers, decaps and taps are not measured. The bound is 30 um. A pin channel is a gap narrower than 6 um between facing vertical edges of two macros, the slices included at the top, and gaps stacked along the same x span form one channel. The slice has two, each 5.66 um wide and 84.24 um long. A cell whose centre lies in a channel is measured only to the island nearest to the channel's open end (the end farther than one channel width from the die edge), its bound is the channel's length, and it is reported apart. At the top, at least three islands must have a cell within 30 um of a cell of the copy engine. Synthesis leaves the engine's own name only on its flops and clock gate (``u_swap.u_copy.*``), so these stand for the engine.
+For each function the check finds the standard cell farthest from the nearest spare of that function, measured as x plus y between cell centres. Spares, ties, fillers, decaps and taps are not measured. The bound is 30 um. A pin channel is a gap narrower than 6 um between facing vertical edges of two macros, the slices included at the top, and gaps stacked along the same x span form one channel. The slice has two, each 5.66 um wide and 84.24 um long. A cell whose centre lies in a channel is measured only to the island nearest to the channel's open end (the end farther than one channel width from the die edge) and is reported apart. A cell in the channel's far corner lies the channel's length along y and up to its width along x from that island, so its bound is the channel's length plus its width, 89.9 um in the slice. At the top, at least three islands must have a cell within 30 um of a cell of the copy engine. Synthesis leaves the engine's own name only on its flops and clock gate (``u_swap.u_copy.*``), so these stand for the engine.
 
 The check fails when a level holds no island, an island has fewer cells of a function than listed, a spare input floats or is not tied to its island's tie, a spare flop is clocked otherwise than from ``clk``, a spare output is loaded, a distance exceeds its bound or fewer than three islands lie near the copy engine. A file, section or line that cannot be read and a master that no LEF gives also fail it. It prints each island with its place and cells, the largest distance for each function and channel, the counts of islands, spare cells and spare flops, and the spares' share of the level's cells by count and by area. Fillers, decaps and taps are left out of that share. When it passes it writes ``build/checks/spares/LEVEL.rst``, with a table of the islands and one of the distances, for "Umatilla-PPU specification, Spare cells". ``SPARE_STAGE=6_place`` checks the placed DEF instead.
 
@@ -125,7 +125,7 @@ demonstration               bad input                                           
 ``xcheck_top``              ``axi_bready`` forced unknown for one cycle                      ``xcheck: ppu axi_bready is unknown at ...``
 ``scan_open_chain``         the scan input of one slice flop tied low                        ``scan: FAIL ppu_slice: chain from scan_in[6] stops after 211 flops ...``
 ``scan_stuck_enable``       the scan enable of the same flop tied low                        ``scan: FAIL ppu_slice: 1 of 8 chains did not shift their pattern, first [6]``
-``check-budgets-demo``      every slice port at 40% (``tests/checks/flat_budgets.toml``)     ``FAIL budgets: ... port groups need more than the slice's budget``
+``check-budgets-demo``      every slice port at 40% (``tests/cases/flat_budgets.toml``)     ``FAIL budgets: ... port groups need more than the slice's budget``
 ``handoff_outline``         the slice's pin table with a wider outline                       ``handoff: FAIL ppu_slice outline ...``
 ``handoff_pins``            the slice's pin table with one pin moved from M5 to M6           ``handoff: FAIL ppu_slice pin table row ...``
 ``gate_table``              the top's workload run read against the slice's netlist          ``gates: FAIL ppu_slice: ... is not in ...``
@@ -137,7 +137,7 @@ demonstration               bad input                                           
 ``spares_far_cell``         a plain cell moved 41 um from the island                         ``spares: FAIL spare_case u_logic is 41.4 um from the nearest flop spare, over 30 um``
 =========================== ================================================================ ==============================================================
 
-The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. The small layout of the spare check, ``tests/checks/spares.def``, holds one complete island beside a few plain cells and must pass, and ``tests/checks/spare_faults.py`` writes its bad copies. The spare demonstrations need no layout of the design, so CI runs them (``make spare-table-demo``). The spare check also fails on the routed slice of release 2.0, which holds no spare (``spares: FAIL ppu_slice holds no island``). A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
+The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. The small layout of the spare check, ``tests/cases/spares.def``, holds one complete island beside a few plain cells and must pass, and ``tests/checks/spare_faults.py`` writes its bad copies. The spare demonstrations need no layout of the design, so CI runs them (``make spare-table-demo``). The spare check also fails on the routed slice of release 2.0, which holds no spare (``spares: FAIL ppu_slice holds no island``). A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
 
 Results
 -------

@@ -259,7 +259,10 @@ def find_channels(die, blocks, width):
             mouths.append(((x0 + x1) / 2, y0))
         if die[3] - y1 >= width:
             mouths.append(((x0 + x1) / 2, y1))
-        found.append({"x": (x0, x1), "y": (y0, y1), "length": y1 - y0, "mouths": mouths})
+        # A cell in a far corner lies the channel's length along y and up to its width along x from the
+        # island at the mouth, so the bound is the sum of the two.
+        found.append({"x": (x0, x1), "y": (y0, y1), "length": y1 - y0, "bound": y1 - y0 + x1 - x0,
+                      "mouths": mouths})
     return found
 
 
@@ -391,10 +394,10 @@ def check_level(arguments):
         if not channel["mouths"]:
             problems.append(f"the channel at x {channel['x'][0]:.2f} um has no open end")
         for function, (reach, name) in channel["worst"].items():
-            if reach > channel["length"]:
+            if reach > channel["bound"]:
                 problems.append(f"{unescape(name)} in the channel at x {channel['x'][0]:.2f} um is {reach:.1f} um "
                                 f"from the {function} spare of island {channel['island']}, over the channel's "
-                                f"{channel['length']:.1f} um")
+                                f"length and width, {channel['bound']:.1f} um")
 
     # islands beside the cells of one unit
     near = None
@@ -487,7 +490,7 @@ def write_table(arguments, islands, places, worst, channels, share):
         reach, function, name = channel_worst(channel)
         rows.append([f"{function}, in the channel at x {channel['x'][0]:.1f} to {channel['x'][1]:.1f} um "
                      f"({channel['cells']} cells, island {channel['island']})", "\\-", f"{reach:.1f}",
-                     f"``{unescape(name)}``" if name else "\\-", f"{channel['length']:.1f}"])
+                     f"``{unescape(name)}``" if name else "\\-", f"{channel['bound']:.1f}"])
     lines += list_table(f"Largest distance from a cell of ``{level}`` to the nearest spare of each function",
                         ["function", "spares", "distance (um)", "farthest cell", "bound (um)"], rows,
                         [14, 6, 8, 24, 6])
