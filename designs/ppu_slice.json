@@ -29,7 +29,7 @@
       "+test=saturate",
       "+test=full_list",
       "+test=epoch",
-      "+test=reset",
+      "+test=reset,reset_list",
       "+test=reads",
       "+test=turns",
       "+test=random +seed=1",

@@ -151,11 +151,14 @@ register port reset at its minimum length          ``+test=register_reset,reset_
 both resets together at the minimum length         ``+test=register_reset,reset_release,abandoned_read +seed=6`` 16 ns in mid-traffic, at 36 offsets across a register transfer and at four releases
 from a random start state                          ``+test=random_reset +seed=7`` and ``+seed=8``                every register and memory bit random, one reset released after 16 ns, then ten random resets
 in each cycle of a transfer between the clocks     ``+test=register_reset,reset_release,abandoned_read +seed=6`` each reset and both together at 36 offsets 0.93 ns apart, from one ``reg_clk`` cycle before ``reg_req`` rises
+candidate list at a core reset of the slice        ``+test=reset,reset_list`` of the slice testbench             16 ns with list entries standing, idle or in a stalled readout, then a readout of only entries listed after it
 ================================================== ============================================================= ================================================================================================================
 
 The random-start runs add ``+verilator+rand+reset+2`` and a simulator seed of their own. The 36 offsets span 33.5 ns and a whole four-phase transfer takes about 24 ns at the stated clock periods, so every ``reg_clk`` and ``clk`` cycle of the transfer, the crossing included, sees each reset begin. Each run checks that no port is ready or valid while the logic behind it is in reset, and the monitors check the one-home invariant across every reset.
 
 All rows passed in run 26, on the RTL in Verilator through sign-off (``--only design,bench,coverage,mutants``). The netlist runs of these tests were not repeated for it. No reset test is a miss.
+
+The last row came after release 2.0. Its resets come while the slice is idle or its readout is stalled, so that no list operation or pop opens the list's clock gate, which is the only way a reset reaches the list's registers. No page of the old list is sampled before the readout that follows. The test runs after ``reset`` in one simulation, so that the slice testbench keeps its twelve runs.
 
 
 

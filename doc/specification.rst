@@ -538,6 +538,7 @@ slice     ``saturate``         counters driven to 255, majority test at saturati
 slice     ``full_list``        more candidates than entries, equal keys, eviction and refusal
 slice     ``epoch``            epoch ends with and without discard, counts read as zero afterwards
 slice     ``reset``            reset in mid-traffic, first sample after release
+slice     ``reset_list``       list entries standing at a core reset, then a readout before any of their pages is sampled again (runs after ``reset``)
 slice     ``reads``            counter reads mixed with samples, sample rate under back-to-back reads
 slice     ``turns``            samples on one sub-bank and counter reads on the other, offered together
 slice     ``random``           random samples and counter reads against the reference model, seeds 1 and 2
