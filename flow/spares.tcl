@@ -39,15 +39,17 @@ set blocked [lmap box $macros {
   list [expr {$x0 - $spare_keepout}] [expr {$y0 - $spare_keepout}] [expr {$x1 + $spare_keepout}] [expr {$y1 + $spare_keepout}]
 }]
 
-# An exclusive region closes itself to other cells, so islands stand outside it.
+# Legalization keeps other cells out of a unit region, so an island inside one joins its group, and
+# none may straddle its edge.
 set regions {}
-foreach region [$block getRegions] {
-  if {[$region getRegionType] ne "EXCLUSIVE"} {
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
     continue
   }
   foreach box [$region getBoundaries] {
     lappend regions [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
-      [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
+      [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}] $group]
   }
 }
 
@@ -55,6 +57,18 @@ proc inside {x y boxes} {
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc straddles {box boxes} {
+  lassign $box ax0 ay0 ax1 ay1
+  foreach other $boxes {
+    lassign $other bx0 by0 bx1 by1
+    set inside [expr {$ax0 >= $bx0 && $ax1 <= $bx1 && $ay0 >= $by0 && $ay1 <= $by1}]
+    if {!$inside && [overlaps $box [list $other]]} {
       return 1
     }
   }
@@ -128,7 +142,7 @@ proc fits {x y} {
   if {$x0 < $::core_x0 || $y0 < $::core_y0 || $x1 > $::core_x1 || $y1 > $::core_y1} {
     return 0
   }
-  return [expr {![overlaps $box $::blocked] && ![overlaps $box $::regions]}]
+  return [expr {![overlaps $box $::blocked] && ![straddles $box $::regions]}]
 }
 
 # one island at the open end of each channel
@@ -283,6 +297,14 @@ foreach centre [lsort -real -index 1 [lsort -real -index 0 $centres]] {
 
   foreach net $ties {
     $net setDoNotTouch 1
+  }
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1 group
+    if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+      foreach inst $cells {
+        $group addInst $inst
+      }
+    }
   }
 
   # rows about the centre, filled in turn

@@ -94,10 +94,10 @@ for {set chain 32} {$chain < 56} {incr chain} {
 
 # spare cells
 # Islands are spread so that every free point of the rows lies within spare_reach of one along x plus
-# y. The island's own width, legalization and the grid of points add about 2.5 um to that, which
-# leaves the 30 um that a metal-only change may span. The band is cut into strips by the memories and
-# the slice channels, so a wider reach than the slice's saves islands here.
-set spare_reach 26.0
+# y. The island's own width, legalization and the grid of points added up to 4.3 um to that here, so
+# 24 um leaves the 30 um that a metal-only change may span. The memories and the slice channels cut
+# the band into strips, and a wider reach than the slice's saves islands.
+set spare_reach 24.0
 set spare_step 2.0
 set spare_keepout $macro_halo
 set spare_channel_width 6.0
