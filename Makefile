@@ -12,7 +12,7 @@ include ci.mk
 include model/model.mk
 
 .PHONY: all kit synth place route handoff signoff pictures equivalence check-macros check-floorplan check-budgets \
-	check-budgets-demo gate-table spare-table spare-table-demo released-pins doc-pictures doc-pins unit-cells clean FORCE
+	check-budgets-demo gate-table spare-table spare-table-demo released-pins doc-pictures doc-pins doc-spares unit-cells clean FORCE
 
 # kit views
 VT_MIX := LVT RVT SLVT
@@ -232,6 +232,10 @@ handoff: $(HANDOFF)
 		--lef $(BUILD)/$(level)/handoff/$(level).lef &&) true
 
 # the pin tables of the routed levels in doc/
+# the spare tables of the routed levels in the specification
+doc-spares: spare-table
+	$(foreach level,ppu_slice ppu,cp $(SPARE_TABLES)/$(level).rst doc/$(level)_spares.inc &&) true
+
 doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.rst)
 	$(foreach level,ppu_slice ppu,cp $(BUILD)/$(level)/handoff/$(level)_pins.rst doc/$(level)_pins.inc &&) true
 
@@ -247,11 +251,11 @@ signoff: handoff
 # pictures of the placed and the routed levels
 pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/9_groute.png $(BUILD)/$(level)/12_final.png)
 $(BUILD)/%/12_final.png: flow/picture_routed.py $(BUILD)/%/12_final.gds
-	GDS_IN=$(@D)/12_final.gds PICTURE=$@ klayout -zz -r flow/picture_routed.py > $(@D)/picture_routed.log 2>&1 \
+	GDS_IN=$(@D)/12_final.gds DEF_IN=$(@D)/12_final.def PICTURE=$@ klayout -zz -r flow/picture_routed.py > $(@D)/picture_routed.log 2>&1 \
 		|| (tail -20 $(@D)/picture_routed.log; false)
-# the routed pictures in doc/images, 480 pixels wide
+# the routed pictures in doc/images, 480 pixels wide, with the spare islands in red
 doc-pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/12_final.gds)
-	$(foreach level,ppu_slice ppu,LEVEL=$(level) PICTURE_WIDTH=480 GDS_IN=$(BUILD)/$(level)/12_final.gds \
+	$(foreach level,ppu_slice ppu,LEVEL=$(level) PICTURE_WIDTH=480 GDS_IN=$(BUILD)/$(level)/12_final.gds DEF_IN=$(BUILD)/$(level)/12_final.def \
 		PICTURE=doc/images/$(level)_routed.png klayout -zz -r flow/picture_routed.py > $(BUILD)/$(level)/doc_picture.log 2>&1 &&) true
 $(BUILD)/%/6_place.png: flow/picture.py $(BUILD)/%/6_place.odb
 	DEF_IN=$(@D)/6_place.def PICTURE=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 \

@@ -65,12 +65,13 @@ The testbench then holds ``scan_en`` high and shifts a pseudo-random pattern int
 
 The script also counts every flop of the level (masters beginning with ``DFF`` or ``SDF``), inside the slice instances at the top as well, and takes away those that it traced. A flop left over must be a synchronizer stage (instance name matching ``*sync_stage*``), which is kept out of the chains on purpose, or a spare flop (last component of its name beginning with ``spare_`` and an island number). The island number is needed because the skid buffers hold registers named ``spare_data`` and ``spare_valid``. Any other flop outside the chains fails the check, which names up to five of them. Both counts are printed in the pass line.
 
-============= ====== =============== =============== =======================================
-level         chains flops per chain flops in chains outside the chains in release 2.0
-============= ====== =============== =============== =======================================
-``ppu_slice`` 8      357 to 358      2,863           none
-``ppu``       57     81 to 390       20,881          12 synchronizer stages, no spare flop
-============= ====== =============== =============== =======================================
+============= ====== =============== =============== ==================================== ==================================================
+level         chains flops per chain flops in chains outside the chains, release 2.0     outside the chains, release 2.1
+============= ====== =============== =============== ==================================== ==================================================
+``ppu_slice`` 8      357 to 358      2,863           none                                 16 spare flops
+``ppu``       57     81 to 387       20,881          12 synchronizer stages               12 synchronizer stages, 210 spare flops (64 in the
+                                                                                          slices)
+============= ====== =============== =============== ==================================== ==================================================
 
 Slice port budgets
 ------------------
@@ -142,33 +143,33 @@ The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink
 Results
 -------
 
-On the routed hand-off views of both levels of run 34 (``make signoff SIGNOFF_OPTIONS=--release`` at commit a2dea1f), with extracted parasitics and propagated clocks. Release 1.1's figures of run 27 stand in brackets.
+On the routed hand-off views of both levels of run 37 (``make signoff SIGNOFF_OPTIONS=--release`` at the release 2.1 commit), with extracted parasitics and propagated clocks. Release 2.0's figures of run 34 stand in brackets.
 
 ================================ ============================ ============================ =======
 figure                           ``func``                     ``shift``                    verdict
 ================================ ============================ ============================ =======
-setup at SS, worst               +17.5 ps (+42.9)             +533.8 ps (+713.7)           pass
-hold at SS, worst                +27.5 ps (+18.0)             +27.5 ps (+18.0)             pass
-hold at FF, worst                +9.8 ps (+2.5)               +9.8 ps (+2.5)               pass
-setup at FF, worst (reference)   +242.7 ps                    +783.5 ps
-across slice ports, setup at SS  +161.2 ps                    +9,050.2 ps
-across slice ports, hold at FF   +28.6 ps                     +28.6 ps
+setup at SS, worst               +17.6 ps (+17.5)             +405.9 ps (+533.8)           pass
+hold at SS, worst                +25.5 ps (+27.5)             +25.5 ps (+27.5)             pass
+hold at FF, worst                +9.3 ps (+9.8)               +9.3 ps (+9.8)               pass
+setup at FF, worst (reference)   +257.3 ps                    +723.0 ps
+across slice ports, setup at SS  +261.4 ps                    +9,150.4 ps
+across slice ports, hold at FF   +32.0 ps                     +32.0 ps
 ================================ ============================ ============================ =======
 
 ==================================== ================= ================= ====== =======
 clock figure                         SS                FF                limit  verdict
 ==================================== ================= ================= ====== =======
-insertion delay, latest sink         535.9 ps          311.8 ps          600 ps pass
-skew over all 20,844 sinks           65.0 ps           41.8 ps           100 ps pass
-latest sink in the top (9,360 sinks) 514.0 ps          301.7 ps
-latest sink in ``u_slice0``          522.8 ps          311.8 ps
-latest sink in ``u_slice1``          526.9 ps          307.5 ps
-latest sink in ``u_slice2``          535.9 ps          304.9 ps
-latest sink in ``u_slice3``          513.4 ps          285.2 ps
-the 38 SRAM clock pins               470.9 to 533.6 ps 272.8 to 308.3 ps
+insertion delay, latest sink         532.0 ps          301.8 ps          600 ps pass
+skew over all 21,054 sinks           73.7 ps           35.9 ps           100 ps pass
+latest sink in the top (9,506 sinks) 510.6 ps          292.3 ps
+latest sink in ``u_slice0``          499.8 ps          295.3 ps
+latest sink in ``u_slice1``          526.1 ps          301.8 ps
+latest sink in ``u_slice2``          532.0 ps          297.8 ps
+latest sink in ``u_slice3``          510.7 ps          279.2 ps
+the 38 SRAM clock pins               472.4 to 528.5 ps 268.5 to 300.9 ps
 ==================================== ================= ================= ====== =======
 
-The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,881 flops at the top, the gated flops included). The slice models agree with the flat timing within 2.8 ps. The top's placement holds every slice port budget. The verdict lines are in ``runs/excerpts/release_2_0_run34.txt``.
+The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks, and the 210 spare flops as well. The earliest sink at SS is a spare flop of the top (``spare_35_dff1``), which sets the skew. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,881 flops at the top, the gated flops included). Outside the chains stand 16 spare flops in each slice, and 146 spare flops and 12 synchronizer stages at the top. The slice models agree with the flat timing within 2.6 ps. The top's placement holds every slice port budget. The spare check passes at both levels ("Umatilla-PPU specification, Spare cells"). The verdict lines are in ``runs/excerpts/release_2_1_run37.txt``.
 
 Figures on the placed databases (``make checks-placed``) were not taken again for this layout.
 
@@ -221,9 +222,9 @@ All four tests pass on the release 1.1 RTL, alone and in the meet run, and fail 
 Surviving mutants
 -----------------
 
-Sign-off draws its mutants from the RTL as it stands, so the draw of release 2.0 differs from that of 1.x. In run 34 the slice's benches caught 29 of 30 mutants and 20 of 20 in control logic, and the top's 29 of 30 and 20 of 20.
+Sign-off draws its mutants from the RTL as it stands, so the draw of release 2.0 differs from that of 1.x, and release 2.1, whose RTL is 2.0's, has the same draw. In run 34 the slice's benches caught 29 of 30 mutants and 20 of 20 in control logic, and the top's 29 of 30 and 20 of 20. In run 37 the slice's benches catch 30 of 30 and 20 of 20, and the top's are unchanged.
 
-The slice's survivor is mutant 9, which removes ``!rst_n`` from the candidate list gate's enable. It narrows the enable, so it is not the equivalent kind of review case G3. A core reset then clears the list only if the gate happens to be open, and after a reset in mid-traffic the list kept up to 22 stale entries in a trial. The slice testbench misses it, because its reset run keeps sampling the same pages, which removes or replaces every stale entry before the next epoch end. The four-state run misses it too, because the unknown enable in the first cycle of reset gives an unknown clock edge, which the simulator takes as a rising one. The testbench is locked for release 2.0, so no test can be added, and the mutant stays listed. A reset test that leaves list pages unsampled until the next epoch end would catch it.
+Release 2.0's slice survivor was mutant 9, which removes ``!rst_n`` from the candidate list gate's enable. A core reset then clears the list only if the gate happens to be open. The reset run samples the same pages again after its resets, which removes or replaces every stale entry before the next epoch end, and the four-state run misses it too, because the unknown enable in the first cycle of reset gives an unknown clock edge, which the simulator takes as a rising one. The test ``reset_list`` of release 2.1 resets the slice while list entries stand and no list operation opens the gate, and ends the epoch before any old page is sampled again ("Reset tests"). On the mutated RTL it fails with ``candidate page 079 streamed beyond the 0 listed``, and sign-off's run of mutant 9 fails with the same message.
 
 The top's survivor is mutant 17, the reset value of ``u_slice3.u_epoch.state``, which is release 1.x's survivor 16 under a new number. It breaks the state of a slice's epoch control in the first cycle after a core reset, which no port shows. Release 1.x's survivor 108, ``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``, was set aside by sign-off's rule in this draw, since it now changes the register only in reset or in scan. A testbench assertion on either rule cannot be used, because sign-off simulates the mutants, and the unmutated design with them, on a netlist that it has flattened and renamed before the bench is compiled, so no path such as ``dut.u_slice3.u_epoch.state`` exists there, and its design check fails any reference into ``dut`` or ``bind`` in the bench.
 

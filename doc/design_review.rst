@@ -236,3 +236,29 @@ Release 2.0 recovers power by clock gates in front of every SRAM and of the regi
      - Margin on the mutant bars
      - Such a mutant is equivalent in function. Where one survives, an equivalence proof of the mutated design against the design shows it, and it is listed with the other survivors.
      - Sign-off's mutant draw of the 2.0 RTL, and the proof of each such survivor ("Project checks, Surviving mutants").
+
+Release 2.1
+-----------
+
+Release 2.1 puts spare cells into the base layers of both levels, with the function, ports, pins and outlines of release 2.0, so that a later change can be made in the metal layers alone. The first such change is planned for review case E5, in the copy engine and swap sequence at the band's west end, at 10 to 20 gates and at most two flops. One reviewer read the requirements, the plan with its release 2.1 section, the sign-off command's notes on frozen checks, equivalence and spares, and the released floorplans and flow. The reviewer found that E5's fix can be built from three islands at the west end in metal alone, that a spare buffer gives about the hold delay that ECO 1's delay cell gave, and that tie fanout, antennas, equivalence, power, the SLVT share and the cells ceiling raise no problem. The plan was changed for P1 to P3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 32 18
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1. Islands on one 30 um grid over the outline miss the cells that the macros leave in strips. In the slice every grid point over the SRAM block is dropped, so a memory clock gate beside a south SRAM's clock pin is 54 um from the nearest island and the lowest hold cells about 90 um. At the top's west end the AXI4 strip and the channel between the swap buffers are 35 to 54 um apart, so no 30 um grid serves both.
+     - Misses the spare plan at both levels
+     - Islands are placed by query into the free rows: a greedy cover puts each island where it reaches the most free points still uncovered, and a pin channel narrower than 6 um gets one island at its open end. Cells inside a pin channel are measured to that island and held to the channel's length plus its width.
+     - ``make spare-table`` on both routed levels, and its failure on release 2.0's routed slice and on the small bad layouts ("Project checks, Spare cells").
+   * - P2. The island counts were taken from the whole outlines, macros included, so the stated shares, the rise in utilization and the new clock sinks were wrong, and a slice would have carried a third to a half of the stated spare capacity.
+     - Misstates the hand-off
+     - Counts follow from the free rows and are those that were built: 8 islands in a slice, 6 in the logic strip and one at each pin channel's mouth, and 73 at the top, whose strips need more islands than the plan's estimate of about 30 to hold every cell within 30 um ("Umatilla-PPU specification, Spare cells").
+     - The spare table's counts and shares, and the slice's utilization in the floorplan check.
+   * - P3. The scan check was to fail on any flop outside a chain but a spare, yet release 1.x keeps 12 synchronizer stages at the top out of the chains.
+     - Fails every top build
+     - The scan check counts spare flops (``spare_<island>_*``) and synchronizer stages (``*sync_stage*``) apart by name, and fails on any other flop outside a chain.
+     - The scan shift check on both levels, which prints both counts, and its failure on a slice netlist with one plain flop outside every chain.

@@ -123,6 +123,23 @@ power at TT, release 1.1                        130.9 mW       25.8 mW        si
 
 The top's power counts its own cells from the activity of the top testbench's workload run on the final netlist (70,125 cycles with 4,122 lookups, 231 register transfers and 8 swaps) and each slice with its own figure. The slice's comes from the slice testbench's workload run (4,000 samples, three quarters of them to 40 hot pages, 80 counter reads and an epoch end every 1,500 cycles). The SRAM power comes from their typical-only Liberty views, so every power and IR-drop figure is an estimate. Release 2.0 clocks each SRAM only in the cycles that access it, and the views charge every clock edge whether the macro is selected or not, so most of its saving against 1.1 rests on that charge and would be smaller on silicon ("Umatilla-PPU specification, Clock gates").
 
+Spare cells
+-----------
+
+Release 2.1 holds islands of spare cells in the base layers of both levels, so that a later change of the function can be made in the metal layers alone. Each island holds two flops, three NAND2, three NOR2, an AND2, an OR2, an XOR2, an XNOR2, three AOI22, an OAI22, two inverters and a buffer of the L flavor, with a tie-low and a tie-high cell of its own on every data input. The spare flops hang on the ungated ``clk`` tree, with the tree's balance, and stand outside the scan chains, so a change that uses one needs neither new clock wiring nor restitching. A change connects a spare by cutting its input from the tie and routing its output, and must leave the scan chains and the other islands as they are.
+
+======================================= ======= ===============
+figure                                  ``ppu`` ``ppu_slice``
+======================================= ======= ===============
+islands                                 73      8 in each slice
+spare cells                             1,533   168
+spare flops                             146     16
+largest distance to a spare of a kind   27.4 um 24.3 um
+islands within 30 um of the copy engine 7       \-
+======================================= ======= ===============
+
+Every cell in the rows lies within 30 um (x plus y) of a spare of each function. In the slice the cells inside the two SRAM pin channels are served by the island at each channel's mouth, within the channel's length plus its width (89.9 um). The hand-off netlists hold the spare cells, whose names begin with ``spare_``, and "Umatilla-PPU specification, Spare cells" lists every island with its place. The first planned change is review case E5 in the copy engine and the swap sequence at the band's west end, where seven islands stand within reach.
+
 Chiplets and AXI4 port
 ----------------------
 

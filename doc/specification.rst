@@ -417,6 +417,52 @@ Layers and power
 
 Slices route and strap on M1 to M6 and have their supply pins on M6. The top routes signals on M1 to M7, crosses the slices only on M7, and uses M8 and M9 for power alone. The static IR-drop limit of 3% a rail is split into 1% inside a slice and 2% at the top, because the drops of the two levels add. The power plan of release 1.0 took 2 mW for each 256x64 and 6 mW for each 256x256 macro, 16 mW in each slice and 20 mW in the band (84 mW of SRAM in all). Standard-cell power is taken from the activity of the sustained workload runs. In release 1.1 a slice drew 25.8 mW at sign-off, of which its SRAMs took 20.5 mW. With the clock gates of release 2.0 it draws 8.9 mW, and its static IR drop is 0.38% (estimates, "Clock gates").
 
+Spare cells
+~~~~~~~~~~~
+
+Release 2.1 holds islands of spare cells in the base layers of both levels, so that a change of the function can be made in the metal layers alone. Each island is one set of the cells below, all of the L flavor and named ``spare_<island>_<kind><n>``. The kit has no 2-input multiplexer, so a third AOI22 stands in for it.
+
+======== ======================= ======== ==============================================================
+kind     cell                    count    connection
+======== ======================= ======== ==============================================================
+dff      ``DFFHQNx1_ASAP7_75t_L`` 2       clock pin on the level's ``clk`` tree, D tied low, QN open
+nand2    ``NAND2x1_ASAP7_75t_L``  3       inputs tied, output open
+nor2     ``NOR2x1_ASAP7_75t_L``   3       inputs tied, output open
+and2     ``AND2x2_ASAP7_75t_L``   1       inputs tied, output open
+or2      ``OR2x2_ASAP7_75t_L``    1       inputs tied, output open
+xor2     ``XOR2x1_ASAP7_75t_L``   1       inputs tied, output open
+xnor2    ``XNOR2x1_ASAP7_75t_L``  1       inputs tied, output open
+aoi22    ``AOI22x1_ASAP7_75t_L``  3       inputs tied, output open
+oai22    ``OAI22x1_ASAP7_75t_L``  1       inputs tied, output open
+inv      ``INVx1_ASAP7_75t_L``    2       input tied, output open
+buf      ``BUFx4_ASAP7_75t_L``    1       input tied, output open
+tielo    ``TIELOx1_ASAP7_75t_L``  1       drives the flops' D and half of the gates
+tiehi    ``TIEHIx1_ASAP7_75t_L``  1       drives the other half of the gates
+======== ======================= ======== ==============================================================
+
+The islands are created after global placement and legalized with the rest of the cells. The gates, the ties and their nets are held by dont_touch, so repair leaves them alone. The spare flops are released from dont_touch while the clock tree is built, so the tree builder connects them as sinks of the ungated core clock and balances them with the other registers, and held again afterwards, which keeps their size and flavor. They stay out of the scan chains, so a change that uses one needs no restitching, and the scan check counts them apart by name, as it counts the synchronizer stages.
+
+An island goes where it reaches the most free points of the rows still uncovered, within 22 um along x plus y in a slice and 24 um at the top, until every free point is covered. The island's width, legalization and the grid of points add up to about 4.5 um, which keeps every cell within 30 um of a spare of each function. A gap narrower than 6 um between two macros is a pin channel, whose memory clock gates and hold cells leave no room for an island, so one island stands at the channel's open end instead. An island inside a unit region joins the region's group, and none straddles a region's edge. The slice's 8 islands are the 6 that cover the logic region and one at the mouth of each pin channel. The top needs 73, far more than the plan's estimate of about 30, because the memories and the slice channels cut its band into strips. With a reach of 26 um it had 64 islands and left a cell 30.3 um from a spare (run 35). Seven of them lie within 30 um of the copy engine, where the first planned change will be made.
+
+================================ ===================== =====================
+figure                           ``ppu_slice``         ``ppu`` own cells
+================================ ===================== =====================
+islands                          8                     73
+spare cells                      168 (1.1% of cells)   1,533 (4.3% of cells)
+spare cell area                  0.9%                  3.1%
+spare flops, new clock sinks     16                    146
+farthest cell from a spare       24.3 um               27.4 um
+farthest pin-channel cell        86.6 um (bound 89.9)  no pin channel
+utilization at placement         53.1% (52.4% in 2.0)  19.6%
+spare power at TT                0.02 mW               0.16 mW
+================================ ===================== =====================
+
+``make spare-table`` reads each routed level and fails unless every island is complete, every spare input is tied to its island's own tie, every spare output is open and every distance lies within its bound ("Project checks, Spare cells"). It writes the tables below, which are copied here by ``make doc-spares``. They give every island with its place and cells, and for each function the largest distance from a cell that is not a spare, filler, tap or tie to the nearest spare of that function.
+
+.. include:: ppu_slice_spares.inc
+
+.. include:: ppu_spares.inc
+
 Clock
 -----
 
