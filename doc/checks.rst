@@ -117,15 +117,15 @@ Failure on bad input
 =========================== ================================================================ ==============================================================
 demonstration               bad input                                                        message
 =========================== ================================================================ ==============================================================
-``flat_limit``              slack limit raised to 1,000 ps (``MIN_SLACK``) in ``shift``       ``flat: FAIL shift ss setup worst slack 400.7 ps, under 1000.0 ps``
+``flat_limit``              slack limit raised to 1,000 ps (``MIN_SLACK``) in ``shift``       ``flat: FAIL shift ss setup worst slack 405.9 ps, under 1000.0 ps``
 ``flat_no_parasitics``      slice parasitics pointed at a missing file                       ``flat: FAIL no extracted parasitics at ss: ... is missing``
 ``clock_limit``             limits of 50 ps insertion and 1 ps skew                          ``clock: FAIL insertion ... over 50 ps``
-``clock_missing_slice``     the sinks of ``u_slice2`` left out                               ``clock: FAIL u_slice2 has 0 clock sinks, its netlist 2871``
+``clock_missing_slice``     the sinks of ``u_slice2`` left out                               ``clock: FAIL u_slice2 has 0 clock sinks, its netlist 2887``
 ``clock_unreadable``        one arrival replaced by ``---``                                  ``clock: FAIL ...: arrival is not a number``
 ``xcheck_slice``            ``evt_insert`` forced unknown for one cycle                      ``xcheck: ppu_slice evt_insert is unknown at ...``
 ``xcheck_top``              ``axi_bready`` forced unknown for one cycle                      ``xcheck: ppu axi_bready is unknown at ...``
-``scan_open_chain``         the scan input of one slice flop tied low                        ``scan: FAIL ppu_slice: chain from scan_in[6] stops after 211 flops ...``
-``scan_stuck_enable``       the scan enable of the same flop tied low                        ``scan: FAIL ppu_slice: 1 of 8 chains did not shift their pattern, first [6]``
+``scan_open_chain``         the scan input of one slice flop tied low                        ``scan: FAIL ppu_slice: chain from scan_in[3] stops after 39 flops ...``
+``scan_stuck_enable``       the scan enable of the same flop tied low                        ``scan: FAIL ppu_slice: 1 of 8 chains did not shift their pattern, first [3]``
 ``check-budgets-demo``      every slice port at 40% (``tests/cases/flat_budgets.toml``)     ``FAIL budgets: ... port groups need more than the slice's budget``
 ``handoff_outline``         the slice's pin table with a wider outline                       ``handoff: FAIL ppu_slice outline ...``
 ``handoff_pins``            the slice's pin table with one pin moved from M5 to M6           ``handoff: FAIL ppu_slice pin table row ...``

@@ -3,7 +3,7 @@ Integration notes
 
 Umatilla-PPU is handed to chip integration as the hard block ``ppu``, which contains four instances of the hardened partition ``ppu_slice`` (``u_slice0`` to ``u_slice3``) and six SRAMs of its own. Its ports, messages and registers are specified in "Umatilla-PPU interface" and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide and what each hand-off view is good for.
 
-Every figure below is of the layout of release 2.0, run 34, ``make signoff`` from a clean clone of commit a2dea1f, unless a row names another run. Four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. Release 2.0 keeps the outlines, pins and power grids of releases 1.0 and 1.1, and its function is that of release 1.1, so nothing changes for integration but the block's power, its clock arrivals and the timing inside its views. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
+Every figure below is of the layout of release 2.1, run 37, ``make signoff`` from a clean clone of commit d9f2ac8, unless a row names another run. Four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. Release 2.1 keeps the outlines, pins and power grids of releases 1.0 to 2.0, and its function is that of release 1.1. Release 2.0 added clock gates, which changed the block's power and clock arrivals, and release 2.1 adds islands of spare cells in the base layers ("Spare cells"), which change the timing inside the views a little and nothing at the ports. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
 
 Outline and keep-outs
 ---------------------
@@ -42,15 +42,15 @@ Every port budget counts from the mean clock arrival at the block's own port reg
 ============================================================== ======== ======== ======== ========================
 figure                                                         SS       TT       FF       source
 ============================================================== ======== ======== ======== ========================
-``clk`` mean arrival at the port registers                     463.1 ps 341.8 ps 273.1 ps top sign-off, run 34
-``reg_clk`` mean arrival at the port registers                 68.1 ps  49.9 ps  39.7 ps  top sign-off, run 34
-``clk`` insertion delay to any flop or SRAM, all levels        535.9 ps \-       311.8 ps flat clock check, run 34
-``clk`` skew over the top and the four slices                  65.0 ps  \-       41.8 ps  flat clock check, run 34
-``clk`` mean arrival at a slice's port registers, from its pin 155.4 ps 114.1 ps 91.3 ps  slice sign-off, run 34
+``clk`` mean arrival at the port registers                     448.2 ps 330.6 ps 264.0 ps top sign-off, run 37
+``reg_clk`` mean arrival at the port registers                 78.5 ps  57.6 ps  46.3 ps  top sign-off, run 37
+``clk`` insertion delay to any flop or SRAM, all levels        532.0 ps \-       301.8 ps flat clock check, run 37
+``clk`` skew over the top and the four slices                  73.7 ps  \-       35.9 ps  flat clock check, run 37
+``clk`` mean arrival at a slice's port registers, from its pin 149.2 ps 109.3 ps 87.2 ps  slice sign-off, run 37
 ``clk`` mean arrival at the port registers, release 1.1        340.5 ps 256.3 ps 208.8 ps top sign-off, run 27
 ============================================================== ======== ======== ======== ========================
 
-The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. The figure that the neighbours balance to is the first row at the chip's own corner. In release 2.0 it is 123 ps later at SS than in 1.1, because the top's tree is balanced to the latest of the register gates' branches, so the neighbours must be balanced again.
+The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. The figure that the neighbours balance to is the first row at the chip's own corner. In release 2.1 it is 108 ps later at SS than in 1.1 and 15 ps earlier than in 2.0, because the top's tree is balanced to the latest of the register gates' branches, so the neighbours must be balanced again.
 
 Port budgets
 ------------
@@ -100,7 +100,7 @@ bits     chains          clock       flops per chain flops
 56       1 in the top    ``reg_clk`` 81              81
 ======== =============== =========== =============== ======
 
-The scan flops have only an inverted output, and 6 of the 57 chains invert from input to output in the current netlists. Patterns must take the order and the polarity of each chain from the hand-off netlists, in which the chains are stitched (9,428 scan flops in the top's netlist and 2,863 in the slice's). The project's scan shift check passed every chain on these netlists ("Project checks, Scan shift").
+The scan flops have only an inverted output, and 6 of the 57 chains invert from input to output in the current netlists. Patterns must take the order and the polarity of each chain from the hand-off netlists, in which the chains are stitched (9,429 scan flops in the top's netlist and 2,863 in the slice's). The project's scan shift check passed every chain on these netlists ("Project checks, Scan shift").
 
 Power
 -----
@@ -115,9 +115,10 @@ The static IR-drop limit of 3% a rail counts from the block's supply pins, so th
 =============================================== ============== ============== =====================
 figure (estimates)                              ``ppu``        ``ppu_slice``  source
 =============================================== ============== ============== =====================
-static IR drop                                  1.64%          0.38%          sign-off, run 34
+static IR drop                                  1.53%          0.35%          sign-off, run 37
+power at TT, release 2.1                        49.8 mW        8.9 mW         sign-off, run 37
+of which SRAMs and slices                       39.2 mW        6.8 mW         sign-off, run 37
 power at TT, release 2.0                        49.2 mW        8.9 mW         sign-off, run 34
-of which SRAMs and slices                       39.1 mW        6.8 mW         sign-off, run 34
 power at TT, release 1.1                        130.9 mW       25.8 mW        sign-off, run 30
 =============================================== ============== ============== =====================
 
@@ -166,7 +167,7 @@ ECO 1 changes no pin, pin shape, LEF or constraint, and no view of ``ppu_slice``
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 2.0 from each level's routed database (``12_final``) into ``build/LEVEL/handoff/``, under the same names as in release 1.x. The make target fails unless each level's outline and every signal pin (name, layer, shape and order) equal those in the pin tables of these notes, which are release 1.0's and 1.1's. Releases 1.0 and 1.1 are rebuilt from their own commits, as the README says. Each timing model and each SPEF is written in a session with that corner alone, because with several corners loaded the fast model gets the slow clock-to-output.
+``make handoff`` builds the views of release 2.1 from each level's routed database (``12_final``) into ``build/LEVEL/handoff/``, under the same names as in release 1.x. The make target fails unless each level's outline and every signal pin (name, layer, shape and order) equal those in the pin tables of these notes, which are release 1.0's and were kept by 1.1 and 2.0. Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits, as the README says. Each timing model and each SPEF is written in a session with that corner alone, because with several corners loaded the fast model gets the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +228,7 @@ slice ports        SS setup, flat   SS setup, models difference       FF hold, f
 ``scan`` outputs   681.4 ps         679.6 ps         -1.8 ps          29.7 ps          30.6 ps          +0.9 ps
 ================== ================ ================ ================ ================ ================ ================
 
-The models agree with the flat timing within 2.0 ps on every group, the scan ports included. On inputs they read up to 1.1 ps more setup slack and up to 1.2 ps less hold slack than the flat timing, and on outputs up to 2.0 ps less setup slack and up to 1.1 ps more hold slack. The flat timing of the whole block passes with 42.9 ps of setup at SS and 2.5 ps of hold at FF ("Project checks, Flat timing"). The column floorplan's build at commit 78abadf differed by up to 3.4 ps on the functional groups and by 11.3 ps on the scan outputs (``runs/excerpts/handoff_78abadf.txt``); the scan ports now enter and leave each slice through a top flop beside its pins.
+The models agree with the flat timing within 2.0 ps on every group, the scan ports included. On inputs they read up to 1.1 ps more setup slack and up to 1.2 ps less hold slack than the flat timing, and on outputs up to 2.0 ps less setup slack and up to 1.1 ps more hold slack. The flat timing of the whole block passes with 42.9 ps of setup at SS and 2.5 ps of hold at FF ("Project checks, Flat timing"). The column floorplan's build at commit 78abadf differed by up to 3.4 ps on the functional groups and by 11.3 ps on the scan outputs (``runs/excerpts/handoff_78abadf.txt``); the scan ports now enter and leave each slice through a top flop beside its pins. On release 2.1's views (run 37) the largest difference over the 26 groups is 2.6 ps, on the SS setup of the ``crd`` outputs (``build/checks/routed/boundary.rpt``).
 
 Slice views
 ~~~~~~~~~~~
@@ -243,4 +244,4 @@ Open items and estimates
 - The SRAM views are typical only. Timing through the SRAMs, the SS and FF models, every power figure and the IR drop are estimates.
 - The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
 - The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
-- A read burst of another length than 16 beats still hangs the copy in releases 1.1 and 2.0 (design review case E5). Step 3 has no timeout, so a short burst holds both pages of the swap pending and stops every later swap until a core reset. The subordinate's obligation above is the only protection, and no test produces such a burst.
+- A read burst of another length than 16 beats still hangs the copy in releases 1.1 to 2.1 (design review case E5). Step 3 has no timeout, so a short burst holds both pages of the swap pending and stops every later swap until a core reset. The subordinate's obligation above is the only protection, and no test produces such a burst.

@@ -3,7 +3,7 @@ Umatilla-PPU specification
 
 Umatilla-PPU is the page placement unit on the base die of a four-chiplet GPU. It counts sampled accesses to a migratable window of 16,384 pages of 64 KB, finds the pages that a remote chiplet uses more than their home chiplet does, and exchanges them in pairwise swaps. It also keeps the remap table that gives every window page its home, answers home lookups from the four chiplets and installs a home at first touch. The block is implemented on ASAP7 at 900 MHz with 38 SRAM macros.
 
-What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. It describes release 1.1, which adds the read check of ECO 1 to release 1.0, and says where release 1.0 differed. Figures marked as planned or derived date from before synthesis and are estimates, apart from the planned cell counts of "Size", which are synthesized. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
+What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. It describes release 2.1: the function of release 1.1, which added the read check of ECO 1 to release 1.0, with the clock gates of release 2.0 and the spare cells of release 2.1, and says where earlier releases differed. Figures marked as planned or derived date from before synthesis and are estimates, apart from the planned cell counts of "Size", which are synthesized. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
 
 One-home invariant
 ------------------
@@ -49,13 +49,13 @@ The requirements estimated about 24,000 cells for a slice and 17,000 for the top
 =================================== ======== ===================== ======================
 cells                               estimate planned (synthesized) placed (current layout)
 =================================== ======== ===================== ======================
-``ppu_slice``                       24,000   12,679                14,922
-``ppu``, own logic                  17,000   21,817                34,154
-unique logic, one slice and the top 41,000   34,496                49,076
-all cells, four slices and the top  113,000  72,533                93,842
+``ppu_slice``                       24,000   12,679                15,084
+``ppu``, own logic                  17,000   21,874                35,656
+unique logic, one slice and the top 41,000   34,553                50,740
+all cells, four slices and the top  113,000  72,590                95,992
 =================================== ======== ===================== ======================
 
-The placed counts are those of the routed netlists of release 2.0 (run 34) without tap, fill and decap cells. From synthesis to the routed layout the slice gains 2,243 cells and the top 12,337, against 1,490 and 8,431 in release 1.x. The likely causes are the hold repair, which in release 2.0 also works in ``shift``, and the delay cells that balance each register gate of the top, but the split was not measured. At the RTL freeze of release 1.x, with the column floorplan's budgets, the RTL gave 12,898 and 22,713 cells.
+The placed counts are those of the routed netlists of release 2.1 (run 37) without tap, fill and decap cells, the spare cells included (168 in a slice and 1,533 at the top). Without the spares, from synthesis to the routed layout the slice gains 2,237 cells and the top 12,249, against 2,243 and 12,337 in release 2.0 and 1,490 and 8,431 in release 1.x. The likely causes are the hold repair, which in release 2.0 also works in ``shift``, and the delay cells that balance each register gate of the top, but the split was not measured. At the RTL freeze of release 1.x, with the column floorplan's budgets, the RTL gave 12,898 and 22,713 cells.
 
 The tables below give the synthesized cells of every unit. Each level was synthesized twice more with the script, libraries, settings and constraints of its flat run (``make unit-cells``). The grouped run keeps every module but optimises across the borders like the flat run and only then assigns each cell to the module that it came from. Its totals therefore equal the flat totals, and a cell that serves two units is counted in one of them. The strict run builds every module on its own and a repeated module once for its most critical instance, so no logic is shared or simplified across a border. In release 1.x it needed 3% to 5% more cells, which shows how little logic the grouped run moves between units. A unit is an instance of the RTL with everything below it that no other row claims. The rows named after a level hold the cells left at that level itself, nearly all inverters and tie cells. Registers are the flip-flops of each unit. Each SRAM wrapper holds its macro and the macro's clock gate, and the clock gate of a register bank is counted in the unit whose flops it drives.
 
@@ -81,27 +81,27 @@ total                                       12,679 2,863     100%
 ================================= ========= ====== ========= ===== =====
 unit                              instances cells  registers share SRAMs
 ================================= ========= ====== ========= ===== =====
-chiplet links                     4         1,328  516       6.1%
-outbound queues                   4         3,110  672       14.3%
-sample crossbar                   1         2,140  556       9.8%
-lookup crossbar                   1         114    68        0.5%
-remap banks and SRAM wrappers     4         2,254  520       10.3% 4
-table control and notices         1         747    28        3.4%
-table arbiter                     1         98     23        0.4%
-epoch control                     1         366    77        1.7%
-planner and batch store           1         5,763  5,320     26.4%
-swap sequence and buffer wrappers 1         793    164       3.6%  2
-copy engine                       1         269    72        1.2%
+chiplet links                     4         1,342  516       6.1%
+outbound queues                   4         3,092  672       14.1%
+sample crossbar                   1         2,098  556       9.6%
+lookup crossbar                   1         117    68        0.5%
+remap banks and SRAM wrappers     4         2,322  520       10.6% 4
+table control and notices         1         738    28        3.4%
+table arbiter                     1         95     23        0.4%
+epoch control                     1         367    77        1.7%
+planner and batch store           1         5,762  5,320     26.3%
+swap sequence and buffer wrappers 1         800    164       3.7%  2
+copy engine                       1         262    72        1.2%
 AXI4 manager                      1         1,284  601       5.9%
-register file                     1         794    204       3.6%
-event counters                    18        1,735  447       8.0%
-register bridge and synchronizers 1         327    165       1.5%
+register file                     1         789    204       3.6%
+event counters                    18        1,800  447       8.2%
+register bridge and synchronizers 1         323    165       1.5%
 reset synchronizers               4         12     8         0.1%
-``ppu`` itself                    1         683    0         3.1%
-total                                       21,817 9,441     100%
+``ppu`` itself                    1         671    0         3.1%
+total                                       21,874 9,441     100%
 ================================= ========= ====== ========= ===== =====
 
-The cells of each table are those of the level's flat synthesis, type for type. Runs with strict borders give 12,155 cells for ``ppu_slice`` (-4.1%) and 23,127 cells for ``ppu`` (+6.0%).
+The cells of each table are those of the level's flat synthesis, type for type. Runs with strict borders give 12,155 cells for ``ppu_slice`` (-4.1%) and 23,121 cells for ``ppu`` (+5.7%).
 
 .. end of the generated cells by unit
 
@@ -415,7 +415,7 @@ The link C and D pins keep 1.08 um from the slices, because wires at the outermo
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-Slices route and strap on M1 to M6 and have their supply pins on M6. The top routes signals on M1 to M7, crosses the slices only on M7, and uses M8 and M9 for power alone. The static IR-drop limit of 3% a rail is split into 1% inside a slice and 2% at the top, because the drops of the two levels add. The power plan of release 1.0 took 2 mW for each 256x64 and 6 mW for each 256x256 macro, 16 mW in each slice and 20 mW in the band (84 mW of SRAM in all). Standard-cell power is taken from the activity of the sustained workload runs. In release 1.1 a slice drew 25.8 mW at sign-off, of which its SRAMs took 20.5 mW. With the clock gates of release 2.0 it draws 8.9 mW, and its static IR drop is 0.38% (estimates, "Clock gates").
+Slices route and strap on M1 to M6 and have their supply pins on M6. The top routes signals on M1 to M7, crosses the slices only on M7, and uses M8 and M9 for power alone. The static IR-drop limit of 3% a rail is split into 1% inside a slice and 2% at the top, because the drops of the two levels add. The power plan of release 1.0 took 2 mW for each 256x64 and 6 mW for each 256x256 macro, 16 mW in each slice and 20 mW in the band (84 mW of SRAM in all). Standard-cell power is taken from the activity of the sustained workload runs. In release 1.1 a slice drew 25.8 mW at sign-off, of which its SRAMs took 20.5 mW. With the clock gates of release 2.0 it draws 8.9 mW, as it does in release 2.1, and its static IR drop is 0.35% in release 2.1 (estimates, "Clock gates").
 
 Spare cells
 ~~~~~~~~~~~
@@ -523,19 +523,20 @@ Power
 
 Power is sign-off's, at TT on each level's workload run with extracted parasitics. The top's figure holds its four slices at their own sign-off figure. The SRAM views are typical only and charge every clock edge, so every figure is an estimate, and the saving rests on that charge. A real macro draws less when it is not selected, so the saving on silicon would be smaller.
 
-=========================== ========= ========= ========= =========
-power at TT (mW)            slice 1.1 slice 2.0 top 1.1   top 2.0
-=========================== ========= ========= ========= =========
-four slices                 \-        \-        103.3     35.7
-SRAMs                       20.5      6.8       15.4      3.4
-clock gates and tree        1.4       0.6       2.8       2.6
-registers                   3.2       0.8       8.2       6.4
-logic                       0.7       0.7       1.2       1.2
-total                       25.8      8.9       130.9     49.2
-goal                        \-        18.0      \-        95
-=========================== ========= ========= ========= =========
+=========================== ========= ========= ========= ========= ========= =========
+power at TT (mW)            slice 1.1 slice 2.0 slice 2.1 top 1.1   top 2.0   top 2.1
+=========================== ========= ========= ========= ========= ========= =========
+four slices                 \-        \-        \-        103.3     35.7      35.8
+SRAMs                       20.5      6.8       6.8       15.4      3.4       3.4
+clock gates and tree        1.4       0.6       0.6       2.8       2.6       2.8
+registers                   3.2       0.8       0.8       8.2       6.4       6.6
+logic                       0.7       0.7       0.7       1.2       1.2       1.2
+total                       25.8      8.9       8.9       130.9     49.2      49.8
+of which spare cells        \-        \-        0.02      \-        \-        0.16
+goal                        \-        18.0      18.0      \-        95        95
+=========================== ========= ========= ========= ========= ========= =========
 
-The groups are sign-off's macro, clock, sequential and combinational power (``scripts/power_groups.py``), and the clock group holds the clock gates. Release 1.1's figures come from sign-off's power check on 1.1 rebuilt from commit 3246320, its top's own cells apart from the slices, which count at four times the slice's figure as in run 30. Release 2.0's come from run 34.
+The groups are sign-off's macro, clock, sequential and combinational power (``scripts/power_groups.py``), and the clock group holds the clock gates. Release 1.1's figures come from sign-off's power check on 1.1 rebuilt from commit 3246320, its top's own cells apart from the slices, which count at four times the slice's figure as in run 30. Release 2.0's come from run 34 and release 2.1's from run 37. The spare cells' share is summed from sign-off's power of each instance whose name begins with ``spare_``. They are tied, so nearly all of it is the clock pins of the spare flops, and most of the top's rise of 0.6 mW lies in its tree and registers, which now clock 146 more flops.
 
 In the slice's workload a counter macro is clocked in 21% to 35% of the cycles, 2.3 of the eight in an average cycle and at most four, since a slice reads one pair and writes one pair in a cycle. At the top the remap banks are clocked in 2% of the cycles and the swap buffers in 46%, while copies run.
 
@@ -627,16 +628,17 @@ The project's own scripts add a scan shift simulation through every chain, a sho
 Sign-off
 ~~~~~~~~
 
-The SRAM paths of every timing figure below are estimates.
+The SRAM paths of every timing figure below are estimates. Release 2.1's figures come from run 37 and release 2.0's from run 34.
 
-===================== ============================ ============================
-figure                ``ppu_slice``, run 11        ``ppu``, run 14
-===================== ============================ ============================
-setup slack at SS     +5.7 ps                      +82.0 ps
-hold slack at FF      +9.7 ps                      +8.0 ps
-static IR drop        0.47%, limit 1%              1.81%, limit 2%
-power                 25.8 mW, SRAMs 20.5 mW       131.5 mW, SRAMs 118.9 mW
-result                SIGNOFF PASS                 SIGNOFF PASS
-===================== ============================ ============================
+===================== ======================= ======================= ======================= =======================
+figure                ``ppu_slice`` 2.0       ``ppu_slice`` 2.1       ``ppu`` 2.0             ``ppu`` 2.1
+===================== ======================= ======================= ======================= =======================
+setup slack at SS     +8.6 ps, from ``rst_n`` +19.6 ps                +24.6 ps                +36.1 ps
+worst from ``rst_n``  +8.6 ps                 +32.9 ps                \-                      \-
+hold slack at FF      +7.9 ps                 +14.2 ps                +9.8 ps                 +8.2 ps
+static IR drop        0.38%, limit 1%         0.35%, limit 1%         1.64%, limit 2%         1.53%, limit 2%
+power                 8.9 mW                  8.9 mW                  49.2 mW                 49.8 mW
+result                SIGNOFF PASS            SIGNOFF PASS            SIGNOFF PASS            SIGNOFF PASS
+===================== ======================= ======================= ======================= =======================
 
-The slice's layout is that of commit f3d783b and the top's that of commit 472fa66. The top's power counts each slice with the 25.8 mW of its own run.
+Every signal port that switches has a buffer of its own, which sign-off requires. Repair may size the port buffers but never removes them. In release 2.0 they were held by dont_touch instead and kept the hold delay cell that port buffering takes as the smallest buffer, so ``rst_n``, which reaches the reset terms of the 34 register-bank gates of a slice, lost about 21 ps through it and the buffer that repair added behind it. Sized by repair, the slice's ``rst_n`` buffer is a ``BUFx12f``. ``scan_en`` is held in both modes and needs no buffer. The slice's worst setup path is now from ``smp_valid`` to the input queue's ready register. The top's power counts each slice with its own run's figure.

@@ -61,4 +61,10 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 33    c794c12 ppu        sign-off         +24.6     0         +9.8      53 tracks    0     5,579.6      :doc:`17_first_signoff_2_0`
 34    a2dea1f ppu_slice  release          +8.6      0         +7.9      9 tracks     0     2,205.5      :doc:`18_clean_release_2_0`
 34    a2dea1f ppu        release          +24.6     0         +9.8      53 tracks    0     5,579.6      :doc:`18_clean_release_2_0`
+35    3080ffd ppu_slice  routing          +15.6     0         +14.5     14 tracks    0     2,197.2      :doc:`19_spare_islands`
+35    3080ffd ppu        routing          +27.9     0         +9.3      19 tracks    0     5,561.4      :doc:`19_spare_islands`
+36    3080ffd ppu_slice  sign-off         +19.6     0         +14.2     14 tracks    0     2,235.0      :doc:`20_first_signoff_2_1`
+36    3080ffd ppu        sign-off         +36.1     0         +8.2      19 tracks    0     5,858.0      :doc:`20_first_signoff_2_1`
+37    d9f2ac8 ppu_slice  release          +19.6     0         +14.2     14 tracks    0     2,235.0      :doc:`21_clean_release_2_1`
+37    d9f2ac8 ppu        release          +36.1     0         +8.2      19 tracks    0     5,858.0      :doc:`21_clean_release_2_1`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
