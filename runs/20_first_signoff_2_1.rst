@@ -24,7 +24,7 @@ static IR drop                    0.38%        0.35%        1.64%        1.53%
 power at TT                       8.9 mW       8.9 mW       49.2 mW      49.8 mW
 spare cells' power                \-           0.02 mW      \-           0.16 mW
 cell area                         2,205.5 um2  2,235.0 um2  5,579.6 um2  5,858.0 um2
-wire length                       122,369 um   123,905 um   not recorded 347,697 um
+wire length                       122,369 um   123,905 um   341,795 um   347,697 um
 synthesized cells                 12,679       12,679       21,817       21,874
 ================================= ============ ============ ============ ============
 
