@@ -457,6 +457,11 @@ utilization at placement         53.1% (52.4% in 2.0)  19.6%
 spare power at TT                0.02 mW               0.16 mW
 ================================ ===================== =====================
 
+.. image:: images/ppu_slice_routed.png
+   :alt: routed slice with its eight spare islands in red, six in the logic region and one at the mouth of each pin channel
+
+The picture shows the routed slice of release 2.1 (``make doc-pictures``, run 36's layout, which run 37 repeated), with its islands in red: six in the logic region under the pins and one at the top of each pin channel between the memory columns.
+
 ``make spare-table`` reads each routed level and fails unless every island is complete, every spare input is tied to its island's own tie, every spare output is open and every distance lies within its bound ("Project checks, Spare cells"). It writes the tables below, which are copied here by ``make doc-spares``. They give every island with its place and cells, and for each function the largest distance from a cell that is not a spare, filler, tap or tie to the nearest spare of that function.
 
 .. include:: ppu_slice_spares.inc
