@@ -65,13 +65,12 @@ The testbench then holds ``scan_en`` high and shifts a pseudo-random pattern int
 
 The script also counts every flop of the level (masters beginning with ``DFF`` or ``SDF``), inside the slice instances at the top as well, and takes away those that it traced. A flop left over must be a synchronizer stage (instance name matching ``*sync_stage*``), which is kept out of the chains on purpose, or a spare flop (last component of its name beginning with ``spare_`` and an island number). The island number is needed because the skid buffers hold registers named ``spare_data`` and ``spare_valid``. Any other flop outside the chains fails the check, which names up to five of them. Both counts are printed in the pass line.
 
-============= ====== =============== =============== ==================================== ==================================================
-level         chains flops per chain flops in chains outside the chains, release 2.0     outside the chains, release 2.1
-============= ====== =============== =============== ==================================== ==================================================
-``ppu_slice`` 8      357 to 358      2,863           none                                 16 spare flops
-``ppu``       57     81 to 387       20,881          12 synchronizer stages               12 synchronizer stages, 210 spare flops (64 in the
-                                                                                          slices)
-============= ====== =============== =============== ==================================== ==================================================
+============= ====== =============== =============== =============================== =================================================================
+level         chains flops per chain flops in chains outside the chains, release 2.0 outside the chains, release 2.1
+============= ====== =============== =============== =============================== =================================================================
+``ppu_slice`` 8      357 to 358      2,863           none                            16 spare flops
+``ppu``       57     81 to 387       20,881          12 synchronizer stages          12 synchronizer stages, 210 spare flops, 64 of them in the slices
+============= ====== =============== =============== =============================== =================================================================
 
 Slice port budgets
 ------------------
@@ -126,7 +125,7 @@ demonstration               bad input                                           
 ``xcheck_top``              ``axi_bready`` forced unknown for one cycle                      ``xcheck: ppu axi_bready is unknown at ...``
 ``scan_open_chain``         the scan input of one slice flop tied low                        ``scan: FAIL ppu_slice: chain from scan_in[3] stops after 39 flops ...``
 ``scan_stuck_enable``       the scan enable of the same flop tied low                        ``scan: FAIL ppu_slice: 1 of 8 chains did not shift their pattern, first [3]``
-``check-budgets-demo``      every slice port at 40% (``tests/cases/flat_budgets.toml``)     ``FAIL budgets: ... port groups need more than the slice's budget``
+``check-budgets-demo``      every slice port at 40% (``tests/cases/flat_budgets.toml``)      ``FAIL budgets: ... port groups need more than the slice's budget``
 ``handoff_outline``         the slice's pin table with a wider outline                       ``handoff: FAIL ppu_slice outline ...``
 ``handoff_pins``            the slice's pin table with one pin moved from M5 to M6           ``handoff: FAIL ppu_slice pin table row ...``
 ``gate_table``              the top's workload run read against the slice's netlist          ``gates: FAIL ppu_slice: ... is not in ...``

@@ -422,23 +422,23 @@ Spare cells
 
 Release 2.1 holds islands of spare cells in the base layers of both levels, so that a change of the function can be made in the metal layers alone. Each island is one set of the cells below, all of the L flavor and named ``spare_<island>_<kind><n>``. The kit has no 2-input multiplexer, so a third AOI22 stands in for it.
 
-======== ======================= ======== ==============================================================
-kind     cell                    count    connection
-======== ======================= ======== ==============================================================
-dff      ``DFFHQNx1_ASAP7_75t_L`` 2       clock pin on the level's ``clk`` tree, D tied low, QN open
-nand2    ``NAND2x1_ASAP7_75t_L``  3       inputs tied, output open
-nor2     ``NOR2x1_ASAP7_75t_L``   3       inputs tied, output open
-and2     ``AND2x2_ASAP7_75t_L``   1       inputs tied, output open
-or2      ``OR2x2_ASAP7_75t_L``    1       inputs tied, output open
-xor2     ``XOR2x1_ASAP7_75t_L``   1       inputs tied, output open
-xnor2    ``XNOR2x1_ASAP7_75t_L``  1       inputs tied, output open
-aoi22    ``AOI22x1_ASAP7_75t_L``  3       inputs tied, output open
-oai22    ``OAI22x1_ASAP7_75t_L``  1       inputs tied, output open
-inv      ``INVx1_ASAP7_75t_L``    2       input tied, output open
-buf      ``BUFx4_ASAP7_75t_L``    1       input tied, output open
-tielo    ``TIELOx1_ASAP7_75t_L``  1       drives the flops' D and half of the gates
-tiehi    ``TIEHIx1_ASAP7_75t_L``  1       drives the other half of the gates
-======== ======================= ======== ==============================================================
+===== ======================== ===== ==========================================================
+kind  cell                     count connection
+===== ======================== ===== ==========================================================
+dff   ``DFFHQNx1_ASAP7_75t_L`` 2     clock pin on the level's ``clk`` tree, D tied low, QN open
+nand2 ``NAND2x1_ASAP7_75t_L``  3     inputs tied, output open
+nor2  ``NOR2x1_ASAP7_75t_L``   3     inputs tied, output open
+and2  ``AND2x2_ASAP7_75t_L``   1     inputs tied, output open
+or2   ``OR2x2_ASAP7_75t_L``    1     inputs tied, output open
+xor2  ``XOR2x1_ASAP7_75t_L``   1     inputs tied, output open
+xnor2 ``XNOR2x1_ASAP7_75t_L``  1     inputs tied, output open
+aoi22 ``AOI22x1_ASAP7_75t_L``  3     inputs tied, output open
+oai22 ``OAI22x1_ASAP7_75t_L``  1     inputs tied, output open
+inv   ``INVx1_ASAP7_75t_L``    2     input tied, output open
+buf   ``BUFx4_ASAP7_75t_L``    1     input tied, output open
+tielo ``TIELOx1_ASAP7_75t_L``  1     drives the flops' D and half of the gates
+tiehi ``TIEHIx1_ASAP7_75t_L``  1     drives the other half of the gates
+===== ======================== ===== ==========================================================
 
 The islands are created after global placement and legalized with the rest of the cells. The gates, the ties and their nets are held by dont_touch, so repair leaves them alone. The spare flops are released from dont_touch while the clock tree is built, so the tree builder connects them as sinks of the ungated core clock and balances them with the other registers, and held again afterwards, which keeps their size and flavor. They stay out of the scan chains, so a change that uses one needs no restitching, and the scan check counts them apart by name, as it counts the synchronizer stages.
 
