@@ -27,4 +27,4 @@ power at TT                       8.9 mW       8.9 mW       49.2 mW      49.8 mW
 islands, spare cells              none         8, 168       none         73, 1,533
 ================================= ============ ============ ============ ============
 
-Not run in this clone: ``make check-demos``, which passed on the same layout in the working build, ``make checks-placed`` and the Murphi models.
+A trial of ``.ci/run`` from a clean clone of commit b0122c2 with an empty HOME passed in 18 min 20 s. Not run in this clone: ``make check-demos``, which passed on the same layout in the working build, ``make checks-placed`` and the Murphi models.
