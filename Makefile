@@ -336,8 +336,10 @@ spare-table-demo: $(KIT_STAMP)
 check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 	$(PYTHON) scripts/check_macros.py $^
 
+include eco/eco2.mk
+
 clean:
-	rm -rf $(BUILD)/ppu_slice $(BUILD)/ppu
+	rm -rf $(BUILD)/ppu_slice $(BUILD)/ppu $(BUILD)/ppu_eco2
 
 FORCE:
 

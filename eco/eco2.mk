@@ -1,0 +1,41 @@
+# ECO 2 of release 2.2 on the routed top of release 2.1
+# The 2.1 RTL stays as it is. The patch is applied to a copy, which is synthesized with the options of
+# the 2.1 top into a folder of its own, so the ECO never writes a 2.1 output.
+ECO := $(BUILD)/ppu_eco2
+ECO_SRC := $(ECO)/src
+ECO_PATCH := eco/eco2.patch
+ECO_COPIED := $(TOP_RTL) $(wildcard rtl/models/*.sv) $(wildcard tb/*.sv tb/*.svh) model/ppu_model.py \
+	$(wildcard tests/model/*.py)
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+.PHONY: eco-src eco-synth eco-model
+
+# the patched copy
+$(ECO_SRC)/applied.inputs: $(ECO_PATCH) $(ECO_COPIED) FORCE
+	$(stamp)
+$(ECO_SRC)/applied: $(ECO_SRC)/applied.inputs
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/model $(ECO_SRC)/tests/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+$(ECO_RTL): $(ECO_SRC)/applied ;
+eco-src: $(ECO_SRC)/applied
+
+# the reference model's tests on the patched model
+eco-model: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s tests/model
+
+# synthesis of the patched RTL
+ppu_eco2_SYNTH_LIBERTY = $(ppu_SYNTH_LIBERTY)
+ppu_eco2_LEF = $(ppu_LEF)
+ppu_eco2_VIEWS = $(ppu_VIEWS)
+ppu_eco2_GDS = $(ppu_GDS)
+
+$(ECO)/1_synth.inputs: tools/synth.tcl constraints/ppu.func.sdc $(KIT_STAMP) $(ECO_RTL) $(SLICE_HANDOFF)/ppu_slice_ss.lib FORCE
+	$(stamp)
+$(ECO)/1_synth.v: $(ECO)/1_synth.inputs
+	$(call synthesize,ppu_eco2,$(call synthesis_options,ppu,$(ECO_RTL)))
+	$(PYTHON) scripts/check_macros.py $@
+eco-synth: $(ECO)/1_synth.v
