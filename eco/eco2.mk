@@ -39,3 +39,31 @@ $(ECO)/1_synth.v: $(ECO)/1_synth.inputs
 	$(call synthesize,ppu_eco2,$(call synthesis_options,ppu,$(ECO_RTL)))
 	$(PYTHON) scripts/check_macros.py $@
 eco-synth: $(ECO)/1_synth.v
+
+# masks of the ECO against the release's
+# Every layer below Metal1 and every placement must be equal. MASK_RELEASE and MASK_CHANGE select other files.
+MASK_RELEASE = $(BUILD)/ppu/12_final.gds
+MASK_CHANGE = $(ECO)/16_final.gds
+MASK_JOBS := 4
+mask_compare = $(PYTHON) scripts/compare_masks.py $(1) $(2) --layer-properties $(KIT)/KLayout/asap7.lyp \
+	--technology $(KIT)/KLayout/asap7.lyt --jobs $(MASK_JOBS) --out $(3)
+.PHONY: mask-compare mask-compare-demo
+mask-compare: $(KIT_STAMP) $(MASK_RELEASE) $(MASK_CHANGE)
+	$(call mask_compare,$(MASK_RELEASE),$(MASK_CHANGE),$(ECO)/reports/masks.txt)
+
+# small pairs: a change in the metal layers alone must pass, a moved or flipped cell and a gate change must fail
+MASK_CASES = $(CHECKS)/demo/masks
+mask-compare-demo: $(KIT_STAMP)
+	@mkdir -p $(MASK_CASES)
+	$(PYTHON) tests/checks/mask_cases.py $(MASK_CASES)
+	$(call mask_compare,$(MASK_CASES)/release.gds,$(MASK_CASES)/release.gds,$(MASK_CASES)/same.txt)
+	$(call mask_compare,$(MASK_CASES)/release.gds,$(MASK_CASES)/metal.gds,$(MASK_CASES)/metal.txt)
+	grep -q "^masks: Metal1 changed" $(MASK_CASES)/metal.txt
+	$(call must_fail,masks_moved_cell,masks: FAIL placements differ,\
+		$(call mask_compare,$(MASK_CASES)/release.gds,$(MASK_CASES)/moved.gds,$(MASK_CASES)/moved.txt))
+	$(call must_fail,masks_flipped_cell,masks: FAIL placements differ,\
+		$(call mask_compare,$(MASK_CASES)/release.gds,$(MASK_CASES)/flipped.gds,$(MASK_CASES)/flipped.txt))
+	$(call must_fail,masks_base_layer,masks: FAIL layers below Metal1 differ: Gate drawing 7/0,\
+		$(call mask_compare,$(MASK_CASES)/release.gds,$(MASK_CASES)/base.gds,$(MASK_CASES)/base.txt))
+	@echo "mask comparison failed on every bad pair"
+ci-checks: mask-compare-demo
