@@ -331,6 +331,11 @@ spare-table-demo: $(KIT_STAMP)
 		$(call spare_case,$(SPARE_FAULTS)/floating_input.def))
 	$(call must_fail,spares_far_cell,spares: FAIL spare_case u_logic is [0-9.]* um from the nearest flop spare,\
 		$(call spare_case,$(SPARE_FAULTS)/far_cell.def))
+	$(call spare_table,$(SPARE_FAULTS)/loaded_output.def,spare_case,--used $(SPARE_FAULTS)/used.txt,$(CHECKS)/demo/spares_used.rst) \
+		> $(CHECKS)/demo/spares_used.log
+	grep -E "spares: (spare_case 2 spares used|spare_case spent capacity: [1-9]|PASS)" $(CHECKS)/demo/spares_used.log
+	$(call must_fail,spares_used_not_spare,spares: FAIL spare_case used u_logic is no spare,\
+		$(call spare_table,$(SPARE_FAULTS)/loaded_output.def,spare_case,--used $(SPARE_FAULTS)/used_not_spare.txt,$(CHECKS)/demo/spares_used.rst))
 	@echo "spare check failed on every bad layout"
 
 check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v

@@ -67,3 +67,11 @@ mask-compare-demo: $(KIT_STAMP)
 		$(call mask_compare,$(MASK_CASES)/release.gds,$(MASK_CASES)/base.gds,$(MASK_CASES)/base.txt))
 	@echo "mask comparison failed on every bad pair"
 ci-checks: mask-compare-demo
+
+# the spare table of the ECO top: the spares that the stage used are listed, and distances are measured over the rest
+ECO_SPARE_DEF = $(ECO)/16_final.def
+ECO_SPARES_USED = $(ECO)/reports/eco2_spares.txt
+.PHONY: eco-spare-table
+eco-spare-table: $(KIT_STAMP)
+	@mkdir -p $(ECO)/reports
+	$(call spare_table,$(ECO_SPARE_DEF),ppu,$(ppu_LEF) $(spare_settings_ppu) --used $(ECO_SPARES_USED),$(ECO)/reports/spares.rst)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import math
 import re
 import sys
 from pathlib import Path
@@ -290,6 +291,30 @@ def find_islands(cells, level):
     return islands, spares
 
 
+def read_used(path, cells, spares):
+    """the change's table of used spares: instance, island, master, function and nets"""
+    used = {}
+    problems = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) < 5:
+            fail(f"{path} line {number}: cannot read '{line.strip()}' (instance island master function net)")
+        name, island, master = fields[:3]
+        if name not in cells:
+            problems.append(f"used spare {unescape(name)} is not in the layout")
+        elif name not in spares:
+            problems.append(f"used {unescape(name)} is no spare (not named spare_*)")
+        elif master != cells[name].master:
+            problems.append(f"used spare {unescape(name)} is a {cells[name].master}, not the {master} of {path.name}")
+        elif re.search(r"\d+", island) and int(re.findall(r"\d+", island)[-1]) != spares[name][0]:
+            problems.append(f"used spare {unescape(name)} stands in island {spares[name][0]}, not {island}")
+        else:
+            used.setdefault(name, fields[1:])
+    return used, problems
+
+
 def recipe_problems(islands):
     problems = []
     for island, functions in sorted(islands.items()):
@@ -300,12 +325,13 @@ def recipe_problems(islands):
     return problems
 
 
-def connection_problems(netlist, spares, clock):
+def connection_problems(netlist, spares, clock, used):
     """inputs on the island's own ties, flop clocks on the core clock, outputs open"""
     problems = []
     for name, (island, function) in sorted(spares.items()):
         master = netlist.masters[netlist.cells[name].master]
-        for pin in master.outputs:
+        # a used spare drives the change's nets, and its inputs need no tie
+        for pin in [] if name in used else master.outputs:
             net = netlist.net_of.get((name, pin))
             loads = [load for load in netlist.loads.get(net, []) if load != (name, pin)] if net else []
             if function.startswith("TIE"):
@@ -329,26 +355,35 @@ def connection_problems(netlist, spares, clock):
                 if not reached:
                     problems.append(f"spare flop {unescape(name)} {pin} is clocked from {stop}, "
                                     f"not through buffers from {clock}")
+            elif name in used:
+                continue
             elif len(drivers) > 1 or spares.get(drivers[0][0]) not in ((island, "TIEHI"), (island, "TIELO")):
                 problems.append(f"spare input {unescape(name)} {pin} is driven by {unescape(drivers[0][0])}, "
                                 f"not by a tie of island {island}")
     return problems
 
 
-def measure(measured, islands, channels, places):
-    """largest distance from a cell to the nearest spare of each function, in the rows and in each channel"""
+def measure(measured, islands, channels, places, reach, used):
+    """largest distance from a cell to the nearest spare of each function, in the rows and in each channel,
+    over every spare and over the spares left, and the cells that used spares left beyond their bound"""
     points = {function: [(centre(cell), island) for island, functions in islands.items()
                          for cell in functions[function]] for function in FUNCTIONS}
+    points_left = {function: [(centre(cell), island) for island, functions in islands.items()
+                              for cell in functions[function] if cell.name not in used] for function in FUNCTIONS}
     for channel in channels:
         channel["island"] = min(places, key=lambda island: min(distance(places[island], mouth)
                                                                for mouth in channel["mouths"]), default=None)
         channel["cells"] = 0
         channel["worst"] = {}
+        channel["left"] = {}
     worst = {function: (0.0, None) for function in FUNCTIONS}
+    left = {function: (0.0, None) for function in FUNCTIONS}
+    spent = []
     for cell in measured:
         point = centre(cell)
         channel = next((channel for channel in channels if channel["mouths"] and inside(point, channel)), None)
-        table = channel["worst"] if channel else worst
+        table, table_left = (channel["worst"], channel["left"]) if channel else (worst, left)
+        bound = channel["bound"] if channel else reach
         if channel:
             channel["cells"] += 1
         for function in FUNCTIONS:
@@ -358,7 +393,15 @@ def measure(measured, islands, channels, places):
             nearest = min(distance(point, spot) for spot in candidates)
             if nearest > table.get(function, (0.0, None))[0]:
                 table[function] = (nearest, cell.name)
-    return worst
+            nearest_left = nearest
+            if used:
+                nearest_left = min((distance(point, spot) for spot, island in points_left[function]
+                                    if not channel or island == channel["island"]), default=math.inf)
+            if nearest_left > table_left.get(function, (0.0, None))[0]:
+                table_left[function] = (nearest_left, cell.name)
+            if nearest <= bound < nearest_left:
+                spent.append((cell.name, function, nearest_left, bound))
+    return worst, left, spent
 
 
 def check_level(arguments):
@@ -367,7 +410,8 @@ def check_level(arguments):
     die, cells, ports, nets = read_def(arguments.def_file, level, masters)
     netlist = Netlist(cells, ports, nets, masters)
     islands, spares = find_islands(cells, level)
-    problems = recipe_problems(islands) + connection_problems(netlist, spares, arguments.clock)
+    used, problems = read_used(arguments.used, cells, spares) if arguments.used else ({}, [])
+    problems += recipe_problems(islands) + connection_problems(netlist, spares, arguments.clock, used)
 
     # standard cells apart from fillers, decaps and taps, and the macros
     counted = []
@@ -385,7 +429,7 @@ def check_level(arguments):
     channels = find_channels(die, blocks, arguments.channel_width)
     places = {island: box_centre([cell for group in functions.values() for cell in group])
               for island, functions in islands.items()}
-    worst = measure(measured, islands, channels, places)
+    worst, left, spent = measure(measured, islands, channels, places, arguments.reach, used)
     for function, (reach, name) in worst.items():
         if reach > arguments.reach:
             problems.append(f"{unescape(name)} is {reach:.1f} um from the nearest {function} spare, "
@@ -412,17 +456,19 @@ def check_level(arguments):
             problems.append(f"{len(near)} islands lie within {arguments.reach:g} um of {arguments.near}*, "
                             f"fewer than {arguments.near_islands}")
 
-    # figures
+    # figures, over the spares left
     for island, functions in sorted(islands.items()):
+        taken = [spares[name][1] for name in sorted(used) if spares[name][0] == island]
         print(f"spares: {level} island {island} at ({places[island][0]:.2f}, {places[island][1]:.2f}) um: "
-              + ", ".join(f"{len(functions[function])} {function}" for function in RECIPE))
-    for function, (reach, name) in worst.items():
-        print(f"spares: {level} {function} at most {reach:.1f} um from a cell ({unescape(name or '-')})")
+              + ", ".join(f"{len(functions[function])} {function}" for function in RECIPE)
+              + (f", {len(taken)} used ({', '.join(taken)})" if taken else ""))
+    for function, (reach, name) in left.items():
+        print(f"spares: {level} {function} at most {span(reach)} from a cell ({unescape(name or '-')})")
     for channel in channels:
         reach, function, name = channel_worst(channel)
         print(f"spares: {level} channel x {channel['x'][0]:.2f} to {channel['x'][1]:.2f}, "
               f"y {channel['y'][0]:.2f} to {channel['y'][1]:.2f} um, island {channel['island']} at its mouth, "
-              f"{channel['cells']} cells, at most {reach:.1f} um ({function} from {unescape(name or '-')})")
+              f"{channel['cells']} cells, at most {span(reach)} ({function} from {unescape(name or '-')})")
     if not channels:
         print(f"spares: {level} no pin channel narrower than {arguments.channel_width:g} um between macros")
     if near is not None:
@@ -435,22 +481,38 @@ def check_level(arguments):
              f"{100 * sum(map(area, spare_cells)) / sum(map(area, counted)):.2f}% of their area "
              f"(fillers, decaps and taps left out), "
              f"{sum(len(functions['flop']) for functions in islands.values())} spare flops")
+    if arguments.used:
+        share += f", {len(used)} used"
+        counts = collections.Counter(spares[name][1] for name in used)
+        touched = len({spares[name][0] for name in used})
+        print(f"spares: {level} {len(used)} spares used in {touched} island{'' if touched == 1 else 's'}: "
+              + (", ".join(f"{counts[function]} {function}" for function in RECIPE if counts[function]) or "none"))
+        for name, function, reach, bound in spent:
+            print(f"spares: {level} spent capacity: {unescape(name)} is {span(reach, 2)} from the nearest {function} "
+                  f"spare left, over {bound:g} um")
+        print(f"spares: {level} spent capacity: {len({name for name, *rest in spent})} cells beyond their bound "
+              f"from a function over the spares left ({len(spent)} cell and function pairs)")
     for problem in problems:
         print(f"spares: FAIL {level} {problem}")
     if problems:
         print(f"spares: {level} {share}")
         sys.exit(1)
 
-    write_table(arguments, islands, places, worst, channels, share)
-    reach, function, name = max((reach, function, name or "") for function, (reach, name) in worst.items())
-    print(f"spares: PASS {level} {share}, farthest cell {reach:.1f} um from a spare ({function}), "
+    write_table(arguments, islands, places, left, channels, share, spares, used, spent)
+    reach, function, name = max((reach, function, name or "") for function, (reach, name) in left.items())
+    farthest = f"no {function} spare left" if math.isinf(reach) else f"farthest cell {reach:.1f} um from a spare ({function})"
+    print(f"spares: PASS {level} {share}, {farthest}, "
           + (f"{len(near)} islands near {arguments.near}*, " if near is not None else "")
           + f"table in {arguments.out}")
 
 
 def channel_worst(channel):
-    return max(((reach, function, name) for function, (reach, name) in channel["worst"].items()),
+    return max(((reach, function, name) for function, (reach, name) in channel["left"].items()),
                default=(0.0, "-", None))
+
+
+def span(reach, digits=1):
+    return "no spare left" if math.isinf(reach) else f"{reach:.{digits}f} um"
 
 
 def box_centre(group):
@@ -470,30 +532,52 @@ def list_table(title, header, rows, widths):
     return lines + [""]
 
 
-def write_table(arguments, islands, places, worst, channels, share):
+def write_table(arguments, islands, places, worst, channels, share, spares, used, spent):
     level = arguments.level
     kinds = FUNCTIONS + ["TIEHI", "TIELO"]
+    extra = ["used"] if arguments.used else []
     rows = [[str(island), f"{places[island][0]:.1f}", f"{places[island][1]:.1f}",
              str(sum(len(group) for group in functions.values()))]
             + [str(len(functions[function])) for function in kinds]
+            + ([str(sum(spares[name][0] == island for name in used))] if arguments.used else [])
             for island, functions in sorted(islands.items())]
-    lines = [f".. Generated by scripts/spare_table.py from {arguments.def_file.name} of {level}. Do not edit.", ""]
+    source = f"{arguments.def_file.name} of {level}"
+    if arguments.used:
+        source += f" with the used spares of {arguments.used.name}"
+    lines = [f".. Generated by scripts/spare_table.py from {source}. Do not edit.", ""]
     lines += list_table(f"Spare islands of ``{level}``: {share}",
-                        ["island", "x (um)", "y (um)", "cells"] + kinds, rows, [5, 6, 6, 5] + [4] * len(kinds))
+                        ["island", "x (um)", "y (um)", "cells"] + kinds + extra, rows,
+                        [5, 6, 6, 5] + [4] * (len(kinds) + len(extra)))
     lines += [".. distances", ""]
     rows = []
     for function in FUNCTIONS:
         reach, name = worst[function]
-        rows.append([function, str(sum(len(functions[function]) for functions in islands.values())),
-                     f"{reach:.1f}", f"``{unescape(name)}``" if name else "\\-", f"{arguments.reach:g}"])
+        count = sum(1 for functions in islands.values() for cell in functions[function] if cell.name not in used)
+        rows.append([function, str(count), span(reach).removesuffix(" um"), f"``{unescape(name)}``" if name else "\\-",
+                     f"{arguments.reach:g}"])
     for channel in channels:
         reach, function, name = channel_worst(channel)
         rows.append([f"{function}, in the channel at x {channel['x'][0]:.1f} to {channel['x'][1]:.1f} um "
-                     f"({channel['cells']} cells, island {channel['island']})", "\\-", f"{reach:.1f}",
+                     f"({channel['cells']} cells, island {channel['island']})", "\\-", span(reach).removesuffix(" um"),
                      f"``{unescape(name)}``" if name else "\\-", f"{channel['bound']:.1f}"])
-    lines += list_table(f"Largest distance from a cell of ``{level}`` to the nearest spare of each function",
-                        ["function", "spares", "distance (um)", "farthest cell", "bound (um)"], rows,
-                        [14, 6, 8, 24, 6])
+    title = f"Largest distance from a cell of ``{level}`` to the nearest spare of each function"
+    if arguments.used:
+        title += " that is left"
+    lines += list_table(title, ["function", "spares left" if arguments.used else "spares", "distance (um)",
+                                "farthest cell", "bound (um)"], rows, [14, 6, 8, 24, 6])
+    if arguments.used:
+        rows = [[f"``{unescape(name)}``", str(spares[name][0]), spares[name][1], fields[1],
+                 " ".join(f"``{unescape(net)}``" for net in fields[3:])] for name, fields in sorted(used.items())]
+        lines += [".. used spares", ""]
+        lines += list_table(f"Spares of ``{level}`` used by the change ({len(used)})",
+                            ["instance", "island", "function", "master", "nets"], rows or [["\\-"] * 5],
+                            [24, 5, 6, 18, 30])
+        rows = [[f"``{unescape(name)}``", function, span(reach, 2).removesuffix(" um"), f"{bound:.1f}"]
+                for name, function, reach, bound in spent]
+        lines += [".. spent capacity", ""]
+        lines += list_table(f"Cells of ``{level}`` beyond their bound from a function over the spares left "
+                            f"({len(spent)})", ["cell", "function", "distance (um)", "bound (um)"],
+                            rows or [["\\-"] * 4], [30, 8, 8, 8])
     arguments.out.write_text("\n".join(lines))
 
 
@@ -508,6 +592,8 @@ def main():
     parser.add_argument("--clock", default="clk", help="port of the core clock")
     parser.add_argument("--near", help="name prefix of the cells that need islands within reach")
     parser.add_argument("--near-islands", type=int, default=3)
+    parser.add_argument("--used", type=Path, help="the change's table of used spares: instance island master "
+                        "function net, one a line")
     check_level(parser.parse_args())
 
 

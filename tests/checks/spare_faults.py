@@ -56,7 +56,16 @@ loaded = edit(lines, r" \( output2 A \)", "")
 loaded = edit(loaded, r"^END NETS", "    - spare_0_nand2_0_y ( spare_0_nand2_0 Y ) ( output2 A ) + USE SIGNAL ;\nEND NETS")
 faults["loaded_output"] = recount(loaded)
 
+# tables of used spares: the loaded gate and the only XOR2, and a plain cell listed as a spare
+used = {
+    "used": ["spare_0_nand2_0 0 NAND2xp5_ASAP7_75t_L NAND2 spare_0_nand2_0_y",
+             "spare_0_xor2_0 0 XOR2xp5_ASAP7_75t_L XOR2 -"],
+    "used_not_spare": ["u_logic 0 NAND2xp5_ASAP7_75t_L NAND2 u_logic_y"],
+}
+
 arguments.folder.mkdir(parents=True, exist_ok=True)
 for name, text in faults.items():
     (arguments.folder / f"{name}.def").write_text("\n".join(text) + "\n")
-print(f"spare faults: {', '.join(faults)} written to {arguments.folder}")
+for name, rows in used.items():
+    (arguments.folder / f"{name}.txt").write_text("# instance island master function net\n" + "\n".join(rows) + "\n")
+print(f"spare faults: {', '.join(faults)} and used tables {', '.join(used)} written to {arguments.folder}")
