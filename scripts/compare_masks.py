@@ -107,6 +107,7 @@ class Side:
         self.instances = {}
         self.placements = {}
         self.labels = {}
+        self.multiplicity = {}
         self.content = {}
         for index in self.layout.each_cell_bottom_up():
             cell = self.layout.cell(index)
@@ -124,6 +125,9 @@ class Side:
                     if instance.has_prop_id():
                         self.labels[(name, child) + key] = instance.property(NAME_PROPERTY)
             self.instances[name] = children
+            self.multiplicity[name] = {child: sum(count * (key[3] * key[4] if len(key) > 1 else 1)
+                                                  for key, count in placed_here.items())
+                                       for child, placed_here in children.items()}
             self.placements[name] = placed
             layers = set(self.own[name])
             for child in children:
@@ -143,9 +147,7 @@ class Side:
             if name not in self.cells:
                 continue
             total = self.own[name].get(key, 0)
-            for child, placed in self.instances[name].items():
-                multiplicity = sum(count * (array[3] * array[4] if len(array) > 1 else 1)
-                                   for array, count in placed.items())
+            for child, multiplicity in self.multiplicity[name].items():
                 total += multiplicity * counts[child]
             counts[name] = total
         return counts["(top)"]
