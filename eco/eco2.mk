@@ -40,6 +40,36 @@ $(ECO)/1_synth.v: $(ECO)/1_synth.inputs
 	$(PYTHON) scripts/check_macros.py $@
 eco-synth: $(ECO)/1_synth.v
 
+# the cut points in the routed 2.1 top and the spares that take the patch
+ECO_START := $(BUILD)/ppu/12_final.odb
+ECO_PLAN := $(ECO)/reports/eco2_plan.txt
+$(ECO_PLAN).inputs: scripts/eco2_cuts.py $(ECO_START) $(KIT_STAMP) FORCE
+	@mkdir -p $(@D)
+	$(stamp)
+$(ECO_PLAN): $(ECO_PLAN).inputs
+	$(PYTHON) scripts/eco2_cuts.py --netlist $(BUILD)/ppu/12_final.v --def $(BUILD)/ppu/12_final.def \
+		--liberty $(call cell_liberty,SS) --plan $@ > $(@D)/eco2_cuts.log || (cat $(@D)/eco2_cuts.log; false)
+	grep "^cuts:" $(@D)/eco2_cuts.log
+
+# the ECO stage on the routed 2.1 top: spares rewired, their nets routed again, timing in both modes
+ECO_LAYOUT = LEVEL=ppu SDC=constraints/ppu.func.sdc SDC_SHIFT=constraints/ppu.shift.sdc REPORTS=$(ECO)/reports
+$(ECO)/16_final.inputs: flow/eco2.tcl flow/open.tcl flow/ppu/settings.tcl constraints/ppu.func.sdc constraints/ppu.shift.sdc \
+		$(ECO_START) $(ECO_PLAN) $(KIT_STAMP) $(SLICE_VIEWS) FORCE
+	$(stamp)
+$(ECO)/16_final.odb: $(ECO)/16_final.inputs
+	@echo "ppu_eco2 16_final"
+	$(call layout,flow/eco2.tcl,$(ECO)/16_final.log,$(ECO_LAYOUT) DB_IN=$(ECO_START) DB_OUT=$@ ECO_PLAN=$(ECO_PLAN) \
+		DEF_OUT=$(ECO)/16_final.def NETLIST_OUT=$(ECO)/16_final.v)
+	@grep -E "^(eco|route|timing):" $(ECO)/16_final.log || true
+$(ECO)/16_final.def $(ECO)/16_final.v: $(ECO)/16_final.odb ;
+
+$(ECO)/16_final.gds: flow/stream_gds.py $(ECO)/16_final.odb $(SLICE_HANDOFF)/ppu_slice.gds
+	LYT=$(KIT)/KLayout/asap7.lyt DEF_IN=$(@D)/16_final.def GDS_OUT=$@ GDS_CELLS="$(CELL_GDS) $(ppu_GDS)" \
+		GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -r flow/stream_gds.py > $(@D)/16_final.gds.log 2>&1 \
+		|| (tail -20 $(@D)/16_final.gds.log; false)
+eco-route: $(ECO)/16_final.gds
+.PHONY: eco-route
+
 # masks of the ECO against the release's
 # Every layer below Metal1 and every placement must be equal. MASK_RELEASE and MASK_CHANGE select other files.
 MASK_RELEASE = $(BUILD)/ppu/12_final.gds

@@ -45,6 +45,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set touched [dict create]
 set spares {}
+set spare_rows [dict create]
 set plan [open $::env(ECO_PLAN)]
 foreach line [split [read $plan] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} {
@@ -58,18 +59,25 @@ foreach line [split [read $plan] "\n"] {
         error "eco: $name is no spare $pin"
       }
       lappend spares $name
+      dict set spare_rows $name [list [lindex $line 3] $pin [lindex $line 4]]
       puts $log "spare $line"
     }
     connect - output - move {
       set iterm [find_iterm $name $pin]
       set old [$iterm getNet]
+      # spares and their ties are dont_touch so that repair passes them by
+      [$iterm getInst] setDoNotTouch 0
       if {$old ne "NULL"} {
+        $old setDoNotTouch 0
         dict set touched [$old getName] 1
         $iterm disconnect
       }
       set new [plan_net $net]
       $iterm connect $new
       dict set touched $net 1
+      if {$action eq "output"} {
+        dict lappend spare_rows $name $net
+      }
       puts $log "$action $name/$pin [expr {$old eq "NULL" ? "-" : [$old getName]}] -> $net"
     }
     default {
@@ -153,6 +161,16 @@ foreach net $rerouted {
   puts $log [format "length %s %.2f" [$net getName] [expr {double($length) / $units}]]
 }
 close $log
+
+# the spares used: island, cell, function and the net that each drives
+set table [open $::env(REPORTS)/eco2_spares.txt w]
+puts $table "# instance island master function net label"
+foreach name $spares {
+  lassign [dict get $spare_rows $name] island master label net
+  regexp {^([A-Z]+[0-9]*)x} $master -> function
+  puts $table "$name $island $master $function $net $label"
+}
+close $table
 
 write_verilog $::env(NETLIST_OUT)
 save_stage
