@@ -239,14 +239,18 @@ doc-spares: spare-table
 doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.rst)
 	$(foreach level,ppu_slice ppu,cp $(BUILD)/$(level)/handoff/$(level)_pins.rst doc/$(level)_pins.inc &&) true
 
-# sign-off of every level, the slice first, then the project's own checks and targets
+# sign-off of every level, the slice first, then the 2.1 top and the ECO 2 top, then the project's own
+# checks and targets on both tops
 SIGNOFF_OUT := $(BUILD)/flow_signoff
-# SIGNOFF_OPTIONS=--release holds both runs to the release bars.
+# SIGNOFF_OPTIONS=--release holds every run to the release bars.
 SIGNOFF_OPTIONS ?=
 signoff: handoff
+	$(MAKE) --no-print-directory handoff-2.2 eco-synth
 	signoff run signoff/ppu_slice.toml --out $(SIGNOFF_OUT)/ppu_slice -j 8 $(SIGNOFF_OPTIONS)
 	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4 $(SIGNOFF_OPTIONS)
+	signoff run signoff/ppu_eco2.toml --out $(SIGNOFF_OUT)/ppu_eco2 -j 4 $(SIGNOFF_OPTIONS)
 	$(MAKE) checks check-floorplan check-macros check-budgets
+	$(MAKE) --no-print-directory eco-checks
 
 # pictures of the placed and the routed levels
 pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/9_groute.png $(BUILD)/$(level)/12_final.png)

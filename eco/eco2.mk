@@ -70,6 +70,65 @@ $(ECO)/16_final.gds: flow/stream_gds.py $(ECO)/16_final.odb $(SLICE_HANDOFF)/ppu
 eco-route: $(ECO)/16_final.gds
 .PHONY: eco-route
 
+# hand-off views of release 2.2: the ECO top with the 2.1 slice views
+# Every view is written by the 2.1 scripts, one corner a session, from the ECO's final database.
+ECO_VIEWS := $(ECO)/handoff
+ECO_HANDOFF := $(addprefix $(ECO_VIEWS)/,ppu.gds ppu.lef ppu.v $(foreach corner,$(CORNERS),ppu_$(corner).lib ppu_$(corner).spef) \
+	ppu.func.sdc ppu.shift.sdc ppu_pins.rst)
+
+# $(call eco_view,VIEW,FILE)
+define eco_view
+$(ECO_VIEWS)/$(2).inputs: flow/write_views.tcl flow/abstract.tcl flow/open.tcl flow/ppu/settings.tcl constraints/ppu.func.sdc \
+		constraints/ppu.shift.sdc $(ECO)/16_final.odb $(KIT_STAMP) FORCE
+	@mkdir -p $$(@D)
+	$$(stamp)
+$(ECO_VIEWS)/$(2): $(ECO_VIEWS)/$(2).inputs
+	$$(call layout,flow/write_views.tcl,$$(@D)/$(1).log,$(ECO_LAYOUT) VIEW=$(1) DB_IN=$(ECO)/16_final.odb VIEWS=$$(@D) \
+		TYPICAL_ONLY="$(MEMORIES)")
+	@grep "^views:" $$(@D)/$(1).log || true
+endef
+$(foreach corner,$(CORNERS),$(eval $(call eco_view,$(corner),ppu_$(corner).lib)))
+$(eval $(call eco_view,func,ppu.func.sdc))
+$(eval $(call eco_view,shift,ppu.shift.sdc))
+$(foreach corner,$(CORNERS),$(eval $(ECO_VIEWS)/ppu_$(corner).spef: $(ECO_VIEWS)/ppu_$(corner).lib))
+$(ECO_VIEWS)/ppu.v: $(ECO_VIEWS)/ppu_ss.lib
+
+# The ECO changes nothing at the pins, so its abstract must equal the one of release 2.1.
+$(ECO_VIEWS)/ppu.lef: $(ECO_VIEWS)/ppu_ss.lib $(BUILD)/ppu/handoff/ppu.lef
+	cmp $@ $(BUILD)/ppu/handoff/ppu.lef || (echo "handoff: FAIL the ECO's abstract differs from release 2.1's"; false)
+$(ECO_VIEWS)/ppu.gds: $(ECO)/16_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_VIEWS)/ppu_pins.rst: scripts/pin_table.py $(ECO)/16_final.odb
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_table.py $(ECO)/16_final.def --level ppu --out $@
+$(ECO_VIEWS)/manifest.txt: scripts/handoff_manifest.py $(ECO_HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py --level ppu --folder $(@D) --database $(ECO)/16_final.odb --out $@ $(ECO_HANDOFF)
+
+.PHONY: handoff-2.2 eco-checks eco-pictures
+handoff-2.2: $(ECO_HANDOFF) $(ECO_VIEWS)/manifest.txt
+	$(PYTHON) scripts/compare_pins.py --level ppu --table $(ECO_VIEWS)/ppu_pins.rst --reference doc/ppu_pins.inc \
+		--lef $(ECO_VIEWS)/ppu.lef
+
+# the own checks on the ECO top: flat timing, clock insertion and skew, four-state, scan shift through
+# every chain, floorplan, port budgets, the spare table and the masks
+ECO_CHECKS := $(BUILD)/checks_eco2
+eco-checks: handoff-2.2 $(ECO_RTL)
+	$(MAKE) --no-print-directory checks CHECKS=$(ECO_CHECKS) routed_NETLIST_ppu=$(ECO_VIEWS)/ppu.v \
+		routed_PARASITICS_ppu=$(ECO_VIEWS)/ppu_CORNER.spef XCHECK_TOP_RTL="$(ECO_RTL)"
+	$(PYTHON) scripts/check_floorplan.py ppu $(ECO) --def $(ECO)/16_final.def --kit $(KIT) \
+		--slice-lef $(SLICE_HANDOFF)/ppu_slice.lef
+	$(MAKE) --no-print-directory check-budgets BUDGETS=$(ECO)/reports/port_budgets BUDGET_DATABASE=$(ECO)/16_final.odb
+	$(MAKE) --no-print-directory eco-spare-table mask-compare
+
+# the band's west end on the ECO top, with the spares used and their nets
+$(ECO)/eco2_spares.png: flow/picture_eco.py $(ECO)/16_final.gds
+	GDS_IN=$(ECO)/16_final.gds DEF_IN=$(ECO)/16_final.def SPARES=$(ECO)/reports/eco2_spares.txt \
+		CHANGES=$(ECO)/reports/eco2_changes.txt PICTURE=$@ PICTURE_WIDTH=900 \
+		klayout -zz -r flow/picture_eco.py > $(ECO)/picture_eco.log 2>&1 || (tail -20 $(ECO)/picture_eco.log; false)
+eco-pictures: $(ECO)/eco2_spares.png
+	cp $< doc/images/ppu_eco2_spares.png
+
 # masks of the ECO against the release's
 # Every layer below Metal1 and every placement must be equal. MASK_RELEASE and MASK_CHANGE select other files.
 MASK_RELEASE = $(BUILD)/ppu/12_final.gds
