@@ -5,12 +5,17 @@ CI_SDC ?= constraints/ppu_slice.func.sdc
 CI_VIEWS := $(CI)/slice_views
 CI_SLICE_VIEWS := $(CI_VIEWS)/ppu_slice.lef $(foreach corner,ss tt ff,$(CI_VIEWS)/ppu_slice_$(corner).lib)
 
-.PHONY: ci ci-function ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks ci-model
+.PHONY: ci ci-function ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks ci-model ci-eco
 
-ci: ci-model ci-function ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks
+ci: ci-model ci-function ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks ci-eco
 
 ci-model:
 	$(PYTHON) -m unittest discover -s tests/model
+
+# ECO 2: the patched model's tests and the testbench on the patched RTL
+ci-eco: eco-src
+	$(MAKE) --no-print-directory eco-model
+	signoff run signoff/ppu_eco2.toml --only lock,design,bench --out $(CI)/ppu_eco2.function -j $(CI_THREADS)
 
 # testbench, coverage and mutants at both levels
 ci-function:

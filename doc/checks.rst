@@ -15,6 +15,8 @@ slice port budgets       ``check-budgets``      ``scripts/port_budgets.tcl``, ``
 clock gate table         ``gate-table``         ``scripts/gate_activity.sv``, ``scripts/gate_table.py``      every gate of each netlist opens in the workload run and drives flops or macros
 released pins            ``handoff``            ``scripts/compare_pins.py``                                  outline and signal pins equal the released tables
 spare cells              ``spare-table``        ``scripts/spare_table.py``                                   every island complete and tied, every cell within reach of each spare function
+spare cells after ECO 2  ``eco-spare-table``    ``scripts/spare_table.py --used``                            spares used listed, the rest complete and tied
+masks of ECO 2           ``mask-compare``       ``scripts/compare_masks.py``                                 every layer below Metal1 and every placement equal to 2.1's
 ======================== ====================== ============================================================ =============================================
 
 ``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` runs the last on the top's placed database. ``make signoff`` runs the first six, with the floorplan and memory checks, and ``make handoff`` compares the pins. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs them on the placed databases, apart from the slice models. ``make spare-table`` reads the routed DEF of both levels. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` and ``make spare-table-demo`` do so for the budgets and the spare cells. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
@@ -108,6 +110,13 @@ For each function the check finds the standard cell farthest from the nearest sp
 
 The check fails when a level holds no island, an island has fewer cells of a function than listed, a spare input floats or is not tied to its island's tie, a spare flop is clocked otherwise than from ``clk``, a spare output is loaded, a distance exceeds its bound or fewer than three islands lie near the copy engine. A file, section or line that cannot be read and a master that no LEF gives also fail it. It prints each island with its place and cells, the largest distance for each function and channel, the counts of islands, spare cells and spare flops, and the spares' share of the level's cells by count and by area. Fillers, decaps and taps are left out of that share. When it passes it writes ``build/checks/spares/LEVEL.rst``, with a table of the islands and one of the distances, for "Umatilla-PPU specification, Spare cells". ``SPARE_STAGE=6_place`` checks the placed DEF instead.
 
+A change made with spares lists them in a table of its own (``--used``), one line for each spare with its island, master, function and the net it drives. A listed spare must exist with that master in that island and be named ``spare_``, and it is exempt from the rules on tied inputs and open outputs. Distances are then measured over the spares left. A cell that was within its bound over all spares and is beyond it now is shown in a table of spent capacity, which does not fail the check. ``make eco-spare-table`` runs it on the ECO 2 top with the stage's table (``build/ppu_eco2/reports/eco2_spares.txt``).
+
+Masks
+-----
+
+A change in the metal layers alone must leave every layer below Metal1 and every cell placement as they were. ``compare_masks.py`` reads the ECO's GDS and the release's with KLayout and names the layers by the kit's layer table. A layer on which every cell holds the same shapes and the same placements of the cells that reach it is equal by the hierarchy. Every other layer is compared flat, as merged polygons, with an exclusive or, and labels are compared apart. A placement is an instance with its cell, origin, orientation and array, in the top and in every cell that holds instances. Via cells (leaf cells with shapes only on Metal1 and above) are counted with the metal. The report lists every layer that differs with its shape counts, says whether the placements are equal and whether Metal1 changed, and ends with PASS or FAIL. It fails when a placement or a layer below Metal1 differs, and when a file or the layer table cannot be read. ``make mask-compare`` compares the ECO 2 top's GDS with the 2.1 top's into ``build/ppu_eco2/reports/masks.txt``.
+
 Failure on bad input
 --------------------
 
@@ -135,9 +144,13 @@ demonstration               bad input                                           
 ``spares_loaded_output``    a plain buffer moved onto the output of a spare NAND2            ``spares: FAIL spare_case spare output spare_0_nand2_0 Y is loaded by output2 A``
 ``spares_floating_input``   one input of a spare AOI22 taken off its tie                     ``spares: FAIL spare_case spare input spare_0_aoi22_1 B2 floats``
 ``spares_far_cell``         a plain cell moved 41 um from the island                         ``spares: FAIL spare_case u_logic is 41.4 um from the nearest flop spare, over 30 um``
+``spares_used_not_spare``   a used list that names a plain cell                              ``spares: FAIL spare_case used u_logic is no spare ...``
+``masks_moved_cell``        a small pair with one cell moved                                 ``masks: FAIL placements differ ...``
+``masks_flipped_cell``      a small pair with one cell flipped                               ``masks: FAIL placements differ ...``
+``masks_base_layer``        a small pair with one gate shape widened                         ``masks: FAIL layers below Metal1 differ: Gate drawing 7/0``
 =========================== ================================================================ ==============================================================
 
-The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. The small layout of the spare check, ``tests/cases/spares.def``, holds one complete island beside a few plain cells and must pass, and ``tests/checks/spare_faults.py`` writes its bad copies. The spare demonstrations need no layout of the design, so CI runs them (``make spare-table-demo``). The spare check also fails on the routed slice of release 2.0, which holds no spare (``spares: FAIL ppu_slice holds no island``). A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
+The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. The small layout of the spare check, ``tests/cases/spares.def``, holds one complete island beside a few plain cells and must pass, and ``tests/checks/spare_faults.py`` writes its bad copies. The spare demonstrations need no layout of the design, so CI runs them (``make spare-table-demo``). The spare check also fails on the routed slice of release 2.0, which holds no spare (``spares: FAIL ppu_slice holds no island``). The small layout with a used NAND2 and its loaded inverter passes when the two are listed as used, and reports spent capacity. The mask pairs are written by ``tests/checks/mask_cases.py``, and a pair that differs in the metal layers alone must pass and report that Metal1 changed (``make mask-compare-demo``, in CI). The mask comparison also fails on the top of release 2.0 against 2.1's, whose base layers differ (run 38). A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
 
 Results
 -------
