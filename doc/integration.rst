@@ -3,7 +3,7 @@ Integration notes
 
 Umatilla-PPU is handed to chip integration as the hard block ``ppu``, which contains four instances of the hardened partition ``ppu_slice`` (``u_slice0`` to ``u_slice3``) and six SRAMs of its own. Its ports, messages and registers are specified in "Umatilla-PPU interface" and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide and what each hand-off view is good for.
 
-Every figure below is of the layout of release 2.1, run 37, ``make signoff`` from a clean clone of commit d9f2ac8, unless a row names another run. Four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. Release 2.1 keeps the outlines, pins and power grids of releases 1.0 to 2.0, and its function is that of release 1.1. Release 2.0 added clock gates, which changed the block's power and clock arrivals, and release 2.1 adds islands of spare cells in the base layers ("Spare cells"), which change the timing inside the views a little and nothing at the ports. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
+Every figure below is of the layout of release 2.1, run 37, ``make signoff`` from a clean clone of commit d9f2ac8, unless a row names another run. Four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. Release 2.1 keeps the outlines, pins and power grids of releases 1.0 to 2.0, and its function is that of release 1.1. Release 2.2 (ECO 2) changes the routed 2.1 top in its metal layers alone, keeps every pin and outline, and differs in function from release 1.1 only in a bounded wait for the read beats of a failed copy ("Chiplets and AXI4 port"). Release 2.0 added clock gates, which changed the block's power and clock arrivals, and release 2.1 adds islands of spare cells in the base layers ("Spare cells"), which change the timing inside the views a little and nothing at the ports. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
 
 Outline and keep-outs
 ---------------------
@@ -160,9 +160,16 @@ ARCACHE, AWCACHE, ARPROT, AWPROT the system's values for ordinary memory
 ARQOS, AWQOS, ARREGION, AWREGION the system's values for ordinary memory
 ================================ ========================================================================
 
-The subordinate must return exactly 16 beats for every read burst, with RLAST high on the 16th beat and low on the others, as the AXI4 protocol requires for the ARLEN of 15 that the block always sends. Release 1.1 checks RLAST against its own beat count (ECO 1). A misplaced flag is an AXI4 error like a response other than OKAY, so it sets ``ERROR.AXI``, the swap ends with the old homes and ``SWAPS_FAILED`` counts it ("Umatilla-PPU interface, AXI4 manager"). Release 1.0 ignored RLAST. A read burst of another length is not handled in either release. A short one holds the swap until a core reset, with ``STATUS`` bit 4 set. If it carries RLAST on its last beat, the check also sets ``ERROR.AXI``, but the copy still waits by count for beats that never come.
+The subordinate must return exactly 16 beats for every read burst, with RLAST high on the 16th beat and low on the others, as the AXI4 protocol requires for the ARLEN of 15 that the block always sends. Release 1.1 checks RLAST against its own beat count (ECO 1). A misplaced flag is an AXI4 error like a response other than OKAY, so it sets ``ERROR.AXI``, the swap ends with the old homes and ``SWAPS_FAILED`` counts it ("Umatilla-PPU interface, AXI4 manager"). Release 1.0 ignored RLAST.
 
-ECO 1 changes no pin, pin shape, LEF or constraint, and no view of ``ppu_slice``. ``axi_rlast``, which had no load in release 1.0, now ends at a port register like the other AXI4 inputs, under the same 445 ps budget. The block's timing models therefore carry a setup and hold check on ``axi_rlast`` that the models of release 1.0 did not have.
+A read burst of another length misplaces RLAST against the count, so it is an AXI4 error as well. In release 2.2 (ECO 2) the wait for the read beats of a copy in error is bounded. It starts at the copy's first error and lasts ``ACK_TIMEOUT`` cycles with bit 16 set, so at least 65,536 cycles (about 73 us at 900 MHz). When it has passed and every write burst issued has its response, the copy ends as failed, with the old homes, ``SWAPS_FAILED`` counting the swap and ``ERROR.AXI`` set. A short burst (15 beats or a single beat), or a long one of 17 beats or more, therefore ends its copy as failed within that bound, and the next swap runs as usual. With ``ACK_TIMEOUT`` = 0 the wait has no limit ("Umatilla-PPU interface, Swaps"). In releases 1.0 to 2.1 a short burst, or one of 32 beats or more, held the swap until a core reset, with ``STATUS`` bit 4 set.
+
+The bound rests on an obligation of the subordinate and of the interconnect in front of it. Every read address that the block presents before a copy's first error must be accepted, and all beats of its burst must arrive, within 65,536 cycles of that error. An interconnect that holds ARREADY low past that bound breaks the obligation too. Two faults stay unhandled, so the chip must rule them out:
+
+- Whole read bursts that arrive later than the bound are taken by the next copy as its own. They are written into that copy's frames and corrupt its pages without any error.
+- A write response that never comes holds the copy, and with it every later swap, until a core reset.
+
+ECO 1 changes no pin, pin shape, LEF or constraint, and no view of ``ppu_slice``. ``axi_rlast``, which had no load in release 1.0, now ends at a port register like the other AXI4 inputs, under the same 445 ps budget. The block's timing models therefore carry a setup and hold check on ``axi_rlast`` that the models of release 1.0 did not have. ECO 2 changes no pin, pin shape or LEF and no view of ``ppu_slice`` either, because its change lies in the top's metal layers alone.
 
 Hand-off views
 --------------
@@ -244,4 +251,5 @@ Open items and estimates
 - The SRAM views are typical only. Timing through the SRAMs, the SS and FF models, every power figure and the IR drop are estimates.
 - The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
 - The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
-- A read burst of another length than 16 beats still hangs the copy in releases 1.1 to 2.1 (design review case E5). Step 3 has no timeout, so a short burst holds both pages of the swap pending and stops every later swap until a core reset. The subordinate's obligation above is the only protection, and no test produces such a burst.
+- A read burst of another length than 16 beats ends its copy as failed within the bounded wait of release 2.2 (design review case E5, fixed by ECO 2). In releases 1.0 to 2.1 a short burst holds both pages of the swap pending and stops every later swap until a core reset.
+- Whole read bursts that arrive more than 65,536 cycles after their copy's first error corrupt the next copy's pages without an error, and a write response that never comes holds the swap until a core reset. The subordinate's obligation in "Chiplets and AXI4 port" is the only protection against both, and no test produces either fault.

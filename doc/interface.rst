@@ -1,7 +1,7 @@
 Umatilla-PPU interface
 ======================
 
-This document specifies everything that is seen at the ports and registers of the top ``ppu`` and of the hardened partition ``ppu_slice``. A testbench can be written from it alone. It describes releases 1.1 and 2.0, which add the check of ``axi_rlast`` (ECO 1) to release 1.0, and each section says where release 1.0 differed. Release 2.0 has the function and ports of 1.1. Chiplets are numbered 0 to 3 and reach the block over links A to D in that order, so link A is chiplet 0 and link D is chiplet 3.
+This document specifies everything that is seen at the ports and registers of the top ``ppu`` and of the hardened partition ``ppu_slice``. A testbench can be written from it alone. It describes release 2.2, and each section says where earlier releases differed. Releases 1.1, 2.0 and 2.1 have one function, which adds the check of ``axi_rlast`` (ECO 1) to release 1.0. Release 2.2 (ECO 2) bounds the wait for the read beats of a copy that has failed, and keeps every port and register of the earlier releases. Chiplets are numbered 0 to 3 and reach the block over links A to D in that order, so link A is chiplet 0 and link D is chiplet 3.
 
 Clocks and resets
 -----------------
@@ -201,7 +201,11 @@ A swap exchanges page P (home X, target Y) with page Q (home Y, target X). It st
 
 An acknowledgement counts only while its step waits, only once for each link and page, and only for the pages of the running swap. The wait for a page's FREEZE_ACK opens when its pending mark is made in the table, and the wait for its HOME_ACK when its home update is made, so an acknowledgement of P that arrives before Q is marked still counts. A wait ends after ``ACK_TIMEOUT`` cycles from the start of the step (0 waits without limit). A timeout in step 2 sets ``ERROR.FREEZE_TIMEOUT``, skips the copy and continues at step 4 with the old homes. A timeout in step 5 sets ``ERROR.HOME_TIMEOUT`` and clears pending at once. After a timeout every missing acknowledgement stays owed. An owed acknowledgement that arrives later clears its debt and is not counted as stray. While any acknowledgement is owed no swap starts, and only a core reset clears the debt. A chiplet that never answers (a lost notice, say) therefore stops every later swap until a core reset, and software can see this in ``STATUS`` bit 5. The batch counts as running meanwhile, so epoch ends are skipped.
 
-An AXI4 error during step 3 sets ``ERROR.AXI``, stops the issue of further read and write addresses, lets the bursts already issued complete, and makes step 4 write the old homes. An AXI4 error is a read or write response other than OKAY, or a read beat whose ``axi_rlast`` disagrees with its beat count (AXI4 manager). A beat that has both is one error, and errors after the first change nothing further. A swap that ends with the old homes for any reason increments ``SWAPS_FAILED``. In release 1.0 only the responses were errors.
+An AXI4 error during step 3 sets ``ERROR.AXI``, stops the issue of further read and write addresses, lets the bursts already issued complete, and makes step 4 write the old homes. An AXI4 error is a read or write response other than OKAY, or a read beat whose ``axi_rlast`` disagrees with its beat count (AXI4 manager). A beat that has both is one error, and errors after the first change nothing further except the start of the wait below. A swap that ends with the old homes for any reason increments ``SWAPS_FAILED``. In release 1.0 only the responses were errors.
+
+Once a copy is in error, the wait for its read beats is limited. The wait starts at the copy's first error, and its limit is ``ACK_TIMEOUT`` with bit 16 set (``ACK_TIMEOUT | 0x0001_0000``), which is at least 65,536 cycles (about 73 us) and at least ``ACK_TIMEOUT``. When the limit has passed and every write burst already issued has its response, the copy ends as failed exactly as if its last read beat had arrived. Step 4 then writes the old homes and ``SWAPS_FAILED`` counts the swap, and ``ERROR.AXI``, set by the error, stays set. Read beats that have not arrived by then are no longer awaited. A copy whose issued bursts all complete before the limit ends when they do, and a copy without error waits for every beat without limit. The floor of 65,536 cycles is there because a small ``ACK_TIMEOUT`` chosen for the chiplets' acknowledgements must not cut short the wait for a slow subordinate that keeps the protocol (AXI4 manager).
+
+With ``ACK_TIMEOUT`` = 0 at the error the wait has no limit, as for the acknowledgements. Each later error of the same copy then starts the wait again with the value of ``ACK_TIMEOUT`` in force at that error, so a write of ``ACK_TIMEOUT`` during a wait without limit applies from the copy's next error. A limited wait that is running keeps its limit through later writes and errors. Releases 1.0 to 2.1 waited for every read beat without limit, whether the copy was in error or not.
 
 Both failures are safe. A chiplet that missed FREEZE still holds the old home, which is kept, and one that missed HOME holds no translation and will look the page up again.
 
@@ -239,7 +243,9 @@ The frame of window index ``i`` at chiplet ``c`` starts at byte address ``{FRAME
 
 The subordinate must return exactly 16 beats for every read burst, with ``axi_rlast`` high on the 16th beat and low on the first 15. The PPU frames the beats of each burst by counting them and compares the flag of every beat with that count. A beat whose flag is low on the 16th beat or high on any of the first 15 is an AXI4 error with the outcome given in Swaps, like a response other than OKAY. Beats stay framed by count, so a burst of 16 beats with a wrong flag leaves the following bursts aligned, and each flag is compared with its own beat however ``axi_rvalid`` pauses. Release 1.0 ignored ``axi_rlast`` and counted beats alone.
 
-A read burst of another length breaks the AXI4 protocol and is not handled. A short burst leaves step 3 waiting for beats that never come, so both pages of the swap answer RSP_PENDING and no further swap starts until a core reset. A long burst shifts the count of every later burst by its extra beats, and the check reports the misplaced flag as an error.
+A read burst of another length breaks the AXI4 protocol, and its flag is misplaced against the count, so the check reports an AXI4 error. In release 2.2 the copy then ends as failed within the limit of Swaps. A short burst (15 beats with ``axi_rlast`` on the 15th, or a single beat) leaves the count waiting for beats that never come, and the limit ends that wait. A burst of 17 beats or more shifts the count of every later burst, and the copy also ends as failed within the limit. In releases 1.0 to 2.1 a short burst or one of 32 or more beats held step 3 until a core reset, so both pages of the swap answered RSP_PENDING and no further swap started.
+
+The limit rests on an obligation of the subordinate. Every read address that the PPU presents before a copy's first error must be accepted, and all beats of its burst must arrive, within 65,536 cycles of that error. Two cases stay unhandled. Whole bursts that arrive later than that are taken by the next copy as its own, so they are written into that copy's frames and corrupt its pages without any error. A write response that never comes holds the copy, and with it the swap, in step 3 until a core reset.
 
 Register port
 -------------
@@ -293,7 +299,7 @@ An error that occurs in the cycle of a write of 1 to its ``ERROR`` bit leaves th
 
 A write to ``WINDOW`` or ``FRAME_BASE`` while ENABLE is set is refused: the register keeps its value and ``ERROR.CONFIG`` is set. Because ENABLE can only be cleared by a core reset, the window and the frame base never change while the table holds entries learned under them.
 
-A write to ``COUNT_INDEX`` or ``TABLE_INDEX`` is acknowledged only after the data register holds the result, so a read that follows returns it. A write to ``THRESHOLD`` applies to every sample that reaches its slice's majority test after the write is acknowledged. Whether it applies to samples in flight at that moment is free. A write to ``ACK_TIMEOUT`` applies from the next wait that starts, and a write to ``EPOCH_CYCLES`` from the next restart of the timer.
+A write to ``COUNT_INDEX`` or ``TABLE_INDEX`` is acknowledged only after the data register holds the result, so a read that follows returns it. A write to ``THRESHOLD`` applies to every sample that reaches its slice's majority test after the write is acknowledged. Whether it applies to samples in flight at that moment is free. A write to ``ACK_TIMEOUT`` applies from the next wait that starts, which in step 3 is the wait that an error of the copy starts (Swaps), and a write to ``EPOCH_CYCLES`` from the next restart of the timer.
 
 Slice ports
 -----------
@@ -464,6 +470,14 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
      - A wrong ``axi_rlast`` in a read burst in flight at a core reset
      - Core reset gives the outcome, whether the beat arrived before the reset or not. The swap is abandoned without HOME, the reset clears ``ERROR`` and the counters, and the subordinate, reset with the core domain, returns no more beats of the burst. No later swap sees a beat of that burst.
      - ``+test=rlast_reset``.
+   * -
+     - The limit of a failed copy's wait and its write responses, with a read burst of another length than 16 beats and write responses held back past the limit
+     - The copy ends as failed at the later of the limit and the last write response (Swaps), so it never ends with a write response owed.
+     - ``<test: wrong-length burst with write responses held>``.
+   * -
+     - Read beats of a failed copy that arrive after its error and before the limit, from a subordinate slower than ``ACK_TIMEOUT``
+     - The copy takes them as its own and ends before the limit, as in release 2.1, and the next copy's bursts are framed exactly (Swaps).
+     - ``<test: D1 latency case>``.
    * - Register file
      - A write of ``CTRL`` while a swap runs
      - A write of 0 leaves ENABLE set. ``EPOCH_NOW`` ends the epoch, which is skipped because the batch runs.
@@ -488,6 +502,10 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
      - A write of ``ACK_TIMEOUT`` during a wait
      - The running wait keeps its limit, and the next wait to start takes the new one (Registers).
      - ``+test=meet +seed=11``. The value 1,200 is written in a freeze wait that started under 4,000 and lasts 1,500 cycles. The freeze wait must complete and the home wait must time out after 1,200 cycles.
+   * -
+     - A write of ``ACK_TIMEOUT`` during a failed copy's wait for its read beats
+     - A limited wait keeps its limit. During a wait without limit (``ACK_TIMEOUT`` = 0 at the error) the new value applies from the copy's next error, with bit 16 set (Swaps).
+     - ``<test: D2 ACK_TIMEOUT written during a wait without limit>``.
    * -
      - A write of ``COUNT_INDEX`` or ``TABLE_INDEX`` while a swap runs
      - The counts, or the entry as the remap entry rows above give it.
