@@ -180,7 +180,7 @@ The portrait slice and the row of four slices were reviewed from the requirement
 ECO 1 review
 ------------
 
-ECO 1 (release 1.1) makes a read beat whose ``axi_rlast`` disagrees with the beat count an AXI4 error, as a script on the signed-off 1.0 top database. One reviewer who had no part in the change read the requirements, the plan with the change, and the sign-off command's notes on frozen checks, equivalence and mutants. The plan was changed for E1 to E4. E5 has no fix.
+ECO 1 (release 1.1) makes a read beat whose ``axi_rlast`` disagrees with the beat count an AXI4 error, as a script on the signed-off 1.0 top database. One reviewer who had no part in the change read the requirements, the plan with the change, and the sign-off command's notes on frozen checks, equivalence and mutants. The plan was changed for E1 to E4. E5 had no fix in ECO 1 and is fixed by ECO 2 in release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +208,8 @@ ECO 1 (release 1.1) makes a read beat whose ``axi_rlast`` disagrees with the bea
      - A clean ``make signoff`` whose 1.0 figures equal those of run 27.
    * - E5. A subordinate returns 15 beats with RLAST on the 15th. The check reports the error, but the copy waits by count for beats that never come, and step 3 has no timeout, so both pages answer RSP_PENDING until a core reset. With 17 beats every later burst is misaligned.
      - Hang
-     - None in ECO 1. The hang is that of release 1.0, and such a burst is outside the AXI4 protocol, so the change stays the flag check. The subordinate's obligation of exactly 16 beats is stated in "Umatilla-PPU interface, AXI4 manager" and "Integration notes, Chiplets and AXI4 port".
-     - No test. The limitation is listed in "Integration notes, Open items and estimates".
+     - None in ECO 1. The hang is that of release 1.0, and such a burst is outside the AXI4 protocol, so the change stays the flag check. The subordinate's obligation of exactly 16 beats is stated in "Umatilla-PPU interface, AXI4 manager" and "Integration notes, Chiplets and AXI4 port". Fixed by ECO 2 in release 2.2, whose bounded wait ends such a copy as failed (Release 2.2).
+     - No test in releases 1.1 to 2.1. In release 2.2 the top testbench's bursts of 15 beats, 1 beat, 17 beats and 32 beats, ``<test: E5 wrong-length bursts>``.
 
 Release 2.0
 -----------
@@ -262,3 +262,29 @@ Release 2.1 puts spare cells into the base layers of both levels, with the funct
      - Fails every top build
      - The scan check counts spare flops (``spare_<island>_*``) and synchronizer stages (``*sync_stage*``) apart by name, and fails on any other flop outside a chain.
      - The scan shift check on both levels, which prints both counts, and its failure on a slice netlist with one plain flop outside every chain.
+
+Release 2.2
+-----------
+
+Release 2.2 (ECO 2) fixes review case E5 in the metal layers alone on the routed, signed-off 2.1 top. Once a copy is in error, the wait for its read beats is bounded by the swap sequence's wait timer, so a read burst of the wrong length ends its copy as failed instead of holding the swap until a core reset. One reviewer who had no part in the change read the requirements, the plan with its ECO 2 section, the 2.1 RTL of the swap sequence, the copy engine, the AXI4 manager and the registers, the top testbench's AXI4 memory and ECO tests, the interface, the spare tables and the sign-off command's notes on frozen checks and ECOs. The reviewer worked these cases through and found that they hold: a 15-beat burst at the first, a middle and the last read burst of a copy, a 1-beat burst, bursts of 17 to 31 and of 32 or more beats, ECO 1's 16-beat burst with a wrong flag, a write response in error first, errors in the last cycles of step 3 and while the timer runs, a copy not in error, ``ACK_TIMEOUT`` of 1, a core reset in mid-copy, scan shift, no write data owed when the copy ends, and the frozen keeps. The plan was changed for D1 to D3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 32 18
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1. ``ACK_TIMEOUT`` is 300, as the testbench sets it for acknowledgements, every read returns about 600 cycles after its address, and every burst is legal. Write burst 39 answers SLVERR while reads 40 to 43 are outstanding. A limit of ``ACK_TIMEOUT`` alone ends the copy about 300 cycles later, and the next copy starts about 400 cycles after the error. Reads 40 to 43 then arrive as whole legal bursts, which the next copy counts as its bursts 0 to 3. It writes its frames shifted by 1 KiB, ends without error and is counted as done, and the fault carries on through the batch. An interconnect that holds ARREADY low past the limit does the same.
+     - Silent data loss
+     - The limit of step 3 is ``ACK_TIMEOUT`` with bit 16 forced to 1, so at least 65,536 cycles, and a small value set for the acknowledgements cannot shorten it. The interface and integration notes state the subordinate's obligation that every beat of a read address presented before the first error arrives within 65,536 cycles of it, and state that later whole bursts corrupt the next copy without an error ("Umatilla-PPU interface, AXI4 manager", "Integration notes, Chiplets and AXI4 port").
+     - Top testbench, ``<test: D1 latency case>``. A write response in error with ``ACK_TIMEOUT`` at 300 and reads about 600 cycles late, then a clean copy whose frames are checked. The test memory gains a read latency setting for it.
+   * - D2. ``ACK_TIMEOUT`` is 0 at the copy's first error, so the timer does not run. Software then writes 2,000, and a later write response in error of the same copy loads the timer. The rule that a write applies from the next wait does not say whether this error starts one, so the RTL and the reference model can disagree.
+     - Model mismatch
+     - With 0 at the first error, each later error of the copy starts the wait with the value then in force, and a running limited wait keeps its limit ("Umatilla-PPU interface, Swaps").
+     - Top testbench against the reference model, ``<test: D2 ACK_TIMEOUT written during a wait without limit>``.
+   * - D3. In metal alone the new OR stands in series on the existing timer-start net, which also drives the enable of the timer's clock gate, so the load path and the gate's enable each gain a gate and its wire. Synthesis may also have folded ``finish``, ``r_burst == ar_count`` or ``timer_start`` into complex gates, so a cut point may not exist as a net, and the patch must rebuild such a gate's function from spares.
+     - Setup margin, patch size
+     - The patch is budgeted at 30 spare gates, and the ECO stage reports the new paths at SS and FF. The cut points are found by function in the routed netlist. ``finish`` had been folded with the write-response compare, so a new term is ORed beside it, with the compare of bits 0 and 1 rebuilt from two XOR spares and those of bits 2 to 8 reused, 22 spare gates in all ("Umatilla-PPU specification, ECO 2").
+     - The ECO stage's path report and spare table, and sign-off of ``ppu_eco2``.

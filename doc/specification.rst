@@ -3,7 +3,7 @@ Umatilla-PPU specification
 
 Umatilla-PPU is the page placement unit on the base die of a four-chiplet GPU. It counts sampled accesses to a migratable window of 16,384 pages of 64 KB, finds the pages that a remote chiplet uses more than their home chiplet does, and exchanges them in pairwise swaps. It also keeps the remap table that gives every window page its home, answers home lookups from the four chiplets and installs a home at first touch. The block is implemented on ASAP7 at 900 MHz with 38 SRAM macros.
 
-What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. It describes release 2.1: the function of release 1.1, which added the read check of ECO 1 to release 1.0, with the clock gates of release 2.0 and the spare cells of release 2.1, and says where earlier releases differed. Figures marked as planned or derived date from before synthesis and are estimates, apart from the planned cell counts of "Size", which are synthesized. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
+What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. It describes release 2.1: the function of release 1.1, which added the read check of ECO 1 to release 1.0, with the clock gates of release 2.0 and the spare cells of release 2.1, and says where earlier releases differed. Release 2.2 changes the routed 2.1 top in its metal layers alone to bound the wait for a failed copy's read beats ("ECO 2"), and the sections on the swap sequence and the copy engine describe its function. Figures marked as planned or derived date from before synthesis and are estimates, apart from the planned cell counts of "Size", which are synthesized. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
 
 One-home invariant
 ------------------
@@ -255,6 +255,8 @@ Two failures decided this rule. A FREEZE_ACK that arrives late for a timed-out s
 
 Step 3 ends when the copy engine reports that it is done. It reports a failure when a read beat or a write response of the copy was in error (Copy engine), and ``ppu_swap`` then runs step 4 with the old homes, as after a freeze timeout. Each beat or response in error pulses ``error_response`` once, and a registered copy of it sets ``ERROR.AXI``. A beat with both a wrong flag and an error response therefore gives one pulse, and ``SWAPS_FAILED`` counts the swap once whatever the number of errors. In release 1.0 a read beat was in error only by its response.
 
+One wait timer serves the waits of steps 2 and 5. It is loaded from ``ACK_TIMEOUT`` when the mark or home update of Q comes back from its bank (``timer_start``), counts down behind its own clock gate, and expires at 1. The flag ``timer_limited`` is set with the load when the value is not 0, so a value of 0 never expires, and it is cleared when the wait ends. Up to release 2.1 the timer is idle in step 3. In release 2.2 it is also loaded in step 3 (``copy_wait_start``) by the registered error pulse that sets ``ERROR.AXI`` while ``timer_limited`` is clear, which is the copy's first error. That load forces bit 16 of the value to 1, so the limit is at least 65,536 cycles. The timer's load select is ``timer_start`` or ``copy_wait_start``, and the same term opens the timer's clock gate. While ``timer_limited`` stays clear, because ``ACK_TIMEOUT`` was 0, every further error pulse of the copy loads the timer again with the value then in force. Once the flag is set, later errors leave the running wait alone. The expiry (``timeout``) holds until the copy ends and reaches the copy engine as ``read_expired``. The flag is cleared when step 3 ends, which stops the timer.
+
 Copy engine
 ~~~~~~~~~~~
 
@@ -262,7 +264,7 @@ A swap copies two pages of 2,048 beats of 32 bytes each, 256 bursts of 16 beats 
 
 The copy engine frames the read beats by count. ``r_beat`` counts the beats of the current burst and ``r_burst`` the completed bursts, and a beat with ``r_beat`` at 15 completes its burst. ``ppu_axi`` registers ``axi_rlast`` into ``r_last`` in the same cycle as ``axi_rdata`` and ``axi_rresp`` (``r_data`` and ``r_response``). That input register is the only stage that holds a beat, so the flag reaches the copy engine through ``ppu_swap`` together with its own beat. For every valid beat the engine compares ``r_last`` with ``r_beat == 15`` and ORs a mismatch into the beat's error, ``r_beat_error``, which is otherwise the response check ``r_error``. ``r_beat_error`` takes the place that ``r_error`` had in release 1.0. It sets the engine's error flop, which stops the read and write address requests, and it drives ``error_response``. The count is not changed by the flag, so the bursts after a wrong flag stay aligned. The change adds one flop (``r_last``) and the gates of the comparison, and no port of ``ppu`` or ``ppu_slice`` changes.
 
-A read burst of another length than 16 beats is not handled ("Umatilla-PPU interface, AXI4 manager"). There is no timeout in step 3, so a short burst holds the swap in step 3 until a core reset, as in release 1.0.
+The engine reports the end of the copy (``finish``, registered into ``done`` and ``failed``) when it is active, every read burst issued has all its beats (``r_burst == ar_count``), every write burst issued has its response (``b_count == aw_count``), and either the copy is in error or all 256 write bursts have their responses. In release 2.2 the first of these conditions is ``r_burst == ar_count`` or ``read_expired``. The timer runs only after an error, so a copy that is not in error ends as before, and a failed copy whose beats all arrive before the limit ends when they do. A read burst of another length than 16 beats ("Umatilla-PPU interface, AXI4 manager") misplaces its flag and raises the error, and the expiry then ends the copy as failed even though the count still waits for beats. No framing rule can tell a short burst from a 16-beat burst whose flag came early, which ECO 1 must frame by count, so release 2.2 bounds the wait and keeps the framing. In releases 1.0 to 2.1 there was no limit in step 3, and a short burst held the swap there until a core reset.
 
 With the testbench memory (first read beat after 32 cycles, one beat a cycle, write response 8 cycles after the last beat) and four read bursts outstanding, the read stream runs at one beat a cycle. A swap then takes about 32 + 4,096 + 16 + 8, or 4,150 cycles from its first read request to its last write response (estimate), against the bound of 4,200.
 
@@ -467,6 +469,24 @@ The picture shows the routed slice of release 2.1 (``make doc-pictures``, run 36
 .. include:: ppu_slice_spares.inc
 
 .. include:: ppu_spares.inc
+
+ECO 2
+~~~~~
+
+Release 2.2 is the first change made in the metal layers alone. It gives the routed, signed-off 2.1 top the bounded wait of "Swap sequence" and "Copy engine" and leaves the 2.1 slice untouched. The RTL, testbench, constraints and layout scripts of release 2.1 stay as they are, so make still rebuilds 2.1 exactly. The change of the RTL, the reference model and the testbench is one patch in ``eco/``, which make applies to a copy of ``rtl/`` and ``tb/``. In the RTL it adds the input ``read_expired`` to ``ppu_copy`` and the terms ``copy_wait_start`` and ``timer_load`` to ``ppu_swap``, and no flop. The patched copy is synthesized with the 2.1 script and options into the ECO's own build folder, and equivalence compares the ECO's routed netlist with that synthesis. The outputs of release 2.1 are inputs of the ECO and never its targets. The testbench keeps every test of release 2.1 and adds bursts of the wrong length and the cases of "Design review, Release 2.2".
+
+A scripted ECO stage opens the routed 2.1 top database and builds the changed cones from spare gates alone. No cell is added, removed, moved or resized, fill included, so the base layers stay those of release 2.1. The stage takes 22 spare gates from three islands: 10 from island 31 beside the swap timer, and 12 from islands 34 and 30 beside the copy engine at the west edge. It rewires the changed nets, and removes and routes again only the nets that gained or lost a pin, the spares' tie nets included, so every other wire stays as it was. 51 nets were routed again with no DRC marker. The stage reports every cell added, removed, moved or resized against its start and the markers of its route, and writes the netlist, DEF and GDS, the routed length of each net routed again, and a table of every spare used with its island, cell, function and net.
+
+Synthesis renames and merges the nets of the RTL, so the cut points are found by function in the routed netlist (``scripts/eco2_cuts.py``) next to the named registers, and each is checked by evaluation before the stage uses it. There are four cut points:
+
+- the timer's load select, where an OR stands in series on the old ``timer_start`` net, so the enable of the timer's clock gate takes the new term as well;
+- bit 16 of ``ACK_TIMEOUT`` at the timer's load, ORed with ``copy_wait_start``;
+- the next state of ``timer_limited``;
+- the copy engine's ``finish``.
+
+Synthesis had folded the write-response compare (``b_count == aw_count``) into the complex gates that form ``finish``, so the compare is no net of its own (review case D3). The stage therefore leaves those gates as they are and ORs a new term beside the old ``finish``: ``read_expired & active & (b_count == aw_count) & (error | (b_count == BURSTS))``. The OR of the two is the finish of release 2.2, because the terms differ only in ``r_burst == ar_count`` against ``read_expired``. The new term rebuilds the compare of bits 0 and 1 of the write-response counts from two XOR spares and reuses the compares of bits 2 to 8 that the netlist already holds.
+
+The stage then times the whole top again from the extracted parasitics in both modes at both corners, and reports the worst setup and hold path through each spare used, so the new paths (the timer's load and clock-gate enable, the expiry into ``finish`` and ``done``) are seen at SS and FF. The ECO's own sign-off configuration, ``ppu_eco2``, has the top's limits with a frozen table that keeps the base layers, ports, pins, pin order, outline and clock tree, and goals of no cell added, removed, moved or resized. ``make mask-compare`` compares the ECO's GDS with that of release 2.1 layer by layer and fails unless every layer below Metal1 and every placement is equal.
 
 Clock
 -----
