@@ -63,6 +63,11 @@ $(ECO)/16_final.odb: $(ECO)/16_final.inputs
 	@grep -E "^(eco|route|timing):" $(ECO)/16_final.log || true
 $(ECO)/16_final.def $(ECO)/16_final.v: $(ECO)/16_final.odb ;
 
+# The ECO leaves every scan chain as it was, so the floorplan check reads the 2.1 top's chain record.
+$(ECO)/reports/scan_chains.txt: $(BUILD)/ppu/reports/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(ECO)/16_final.gds: flow/stream_gds.py $(ECO)/16_final.odb $(SLICE_HANDOFF)/ppu_slice.gds
 	LYT=$(KIT)/KLayout/asap7.lyt DEF_IN=$(@D)/16_final.def GDS_OUT=$@ GDS_CELLS="$(CELL_GDS) $(ppu_GDS)" \
 		GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -r flow/stream_gds.py > $(@D)/16_final.gds.log 2>&1 \
@@ -116,6 +121,7 @@ ECO_CHECKS := $(BUILD)/checks_eco2
 eco-checks: handoff-2.2 $(ECO_RTL)
 	$(MAKE) --no-print-directory checks CHECKS=$(ECO_CHECKS) routed_NETLIST_ppu=$(ECO_VIEWS)/ppu.v \
 		routed_PARASITICS_ppu=$(ECO_VIEWS)/ppu_CORNER.spef XCHECK_TOP_RTL="$(ECO_RTL)"
+	$(MAKE) --no-print-directory $(ECO)/reports/scan_chains.txt
 	$(PYTHON) scripts/check_floorplan.py ppu $(ECO) --def $(ECO)/16_final.def --kit $(KIT) \
 		--slice-lef $(SLICE_HANDOFF)/ppu_slice.lef
 	$(MAKE) --no-print-directory check-budgets BUDGETS=$(ECO)/reports/port_budgets BUDGET_DATABASE=$(ECO)/16_final.odb

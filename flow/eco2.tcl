@@ -149,7 +149,46 @@ foreach scene {ss ff ss_shift ff_shift} {
     }
   }
 }
+
+# the new paths by endpoint: the timer's load and its gate's enable, the limited flag, and the expiry
+# into the copy's finish and done
+set spare_pins [get_pins -quiet [lmap name $spares {string cat $name /Y}]]
+set endpoints [list u_swap.u_timer_gate.u_cell/ENA]
+foreach pattern {u_swap.timer\[16\]* u_swap.timer\[0\]* u_swap.timer_limited* u_swap.u_copy.done* \
+    u_swap.u_copy.active* u_swap.u_copy.failed*} {
+  foreach inst [get_cells $pattern] {
+    lappend endpoints [get_full_name $inst]/D
+  }
+}
+foreach endpoint $endpoints {
+  foreach {scene side} {ss max ff min} {
+    set paths [find_timing_paths -scene $scene -path_delay $side -through $spare_pins -to [get_pins $endpoint] \
+      -group_path_count 1]
+    if {![llength $paths]} {
+      puts "timing: new path $scene $side $endpoint none through a spare"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "timing: new path %s %s %s worst %.1f ps from %s" $scene $side $endpoint \
+      [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]]]
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# No path may miss. Hold would be mended with the islands' buffers and inverter pairs, but a miss here
+# stops the stage with its path, so that the mend is a reviewed change of the plan.
+set misses 0
+foreach {scene side} {ss max ss min ff min ss_shift min ff_shift min} {
+  set paths [find_timing_paths -scene $scene -path_delay $side -group_path_count 1]
+  if {[llength $paths] && [[lindex $paths 0] slack] < 0} {
+    incr misses
+    puts "eco: FAIL $scene $side misses at [get_full_name [[lindex $paths 0] endpoint]]"
+    report_checks -scene $scene -path_delay $side -format full_clock_expanded -fields {fanout cap slew}
+  }
+}
+if {$misses || $markers || $changed} {
+  error "eco: $misses timing misses, $markers route markers, $changed cells changed"
+}
 
 # the routed length of every net routed again
 foreach net $rerouted {
