@@ -475,7 +475,7 @@ ECO 2
 
 Release 2.2 is the first change made in the metal layers alone. It gives the routed, signed-off 2.1 top the bounded wait of "Swap sequence" and "Copy engine" and leaves the 2.1 slice untouched. The RTL, testbench, constraints and layout scripts of release 2.1 stay as they are, so make still rebuilds 2.1 exactly. The change of the RTL, the reference model and the testbench is one patch in ``eco/``, which make applies to a copy of ``rtl/`` and ``tb/``. In the RTL it adds the input ``read_expired`` to ``ppu_copy`` and the terms ``copy_wait_start`` and ``timer_load`` to ``ppu_swap``, and no flop. The patched copy is synthesized with the 2.1 script and options into the ECO's own build folder, and equivalence compares the ECO's routed netlist with that synthesis. The outputs of release 2.1 are inputs of the ECO and never its targets. The testbench keeps every test of release 2.1 and adds bursts of the wrong length and the cases of "Design review, Release 2.2".
 
-A scripted ECO stage opens the routed 2.1 top database and builds the changed cones from spare gates alone. No cell is added, removed, moved or resized, fill included, so the base layers stay those of release 2.1. The stage takes 22 spare gates from three islands: 10 from island 31 beside the swap timer, and 12 from islands 34 and 30 beside the copy engine at the west edge. It rewires the changed nets, and removes and routes again only the nets that gained or lost a pin, the spares' tie nets included, so every other wire stays as it was. 51 nets were routed again with no DRC marker. The stage reports every cell added, removed, moved or resized against its start and the markers of its route, and writes the netlist, DEF and GDS, the routed length of each net routed again, and a table of every spare used with its island, cell, function and net.
+A scripted ECO stage opens the routed 2.1 top database and builds the changed cones from spare gates alone. No cell is added, removed, moved or resized, fill included, so the base layers stay those of release 2.1. The stage takes 22 spare gates from three islands: 10 from island 31 beside the swap timer, and 12 from islands 34 and 30 beside the copy engine at the west edge. It rewires the changed nets, and removes and routes again only the nets that gained or lost a pin, the spares' tie nets included. The router may still move a neighbour's wire to clear a marker. 51 nets were routed again with no DRC marker, and sign-off counts 54 nets whose wires differ from release 2.1's. The stage reports every cell added, removed, moved or resized against its start and the markers of its route, and writes the netlist, DEF and GDS, the routed length of each net routed again, and a table of every spare used with its island, cell, function and net. It stops on a changed cell, a marker or a timing miss.
 
 Synthesis renames and merges the nets of the RTL, so the cut points are found by function in the routed netlist (``scripts/eco2_cuts.py``) next to the named registers, and each is checked by evaluation before the stage uses it. There are four cut points:
 
@@ -486,7 +486,7 @@ Synthesis renames and merges the nets of the RTL, so the cut points are found by
 
 Synthesis had folded the write-response compare (``b_count == aw_count``) into the complex gates that form ``finish``, so the compare is no net of its own (review case D3). The stage therefore leaves those gates as they are and ORs a new term beside the old ``finish``: ``read_expired & active & (b_count == aw_count) & (error | (b_count == BURSTS))``. The OR of the two is the finish of release 2.2, because the terms differ only in ``r_burst == ar_count`` against ``read_expired``. The new term rebuilds the compare of bits 0 and 1 of the write-response counts from two XOR spares and reuses the compares of bits 2 to 8 that the netlist already holds.
 
-The stage then times the whole top again from the extracted parasitics in both modes at both corners, and reports the worst setup and hold path through each spare used, so the new paths (the timer's load and clock-gate enable, the expiry into ``finish`` and ``done``) are seen at SS and FF. The ECO's own sign-off configuration, ``ppu_eco2``, has the top's limits with a frozen table that keeps the base layers, ports, pins, pin order, outline and clock tree, and goals of no cell added, removed, moved or resized. ``make mask-compare`` compares the ECO's GDS with that of release 2.1 layer by layer and fails unless every layer below Metal1 and every placement is equal.
+The stage then times the whole top again from the extracted parasitics in both modes at both corners, and reports the worst setup and hold path through each spare used and into each endpoint of the new paths (the timer's load and clock-gate enable, ``timer_limited``, and the expiry into ``finish``, ``done``, ``active`` and ``failed``) at SS and FF. Hold would be mended with the islands' buffers and inverter pairs alone, but every new path has over 90 ps of hold margin at FF, so none was needed. The ECO's own sign-off configuration, ``ppu_eco2``, has the top's limits with a frozen table that keeps the base layers, ports, pins, pin order, outline and clock tree, and goals of no cell added, removed, moved or resized. ``make mask-compare`` compares the ECO's GDS with that of release 2.1 layer by layer and fails unless every layer below Metal1 and every placement is equal.
 
 Clock
 -----
