@@ -435,7 +435,10 @@ def main():
     terms = [gate("NAND2", f"responses_{n}", "copy", {"A": a, "B": b}) for n, (a, b) in enumerate(pairs)]
     terms.append(gate("XOR2", "response_bit0", "copy", {"A": low[0], "B": low[1]}))
     terms.append(gate("XOR2", "response_bit1", "copy", {"A": low[2], "B": low[3]}))
-    terms.append(expired_n)
+    # the expiry crosses the band from the timer to the copy engine, about 190 um, so a spare buffer
+    # halfway keeps its slew within the limit
+    expired_relay = gate("BUF", "expired_relay", "relay", {"A": expired_n})
+    terms.append(expired_relay)
     if len(terms) % 2:
         terms.append(terms[-1])
     level = [gate("NOR2", f"expired_term_{n}", "copy", {"A": terms[i], "B": terms[i + 1]})
@@ -482,8 +485,10 @@ def main():
     taken = set()
     plan = []
     used = []
-    for group in ("swap", "copy"):
-        x0, y0 = centre(group)
+    centres = {group: centre(group) for group in ("swap", "copy")}
+    centres["relay"] = tuple((a + b) / 2 for a, b in zip(centres["swap"], centres["copy"]))
+    for group in ("swap", "copy", "relay"):
+        x0, y0 = centres[group]
         order = sorted(islands, key=lambda i: min(abs(c[3] - x0) + abs(c[4] - y0) for c in islands[i]))
         for kind, label, g, pins, output in gates:
             if g != group:

@@ -85,11 +85,11 @@ figure = "power_mw"
 max = 95
 
 # ECO 2 on the routed 2.1 top, with spare cells and new wiring only
-# The first trial of the stage routed 51 nets again, those of the 22 spares and their ties, and the
-# router moved 3 neighbours.
+# The stage routes 53 nets again, those of the 23 spares and their ties, and the router moved the wires
+# of 2 neighbours (runs 38 and 39).
 [frozen]
 start = "build/ppu/12_final.def"
 
 [[goal]]
 figure = "nets_rerouted"
-max = 54
+max = 55
