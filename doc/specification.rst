@@ -475,7 +475,7 @@ ECO 2
 
 Release 2.2 is the first change made in the metal layers alone. It gives the routed, signed-off 2.1 top the bounded wait of "Swap sequence" and "Copy engine" and leaves the 2.1 slice untouched. The RTL, testbench, constraints and layout scripts of release 2.1 stay as they are, so make still rebuilds 2.1 exactly. The change of the RTL, the reference model and the testbench is one patch in ``eco/``, which make applies to a copy of ``rtl/`` and ``tb/``. In the RTL it adds the input ``read_expired`` to ``ppu_copy`` and the terms ``copy_wait_start`` and ``timer_load`` to ``ppu_swap``, and no flop. The patched copy is synthesized with the 2.1 script and options into the ECO's own build folder, and equivalence compares the ECO's routed netlist with that synthesis. The outputs of release 2.1 are inputs of the ECO and never its targets. The testbench keeps every test of release 2.1 and adds bursts of the wrong length and the cases of "Design review, Release 2.2".
 
-A scripted ECO stage opens the routed 2.1 top database and builds the changed cones from spare gates alone. No cell is added, removed, moved or resized, fill included, so the base layers stay those of release 2.1. The stage takes 22 spare gates from three islands: 10 from island 31 beside the swap timer, and 12 from islands 34 and 30 beside the copy engine at the west edge. It rewires the changed nets, and removes and routes again only the nets that gained or lost a pin, the spares' tie nets included. The router may still move a neighbour's wire to clear a marker. 51 nets were routed again with no DRC marker, and sign-off counts 54 nets whose wires differ from release 2.1's. The stage reports every cell added, removed, moved or resized against its start and the markers of its route, and writes the netlist, DEF and GDS, the routed length of each net routed again, and a table of every spare used with its island, cell, function and net. It stops on a changed cell, a marker or a timing miss.
+A scripted ECO stage opens the routed 2.1 top database and builds the changed cones from spare gates alone. No cell is added, removed, moved or resized, fill included, so the base layers stay those of release 2.1. The stage takes 23 spare gates from four islands: 10 from island 31 beside the swap timer, 12 from islands 34 and 30 beside the copy engine at the west edge, and the buffer of island 44 halfway between, which drives the expiry across the band. Driven by the NAND2 alone over 190 um, that net reached the copy engine's island with a slew of 0.329 ns, over the limit of 0.32 ns. It rewires the changed nets, and removes and routes again only the nets that gained or lost a pin, the spares' tie nets included. The router may still move a neighbour's wire to clear a marker. 53 nets were routed again with no DRC marker, and sign-off counts 55 nets whose wires differ from release 2.1's. The stage reports every cell added, removed, moved or resized against its start and the markers of its route, and writes the netlist, DEF and GDS, the routed length of each net routed again, and a table of every spare used with its island, cell, function and net. It stops on a changed cell, a marker or a timing miss.
 
 Synthesis renames and merges the nets of the RTL, so the cut points are found by function in the routed netlist (``scripts/eco2_cuts.py``) next to the named registers, and each is checked by evaluation before the stage uses it. There are four cut points:
 
