@@ -139,7 +139,7 @@ largest distance to a spare of a kind   27.4 um 24.3 um
 islands within 30 um of the copy engine 7       \-
 ======================================= ======= ===============
 
-Every cell in the rows lies within 30 um (x plus y) of a spare of each function. In the slice the cells inside the two SRAM pin channels are served by the island at each channel's mouth, within the channel's length plus its width (89.9 um). The hand-off netlists hold the spare cells, whose names begin with ``spare_``, and "Umatilla-PPU specification, Spare cells" lists every island with its place. The first planned change is review case E5 in the copy engine and the swap sequence at the band's west end, where seven islands stand within reach.
+Every cell in the rows lies within 30 um (x plus y) of a spare of each function. In the slice the cells inside the two SRAM pin channels are served by the island at each channel's mouth, within the channel's length plus its width (89.9 um). The hand-off netlists hold the spare cells, whose names begin with ``spare_``, and "Umatilla-PPU specification, Spare cells" lists every island with its place. The first change, ECO 2 of release 2.2 (review case E5), used 23 spares of the top in islands 31, 34, 30 and 44, in the copy engine and the swap sequence. Both XOR2 spares at the west edge are spent, so 647 top cells there now lie farther than 30 um from an XOR2 left, up to 40.8 um. A later change that needs an XOR2 there must take one from a farther island or build it from NAND2 spares. The slices' spares are all unused.
 
 Chiplets and AXI4 port
 ----------------------
