@@ -14,6 +14,21 @@ ppu,setup_slack_ns,0.036101
 ppu,synth_cells,21874
 ppu,timed_endpoints,40994
 ppu,wire_length_um,347697
+ppu_eco2,bench_lookup_latency_cycles,4
+ppu_eco2,bench_swap_cycles,4154
+ppu_eco2,cell_area_um2,5857.98
+ppu_eco2,core_area_um2,75820.5
+ppu_eco2,die_area_um2,75820.5
+ppu_eco2,excepted_endpoints,364
+ppu_eco2,exceptions,14
+ppu_eco2,hold_slack_ns,0.008218
+ppu_eco2,max_delays_ns,1.111
+ppu_eco2,period_ns,1.111
+ppu_eco2,power_mw,49.7791
+ppu_eco2,setup_slack_ns,0.036108
+ppu_eco2,synth_cells,21714
+ppu_eco2,timed_endpoints,40994
+ppu_eco2,wire_length_um,348880
 ppu_slice,bench_sample_latency_cycles,5
 ppu_slice,bench_samples_per_kcycle,1000
 ppu_slice,bench_samples_per_kcycle_one_bank,501
