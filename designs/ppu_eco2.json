@@ -77,7 +77,7 @@
       "+test=swap_traffic +seed=3",
       "+test=acks",
       "+test=batches",
-      "+test=meet +seed=11",
+      "+test=meet,burst_held_responses,slow_reads +seed=11",
       "+test=core_reset +seed=5",
       "+test=register_reset,reset_release,abandoned_read +seed=6",
       "+test=random_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
