@@ -48,10 +48,12 @@ ECO_FUNCTION_TESTS := burst_short burst_one burst_long burst_no_limit burst_limi
 ECO_BENCH_SOURCES = tests/cases/clock_gate_cell.sv $(wildcard $(ECO_SRC)/rtl/models/*.sv) $(ECO_RTL) \
 	$(addprefix $(ECO_SRC)/tb/,ppu_chiplet.sv ppu_axi_memory.sv ppu_tb.sv)
 
+# The testbench's model and monitor compile to one very large function, which the compiler takes more than
+# ten minutes to optimize, so the bench is built without optimization; the five runs then take about 30 s.
 $(ECO_BENCH)/ppu_tb: $(ECO_SRC)/applied tests/cases/clock_gate_cell.sv
 	rm -rf $(ECO_BENCH)/obj
 	mkdir -p $(ECO_BENCH)
-	verilator --binary --timing -j 4 --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	verilator --binary --timing -j 4 --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 		--timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
 		--x-initial unique --x-assign unique --Mdir $(ECO_BENCH)/obj --top-module ppu_tb -o ppu_tb -I$(ECO_SRC)/tb \
 		$(ECO_BENCH_SOURCES) > $(ECO_BENCH)/build.log 2>&1 || (tail -20 $(ECO_BENCH)/build.log; false)
