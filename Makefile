@@ -250,7 +250,7 @@ signoff: handoff
 	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4 $(SIGNOFF_OPTIONS)
 	signoff run signoff/ppu_eco2.toml --out $(SIGNOFF_OUT)/ppu_eco2 -j 4 $(SIGNOFF_OPTIONS)
 	$(MAKE) checks check-floorplan check-macros check-budgets
-	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory eco-checks eco-function eco-model
 
 # pictures of the placed and the routed levels
 pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/9_groute.png $(BUILD)/$(level)/12_final.png)

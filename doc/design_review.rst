@@ -209,7 +209,7 @@ ECO 1 (release 1.1) makes a read beat whose ``axi_rlast`` disagrees with the bea
    * - E5. A subordinate returns 15 beats with RLAST on the 15th. The check reports the error, but the copy waits by count for beats that never come, and step 3 has no timeout, so both pages answer RSP_PENDING until a core reset. With 17 beats every later burst is misaligned.
      - Hang
      - None in ECO 1. The hang is that of release 1.0, and such a burst is outside the AXI4 protocol, so the change stays the flag check. The subordinate's obligation of exactly 16 beats is stated in "Umatilla-PPU interface, AXI4 manager" and "Integration notes, Chiplets and AXI4 port". Fixed by ECO 2 in release 2.2, whose bounded wait ends such a copy as failed (Release 2.2).
-     - No test in releases 1.1 to 2.1. In release 2.2 the top testbench's bursts of 15 beats, 1 beat, 17 beats and 32 beats, ``<test: E5 wrong-length bursts>``.
+     - No test in releases 1.1 to 2.1. In release 2.2 the top testbench's bursts of 15 beats, 1 beat, 17 beats and 32 beats, ``burst_short``, ``burst_one`` and ``burst_long`` (``make eco-function``, on the patched RTL) and ``burst_held_responses`` (in sign-off's meet run, on the netlists too).
 
 Release 2.0
 -----------
@@ -279,11 +279,11 @@ Release 2.2 (ECO 2) fixes review case E5 in the metal layers alone on the routed
    * - D1. ``ACK_TIMEOUT`` is 300, as the testbench sets it for acknowledgements, every read returns about 600 cycles after its address, and every burst is legal. Write burst 39 answers SLVERR while reads 40 to 43 are outstanding. A limit of ``ACK_TIMEOUT`` alone ends the copy about 300 cycles later, and the next copy starts about 400 cycles after the error. Reads 40 to 43 then arrive as whole legal bursts, which the next copy counts as its bursts 0 to 3. It writes its frames shifted by 1 KiB, ends without error and is counted as done, and the fault carries on through the batch. An interconnect that holds ARREADY low past the limit does the same.
      - Silent data loss
      - The limit of step 3 is ``ACK_TIMEOUT`` with bit 16 forced to 1, so at least 65,536 cycles, and a small value set for the acknowledgements cannot shorten it. The interface and integration notes state the subordinate's obligation that every beat of a read address presented before the first error arrives within 65,536 cycles of it, and state that later whole bursts corrupt the next copy without an error ("Umatilla-PPU interface, AXI4 manager", "Integration notes, Chiplets and AXI4 port").
-     - Top testbench, ``<test: D1 latency case>``. A write response in error with ``ACK_TIMEOUT`` at 300 and reads about 600 cycles late, then a clean copy whose frames are checked. The test memory gains a read latency setting for it.
+     - Top testbench, ``slow_reads`` (in sign-off's meet run). A write response in error with ``ACK_TIMEOUT`` at 300 and reads about 600 cycles late, then a clean copy whose frames are checked. The test memory gains a read latency setting for it.
    * - D2. ``ACK_TIMEOUT`` is 0 at the copy's first error, so the timer does not run. Software then writes 2,000, and a later write response in error of the same copy loads the timer. The rule that a write applies from the next wait does not say whether this error starts one, so the RTL and the reference model can disagree.
      - Model mismatch
      - With 0 at the first error, each later error of the copy starts the wait with the value then in force, and a running limited wait keeps its limit ("Umatilla-PPU interface, Swaps").
-     - Top testbench against the reference model, ``<test: D2 ACK_TIMEOUT written during a wait without limit>``.
+     - Top testbench against the reference model, ``burst_limit_write`` (``make eco-function``), after ``burst_no_limit``.
    * - D3. In metal alone the new OR stands in series on the existing timer-start net, which also drives the enable of the timer's clock gate, so the load path and the gate's enable each gain a gate and its wire. Synthesis may also have folded ``finish``, ``r_burst == ar_count`` or ``timer_start`` into complex gates, so a cut point may not exist as a net, and the patch must rebuild such a gate's function from spares.
      - Setup margin, patch size
      - The patch is budgeted at 30 spare gates, and the ECO stage reports the new paths at SS and FF. The cut points are found by function in the routed netlist. ``finish`` had been folded with the write-response compare, so a new term is ORed beside it, with the compare of bits 0 and 1 rebuilt from two XOR spares and those of bits 2 to 8 reused, 23 spare gates in all with a buffer for the expiry's long net ("Umatilla-PPU specification, ECO 2").

@@ -356,7 +356,7 @@ Requests meet when they reach one page, remap bank, slice, queue or register clo
 
 Swap steps are numbered as in Swaps. At the ports, step 1 lasts from FREEZE(P) to FREEZE(Q), step 2 until the last FREEZE_ACK, step 3 (the copy) until HOME(P), step 4 until HOME(Q) and step 5 until the last HOME_ACK. Step 6, the pending clear, takes effect a few cycles after the last HOME_ACK.
 
-The last column names the run of the top testbench (``+test=NAME +seed=N``) or of the slice testbench that produces the meeting, and the check that judges it. Each run prints a line that contains ``met NAME: N`` for every kind of meeting it produced, and a directed test fails when one of its meetings did not occur. The run ``+test=meet +seed=11`` runs the tests ``axi_error``, ``meet_lookups``, ``meet_swap_steps``, ``meet_registers``, ``meet_axi``, ``meet_epoch``, ``meet_ack_timeout``, ``meet_error_write``, ``meet_threshold``, ``reset_at_swap_step``, ``rlast_position``, ``rlast_with_error``, ``rlast_gaps`` and ``rlast_reset`` in turn (the last four in the testbench of release 1.1), and each of them can also be run alone. Unless a row says otherwise, the outcome is judged by the testbench's reference model and monitor, which check every response, notice, AXI4 burst and register read and hold the one-home invariant in every cycle.
+The last column names the run of the top testbench (``+test=NAME +seed=N``) or of the slice testbench that produces the meeting, and the check that judges it. Each run prints a line that contains ``met NAME: N`` for every kind of meeting it produced, and a directed test fails when one of its meetings did not occur. The run ``+test=meet +seed=11`` runs the tests ``axi_error``, ``meet_lookups``, ``meet_swap_steps``, ``meet_registers``, ``meet_axi``, ``meet_epoch``, ``meet_ack_timeout``, ``meet_error_write``, ``meet_threshold``, ``reset_at_swap_step``, ``rlast_position``, ``rlast_with_error``, ``rlast_gaps``, ``rlast_reset``, ``burst_held_responses`` and ``slow_reads`` in turn (``rlast_*`` in the testbench of release 1.1, the last two in that of release 2.2), and each of them can also be run alone. Unless a row says otherwise, the outcome is judged by the testbench's reference model and monitor, which check every response, notice, AXI4 burst and register read and hold the one-home invariant in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -473,11 +473,11 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
    * -
      - The limit of a failed copy's wait and its write responses, with a read burst of another length than 16 beats and write responses held back past the limit
      - The copy ends as failed at the later of the limit and the last write response (Swaps), so it never ends with a write response owed.
-     - ``<test: wrong-length burst with write responses held>``.
+     - ``burst_held_responses`` (in sign-off's meet run).
    * -
      - Read beats of a failed copy that arrive after its error and before the limit, from a subordinate slower than ``ACK_TIMEOUT``
      - The copy takes them as its own and ends before the limit, as in release 2.1, and the next copy's bursts are framed exactly (Swaps).
-     - ``<test: D1 latency case>``.
+     - ``slow_reads`` (in sign-off's meet run).
    * - Register file
      - A write of ``CTRL`` while a swap runs
      - A write of 0 leaves ENABLE set. ``EPOCH_NOW`` ends the epoch, which is skipped because the batch runs.
@@ -505,7 +505,7 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
    * -
      - A write of ``ACK_TIMEOUT`` during a failed copy's wait for its read beats
      - A limited wait keeps its limit. During a wait without limit (``ACK_TIMEOUT`` = 0 at the error) the new value applies from the copy's next error, with bit 16 set (Swaps).
-     - ``<test: D2 ACK_TIMEOUT written during a wait without limit>``.
+     - ``burst_limit_write`` (``make eco-function``), after ``burst_no_limit``.
    * -
      - A write of ``COUNT_INDEX`` or ``TABLE_INDEX`` while a swap runs
      - The counts, or the entry as the remap entry rows above give it.

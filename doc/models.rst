@@ -96,6 +96,6 @@ What the models leave out
 
 The swap protocol model has two chiplets rather than four. Every collision it checks needs only two, and a run with three chiplets was stopped after five minutes with more than 18 million states explored. Only chiplet 0 writes and only to P, because Q's copy mirrors P's. A frozen chiplet retries its lookup only after its HOME was lost. Without a loss the HOME is ahead of every retry's answer, and with four buffer entries a retry cannot block the link. Only notices are lost, because a lost acknowledgement looks to the table like a late one that never arrives, which a lost notice already produces, and at most one message is lost in a run. Table operations are atomic here, samples, epochs and batching are absent, the re-check is reduced to both pages being placed, not pending and on different homes, and the copy is one step.
 
-The reference model decides a copy as a whole, so it does not say which addresses are issued after an error or when the issued bursts complete. It refuses a beat list of another length than 4,096, because a burst of another length than 16 beats hangs the copy ("Umatilla-PPU interface, AXI4 manager").
+The reference model decides a copy as a whole, so it does not say which addresses are issued after an error or when the issued bursts complete. In release 2.1 it refused a beat list of another length than 4,096, because a burst of another length than 16 beats hung the copy. In release 2.2 a failed copy whose read beats fall short waits in step 3 for at most the limit of "Umatilla-PPU interface, Swaps" (``ACK_TIMEOUT`` with bit 16 set, counted from the copy's first error) and then ends as failed, and its calls ``copy_error()`` and ``release_responses()`` let a test place the error and the held write responses.
 
 The remap bank model has one SRAM word with two of its entries, three lookups per link and one swap's control operations on P. Planner reads, register reads and the reset sweep are not modelled. They read without writing and pass through the same stages. The controller's waits for acknowledgements are modelled by the links taking the notices.

@@ -600,41 +600,48 @@ Each counterexample of a broken variant is covered by a testbench run, as "Umati
 
 The slice has its own testbench. The top testbench is written from the interface specification alone, independently of the RTL. It models four chiplets that keep translations and checks the one-home invariant in every cycle. Its AXI4 memory returns the first read beat after 32 cycles, takes one beat a cycle, answers a write 8 cycles after its last beat and gives an error response on request. In release 1.1 it can also give a wrong ``axi_rlast`` on a chosen beat and pause ``axi_rvalid`` at chosen beats.
 
-========= ==================== =======================================================================================================================================================
-testbench run                  content
-========= ==================== =======================================================================================================================================================
-slice     ``workload``         sustained samples, alternating and on one sub-bank, for the figures and for power
-slice     ``same_row``         samples to one row at spacings 1 to 5, with gaps and counter reads mixed in
-slice     ``gap``              alternating samples with gaps of either parity, throughput after each gap
-slice     ``saturate``         counters driven to 255, majority test at saturation
-slice     ``full_list``        more candidates than entries, equal keys, eviction and refusal
-slice     ``epoch``            epoch ends with and without discard, counts read as zero afterwards
-slice     ``reset``            reset in mid-traffic, first sample after release
-slice     ``reset_list``       list entries standing at a core reset, then a readout before any of their pages is sampled again (runs after ``reset``)
-slice     ``reads``            counter reads mixed with samples, sample rate under back-to-back reads
-slice     ``turns``            samples on one sub-bank and counter reads on the other, offered together
-slice     ``random``           random samples and counter reads against the reference model, seeds 1 and 2
-slice     ``meet``             a sample and a counter read of one row at spacings 0 to 5 in either order, epoch ends into operations in flight
-top       ``workload``         sustained sampling and lookups on four links with swaps, for the figures and for power
-top       ``first_touch``      one page first touched from several links at distances 0 to 4 cycles, ``WINDOW`` and ``FRAME_BASE`` writes while enabled, attempts to clear ENABLE
-top       ``swap_traffic``     lookups queued at FREEZE, chiplet writes in flight at FREEZE, AXI4 ready stalls
-top       ``acks``             dropped, late, duplicated and unexpected acknowledgements, a late FREEZE_ACK after a timeout with a write in flight, a chiplet owing four, held notices
-top       ``batches``          a page listed again during the batch that moves it, an epoch end during a batch, full lists, a ``THRESHOLD`` change
-top       ``meet``             read and write error responses at each point of a copy, and every meeting that "Umatilla-PPU interface, Requests that meet" assigns to it
-top       ``core_reset``       core reset alone in mid-traffic and mid-copy, chiplet and memory models reset with it
-top       ``register_reset``   each reset alone and both together, at 16 ns, at 36 offsets across a register transfer
-top       ``reset_release``    the release latency of each reset at the ports, a request withdrawn before it and one in its first cycle
-top       ``abandoned_read``   a register port reset while a counter read waits out an epoch's readout, and a new request held behind it
-top       ``random_reset``     resets from a random start state, two seeds
-top       ``candidates``       a walk over the counter addresses, equal keys, ``TABLE`` reads during a batch
-top       ``bank_races``       a pending mark after a first-touch install, lookups at a pending mark, a table read during the sweep
-top       ``rlast_position``   a wrong ``axi_rlast`` on the 1st, 15th and 16th beat of a burst, in the first, a middle and the last read burst of a copy, and copies with every flag right
-top       ``rlast_with_error`` a wrong ``axi_rlast`` and an error response on one beat, and a wrong flag after an earlier read or write error of the same copy, each one failure of the swap
-top       ``rlast_gaps``       wrong and right flags with gaps in ``axi_rvalid`` at the burst boundaries, so a flag whose beat waits is still compared with that beat (review case E3)
-top       ``rlast_reset``      a core reset while a read burst that carries a wrong flag is in flight
-========= ==================== =======================================================================================================================================================
+========= ======================== =============================================================================================================================================================
+testbench run                      content
+========= ======================== =============================================================================================================================================================
+slice     ``workload``             sustained samples, alternating and on one sub-bank, for the figures and for power
+slice     ``same_row``             samples to one row at spacings 1 to 5, with gaps and counter reads mixed in
+slice     ``gap``                  alternating samples with gaps of either parity, throughput after each gap
+slice     ``saturate``             counters driven to 255, majority test at saturation
+slice     ``full_list``            more candidates than entries, equal keys, eviction and refusal
+slice     ``epoch``                epoch ends with and without discard, counts read as zero afterwards
+slice     ``reset``                reset in mid-traffic, first sample after release
+slice     ``reset_list``           list entries standing at a core reset, then a readout before any of their pages is sampled again (runs after ``reset``)
+slice     ``reads``                counter reads mixed with samples, sample rate under back-to-back reads
+slice     ``turns``                samples on one sub-bank and counter reads on the other, offered together
+slice     ``random``               random samples and counter reads against the reference model, seeds 1 and 2
+slice     ``meet``                 a sample and a counter read of one row at spacings 0 to 5 in either order, epoch ends into operations in flight
+top       ``workload``             sustained sampling and lookups on four links with swaps, for the figures and for power
+top       ``first_touch``          one page first touched from several links at distances 0 to 4 cycles, ``WINDOW`` and ``FRAME_BASE`` writes while enabled, attempts to clear ENABLE
+top       ``swap_traffic``         lookups queued at FREEZE, chiplet writes in flight at FREEZE, AXI4 ready stalls
+top       ``acks``                 dropped, late, duplicated and unexpected acknowledgements, a late FREEZE_ACK after a timeout with a write in flight, a chiplet owing four, held notices
+top       ``batches``              a page listed again during the batch that moves it, an epoch end during a batch, full lists, a ``THRESHOLD`` change
+top       ``meet``                 read and write error responses at each point of a copy, and every meeting that "Umatilla-PPU interface, Requests that meet" assigns to it
+top       ``core_reset``           core reset alone in mid-traffic and mid-copy, chiplet and memory models reset with it
+top       ``register_reset``       each reset alone and both together, at 16 ns, at 36 offsets across a register transfer
+top       ``reset_release``        the release latency of each reset at the ports, a request withdrawn before it and one in its first cycle
+top       ``abandoned_read``       a register port reset while a counter read waits out an epoch's readout, and a new request held behind it
+top       ``random_reset``         resets from a random start state, two seeds
+top       ``candidates``           a walk over the counter addresses, equal keys, ``TABLE`` reads during a batch
+top       ``bank_races``           a pending mark after a first-touch install, lookups at a pending mark, a table read during the sweep
+top       ``rlast_position``       a wrong ``axi_rlast`` on the 1st, 15th and 16th beat of a burst, in the first, a middle and the last read burst of a copy, and copies with every flag right
+top       ``rlast_with_error``     a wrong ``axi_rlast`` and an error response on one beat, and a wrong flag after an earlier read or write error of the same copy, each one failure of the swap
+top       ``rlast_gaps``           wrong and right flags with gaps in ``axi_rvalid`` at the burst boundaries, so a flag whose beat waits is still compared with that beat (review case E3)
+top       ``rlast_reset``          a core reset while a read burst that carries a wrong flag is in flight
+top       ``burst_held_responses`` a 15-beat burst in the last outstanding window with the write responses held back past the limit (release 2.2, in the meet run)
+top       ``slow_reads``           a write response in error with ``ACK_TIMEOUT`` at 300 and a read latency of 600 cycles, then a clean copy whose frames are checked (review case D1)
+top       ``burst_short``          15 beats with RLAST on the 15th in the first, a middle and the last read burst of a copy (``make eco-function``)
+top       ``burst_one``            a 1-beat burst (``make eco-function``)
+top       ``burst_long``           bursts of 17 and 32 beats, and 32 beats with write responses held (``make eco-function``)
+top       ``burst_no_limit``       ``ACK_TIMEOUT`` at 0, a short burst that waits until a core reset, and the swap after the reset (``make eco-function``)
+top       ``burst_limit_write``    ``ACK_TIMEOUT`` written during a wait without limit, then a second error of the same copy (review case D2, ``make eco-function``)
+========= ======================== =============================================================================================================================================================
 
-The four ``rlast`` runs came into the testbench with ECO 1, so release 1.0 has none of them.
+The four ``rlast`` runs came into the testbench with ECO 1, so release 1.0 has none of them. The ``burst`` runs and ``slow_reads`` are those of ECO 2 (release 2.2), whose test memory can also delay every read by a set latency, return one burst of any length and hold write responses back. Every case of another burst length waits out a limit of at least 65,536 cycles, too long for the netlist runs of sign-off, so only ``burst_held_responses`` and ``slow_reads`` stand in its twelve runs and the rest run on the patched RTL by ``make eco-function``, which ``make signoff`` and CI call.
 
 Each ``workload`` run prints the figures below and writes the activity for power.
 
