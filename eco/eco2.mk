@@ -171,35 +171,6 @@ eco-spare-table: $(KIT_STAMP)
 	@mkdir -p $(ECO)/reports
 	$(call spare_table,$(ECO_SPARE_DEF),ppu,$(ppu_LEF) $(spare_settings_ppu) --used $(ECO_SPARES_USED),$(ECO)/reports/spares.rst)
 
-# ECO 2's cases that wait out the limit of a failed copy, on the patched RTL alone
-# Sign-off's twelve runs hold the short burst with write responses held and the slow reads (in the meet
-# run); each case here waits at least 65,536 cycles, too long for the gate-level runs.
-ECO_BENCH := $(ECO)/bench
-ECO_FUNCTION_TESTS := burst_short burst_one burst_long burst_no_limit burst_limit_write
-ECO_BENCH_SOURCES = tests/cases/clock_gate_cell.sv $(wildcard $(ECO_SRC)/rtl/models/*.sv) $(ECO_RTL) \
-	$(addprefix $(ECO_SRC)/tb/,ppu_chiplet.sv ppu_axi_memory.sv ppu_tb.sv)
-
-# The testbench's model and monitor compile to one very large function, which the compiler takes more than
-# ten minutes to optimize, so the bench is built without optimization; the five runs then take about 30 s.
-$(ECO_BENCH)/ppu_tb: $(ECO_SRC)/applied tests/cases/clock_gate_cell.sv
-	rm -rf $(ECO_BENCH)/obj
-	mkdir -p $(ECO_BENCH)
-	verilator --binary --timing -j 4 --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
-		--timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-		--x-initial unique --x-assign unique --Mdir $(ECO_BENCH)/obj --top-module ppu_tb -o ppu_tb -I$(ECO_SRC)/tb \
-		$(ECO_BENCH_SOURCES) > $(ECO_BENCH)/build.log 2>&1 || (tail -20 $(ECO_BENCH)/build.log; false)
-	cp $(ECO_BENCH)/obj/ppu_tb $@
-
-# a run passes when it prints BENCH PASS and no line reports a failure
-eco-function: $(ECO_BENCH)/ppu_tb
-	@status=0; for test in $(ECO_FUNCTION_TESTS); do \
-		start=$$(date +%s); \
-		$(ECO_BENCH)/ppu_tb +test=$$test +seed=12 +period_ns=1.111 > $(ECO_BENCH)/$$test.log 2>&1; \
-		seconds=$$(( $$(date +%s) - start )); \
-		if grep -qx "BENCH PASS" $(ECO_BENCH)/$$test.log \
-			&& ! grep -q "BENCH FAIL" $(ECO_BENCH)/$$test.log; then \
-			echo "eco-function: PASS $$test ($$seconds s)"; \
-		else \
-			echo "eco-function: FAIL $$test ($$seconds s)"; grep -m 10 "BENCH FAIL" $(ECO_BENCH)/$$test.log; status=1; \
-		fi; \
-	done; exit $$status
+# ECO 2's cases that wait out the limit of a failed copy run on the patched RTL alone, by the simulator's
+# recipe in tools/checks.mk
+eco-function: $(ECO_SRC)/applied
