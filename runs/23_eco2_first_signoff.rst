@@ -29,4 +29,4 @@ synthesized cells (reference)      21,874       21,714
 clock insertion (sign-off, SS)     448.2 ps     448.2 ps
 ================================== ============ ============
 
-The patched RTL synthesizes to 160 cells fewer than 2.1's, because synthesis took other choices across the whole top, but that netlist is only the reference of equivalence. With 2.1's testbench, ``mutants`` caught 29 of 30 and 20 of 20, as in run 37, with survivor 17 in the slice's epoch control. The ECO 2 tests were then merged (commit f0f69ff), and ``lock``, ``design``, ``bench`` and ``gatesim`` passed with them on the same layout (``--out build/so_eco2/gatesim``): the meet run, which now ends with ``burst_held_responses`` and ``slow_reads``, passed on both netlists, and ``make eco-function`` passed its five cases on the patched RTL in 42 s. Coverage and mutants with the new tests were run in the testbench's own build folder and passed (lines 100%, branches 99.4%, 29 of 30 and 20 of 20). The own checks on the ECO top passed on the first trial's layout of run 38 (flat timing, clock insertion and skew, slice models, four-state, scan shift, floorplan, budgets, spare table and masks).
+The patched RTL synthesizes to 160 cells fewer than 2.1's, because synthesis took other choices across the whole top, but that netlist is only the reference of equivalence. With 2.1's testbench, ``mutants`` caught 29 of 30 and 20 of 20, as in run 37, with survivor 17 in the slice's epoch control. The ECO 2 tests were then merged (commit f0f69ff), and ``lock``, ``design``, ``bench`` and ``gatesim`` passed with them on the same layout (``--out build/so_eco2/gatesim``): the meet run, which now ends with ``burst_held_responses`` and ``slow_reads``, passed on both netlists, and ``make eco-function`` passed its five cases on the patched RTL. It first ran them with Verilator in 42 s, after a three-minute build, and then with the simulator of "Implementation tools" in 14 s, which it keeps (commit 8f2aab6). On the 2.1 RTL the same cases fail (``make eco-function-demo``: ``BENCH FAIL: copy in error did not end at the limit of 65836 cycles after its error``). Coverage and mutants with the new tests were run in the testbench's own build folder and passed (lines 100%, branches 99.4%, 29 of 30 and 20 of 20). The own checks on the ECO top passed on the first trial's layout of run 38 (flat timing, clock insertion and skew, slice models, four-state, scan shift, floorplan, budgets, spare table and masks).
