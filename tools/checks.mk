@@ -209,19 +209,20 @@ gate-activity: $(CHECK_CELLS)
 # run. Each case here waits at least 65,536 cycles, too long for the gate-level runs.
 ECO_FUNCTION_TESTS := burst_short burst_one burst_long burst_no_limit burst_limit_write
 ECO_FUNCTION_RTL = $(ECO_RTL)
+ECO_FUNCTION_DIR = $(ECO)/function
 eco-function: $(CHECK_CELLS)
-	@mkdir -p $(ECO)/function
+	@mkdir -p $(ECO_FUNCTION_DIR)
 	@printf '%s\n' $(CHECK_CELLS) $(MEMORY_MODELS) $(ECO_FUNCTION_RTL) \
-		$(addprefix $(ECO_SRC)/tb/,ppu_chiplet.sv ppu_axi_memory.sv ppu_tb.sv) > $(ECO)/function/files.f
+		$(addprefix $(ECO_SRC)/tb/,ppu_chiplet.sv ppu_axi_memory.sv ppu_tb.sv) > $(ECO_FUNCTION_DIR)/files.f
 	@status=0; for test in $(ECO_FUNCTION_TESTS); do \
-		log=$(ECO)/function/$$test.log; \
-		$(POPPY) sim -f $(ECO)/function/files.f --top ppu_tb --timescale 1ns/1ps -I $(ECO_SRC)/tb --seed 1 \
+		log=$(ECO_FUNCTION_DIR)/$$test.log; \
+		$(POPPY) sim -f $(ECO_FUNCTION_DIR)/files.f --top ppu_tb --timescale 1ns/1ps -I $(ECO_SRC)/tb --seed 1 \
 			+test=$$test +seed=12 +period_ns=1.111 > $$log 2>&1; result=$$?; \
-		if [ $$result -eq 0 ] && [ "$$(grep -v '^poppy: warning' $$log | tail -1)" = "BENCH PASS" ] \
-			&& ! grep -qiE "BENCH FAIL|^poppy: error|assert|fatal" $$log; then \
+		if [ $$result -eq 0 ] && [ "$$(grep -av '^poppy: warning' $$log | tail -1)" = "BENCH PASS" ] \
+			&& ! grep -aqiE "BENCH FAIL|^poppy: error|assert|fatal" $$log; then \
 			echo "eco-function: PASS $$test"; \
 		else \
-			echo "eco-function: FAIL $$test"; grep -m 10 -iE "BENCH FAIL|error|assert|fatal" $$log; status=1; \
+			echo "eco-function: FAIL $$test"; grep -a -m 10 -iE "BENCH FAIL|error|assert|fatal" $$log; status=1; \
 		fi; \
 	done; exit $$status
 .PHONY: eco-function
@@ -229,6 +230,6 @@ eco-function: $(CHECK_CELLS)
 # the same cases on the 2.1 RTL, which has no limit, must fail
 eco-function-demo: $(CHECK_CELLS)
 	$(call must_fail,eco_function_2_1,eco-function: FAIL burst_short,\
-		$(MAKE) --no-print-directory eco-function ECO_FUNCTION_RTL="$(TOP_RTL)")
+		$(MAKE) --no-print-directory eco-function ECO_FUNCTION_RTL="$(TOP_RTL)" ECO_FUNCTION_DIR=$(CHECKS)/demo/eco_function)
 	@echo "ECO 2 cases failed on the 2.1 RTL"
 .PHONY: eco-function-demo
