@@ -14,7 +14,9 @@ ci-model:
 
 # ECO 2: the patched model's tests and the testbench on the patched RTL
 ci-eco: eco-src
-	$(MAKE) --no-print-directory eco-model eco-function eco-function-demo
+	$(MAKE) --no-print-directory eco-model
+	$(MAKE) --no-print-directory eco-function
+	$(MAKE) --no-print-directory eco-function-demo
 	signoff run signoff/ppu_eco2.toml --only lock,design,bench --out $(CI)/ppu_eco2.function -j $(CI_THREADS)
 
 # testbench, coverage and mutants at both levels
