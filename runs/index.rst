@@ -69,4 +69,7 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 37    d9f2ac8 ppu        release          +36.1     0         +8.2      19 tracks    0     5,858.0      :doc:`21_clean_release_2_1`
 38    3c59ca8 ppu_eco2   ECO stage        +27.8     0         +9.3      not run      0     5,858.0      :doc:`22_eco2_trial`
 39    3c59ca8 ppu_eco2   sign-off         +36.1     0         +8.2      not run      0     5,858.0      :doc:`23_eco2_first_signoff`
+40    63a30ae ppu_slice  release          +19.6     0         +14.2     14 tracks    0     2,235.0      :doc:`24_clean_release_2_2`
+40    63a30ae ppu        release          +36.1     0         +8.2      19 tracks    0     5,858.0      :doc:`24_clean_release_2_2`
+40    63a30ae ppu_eco2   release          +36.1     0         +8.2      not run      0     5,858.0      :doc:`24_clean_release_2_2`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
