@@ -3,7 +3,7 @@ Umatilla-PPU specification
 
 Umatilla-PPU is the page placement unit on the base die of a four-chiplet GPU. It counts sampled accesses to a migratable window of 16,384 pages of 64 KB, finds the pages that a remote chiplet uses more than their home chiplet does, and exchanges them in pairwise swaps. It also keeps the remap table that gives every window page its home, answers home lookups from the four chiplets and installs a home at first touch. The block is implemented on ASAP7 at 900 MHz with 38 SRAM macros.
 
-What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. It describes release 2.1: the function of release 1.1, which added the read check of ECO 1 to release 1.0, with the clock gates of release 2.0 and the spare cells of release 2.1, and says where earlier releases differed. Release 2.2 changes the routed 2.1 top in its metal layers alone to bound the wait for a failed copy's read beats ("ECO 2"), and the sections on the swap sequence and the copy engine describe its function. Figures marked as planned or derived date from before synthesis and are estimates, apart from the planned cell counts of "Size", which are synthesized. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
+What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. It describes release 2.2, the 2.1 design with ECO 2 on its top. Release 2.1 has the function of release 1.1, which added the read check of ECO 1 to release 1.0, with the clock gates of release 2.0 and the spare cells of release 2.1, and says where earlier releases differed. Release 2.2 changes the routed 2.1 top in its metal layers alone to bound the wait for a failed copy's read beats ("ECO 2"), and the sections on the swap sequence and the copy engine describe its function. Figures marked as planned or derived date from before synthesis and are estimates, apart from the planned cell counts of "Size", which are synthesized. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
 
 One-home invariant
 ------------------
@@ -475,7 +475,10 @@ ECO 2
 
 Release 2.2 is the first change made in the metal layers alone. It gives the routed, signed-off 2.1 top the bounded wait of "Swap sequence" and "Copy engine" and leaves the 2.1 slice untouched. The RTL, testbench, constraints and layout scripts of release 2.1 stay as they are, so make still rebuilds 2.1 exactly. The change of the RTL, the reference model and the testbench is one patch in ``eco/``, which make applies to a copy of ``rtl/`` and ``tb/``. In the RTL it adds the input ``read_expired`` to ``ppu_copy`` and the terms ``copy_wait_start`` and ``timer_load`` to ``ppu_swap``, and no flop. The patched copy is synthesized with the 2.1 script and options into the ECO's own build folder, and equivalence compares the ECO's routed netlist with that synthesis. The outputs of release 2.1 are inputs of the ECO and never its targets. The testbench keeps every test of release 2.1 and adds bursts of the wrong length and the cases of "Design review, Release 2.2".
 
-A scripted ECO stage opens the routed 2.1 top database and builds the changed cones from spare gates alone. No cell is added, removed, moved or resized, fill included, so the base layers stay those of release 2.1. The stage takes 23 spare gates from four islands: 10 from island 31 beside the swap timer, 12 from islands 34 and 30 beside the copy engine at the west edge, and the buffer of island 44 halfway between, which drives the expiry across the band. Driven by the NAND2 alone over 190 um, that net reached the copy engine's island with a slew of 0.329 ns, over the limit of 0.32 ns. It rewires the changed nets, and removes and routes again only the nets that gained or lost a pin, the spares' tie nets included. The router may still move a neighbour's wire to clear a marker. 53 nets were routed again with no DRC marker, and sign-off counts 55 nets whose wires differ from release 2.1's. The stage reports every cell added, removed, moved or resized against its start and the markers of its route, and writes the netlist, DEF and GDS, the routed length of each net routed again, and a table of every spare used with its island, cell, function and net. It stops on a changed cell, a marker or a timing miss.
+.. image:: images/ppu_eco2_spares.png
+   :alt: the band of the ECO 2 top from the west edge to the swap timer, with the spares used in red and the nets routed again in blue
+
+The picture shows the band of the ECO 2 top from its west edge to the swap timer (``make eco-pictures``), with the spares used framed in red and the nets routed again in blue over the swap buffers. A scripted ECO stage opens the routed 2.1 top database and builds the changed cones from spare gates alone. No cell is added, removed, moved or resized, fill included, so the base layers stay those of release 2.1. The stage takes 23 spare gates from four islands: 10 from island 31 beside the swap timer, 12 from islands 34 and 30 beside the copy engine at the west edge, and the buffer of island 44 halfway between, which drives the expiry across the band. Driven by the NAND2 alone over 190 um, that net reached the copy engine's island with a slew of 0.329 ns, over the limit of 0.32 ns. It rewires the changed nets, and removes and routes again only the nets that gained or lost a pin, the spares' tie nets included. The router may still move a neighbour's wire to clear a marker. 53 nets were routed again with no DRC marker, and sign-off counts 55 nets whose wires differ from release 2.1's. The stage reports every cell added, removed, moved or resized against its start and the markers of its route, and writes the netlist, DEF and GDS, the routed length of each net routed again, and a table of every spare used with its island, cell, function and net. It stops on a changed cell, a marker or a timing miss.
 
 Synthesis renames and merges the nets of the RTL, so the cut points are found by function in the routed netlist (``scripts/eco2_cuts.py``) next to the named registers, and each is checked by evaluation before the stage uses it. There are four cut points:
 
