@@ -204,32 +204,25 @@ gate-activity: $(CHECK_CELLS)
 	@$(call gate_activity,ppu,$(TOP_RTL) tb/ppu_chiplet.sv tb/ppu_axi_memory.sv tb/ppu_tb.sv,ppu_tb,-I tb)
 .PHONY: gate-activity
 
-# ECO 2's cases that wait out the limit of a failed copy, on the patched RTL alone
+# the cases of a failed copy that wait out its limit (ECO 2 of release 2.2, now in the RTL)
 # Sign-off's twelve runs hold the short burst with write responses held and the slow reads, in the meet
 # run. Each case here waits at least 65,536 cycles, too long for the gate-level runs.
-ECO_FUNCTION_TESTS := burst_short burst_one burst_long burst_no_limit burst_limit_write
-ECO_FUNCTION_RTL = $(ECO_RTL)
-ECO_FUNCTION_DIR = $(ECO)/function
-eco-function: $(CHECK_CELLS)
-	@mkdir -p $(ECO_FUNCTION_DIR)
-	@printf '%s\n' $(CHECK_CELLS) $(MEMORY_MODELS) $(ECO_FUNCTION_RTL) \
-		$(addprefix $(ECO_SRC)/tb/,ppu_chiplet.sv ppu_axi_memory.sv ppu_tb.sv) > $(ECO_FUNCTION_DIR)/files.f
-	@status=0; for test in $(ECO_FUNCTION_TESTS); do \
-		log=$(ECO_FUNCTION_DIR)/$$test.log; \
-		$(POPPY) sim -f $(ECO_FUNCTION_DIR)/files.f --top ppu_tb --timescale 1ns/1ps -I $(ECO_SRC)/tb --seed 1 \
-			+test=$$test +seed=12 +period_ns=1.111 > $$log 2>&1; result=$$?; \
+BURST_TESTS := burst_short burst_one burst_long burst_no_limit burst_limit_write
+BURST_RTL = $(TOP_RTL)
+BURST_DIR = $(CHECKS)/bursts
+burst-cases: $(CHECK_CELLS)
+	@mkdir -p $(BURST_DIR)
+	@printf '%s\n' $(CHECK_CELLS) $(MEMORY_MODELS) $(BURST_RTL) tb/ppu_chiplet.sv tb/ppu_axi_memory.sv tb/ppu_tb.sv \
+		> $(BURST_DIR)/files.f
+	@status=0; for test in $(BURST_TESTS); do \
+		log=$(BURST_DIR)/$$test.log; \
+		$(POPPY) sim -f $(BURST_DIR)/files.f --top ppu_tb --timescale 1ns/1ps -I tb --seed 1 \
+			+test=$$test +seed=12 +period_ns=1.0 > $$log 2>&1; result=$$?; \
 		if [ $$result -eq 0 ] && [ "$$(grep -av '^poppy: warning' $$log | tail -1)" = "BENCH PASS" ] \
 			&& ! grep -aqiE "BENCH FAIL|^poppy: error|assert|fatal" $$log; then \
-			echo "eco-function: PASS $$test"; \
+			echo "bursts: PASS $$test"; \
 		else \
-			echo "eco-function: FAIL $$test"; grep -a -m 10 -iE "BENCH FAIL|error|assert|fatal" $$log; status=1; \
+			echo "bursts: FAIL $$test"; grep -a -m 10 -iE "BENCH FAIL|error|assert|fatal" $$log; status=1; \
 		fi; \
 	done; exit $$status
-.PHONY: eco-function
-
-# the same cases on the 2.1 RTL, which has no limit, must fail
-eco-function-demo: $(CHECK_CELLS)
-	$(call must_fail,eco_function_2_1,eco-function: FAIL burst_short,\
-		$(MAKE) --no-print-directory eco-function ECO_FUNCTION_RTL="$(TOP_RTL)" ECO_FUNCTION_DIR=$(CHECKS)/demo/eco_function)
-	@echo "ECO 2 cases failed on the 2.1 RTL"
-.PHONY: eco-function-demo
+.PHONY: burst-cases
