@@ -239,18 +239,16 @@ doc-spares: spare-table
 doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.rst)
 	$(foreach level,ppu_slice ppu,cp $(BUILD)/$(level)/handoff/$(level)_pins.rst doc/$(level)_pins.inc &&) true
 
-# sign-off of every level, the slice first, then the 2.1 top and the ECO 2 top, then the project's own
-# checks and targets on both tops
+# sign-off of both levels, the slice first, then the project's own checks and targets, and the cases of a
+# failed copy that wait out its limit
 SIGNOFF_OUT := $(BUILD)/flow_signoff
 # SIGNOFF_OPTIONS=--release holds every run to the release bars.
 SIGNOFF_OPTIONS ?=
 signoff: handoff
-	$(MAKE) --no-print-directory handoff-2.2 eco-synth
 	signoff run signoff/ppu_slice.toml --out $(SIGNOFF_OUT)/ppu_slice -j 8 $(SIGNOFF_OPTIONS)
 	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4 $(SIGNOFF_OPTIONS)
-	signoff run signoff/ppu_eco2.toml --out $(SIGNOFF_OUT)/ppu_eco2 -j 4 $(SIGNOFF_OPTIONS)
-	$(MAKE) checks check-floorplan check-macros check-budgets
-	$(MAKE) --no-print-directory eco-checks eco-function eco-model
+	$(MAKE) checks check-floorplan check-macros check-budgets spare-table
+	$(MAKE) --no-print-directory burst-cases
 
 # pictures of the placed and the routed levels
 pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/9_groute.png $(BUILD)/$(level)/12_final.png)
@@ -310,12 +308,16 @@ SPARE_LAYOUT = $(BUILD)
 SPARE_STAGE = 12_final
 SPARE_TABLES = $(CHECKS)/spares
 spare_settings_ppu = --near u_swap.u_copy. --near-islands 3
+# SPARES_USED names the table of spares that a metal-only change used on the top: they are listed, and
+# distances are measured over the rest.
+SPARES_USED =
 spare_table = $(PYTHON) scripts/spare_table.py $(1) --level $(2) --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_LEF) $(3) \
 	--out $(4)
 spare-table: $(KIT_STAMP)
 	@mkdir -p $(SPARE_TABLES)
 	$(call spare_table,$(SPARE_LAYOUT)/ppu_slice/$(SPARE_STAGE).def,ppu_slice,,$(SPARE_TABLES)/ppu_slice.rst)
-	$(call spare_table,$(SPARE_LAYOUT)/ppu/$(SPARE_STAGE).def,ppu,$(ppu_LEF) $(spare_settings_ppu),$(SPARE_TABLES)/ppu.rst)
+	$(call spare_table,$(SPARE_LAYOUT)/ppu/$(SPARE_STAGE).def,ppu,$(ppu_LEF) $(spare_settings_ppu) \
+		$(if $(SPARES_USED),--used $(SPARES_USED)),$(SPARE_TABLES)/ppu.rst)
 
 # the same check on a small layout with one complete island, which must pass, and on copies of it with one fault
 # each, which must fail
@@ -345,10 +347,39 @@ spare-table-demo: $(KIT_STAMP)
 check-macros: $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
 	$(PYTHON) scripts/check_macros.py $^
 
-include eco/eco2.mk
+# masks of a metal-only change against the release's
+# Every layer below Metal1 and every placement must be equal. MASK_RELEASE and MASK_CHANGE name the two GDS
+# files; ECO 2 of release 2.2 was compared so (commit 63a30ae).
+MASK_RELEASE = $(BUILD)/ppu/12_final.gds
+MASK_CHANGE =
+MASK_REPORT = $(CHECKS)/masks.txt
+MASK_JOBS := 4
+mask_compare = $(PYTHON) scripts/compare_masks.py $(1) $(2) --layer-properties $(KIT)/KLayout/asap7.lyp \
+	--technology $(KIT)/KLayout/asap7.lyt --jobs $(MASK_JOBS) --out $(3)
+.PHONY: mask-compare mask-compare-demo
+mask-compare: $(KIT_STAMP)
+	@test -n "$(MASK_CHANGE)" || (echo "mask-compare: set MASK_CHANGE"; false)
+	@mkdir -p $(dir $(MASK_REPORT))
+	$(call mask_compare,$(MASK_RELEASE),$(MASK_CHANGE),$(MASK_REPORT))
+
+# small pairs: a change in the metal layers alone must pass, a moved or flipped cell and a gate change must fail
+MASK_CASES = $(CHECKS)/demo/masks
+mask-compare-demo: $(KIT_STAMP)
+	@mkdir -p $(MASK_CASES)
+	$(PYTHON) tests/checks/mask_cases.py $(MASK_CASES)
+	$(call mask_compare,$(MASK_CASES)/release.gds,$(MASK_CASES)/release.gds,$(MASK_CASES)/same.txt)
+	$(call mask_compare,$(MASK_CASES)/release.gds,$(MASK_CASES)/metal.gds,$(MASK_CASES)/metal.txt)
+	grep -q "^masks: Metal1 changed" $(MASK_CASES)/metal.txt
+	$(call must_fail,masks_moved_cell,masks: FAIL placements differ,\
+		$(call mask_compare,$(MASK_CASES)/release.gds,$(MASK_CASES)/moved.gds,$(MASK_CASES)/moved.txt))
+	$(call must_fail,masks_flipped_cell,masks: FAIL placements differ,\
+		$(call mask_compare,$(MASK_CASES)/release.gds,$(MASK_CASES)/flipped.gds,$(MASK_CASES)/flipped.txt))
+	$(call must_fail,masks_base_layer,masks: FAIL layers below Metal1 differ: Gate drawing 7/0,\
+		$(call mask_compare,$(MASK_CASES)/release.gds,$(MASK_CASES)/base.gds,$(MASK_CASES)/base.txt))
+	@echo "mask comparison failed on every bad pair"
 
 clean:
-	rm -rf $(BUILD)/ppu_slice $(BUILD)/ppu $(BUILD)/ppu_eco2
+	rm -rf $(BUILD)/ppu_slice $(BUILD)/ppu
 
 FORCE:
 

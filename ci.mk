@@ -5,19 +5,16 @@ CI_SDC ?= constraints/ppu_slice.func.sdc
 CI_VIEWS := $(CI)/slice_views
 CI_SLICE_VIEWS := $(CI_VIEWS)/ppu_slice.lef $(foreach corner,ss tt ff,$(CI_VIEWS)/ppu_slice_$(corner).lib)
 
-.PHONY: ci ci-function ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks ci-model ci-eco
+.PHONY: ci ci-function ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks ci-model ci-burst
 
-ci: ci-model ci-function ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks ci-eco
+ci: ci-model ci-function ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks ci-burst
 
 ci-model:
 	$(PYTHON) -m unittest discover -s tests/model
 
-# ECO 2: the patched model's tests and the testbench on the patched RTL
-ci-eco: eco-src
-	$(MAKE) --no-print-directory eco-model
-	$(MAKE) --no-print-directory eco-function
-	$(MAKE) --no-print-directory eco-function-demo
-	signoff run signoff/ppu_eco2.toml --only lock,design,bench --out $(CI)/ppu_eco2.function -j $(CI_THREADS)
+# the cases of a failed copy that wait out its limit, too long for sign-off's runs
+ci-burst:
+	$(MAKE) --no-print-directory burst-cases
 
 # testbench, coverage and mutants at both levels
 ci-function:
@@ -61,7 +58,7 @@ ci-early: ci-place ci-top
 
 # floorplan, scan, memory and port budget targets, and the spare check on its small layouts
 ci-checks: ci-top
-	$(MAKE) --no-print-directory SLICE_HANDOFF=$(CI_VIEWS) check-floorplan check-macros check-budgets-demo spare-table-demo
+	$(MAKE) --no-print-directory SLICE_HANDOFF=$(CI_VIEWS) check-floorplan check-macros check-budgets-demo spare-table-demo mask-compare-demo
 
 # the placement gate on bad inputs: a constraint on a missing port, scan inputs left unstitched,
 # a macro outside the core and a cut ground pin must each fail it

@@ -13,7 +13,7 @@
     "rtl/ppu_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "ppu_slice_tb",

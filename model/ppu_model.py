@@ -65,6 +65,9 @@ BEATS_PER_BURST = 16
 READ_BEATS = 2 * BURSTS_PER_PAGE * BEATS_PER_BURST
 OKAY = 0
 
+# a failed copy waits at least this long for its read beats
+READ_WAIT_FLOOR = 1 << 16
+
 
 def encode(opcode, field, page):
     return (opcode << 29) | (field << 27) | (page & 0x7FF_FFFF)
@@ -216,6 +219,10 @@ class Swap:
         self.waiting = set()
         self.started = 0
         self.failed = False
+        # wait of a failed copy for its missing read beats, None without limit
+        self.error_at = None
+        self.limit = None
+        self.complete = True
 
     @property
     def pages(self):
@@ -259,6 +266,7 @@ class Ppu:
         self.owed = set()
         self.axi_fault = False
         self.read_beats = None
+        self.responses_held = False
 
     def _count(self, name):
         self.counters[name] = (self.counters[name] + 1) & WORD_MASK
@@ -395,6 +403,12 @@ class Ppu:
                     self.ack(link, answer, page)
                     delivered = True
             if not delivered and self.swap is not None:
+                swap = self.swap
+                if swap.step == 3:
+                    if swap.limit is None or self.responses_held:
+                        break
+                    self.tick(max(1, swap.error_at + swap.limit - self.now))
+                    continue
                 if self.ack_timeout == 0:
                     break
                 self.tick(self.ack_timeout)
@@ -423,34 +437,68 @@ class Ppu:
     def _advance(self):
         swap = self.swap
         if swap.step == 1:
-            self._copy(swap)
-            self._set_homes(swap)
+            if self._copy(swap):
+                self._set_homes(swap)
         else:
             self._finish(swap)
 
     def _copy(self, swap):
+        # returns False while the copy waits in step 3
         p, q = swap.p, swap.q
         x, y = p.home, q.home
-        if self._copy_failed():
-            self.error |= ERROR_AXI
-            swap.failed = True
-            self.memory[(y, p.index)] = None
-            self.memory[(x, q.index)] = None
-            return
-        self.memory[(y, p.index)] = self.memory.get((x, p.index))
-        self.memory[(x, q.index)] = self.memory.get((y, q.index))
+        failed, complete = self._copy_outcome()
+        if not failed:
+            self.memory[(y, p.index)] = self.memory.get((x, p.index))
+            self.memory[(x, q.index)] = self.memory.get((y, q.index))
+            return True
+        self.error |= ERROR_AXI
+        swap.failed = True
+        self.memory[(y, p.index)] = None
+        self.memory[(x, q.index)] = None
+        if complete and not self.responses_held:
+            return True
+        swap.step = 3
+        swap.complete = complete
+        self.copy_error()
+        return False
 
-    def _copy_failed(self):
+    def _copy_outcome(self):
         failed = self.axi_fault
         self.axi_fault = False
         beats = self.read_beats
         self.read_beats = None
         if beats is None:
-            return failed
-        # a burst of another length hangs the copy, which the model leaves out
-        if len(beats) != READ_BEATS:
-            raise ValueError(f"a copy reads {READ_BEATS} beats, not {len(beats)}")
-        return failed or bool(read_beat_errors(beats))
+            return failed, True
+        # beats past the count come while no copy runs; missing ones are waited for only by a failed copy
+        errors = read_beat_errors(beats[:READ_BEATS])
+        if len(beats) < READ_BEATS and not (failed or errors):
+            raise ValueError(f"a copy without error reads {READ_BEATS} beats, not {len(beats)}")
+        return failed or bool(errors), len(beats) >= READ_BEATS
+
+    def copy_error(self):
+        """An error of the copy that waits in step 3, at the present cycle."""
+        swap = self.swap
+        if swap is None or swap.step != 3 or swap.limit is not None:
+            return
+        swap.error_at = self.now
+        # 0 waits without limit, and each later error starts the wait with the value then in force
+        if self.ack_timeout:
+            swap.limit = self.ack_timeout | READ_WAIT_FLOOR
+
+    def release_responses(self, error=False):
+        """The write responses held back arrive, one of them in error if asked."""
+        self.responses_held = False
+        if error:
+            self.copy_error()
+        self._end_copy()
+
+    def _end_copy(self):
+        swap = self.swap
+        if swap is None or swap.step != 3 or self.responses_held:
+            return
+        expired = swap.limit is not None and self.now - swap.error_at >= swap.limit
+        if swap.complete or expired:
+            self._set_homes(swap)
 
     def _set_homes(self, swap):
         p, q = swap.p, swap.q
@@ -472,7 +520,9 @@ class Ppu:
         for _ in range(cycles):
             self.now += 1
             swap = self.swap
-            if swap is not None and self.ack_timeout and self.now - swap.started >= self.ack_timeout:
+            if swap is not None and swap.step == 3:
+                self._end_copy()
+            elif swap is not None and self.ack_timeout and self.now - swap.started >= self.ack_timeout:
                 self.owed |= swap.waiting
                 swap.waiting = set()
                 if swap.step == 1:

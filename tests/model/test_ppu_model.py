@@ -9,7 +9,7 @@ from ppu_model import (  # noqa: E402
     CHIPLETS, ERROR_AXI, ERROR_CONFIG, ERROR_FREEZE_TIMEOUT, ERROR_HOME_TIMEOUT,
     OP_FREEZE, OP_FREEZE_ACK, OP_HOME, OP_HOME_ACK, OP_LOOKUP, OP_RSP_HOME,
     OP_RSP_OUTSIDE, OP_RSP_PENDING, OP_SAMPLE, PPU_ID, REG_COUNT_DATA,
-    REG_COUNT_INDEX, REG_CTRL, REG_EPOCH_CYCLES, REG_ERROR, REG_ID, REG_STATUS, REG_TABLE_DATA,
+    REG_ACK_TIMEOUT, REG_COUNT_INDEX, REG_CTRL, REG_EPOCH_CYCLES, REG_ERROR, REG_ID, REG_STATUS, REG_TABLE_DATA,
     REG_TABLE_INDEX, REG_WINDOW, BatchEntry, Ppu, Slice, copy_bursts, encode,
 )
 
@@ -469,3 +469,158 @@ class ReadLastFlag(unittest.TestCase):
         self.ppu.read_beats = clean_beats()[:-1]
         with self.assertRaises(ValueError):
             self.ppu.run_batch()
+
+
+def beats_with_length(burst, length):
+    """Beats as the subordinate sends them, burst number `burst` with `length` beats and its flag on the last."""
+    beats = []
+    for number in range(256):
+        count = length if number == burst else 16
+        beats.extend((0, beat == count - 1) for beat in range(count))
+    return beats
+
+
+class ReadWaitLimit(unittest.TestCase):
+    """A failed copy waits for missing read beats up to ACK_TIMEOUT with bit 16 set, from its first error."""
+
+    def setUp(self):
+        self.ppu = enabled_ppu()
+        self.ppu.write(REG_ACK_TIMEOUT, 300)
+        make_hot(self.ppu, 8, 0, 1)
+        make_hot(self.ppu, 13, 1, 0)
+        make_hot(self.ppu, 24, 2, 3)
+        make_hot(self.ppu, 29, 3, 2)
+        self.ppu.memory[(0, 8)] = "p"
+        self.ppu.memory[(1, 13)] = "q"
+        self.ppu.memory[(2, 24)] = "r"
+        self.ppu.epoch_end()
+
+    def freeze_acks(self):
+        ppu = self.ppu
+        for link in range(CHIPLETS):
+            for opcode, _, page in ppu.take(link):
+                if opcode == OP_FREEZE:
+                    ppu.ack(link, OP_FREEZE_ACK, page)
+
+    def assert_waiting(self):
+        ppu = self.ppu
+        self.assertEqual(ppu.swap.step, 3)
+        self.assertTrue(ppu.read(REG_STATUS) & 1 << 4)
+        self.assertTrue(ppu.table.pending[8] and ppu.table.pending[13])
+        self.assertEqual(ppu.lookup(0, window_page(ppu, 8))[0], OP_RSP_PENDING)
+
+    def assert_outcome(self):
+        ppu = self.ppu
+        ppu.run_batch()
+        self.assertEqual(ppu.read(REG_ERROR), ERROR_AXI)
+        self.assertEqual(ppu.table.home[8], 0)
+        self.assertEqual(ppu.table.home[13], 1)
+        self.assertFalse(ppu.table.pending[8] or ppu.table.pending[13])
+        self.assertEqual(ppu.counters["SWAPS_FAILED"], 1)
+        self.assertEqual(ppu.counters["SWAPS_DONE"], 1)
+        self.assertEqual(ppu.table.home[24], 3)
+        self.assertEqual(ppu.memory[(3, 24)], "r")
+
+    def wait_out(self, limit):
+        ppu = self.ppu
+        ppu.tick(limit - 1)
+        self.assert_waiting()
+        ppu.tick(1)
+        self.assertEqual(ppu.swap.step, 4)
+        notices = [message for message in ppu.outbound[0] if message[0] == OP_HOME]
+        self.assertEqual(notices, [(OP_HOME, 0, window_page(ppu, 8)), (OP_HOME, 1, window_page(ppu, 13))])
+        self.assert_outcome()
+
+    def test_short_burst_waits_out_the_limit(self):
+        for burst in (0, 127, 255):
+            with self.subTest(burst=burst):
+                self.setUp()
+                self.ppu.read_beats = beats_with_length(burst, 15)
+                self.freeze_acks()
+                self.wait_out(300 | 1 << 16)
+
+    def test_one_beat_burst(self):
+        self.ppu.read_beats = beats_with_length(40, 1)
+        self.freeze_acks()
+        self.wait_out(300 | 1 << 16)
+
+    def test_limit_is_at_least_ack_timeout(self):
+        self.ppu.write(REG_ACK_TIMEOUT, 0x0003_0000)
+        self.ppu.read_beats = beats_with_length(9, 15)
+        self.freeze_acks()
+        self.wait_out(0x0003_0000)
+
+    def test_long_burst_ends_when_the_count_is_complete(self):
+        for length in (17, 31, 32):
+            with self.subTest(length=length):
+                self.setUp()
+                self.ppu.read_beats = beats_with_length(60, length)
+                self.freeze_acks()
+                self.assertEqual(self.ppu.swap.step, 4)
+                self.assert_outcome()
+
+    def test_held_responses_keep_the_copy_past_the_limit(self):
+        ppu = self.ppu
+        ppu.responses_held = True
+        ppu.read_beats = beats_with_length(254, 15)
+        self.freeze_acks()
+        ppu.tick(3 * (1 << 16))
+        self.assert_waiting()
+        ppu.release_responses()
+        self.assertEqual(ppu.swap.step, 4)
+        self.assert_outcome()
+
+    def test_copy_without_error_is_unchanged(self):
+        ppu = self.ppu
+        ppu.read_beats = beats_with_length(0, 16)
+        self.freeze_acks()
+        self.assertEqual(ppu.swap.step, 4)
+        ppu.run_batch()
+        self.assertEqual(ppu.read(REG_ERROR), 0)
+        self.assertEqual(ppu.memory[(1, 8)], "p")
+        self.assertEqual(ppu.counters["SWAPS_DONE"], 2)
+
+    def test_zero_waits_until_a_core_reset(self):
+        ppu = self.ppu
+        ppu.write(REG_ACK_TIMEOUT, 0)
+        ppu.read_beats = beats_with_length(127, 15)
+        self.freeze_acks()
+        ppu.tick(1 << 20)
+        ppu.run_batch()
+        self.assert_waiting()
+        self.assertEqual(ppu.read(REG_ERROR), ERROR_AXI)
+        ppu.core_reset()
+        self.assertEqual(ppu.read(REG_STATUS) & 1 << 4, 0)
+        self.assertEqual(ppu.read(REG_ERROR), 0)
+        ppu.write(REG_WINDOW, 3)
+        ppu.write(REG_CTRL, 1)
+        make_hot(ppu, 8, 0, 1)
+        make_hot(ppu, 13, 1, 0)
+        ppu.epoch_end()
+        ppu.run_batch()
+        self.assertEqual(ppu.counters["SWAPS_DONE"], 1)
+        self.assertEqual(ppu.table.home[8], 1)
+
+    def test_write_during_unlimited_wait_applies_from_the_next_error(self):
+        ppu = self.ppu
+        ppu.write(REG_ACK_TIMEOUT, 0)
+        ppu.responses_held = True
+        ppu.read_beats = beats_with_length(20, 15)
+        self.freeze_acks()
+        ppu.tick(2000)
+        ppu.write(REG_ACK_TIMEOUT, 2000)
+        ppu.tick(1 << 17)
+        self.assert_waiting()
+        ppu.release_responses(error=True)
+        self.wait_out(2000 | 1 << 16)
+
+    def test_limited_wait_keeps_its_limit(self):
+        ppu = self.ppu
+        ppu.responses_held = True
+        ppu.read_beats = beats_with_length(20, 15)
+        self.freeze_acks()
+        ppu.tick(1000)
+        ppu.write(REG_ACK_TIMEOUT, 0x0004_0000)
+        ppu.copy_error()
+        ppu.release_responses(error=True)
+        self.wait_out((300 | 1 << 16) - 1000)
