@@ -1,4 +1,4 @@
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 set_clock_uncertainty -setup 33 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
@@ -55,9 +55,9 @@ for {set bit 0} {$bit < $last} {incr bit} {
   lappend core_scan_inputs [get_ports "scan_in\[$bit\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$core -max 556 $core_scan_inputs
+set_input_delay {*}$core -max 500 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 556 $core_scan_outputs
+set_output_delay {*}$core -max 500 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$register -max 2000 [get_ports "scan_in\[$last\]"]
 set_input_delay {*}$register -min 0 [get_ports "scan_in\[$last\]"]
@@ -73,15 +73,15 @@ set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
 
 # Both resets are asserted asynchronously and released through two-flop synchronizers, so their paths
 # are bounded to one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The release passes through the synchronizers, so an asynchronous reset has no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # clk and reg_clk are asynchronous. Every crossing goes through a two-flop synchronizer or a request that
 # the register bridge holds stable, so its paths are bounded to one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # the same bound on crossings into the core domain
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # A crossing is sampled by a synchronizer, so it has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # the same for crossings into the core domain

@@ -76,15 +76,15 @@ set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
 
 # Both resets are asserted asynchronously and released through two-flop synchronizers, so their paths
 # are bounded to one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The release passes through the synchronizers, so an asynchronous reset has no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # clk and reg_clk are asynchronous. Every crossing goes through a two-flop synchronizer or a request that
 # the register bridge holds stable, so its paths are bounded to one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # the same bound on crossings into the core domain
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # A crossing is sampled by a synchronizer, so it has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # the same for crossings into the core domain

@@ -1,4 +1,4 @@
-set period 1111
+set period 1000
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
