@@ -177,6 +177,19 @@ $(BUILD)/$(1)/reports/6_place.$(2).rpt: $(BUILD)/$(1)/reports/6_place.$(2).input
 endef
 $(foreach name,ppu_slice ppu,$(foreach mode,func shift,$(eval $(call timing_report,$(name),$(mode)))))
 
+# setup endpoints within CLASS_MARGIN of failing, by class, with the worst path of each class in full
+# CLASS_STAGE is 6_place (ideal clocks, estimated wires) or 12_final (extracted, behind the tree).
+CLASS_STAGE = 6_place
+CLASS_MARGIN = 50
+timing-classes: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/$(CLASS_STAGE).odb)
+	@$(foreach level,ppu_slice ppu,$(call layout,flow/timing_classes.tcl,$(BUILD)/$(level)/reports/classes_$(CLASS_STAGE).log,\
+		LEVEL=$(level) SDC=constraints/$(level).func.sdc STAGE=$(CLASS_STAGE) CLASS_MARGIN=$(CLASS_MARGIN) \
+		DB_IN=$(BUILD)/$(level)/$(CLASS_STAGE).odb REPORT=$(BUILD)/$(level)/reports/classes_$(CLASS_STAGE).rpt \
+		LIBERTY_SS="$(call cell_liberty,SS) $(MEMORY_LIBERTY) $(subst CORNER,ss,$($(level)_VIEWS))" \
+		LIBERTY_FF="$(call cell_liberty,FF) $(MEMORY_LIBERTY) $(subst CORNER,ff,$($(level)_VIEWS))") && \
+		grep "^classes:" $(BUILD)/$(level)/reports/classes_$(CLASS_STAGE).log &&) true
+.PHONY: timing-classes
+
 route: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/12_final.gds)
 
 # GDS, streamed from the routed DEF with the layouts of the cells, the slice's for the top

@@ -9,13 +9,19 @@ report_stage routed
 # The last misses are repaired on the routed database. Changed cells are legalized and only their
 # nets are routed again.
 # Hold under the ECO margin counts as a miss too, because flat timing of the top reads hold inside
-# a slice a few ps worse than the slice alone.
+# a slice a few ps worse than the slice alone. The top's setup margin covers sign-off's extraction,
+# which read a link input 14 ps worse than this stage did (run 42).
 set misses 0
-foreach {corner side margin} [list ss max 0 ss min $eco_hold_margin ff min $eco_hold_margin] {
+foreach {corner side margin} [list ss max $eco_setup_margin ss min $eco_hold_margin ff min $eco_hold_margin] {
   if {[sta::worst_slack -corner $corner -$side] < $margin} {
     incr misses
   }
 }
+
+# scan_en is held by case analysis in both modes, which hides its tree's slew from the repair, while
+# sign-off reads it (0.364 ns at the top's SE pins against 0.32). The tree is judged and repaired with
+# the hold lifted, and the constraints are read again before timing repair.
+unset_case_analysis [get_ports scan_en]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $misses corners with a timing miss, $limits slew and load violations"
 
@@ -27,7 +33,8 @@ if {$misses || $limits} {
     source $::env(ROUTED_REPAIR_SETTINGS)
   }
   repair_design
-  repair_timing -setup
+  read_sdc_with_tree
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   check_placement

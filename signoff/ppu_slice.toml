@@ -19,67 +19,67 @@ sdc = ["constraints/ppu_slice.shift.sdc"]
 [[timing.port]]
 name = ["smp_valid", "smp_page[*]", "smp_requester[*]", "smp_home[*]"]
 modes = ["func"]
-input_pct = [0, 63]
+input_pct = [0, 59]
 
 [[timing.port]]
 name = ["smp_ready"]
 modes = ["func"]
-output_pct = [0, 80]
+output_pct = [0, 74]
 
 [[timing.port]]
 name = ["crd_valid", "crd_page[*]"]
 modes = ["func"]
-input_pct = [0, 59]
+input_pct = [0, 52]
 
 [[timing.port]]
 name = ["crd_ready", "crd_rvalid"]
 modes = ["func"]
-output_pct = [0, 69]
+output_pct = [0, 71]
 
 [[timing.port]]
 name = ["crd_rdata[*]"]
 modes = ["func"]
-output_pct = [0, 43]
+output_pct = [0, 47]
 
 [[timing.port]]
 name = ["epo_req", "epo_discard"]
 modes = ["func"]
-input_pct = [0, 55]
+input_pct = [0, 51]
 
 [[timing.port]]
 name = ["epo_done"]
 modes = ["func"]
-output_pct = [0, 75]
+output_pct = [0, 77]
 
 [[timing.port]]
 name = ["cnd_ready"]
 modes = ["func"]
-input_pct = [0, 47]
+input_pct = [0, 51]
 
 [[timing.port]]
 name = ["cnd_valid", "cnd_last"]
 modes = ["func"]
-output_pct = [0, 75]
+output_pct = [0, 77]
 
 [[timing.port]]
 name = ["cnd_page[*]", "cnd_home[*]", "cnd_target[*]", "cnd_key[*]"]
 modes = ["func"]
-output_pct = [0, 54]
+output_pct = [0, 50]
 
 [[timing.port]]
 name = ["cfg_threshold[*]"]
 modes = ["func"]
-input_pct = [0, 60]
+input_pct = [0, 53]
 
 [[timing.port]]
 name = ["evt_update", "evt_insert", "evt_drop"]
 modes = ["func"]
-output_pct = [0, 67]
+output_pct = [0, 57]
 
 [[timing.port]]
 name = ["rst_n", "scan_en"]
 modes = ["func"]
-input_pct = [0, 70]
+input_pct = [0, 66]
 
 [[timing.port]]
 name = ["*"]

@@ -111,7 +111,8 @@ set clock_wire_layer M5
 
 # repair
 set hold_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 10
+set eco_setup_margin 20
 
 # fill
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

@@ -97,7 +97,8 @@ set memory_gate_offset 1.5
 
 # repair
 set hold_margin 10
-set eco_hold_margin 8
+set eco_hold_margin 15
+set eco_setup_margin 0
 
 # fill
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
