@@ -1,9 +1,9 @@
 Umatilla-PPU specification
 ==========================
 
-Umatilla-PPU is the page placement unit on the base die of a four-chiplet GPU. It counts sampled accesses to a migratable window of 16,384 pages of 64 KB, finds the pages that a remote chiplet uses more than their home chiplet does, and exchanges them in pairwise swaps. It also keeps the remap table that gives every window page its home, answers home lookups from the four chiplets and installs a home at first touch. The block is implemented on ASAP7 at 900 MHz with 38 SRAM macros.
+Umatilla-PPU is the page placement unit on the base die of a four-chiplet GPU. It counts sampled accesses to a migratable window of 16,384 pages of 64 KB, finds the pages that a remote chiplet uses more than their home chiplet does, and exchanges them in pairwise swaps. It also keeps the remap table that gives every window page its home, answers home lookups from the four chiplets and installs a home at first touch. The block is implemented on ASAP7 at 1 GHz with 38 SRAM macros.
 
-What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. It describes release 2.2, the 2.1 design with ECO 2 on its top. Release 2.1 has the function of release 1.1, which added the read check of ECO 1 to release 1.0, with the clock gates of release 2.0 and the spare cells of release 2.1, and says where earlier releases differed. Release 2.2 changes the routed 2.1 top in its metal layers alone to bound the wait for a failed copy's read beats ("ECO 2"), and the sections on the swap sequence and the copy engine describe its function. Figures marked as planned or derived date from before synthesis and are estimates, apart from the planned cell counts of "Size", which are synthesized. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
+What is seen at the ports and registers is specified in "Umatilla-PPU interface". This document describes how the design meets it. It describes release 3.0, which has the function of release 2.2 at a core clock of 1 GHz, and keeps the outlines, pins, macro places and power grids of release 1.0. Release 2.1 has the function of release 1.1, which added the read check of ECO 1 to release 1.0, with the clock gates of release 2.0 and the spare cells of release 2.1. Release 2.2 bounded the wait for a failed copy's read beats ("ECO 2") by a change of the routed 2.1 top in its metal layers alone. Release 3.0 carries that function in its RTL, as release 2.0 carried ECO 1's, so the sections on the swap sequence and the copy engine describe it as part of the design. Each section says where earlier releases differed, and "Release 3.0" gives what changed for the faster clock. Layout and sign-off figures that have not yet been measured on release 3.0 are given for release 2.1 and marked with its run. Figures marked as planned or derived date from before synthesis and are estimates, apart from the planned cell counts of "Size", which are synthesized. The others are measured on the synthesized and routed design. A figure that rests on the typical-only SRAM views is an estimate even after layout.
 
 One-home invariant
 ------------------
@@ -31,23 +31,23 @@ The slice is hardened once and placed four times. The top instantiates it withou
 =========== ======== ========= =====================================================
 clock       ``func`` ``shift`` drives
 =========== ======== ========= =====================================================
-``clk``     1.111 ns 10 ns     core logic, the four slices and all 38 SRAMs
+``clk``     1.0 ns   10 ns     core logic, the four slices and all 38 SRAMs
 ``reg_clk`` 4.0 ns   10 ns     the register port and its half of the register bridge
 =========== ======== ========= =====================================================
 
 The two clocks are asynchronous. The modes are ``func`` and ``shift``, in which ``scan_en`` is held high. Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes. Setup is signed off at SS (0.63 V, 100 C, maximum RC), and hold at SS and at FF (0.77 V, 0 C, minimum RC), with a 5% OCV derate early and late. The SRAMs have only a typical Liberty view, so they carry a 10% derate instead.
 
-Paths between the two clock domains are constrained by a maximum delay of one core period, which is the specification's limit for crossings. A false path would be enough for the synchronized toggles, but the held request and read data must settle before the toggle that announces them is sampled.
+Paths between the two clock domains are constrained by a maximum delay of one core period (1,000 ps) in both modes, which is the specification's limit for crossings. The asynchronous reset inputs have the same bound. A false path would be enough for the synchronized toggles, but the held request and read data must settle before the toggle that announces them is sampled.
 
 Both resets are asserted asynchronously and released through a two-stage synchronizer (``ppu_reset_sync``) in their own domain. The top drives the synchronized core reset to each slice as a synchronous input. Every other flop has a synchronous reset, because the ASAP7 scan flops have no reset pin. What each reset clears and how long it must be held is specified in "Umatilla-PPU interface, Clocks and resets".
 
 Size
 ~~~~
 
-The requirements estimated about 24,000 cells for a slice and 17,000 for the top's own logic, or about 113,000 placed cells in all. Those estimates came before any synthesis. The planned size is now the synthesized size of the complete design at a ``CANDIDATE_DEPTH`` of 48. Nothing was added to reach a size. Counts below are of standard cells and leave out the SRAMs.
+The requirements estimated about 24,000 cells for a slice and 17,000 for the top's own logic, or about 113,000 placed cells in all. Those estimates came before any synthesis. The planned size is now the synthesized size of the complete design at a ``CANDIDATE_DEPTH`` of 48. Nothing was added to reach a size. Counts below are of standard cells and leave out the SRAMs. They are those of release 2.1, synthesized at 1,111 ps. Release 3.0 synthesizes the same units at 1,000 ps, with the terms of ECO 2 in the swap sequence and the copy engine.
 
 =================================== ======== ===================== ======================
-cells                               estimate planned (synthesized) placed (current layout)
+cells                               estimate planned (synthesized) placed (release 2.1)
 =================================== ======== ===================== ======================
 ``ppu_slice``                       24,000   12,679                15,084
 ``ppu``, own logic                  17,000   21,874                35,656
@@ -255,7 +255,7 @@ Two failures decided this rule. A FREEZE_ACK that arrives late for a timed-out s
 
 Step 3 ends when the copy engine reports that it is done. It reports a failure when a read beat or a write response of the copy was in error (Copy engine), and ``ppu_swap`` then runs step 4 with the old homes, as after a freeze timeout. Each beat or response in error pulses ``error_response`` once, and a registered copy of it sets ``ERROR.AXI``. A beat with both a wrong flag and an error response therefore gives one pulse, and ``SWAPS_FAILED`` counts the swap once whatever the number of errors. In release 1.0 a read beat was in error only by its response.
 
-One wait timer serves the waits of steps 2 and 5. It is loaded from ``ACK_TIMEOUT`` when the mark or home update of Q comes back from its bank (``timer_start``), counts down behind its own clock gate, and expires at 1. The flag ``timer_limited`` is set with the load when the value is not 0, so a value of 0 never expires, and it is cleared when the wait ends. Up to release 2.1 the timer is idle in step 3. In release 2.2 it is also loaded in step 3 (``copy_wait_start``) by the registered error pulse that sets ``ERROR.AXI`` while ``timer_limited`` is clear, which is the copy's first error. That load forces bit 16 of the value to 1, so the limit is at least 65,536 cycles. The timer's load select is ``timer_start`` or ``copy_wait_start``, and the same term opens the timer's clock gate. While ``timer_limited`` stays clear, because ``ACK_TIMEOUT`` was 0, every further error pulse of the copy loads the timer again with the value then in force. Once the flag is set, later errors leave the running wait alone. The expiry (``timeout``) holds until the copy ends and reaches the copy engine as ``read_expired``. The flag is cleared when step 3 ends, which stops the timer.
+One wait timer serves the waits of steps 2 and 5. It is loaded from ``ACK_TIMEOUT`` when the mark or home update of Q comes back from its bank (``timer_start``), counts down behind its own clock gate, and expires at 1. The flag ``timer_limited`` is set with the load when the value is not 0, so a value of 0 never expires, and it is cleared when the wait ends. The timer is also loaded in step 3 (``copy_wait_start``) by the registered error pulse that sets ``ERROR.AXI`` while ``timer_limited`` is clear, which is the copy's first error. That load forces bit 16 of the value to 1, so the limit is at least 65,536 cycles. The timer's load select ``timer_load`` is ``timer_start`` or ``copy_wait_start``, and the same term opens the timer's clock gate. While ``timer_limited`` stays clear, because ``ACK_TIMEOUT`` was 0, every further error pulse of the copy loads the timer again with the value then in force. Once the flag is set, later errors leave the running wait alone. The expiry (``timeout``) holds until the copy ends and reaches the copy engine as ``read_expired``. The flag is cleared when step 3 ends, which stops the timer. Releases 1.0 to 2.1 left the timer idle in step 3, and release 2.2 added the load in step 3 as ECO 2.
 
 Copy engine
 ~~~~~~~~~~~
@@ -264,7 +264,7 @@ A swap copies two pages of 2,048 beats of 32 bytes each, 256 bursts of 16 beats 
 
 The copy engine frames the read beats by count. ``r_beat`` counts the beats of the current burst and ``r_burst`` the completed bursts, and a beat with ``r_beat`` at 15 completes its burst. ``ppu_axi`` registers ``axi_rlast`` into ``r_last`` in the same cycle as ``axi_rdata`` and ``axi_rresp`` (``r_data`` and ``r_response``). That input register is the only stage that holds a beat, so the flag reaches the copy engine through ``ppu_swap`` together with its own beat. For every valid beat the engine compares ``r_last`` with ``r_beat == 15`` and ORs a mismatch into the beat's error, ``r_beat_error``, which is otherwise the response check ``r_error``. ``r_beat_error`` takes the place that ``r_error`` had in release 1.0. It sets the engine's error flop, which stops the read and write address requests, and it drives ``error_response``. The count is not changed by the flag, so the bursts after a wrong flag stay aligned. The change adds one flop (``r_last``) and the gates of the comparison, and no port of ``ppu`` or ``ppu_slice`` changes.
 
-The engine reports the end of the copy (``finish``, registered into ``done`` and ``failed``) when it is active, every read burst issued has all its beats (``r_burst == ar_count``), every write burst issued has its response (``b_count == aw_count``), and either the copy is in error or all 256 write bursts have their responses. In release 2.2 the first of these conditions is ``r_burst == ar_count`` or ``read_expired``. The timer runs only after an error, so a copy that is not in error ends as before, and a failed copy whose beats all arrive before the limit ends when they do. A read burst of another length than 16 beats ("Umatilla-PPU interface, AXI4 manager") misplaces its flag and raises the error, and the expiry then ends the copy as failed even though the count still waits for beats. No framing rule can tell a short burst from a 16-beat burst whose flag came early, which ECO 1 must frame by count, so release 2.2 bounds the wait and keeps the framing. In releases 1.0 to 2.1 there was no limit in step 3, and a short burst held the swap there until a core reset.
+The engine reports the end of the copy (``finish``, registered into ``done`` and ``failed``) when it is active, every read burst issued has all its beats (``r_burst == ar_count``), every write burst issued has its response (``b_count == aw_count``), and either the copy is in error or all 256 write bursts have their responses. The read condition is also met by ``read_expired``. The timer runs only after an error, so a copy that is not in error waits for every beat, and a failed copy whose beats all arrive before the limit ends when they do. A read burst of another length than 16 beats ("Umatilla-PPU interface, AXI4 manager") misplaces its flag and raises the error, and the expiry then ends the copy as failed even though the count still waits for beats. No framing rule can tell a short burst from a 16-beat burst whose flag came early, which ECO 1 must frame by count, so the wait is bounded and the framing kept. In releases 1.0 to 2.1 there was no limit in step 3, and a short burst held the swap there until a core reset.
 
 With the testbench memory (first read beat after 32 cycles, one beat a cycle, write response 8 cycles after the last beat) and four read bursts outstanding, the read stream runs at one beat a cycle. A swap then takes about 32 + 4,096 + 16 + 8, or 4,150 cycles from its first read request to its last write response (estimate), against the bound of 4,200.
 
@@ -296,60 +296,64 @@ The memory release withdraws ``fakeram_256x128``, for which the counters and the
 Timing budgets
 --------------
 
-The core period is 1,111 ps. Less 33 ps of setup uncertainty this leaves 1,078 ps, and a 5% late derate on the path takes about 54 ps more, so a register-to-register path at SS has a budget of about 1,020 ps.
+The core period is 1,000 ps. Less 33 ps of setup uncertainty this leaves 967 ps, and the 5% late derate scales the delay of the path, so a register-to-register path at SS has a budget of about 967 / 1.05, or 921 ps. Because the derate scales the delay and not the period, every path loses the whole 111 ps by which the period shrank from 900 MHz, and a path with less than 111 ps of setup slack at 900 MHz fails at 1 GHz.
 
 The SRAM views are typical only. The budgets scale them by the standard cells' SS and FF ratios (about 1.43 and 0.75), which gives about 312 ps clock to output and 72 ps setup at SS and 37 ps hold at FF. These figures are estimates. Sign-off times the macros from the typical view with a 10% derate (240 ps clock to output), so budgets that meet the scaled figures meet sign-off with margin.
 
-=============================================================== ======================== ================================
-path                                                            estimate                 budget
-=============================================================== ======================== ================================
-counter SRAM clock to output, 4-to-1 select, register           525 ps                   1,020 ps
-forwarding, cycle-4 row through increment and merge             600 ps                   1,020 ps
-candidate list update at a depth of 48                          450 ps                   1,020 ps
-epoch-valid read, 1,024 to 1                                    500 ps                   1,020 ps
-epoch clear, one register to 1,024 flops                        buffer tree              one cycle
-lookup cycle 0, link register to a remap SRAM about 180 um away 550 ps, plus 72 ps setup 1,020 ps
-link pin to or from its port register                           wire only                1,111 - 555 - 33 = 523 ps
-AXI4 pin to or from its port register                           wire only                1,111 - 445 - 33 = 633 ps
-register port pin to or from its port register                  wire only                4,000 - 1,600 - 33 = 2,367 ps
-slice port, top side of the boundary                            wire and top logic       40% to 80% of the period
-hold into SRAM pins at FF                                       37 ps + 8 ps needed      delay cells beside each pin face
-=============================================================== ======================== ================================
+================================================================ ======================== =============================== ================
+path                                                             estimate                 budget at 1 GHz                 2.2 at 900 MHz
+================================================================ ======================== =============================== ================
+counter SRAM clock to output, 4-to-1 select, register            525 ps                   921 ps                          1,020 ps
+forwarding, cycle-4 row through increment and merge              600 ps                   921 ps                          1,020 ps
+candidate list update at a depth of 48                           450 ps                   921 ps                          1,020 ps
+epoch-valid read, 1,024 to 1                                     500 ps                   921 ps                          1,020 ps
+epoch clear, one register to 1,024 flops                         buffer tree              one cycle                       one cycle
+lookup cycle 0, link register to a remap SRAM about 180 um away  550 ps, plus 72 ps setup 921 ps                          1,020 ps
+link pin to or from its port register                            wire only                1,000 - 555 - 33 = 412 ps       523 ps
+AXI4 pin to or from its port register                            wire only                1,000 - 445 - 33 = 522 ps       633 ps
+register port pin to or from its port register                   wire only                4,000 - 1,600 - 33 = 2,367 ps   2,367 ps
+scan ports in ``func``, static                                   wire only                half the period, 500 ps         556 ps
+crossings and asynchronous inputs, maximum delay                 \-                       one period, 1,000 ps            1,111 ps
+slice port, top side of the boundary                             wire and top logic       40% to 77% of the period        40% to 80%
+slice port path, top and slice shares together                   \-                       about 921 ps                    about 1,020 ps
+port registers' clock arrivals about their mean                  \-                       50 ps                           55 ps
+hold into SRAM pins at FF                                        37 ps + 8 ps needed      delay cells at each pin face    the same
+================================================================ ======================== =============================== ================
 
-Port budgets count from the mean clock arrival at the port registers, because the neighbours on the block's clock root are balanced to its insertion delay ("Integration notes, Clocks"). The port budgets leave 523 ps or more inside the block, which is enough for the wire to a port register but not for logic. Every port is therefore registered at the boundary. Long paths found at the first placement are fixed in the RTL.
+Port budgets count from the mean clock arrival at the port registers, because the neighbours on the block's clock root are balanced to its insertion delay ("Integration notes, Clocks"). Sign-off's clock check holds the arrivals at the port registers within the figure of the table around their mean. The port budgets leave 412 ps or more inside the block, which is enough for the wire to a port register but not for logic. Every port is therefore registered at the boundary. The exceptions are the incoming readies of the channels that the block sends on, which select the load of that channel's output register in the cycle in which they arrive ("Umatilla-PPU interface, Top-level ports"). At 1 GHz they are the top's tightest class ("Release 3.0"). Long paths found at the first placement are fixed in the RTL.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
 A slice port budget is the time that the top takes on its side of the path, counted like the block's own from the mean clock arrival at the slice's registers. It is the set_input_delay or set_output_delay of the slice's constraints, and the slice's sign-off configuration holds each port to it. The top's share of a path is the arrival at the slice pin for an input, and for an output the period less uncertainty less the required time at the pin, both at SS with ideal clocks and the placement estimate.
 
-A budget is the largest top's share over five placements of the top, with 10% of the period added for the clock tree and routing, rounded up to a whole percent and never under 40%. The five placements are those of runs 18, 20, 22, 23 and 24 of the floorplan with slices in a row (see the run table). The top's repair does not shorten a path that has slack, so the share of one port group moved by up to 174 ps over these placements (``smp_ready``, from 596 to 771 ps).
+A budget is the largest top's share at a placement of the top, with 10% of the period added for the clock tree and routing, rounded up to a whole percent and never under 40%. The budgets of release 3.0 were derived from the top placed at 1,000 ps on the views of the slice placed at 1,000 ps (commit 96c5724). Those of releases 1.x to 2.2 came by the same rule from five placements of the top at 900 MHz (runs 18, 20, 22, 23 and 24). The top's repair does not shorten a path that has slack, so over those five placements the share of ``smp_ready`` moved from 596 to 771 ps.
 
-================= ============================================================ ========= ======================== =========
-group             ports                                                        direction largest top share (ps)   budget
-================= ============================================================ ========= ======================== =========
-samples           ``smp_valid``, ``smp_page``, ``smp_requester``, ``smp_home`` in        584                      63%
-sample ready      ``smp_ready``                                                out       771                      80%
-counter reads     ``crd_valid``, ``crd_page``                                  in        541                      59%
-read handshake    ``crd_ready``, ``crd_rvalid``                                out       646                      69%
-read data         ``crd_rdata``                                                out       357                      43%
-epoch             ``epo_req``, ``epo_discard``                                 in        495                      55%
-epoch done        ``epo_done``                                                 out       712                      75%
-candidate ready   ``cnd_ready``                                                in        407                      47%
-candidate control ``cnd_valid``, ``cnd_last``                                  out       720                      75%
-candidate data    ``cnd_page``, ``cnd_home``, ``cnd_target``, ``cnd_key``      out       486                      54%
-threshold         ``cfg_threshold``                                            in        547                      60%
-events            ``evt_update``, ``evt_insert``, ``evt_drop``                 out       628                      67%
-reset             ``rst_n``, ``scan_en``                                       in        666                      70%
-scan in           ``scan_in``                                                  in        201                      40%
-scan out          ``scan_out``                                                 out       126                      40%
-================= ============================================================ ========= ======================== =========
+================= ============================================================ ========= ======================== ====== ===========
+group             ports                                                        direction largest top share (ps)   budget budget, 2.2
+================= ============================================================ ========= ======================== ====== ===========
+samples           ``smp_valid``, ``smp_page``, ``smp_requester``, ``smp_home`` in        488.9 (``smp_page``)     59%    63%
+sample ready      ``smp_ready``                                                out       635.7                    74%    80%
+counter reads     ``crd_valid``, ``crd_page``                                  in        412.3                    52%    59%
+read handshake    ``crd_ready``, ``crd_rvalid``                                out       600.5 (``crd_rvalid``)   71%    69%
+read data         ``crd_rdata``                                                out       366.5                    47%    43%
+epoch             ``epo_req``, ``epo_discard``                                 in        403.8                    51%    55%
+epoch done        ``epo_done``                                                 out       662.7                    77%    75%
+candidate ready   ``cnd_ready``                                                in        403.5                    51%    47%
+candidate control ``cnd_valid``, ``cnd_last``                                  out       668.6                    77%    75%
+candidate data    ``cnd_page``, ``cnd_home``, ``cnd_target``, ``cnd_key``      out       395.4                    50%    54%
+threshold         ``cfg_threshold``                                            in        426.3                    53%    60%
+events            ``evt_update``, ``evt_insert``, ``evt_drop``                 out       464.8                    57%    67%
+reset             ``rst_n``, ``scan_en``                                       in        556.9                    66%    70%
+scan in           ``scan_in``                                                  in        \-                       40%    40%
+scan out          ``scan_out``                                                 out       \-                       40%    40%
+================= ============================================================ ========= ======================== ====== ===========
 
-In ``shift`` every port keeps 40% of the 10 ns period, which every share lies well within. The control outputs take more than the data because the top decodes them before its registers. The reset reaches all four slices from one synchronizer, so its share is that of the farthest slice.
+Every share in the table but that of ``crd_rdata`` is shorter in picoseconds than at 900 MHz, while five groups take a larger fraction of the shorter period, so the slice's own side of those paths is shorter than in release 2.2. The scan ports keep the floor of 40%, and their shares were not tabled again. In ``shift`` every port keeps 40% of the 10 ns period, which every share lies well within. The control outputs take more than the data because the top decodes them before its registers. The reset reaches all four slices from one synchronizer, so its share is that of the farthest slice.
 
-Each slice chain enters and leaves the slice through a flop of the top next to the slice pin ("Test"). Before that, the top's own scan ports, which carry half the period in ``func``, drove the slice's scan inputs directly. The top's share then reached 893 ps, and the slice kept +5.7 ps on a scan input with a budget of 83%.
+Each slice chain enters and leaves the slice through a flop of the top next to the slice pin ("Test"). Before that, the top's own scan ports, which carry half the period in ``func``, drove the slice's scan inputs directly. The top's share then reached 893 ps at 900 MHz, and the slice kept +5.7 ps on a scan input with a budget of 83%.
 
-The check in "Project checks, Slice port budgets" holds every new placement of the top to these budgets, in ``make`` and in CI.
+The check in "Project checks, Slice port budgets" holds every new placement of the top to these budgets, in ``make`` and in CI. It passes on the top of release 3.0.
 
 Floorplan
 ---------
@@ -374,7 +378,7 @@ die                            about 78 x 124.7 um, 1.60:1            78.19 x 12
 logic region                   about 78 x 40 um                       78.19 x 40.5 um above the block
 ============================== ====================================== =========================================
 
-The read registers, the forwarding datapath, the epoch-valid vector and the candidate list are placed in the logic region, where the cells stand at 65% to 70% (derived). The pin channels hold the SRAM clock buffers and the hold delay cells at the memory pins. Each channel carries the wires of four memories, about 280 pins over 42 um against about 114 M5 and 152 M3 tracks, so the wires to the south row rise over the north row on M5 and M6. Global routing overfills a few gcell edges in the channels at the boundary between the rows, all with free tracks, and the longest read path, from the south row, has about 536 ps of slack at SS.
+The read registers, the forwarding datapath, the epoch-valid vector and the candidate list are placed in the logic region, where the cells stand at 65% to 70% (derived). The pin channels hold the SRAM clock buffers and the hold delay cells at the memory pins. Each channel carries the wires of four memories, about 280 pins over 42 um against about 114 M5 and 152 M3 tracks, so the wires to the south row rise over the north row on M5 and M6. Global routing overfills a few gcell edges in the channels at the boundary between the rows, all with free tracks, and the longest read path, from the south row, had about 536 ps of slack at SS at 900 MHz (run 19).
 
 All 125 signal pins are on the north edge, on M5, ten tracks apart, in one stretch per interface from west to east: samples, counter reads, threshold, events, epoch, candidates, clock and reset, scan. The top reaches each pin along M5 from above.
 
@@ -422,7 +426,7 @@ Slices route and strap on M1 to M6 and have their supply pins on M6. The top rou
 Spare cells
 ~~~~~~~~~~~
 
-Release 2.1 holds islands of spare cells in the base layers of both levels, so that a change of the function can be made in the metal layers alone. Each island is one set of the cells below, all of the L flavor and named ``spare_<island>_<kind><n>``. The kit has no 2-input multiplexer, so a third AOI22 stands in for it.
+Since release 2.1 both levels hold islands of spare cells in their base layers, so that a change of the function can be made in the metal layers alone. Each island is one set of the cells below, all of the L flavor and named ``spare_<island>_<kind><n>``. The kit has no 2-input multiplexer, so a third AOI22 stands in for it.
 
 ===== ======================== ===== ==========================================================
 kind  cell                     count connection
@@ -444,7 +448,7 @@ tiehi ``TIEHIx1_ASAP7_75t_L``  1     drives the other half of the gates
 
 The islands are created after global placement and legalized with the rest of the cells. The gates, the ties and their nets are held by dont_touch, so repair leaves them alone. The spare flops are released from dont_touch while the clock tree is built, so the tree builder connects them as sinks of the ungated core clock and balances them with the other registers, and held again afterwards, which keeps their size and flavor. They stay out of the scan chains, so a change that uses one needs no restitching, and the scan check counts them apart by name, as it counts the synchronizer stages.
 
-An island goes where it reaches the most free points of the rows still uncovered, within 22 um along x plus y in a slice and 24 um at the top, until every free point is covered. The island's width, legalization and the grid of points add up to about 4.5 um, which keeps every cell within 30 um of a spare of each function. A gap narrower than 6 um between two macros is a pin channel, whose memory clock gates and hold cells leave no room for an island, so one island stands at the channel's open end instead. An island inside a unit region joins the region's group, and none straddles a region's edge. The slice's 8 islands are the 6 that cover the logic region and one at the mouth of each pin channel. The top needs 73, far more than the plan's estimate of about 30, because the memories and the slice channels cut its band into strips. With a reach of 26 um it had 64 islands and left a cell 30.3 um from a spare (run 35). Seven of them lie within 30 um of the copy engine, where the first planned change will be made.
+An island goes where it reaches the most free points of the rows still uncovered, within 22 um along x plus y in a slice and 24 um at the top, until every free point is covered. The island's width, legalization and the grid of points add up to about 4.5 um, which keeps every cell within 30 um of a spare of each function. A gap narrower than 6 um between two macros is a pin channel, whose memory clock gates and hold cells leave no room for an island, so one island stands at the channel's open end instead. An island inside a unit region joins the region's group, and none straddles a region's edge. The slice's 8 islands are the 6 that cover the logic region and one at the mouth of each pin channel. The top needs 73, far more than the plan's estimate of about 30, because the memories and the slice channels cut its band into strips. With a reach of 26 um it had 64 islands and left a cell 30.3 um from a spare (run 35). Seven of them lie within 30 um of the copy engine, where the first change (ECO 2) was made. The figures and tables below are those of release 2.1 (run 37). Release 3.0 places its islands by the same method.
 
 ================================ ===================== =====================
 figure                           ``ppu_slice``         ``ppu`` own cells
@@ -470,26 +474,12 @@ The picture shows the routed slice of release 2.1 (``make doc-pictures``, run 36
 
 .. include:: ppu_spares.inc
 
-ECO 2
-~~~~~
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
 
-Release 2.2 is the first change made in the metal layers alone. It gives the routed, signed-off 2.1 top the bounded wait of "Swap sequence" and "Copy engine" and leaves the 2.1 slice untouched. The RTL, testbench, constraints and layout scripts of release 2.1 stay as they are, so make still rebuilds 2.1 exactly. The change of the RTL, the reference model and the testbench is one patch in ``eco/``, which make applies to a copy of ``rtl/`` and ``tb/``. In the RTL it adds the input ``read_expired`` to ``ppu_copy`` and the terms ``copy_wait_start`` and ``timer_load`` to ``ppu_swap``, and no flop. The patched copy is synthesized with the 2.1 script and options into the ECO's own build folder, and equivalence compares the ECO's routed netlist with that synthesis. The outputs of release 2.1 are inputs of the ECO and never its targets. The testbench keeps every test of release 2.1 and adds bursts of the wrong length and the cases of "Design review, Release 2.2".
+Release 2.2 was built as a change of the routed, signed-off 2.1 top in its metal layers alone (ECO 2). A scripted stage opened the 2.1 top database, found its cut points by function in the routed netlist and built the changed cones of "Swap sequence" and "Copy engine" from 23 spare gates of islands 31, 34, 30 and 44. It routed again only the nets that gained or lost a pin. No cell was added, removed, moved or resized, and the ECO top had a sign-off configuration of its own (``ppu_eco2``) whose frozen table kept the base layers, pins, outline and clock tree. The stage, its patch of the RTL and testbench, its cut-point script and its configuration are kept at commit 63a30ae, from which release 2.2 is rebuilt. Release 3.0 is built from RTL that holds the change, so every spare is free again.
 
-.. image:: images/ppu_eco2_spares.png
-   :alt: the band of the ECO 2 top from the west edge to the swap timer, with the spares used in red and the nets routed again in blue
-
-The picture shows the band of the ECO 2 top from its west edge to the swap timer (``make eco-pictures``), with the spares used framed in red and the nets routed again in blue over the swap buffers. A scripted ECO stage opens the routed 2.1 top database and builds the changed cones from spare gates alone. No cell is added, removed, moved or resized, fill included, so the base layers stay those of release 2.1. The stage takes 23 spare gates from four islands: 10 from island 31 beside the swap timer, 12 from islands 34 and 30 beside the copy engine at the west edge, and the buffer of island 44 halfway between, which drives the expiry across the band. Driven by the NAND2 alone over 190 um, that net reached the copy engine's island with a slew of 0.329 ns, over the limit of 0.32 ns. It rewires the changed nets, and removes and routes again only the nets that gained or lost a pin, the spares' tie nets included. The router may still move a neighbour's wire to clear a marker. 53 nets were routed again with no DRC marker, and sign-off counts 55 nets whose wires differ from release 2.1's. The stage reports every cell added, removed, moved or resized against its start and the markers of its route, and writes the netlist, DEF and GDS, the routed length of each net routed again, and a table of every spare used with its island, cell, function and net. It stops on a changed cell, a marker or a timing miss.
-
-Synthesis renames and merges the nets of the RTL, so the cut points are found by function in the routed netlist (``scripts/eco2_cuts.py``) next to the named registers, and each is checked by evaluation before the stage uses it. There are four cut points:
-
-- the timer's load select, where an OR stands in series on the old ``timer_start`` net, so the enable of the timer's clock gate takes the new term as well;
-- bit 16 of ``ACK_TIMEOUT`` at the timer's load, ORed with ``copy_wait_start``;
-- the next state of ``timer_limited``;
-- the copy engine's ``finish``.
-
-Synthesis had folded the write-response compare (``b_count == aw_count``) into the complex gates that form ``finish``, so the compare is no net of its own (review case D3). The stage therefore leaves those gates as they are and ORs a new term beside the old ``finish``: ``read_expired & active & (b_count == aw_count) & (error | (b_count == BURSTS))``. The OR of the two is the finish of release 2.2, because the terms differ only in ``r_burst == ar_count`` against ``read_expired``. The new term rebuilds the compare of bits 0 and 1 of the write-response counts from two XOR spares and reuses the compares of bits 2 to 8 that the netlist already holds.
-
-The stage then times the whole top again from the extracted parasitics in both modes at both corners, and reports the worst setup and hold path through each spare used and into each endpoint of the new paths (the timer's load and clock-gate enable, ``timer_limited``, and the expiry into ``finish``, ``done``, ``active`` and ``failed``) at SS and FF. Hold would be mended with the islands' buffers and inverter pairs alone, but every new path has over 90 ps of hold margin at FF, so none was needed. The ECO's own sign-off configuration, ``ppu_eco2``, has the top's limits with a frozen table that keeps the base layers, ports, pins, pin order, outline and clock tree, and goals of no cell added, removed, moved or resized. ``make mask-compare`` compares the ECO's GDS with that of release 2.1 layer by layer and fails unless every layer below Metal1 and every placement is equal.
+Two checks stay on main for a later change of this kind. ``make spare-table SPARES_USED=<table>`` lists the spares that the change used and measures the distances over the spares left, and ``make mask-compare MASK_CHANGE=<gds>`` compares the changed GDS with the release's and fails unless every layer below Metal1 and every placement is equal ("Project checks, Spare cells" and "Project checks, Masks").
 
 Clock
 -----
@@ -520,10 +510,10 @@ An SRAM gate is opened by the macro's own enable, which reaches the macro's ``ce
 
 Registers reset synchronously, so a reset reaches a gated flop only through an open gate. Every gate's enable therefore includes the reset of the logic behind it: the core reset, and in the core half of the register bridge the synchronized register-port reset as well. A core reset then clears every epoch-valid bit, list entry, event counter and bridge register as in release 1.1, from any start.
 
-The table gives every gate with the flops or macros behind it in the synthesized netlists and the share of the workload's cycles in which it is open (``make gate-table``). Each bench's workload run gives the shares, the slice's for the slice and the top's for the top. A gate in the register bridge's port half counts ``reg_clk`` cycles.
+The table gives every gate with the flops or macros behind it in the synthesized netlists of release 2.1 and the share of the workload's cycles in which it is open (``make gate-table``). Each bench's workload run gives the shares, the slice's for the slice and the top's for the top. A gate in the register bridge's port half counts ``reg_clk`` cycles.
 
 ===== ============================================ ===== ============================================================= ============= ==================
-level gate                                         gates enable besides reset                                       fl ops        op en
+level gate                                         gates enable besides reset                                          flops         open
 ===== ============================================ ===== ============================================================= ============= ==================
 slice counter SRAMs, ``u_counters.u_sub*_pair*_*`` 8     the macro's enable                                            8 macros      21 to 35%
 slice epoch-valid groups of 32 rows                32    the epoch clear, or a set to a row of the group               1,024         2.0%, at most 3.8%
@@ -536,8 +526,8 @@ top   planner's pick registers                     1     the planner in its pair
 top   links' held requests                         4     a held request or an arrival                                  68 each       21.6%
 top   outbound queue slots                         4     a valid first or second word                                  128 each      1.5%
 top   event counters but samples and updates       11    a nonzero amount to add                                       32 each       at most 5.2%
-top   register file                                5     a write of configuration, a register access, a counter read   30 to 60    a t most 0.3%
-top   register bridge                              3     a request taken, an answer ready, an answer taken             32 to 45    a t most 1.2%
+top   register file                                5     a write of configuration, a register access, a counter read   30 to 60      at most 0.3%
+top   register bridge                              3     a request taken, an answer ready, an answer taken             32 to 45      at most 1.2%
 top   table control, table arbiter                 2     an operation accepted                                         16, 18        0.2%
 top   swap pages and timer                         2     a swap started, the timer started or running                  32 each       at most 0.2%
 top   copy engine counters                         1     a copy starting or active                                     56            46.7%
@@ -590,14 +580,14 @@ Verification
 
 A Python reference model of the slice and the top is written from this document and the interface specification before the RTL. It gives the expected counts, lists, batches, pairs and table contents that both testbenches check against.
 
-The swap protocol and the remap bank pipeline are model-checked in Murphi before their RTL, at the smallest size at which requests collide. The swap protocol model holds the messages between the table and the chiplets, with bounded queues, lost and late acknowledgements and timeouts. Any message that a state does not expect is an error. The remap bank model steps one bank cycle by cycle with its write slot and the single forwarding path of this document, and no other stall or bypass. Both check ownership, data, order and deadlock. ``make model`` runs them outside CI in about five minutes. Both models find no error with the rules of the interface specification.
+The swap protocol and the remap bank pipeline are model-checked in Murphi before their RTL, at the smallest size at which requests collide. The swap protocol model holds the messages between the table and the chiplets, with bounded queues, lost and late acknowledgements and timeouts. Any message that a state does not expect is an error. The remap bank model steps one bank cycle by cycle with its write slot and the single forwarding path of this document, and no other stall or bypass. Both check ownership, data, order and deadlock. ``make model`` runs them outside CI. They were run again for release 3.0 (the first run since release 2.0), and both find no error with the rules of the interface specification.
 
-============= ========== =====
-model         states     time
-============= ========== =====
-swap protocol 4,868,247  171 s
-remap bank    274,101    16 s
-============= ========== =====
+============= ========== ============ =====
+model         states     rules fired  time
+============= ========== ============ =====
+swap protocol 4,868,247  24,582,114   182 s
+remap bank    274,101    2,001,817    16 s
+============= ========== ============ =====
 
 Each counterexample of a broken variant is covered by a testbench run, as "Umatilla-PPU models, Counterexamples" lists.
 
@@ -635,16 +625,18 @@ top       ``rlast_position``       a wrong ``axi_rlast`` on the 1st, 15th and 16
 top       ``rlast_with_error``     a wrong ``axi_rlast`` and an error response on one beat, and a wrong flag after an earlier read or write error of the same copy, each one failure of the swap
 top       ``rlast_gaps``           wrong and right flags with gaps in ``axi_rvalid`` at the burst boundaries, so a flag whose beat waits is still compared with that beat (review case E3)
 top       ``rlast_reset``          a core reset while a read burst that carries a wrong flag is in flight
-top       ``burst_held_responses`` a 15-beat burst in the last outstanding window with the write responses held back past the limit (release 2.2, in the meet run)
+top       ``burst_held_responses`` a 15-beat burst in the last outstanding window with the write responses held back past the limit (in the meet run)
 top       ``slow_reads``           a write response in error with ``ACK_TIMEOUT`` at 300 and a read latency of 600 cycles, then a clean copy whose frames are checked (review case D1)
-top       ``burst_short``          15 beats with RLAST on the 15th in the first, a middle and the last read burst of a copy (``make eco-function``)
-top       ``burst_one``            a 1-beat burst (``make eco-function``)
-top       ``burst_long``           bursts of 17 and 32 beats, and 32 beats with write responses held (``make eco-function``)
-top       ``burst_no_limit``       ``ACK_TIMEOUT`` at 0, a short burst that waits until a core reset, and the swap after the reset (``make eco-function``)
-top       ``burst_limit_write``    ``ACK_TIMEOUT`` written during a wait without limit, then a second error of the same copy (review case D2, ``make eco-function``)
+top       ``burst_short``          15 beats with RLAST on the 15th in the first, a middle and the last read burst of a copy (``make burst-cases``)
+top       ``burst_one``            a 1-beat burst (``make burst-cases``)
+top       ``burst_long``           bursts of 17 and 32 beats, and 32 beats with write responses held (``make burst-cases``)
+top       ``burst_no_limit``       ``ACK_TIMEOUT`` at 0, a short burst that waits until a core reset, and the swap after the reset (``make burst-cases``)
+top       ``burst_limit_write``    ``ACK_TIMEOUT`` written during a wait without limit, then a second error of the same copy (review case D2, ``make burst-cases``)
 ========= ======================== =============================================================================================================================================================
 
-The four ``rlast`` runs came into the testbench with ECO 1, so release 1.0 has none of them. The ``burst`` runs and ``slow_reads`` are those of ECO 2 (release 2.2), whose test memory can also delay every read by a set latency, return one burst of any length and hold write responses back. Every case of another burst length waits out a limit of at least 65,536 cycles, too long for the netlist runs of sign-off, so only ``burst_held_responses`` and ``slow_reads`` stand in its twelve runs and the rest run on the patched RTL by ``make eco-function``, which ``make signoff`` and CI call.
+The four ``rlast`` runs came into the testbench with ECO 1, so release 1.0 has none of them. The ``burst`` runs and ``slow_reads`` came into the testbench with ECO 2 (release 2.2), whose test memory can also delay every read by a set latency, return one burst of any length and hold write responses back. Every case of another burst length waits out a limit of at least 65,536 cycles, too long for the netlist runs of sign-off, so only ``burst_held_responses`` and ``slow_reads`` stand in its twelve runs. The other five run on the RTL in the simulator at the 1,000 ps period by ``make burst-cases``, which ``make signoff`` and CI call. Their failure on the 2.1 RTL was shown at commit 63a30ae.
+
+Release 3.0 keeps the testbench of release 2.2 locked, and one of its runs is listed in ``tb/pending``. At 1,000 ps the 4 ns register clock is exactly four core periods, so in ``+test=meet +seed=11`` the locked sweep of a write of 1 to ``ERROR.AXI`` across a copy's error response lands at one phase of the register clock. In sign-off's simulator no error then falls between the write's request and its answer, and the outcome "bit cleared" is never met. The project's simulator meets both outcomes at 1,000 and 1,111 ps, and the logic is that of release 2.2.
 
 Each ``workload`` run prints the figures below and writes the activity for power.
 
@@ -663,7 +655,7 @@ The project's own scripts add a scan shift simulation through every chain, a sho
 Sign-off
 ~~~~~~~~
 
-The SRAM paths of every timing figure below are estimates. Release 2.1's figures come from run 37 and release 2.0's from run 34.
+The SRAM paths of every timing figure below are estimates. Release 2.1's figures come from run 37 and release 2.0's from run 34, both at 900 MHz. The timing of release 3.0 at 1 GHz is given in "Release 3.0".
 
 ===================== ======================= ======================= ======================= =======================
 figure                ``ppu_slice`` 2.0       ``ppu_slice`` 2.1       ``ppu`` 2.0             ``ppu`` 2.1
@@ -677,3 +669,111 @@ result                SIGNOFF PASS            SIGNOFF PASS            SIGNOFF PA
 ===================== ======================= ======================= ======================= =======================
 
 Every signal port that switches has a buffer of its own, which sign-off requires. Repair may size the port buffers but never removes them. In release 2.0 they were held by dont_touch instead and kept the hold delay cell that port buffering takes as the smallest buffer, so ``rst_n``, which reaches the reset terms of the 34 register-bank gates of a slice, lost about 21 ps through it and the buffer that repair added behind it. Sized by repair, the slice's ``rst_n`` buffer is a ``BUFx12f``. ``scan_en`` is held in both modes and needs no buffer. The slice's worst setup path is now from ``smp_valid`` to the input queue's ready register. The top's power counts each slice with its own run's figure.
+
+Release 3.0
+-----------
+
+Release 3.0 closes the block of release 2.2 at a core clock of 1 GHz at SS with OCV. Its function is that of release 2.2, and its outlines, pins, macro places and power grids are those of release 1.0, so it takes the same place on the base die. ``make handoff`` finds the outlines and pins as released. Every other target stays as it was.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints of both levels set ``clk`` to 1,000 ps in ``func``. The register clock stays at 4 ns and scan shift at 10 ns, and the external delays keep their values in picoseconds (links 555 ps, AXI4 445 ps, register port 1,600 ps). The scan ports in ``func`` take half the period (500 ps), and the crossings and the asynchronous inputs are bounded to 1,000 ps in both modes. The budgets that follow from these are those of "Timing budgets", and the slice port budgets were derived again by the same rule ("Slice port budgets"). No multicycle or false path was added.
+
+RTL
+~~~
+
+The RTL is that of release 2.2, with ECO 2 folded into ``ppu_swap`` and ``ppu_copy`` and into the reference model and its tests, as ECO 1 was folded in for release 2.0. An RTL change beyond that must name the path report or the failing test that calls for it, and no report called for one. The ports therefore behave as in release 2.2 cycle for cycle, including the edge at which they fall quiet in a core reset and the first link transfer after it, at edge 261.
+
+A trial synthesized and placed both levels at 1,000 ps with the floorplans and flow settings of release 2.2 (run 41, commit 96c5724, the top on the views of the 2.2 slice). With ideal clocks, estimated wires, scan flops, clock gates, OCV and uncertainty in, no endpoint of either level failed. ``make timing-classes`` sorts every setup endpoint at SS into the classes below and reports the worst path of each in full ("Project checks, Timing classes"). The tables give the worst slack of each class at that placement and on the routed layout of commit 1957222, by the flow's own extraction. A dash marks a class that was not read on the routed layout.
+
+.. list-table:: ``ppu``, worst setup slack at SS by class
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - class
+     - placed, run 41
+     - routed, commit 1957222
+   * - ready inputs (``lnk_*_rsp_ready``, ``lnk_*_req_valid``, ``axi_wready``, ``axi_arready``, ``axi_awready``)
+     - +66.2 ps, from ``lnk_c_rsp_ready`` into link C's outbound queue (``out_data``)
+     - +17.6 ps, 110 of 437 endpoints within 50 ps
+   * - core reset
+     - +70.6 ps, to ``u_slice3/rst_n``
+     - +290.4 ps
+   * - lookup window
+     - +77.8 ps, from ``cfg_window`` through the window check into a remap bank's SRAM address, 23 points
+     - +49.9 ps
+   * - slice inputs
+     - +203.3 ps
+     - +227.3 ps
+   * - slice outputs
+     - +227.7 ps
+     - +149.8 ps
+   * - gate enables
+     - +249.5 ps
+     - +126.4 ps
+   * - copy
+     - +199.2 ps
+     - \-
+   * - input ports
+     - +185.9 ps
+     - +30.9 ps, at a link input
+   * - output ports
+     - +72.1 ps
+     - \-
+   * - other
+     - +53.6 ps, the 32-bit increments of the event counters
+     - \-
+
+.. list-table:: ``ppu_slice``, worst setup slack at SS by class
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - class
+     - placed, run 41
+     - routed, commit 1957222
+   * - reset
+     - +36.9 ps, the synchronous clear of ``u_list.valid``
+     - +32.3 ps
+   * - input ports
+     - +39.2 ps, from ``smp_valid`` to ``u_input.sample_ready``, 14 points
+     - +24.8 ps, the same path
+   * - output ports
+     - +53.8 ps, ``cnd_valid``
+     - \-
+   * - counter read-modify-write loop
+     - +299.4 ps
+     - +184.9 ps
+   * - candidate insert
+     - +122.0 ps
+     - +32.1 ps
+   * - epoch clear
+     - +74.5 ps
+     - +78.6 ps
+   * - gate enables
+     - +302.1 ps
+     - +247.2 ps
+
+The review of the change ("Design review, Release 3.0") predicted misses of about 86 ps inside the block on the link readies (F3), about 37 ps on the lookup's window check (F5) and 21 to 81 ps on the slice's sample input (F4). Those figures were scaled from the routed slack of release 2.2. At 1,000 ps the flow's repair closed these paths by sizing, buffering and some SLVT cells, so none of the planned changes (skids at the slice boundary, copies of the window register beside the links, a synchronizer moved to the centre of its loads) was made. A variant with the skids and the window copies was built and passed both testbenches, but was not merged, because no path report called for it. No stage was added on the reset. At commit 1957222 SLVT cells are 6.0% of the top's cells and 2.2% of the slice's (release 2.2: 3.6% and 9.0%), against the limit of 25%.
+
+Flow
+~~~~
+
+Routed with the flow settings of release 2.2, both levels met setup in the flow, the top by +12.2 ps (from ``axi_wready`` into the write-beat counter of ``u_axi``) and the slice by +14.9 ps. Sign-off then read the slice at +20.0 ps of setup and +11.0 ps of hold and the top at +14.7 ps and +4.9 ps, and found 6 pins of the top's ``scan_en`` tree at a slew of 0.364 ns, over the limit of 0.32 ns. The flow was changed in three places (commit 1957222):
+
+- ``scan_en`` is held by case analysis in both modes, which hides its tree's slew from repair. The routed ECO stage lifts the case analysis while it judges and repairs slew and load, and reads the constraints again before it repairs timing.
+- The top's ECO stage repairs setup to a margin of 20 ps, because sign-off's extraction read a link input (``lnk_d_req_data[14]`` into link D's port register) 14 ps worse than the flow did, at -5.1 ps (run 42). The slice's ECO stage keeps no setup margin.
+- The ECO stage's hold margin is 10 ps at the top and 15 ps in the slice, against 5 ps and 8 ps in release 2.2, so that the added sizing keeps the hold slack of release 2.2 (+8.2 ps and +14.2 ps at FF).
+
+The clock tree and the balancing of the port registers keep the method of release 2.2, and each level's timing views are written one corner a session.
+
+============================================= ======================== ========================
+setup at SS / hold at FF                      ``ppu_slice``            ``ppu``
+============================================= ======================== ========================
+release 2.2 at 900 MHz, sign-off (run 40)     +19.6 ps / +14.2 ps      +36.1 ps / +8.2 ps
+2.2 flow settings at 1 GHz, flow              +14.9 ps                 +12.2 ps
+2.2 flow settings at 1 GHz, sign-off          +20.0 ps / +11.0 ps      +14.7 ps / +4.9 ps
+commit 1957222, sign-off (run 43)             +28.2 ps / +17.7 ps      +24.2 ps / +10.6 ps
+============================================= ======================== ========================
+
+Run 43 also passed the electrical checks (slew, capacitance and fanout) at both levels.
