@@ -1,7 +1,7 @@
 Umatilla-PPU interface
 ======================
 
-This document specifies everything that is seen at the ports and registers of the top ``ppu`` and of the hardened partition ``ppu_slice``. A testbench can be written from it alone. It describes release 2.2, and each section says where earlier releases differed. Releases 1.1, 2.0 and 2.1 have one function, which adds the check of ``axi_rlast`` (ECO 1) to release 1.0. Release 2.2 (ECO 2) bounds the wait for the read beats of a copy that has failed, and keeps every port and register of the earlier releases. Chiplets are numbered 0 to 3 and reach the block over links A to D in that order, so link A is chiplet 0 and link D is chiplet 3.
+This document specifies everything that is seen at the ports and registers of the top ``ppu`` and of the hardened partition ``ppu_slice``. A testbench can be written from it alone. It describes release 3.0, and each section says where earlier releases differed. Releases 1.1, 2.0 and 2.1 have one function, which adds the check of ``axi_rlast`` (ECO 1) to release 1.0. Release 2.2 (ECO 2) bounds the wait for the read beats of a copy that has failed, and keeps every port and register of the earlier releases. Release 3.0 has the function of release 2.2 at a core clock of 1 GHz, with the same ports and registers. Chiplets are numbered 0 to 3 and reach the block over links A to D in that order, so link A is chiplet 0 and link D is chiplet 3.
 
 Clocks and resets
 -----------------
@@ -9,13 +9,13 @@ Clocks and resets
 ============= ================ ===============================================================
 port          period           use
 ============= ================ ===============================================================
-``clk``       1.111 ns         core clock (900 MHz): links, AXI4, slices, remap table, all SRAMs
+``clk``       1.0 ns           core clock (1 GHz): links, AXI4, slices, remap table, all SRAMs
 ``reg_clk``   4.0 ns           register port (250 MHz), asynchronous to ``clk``
 ``rst_n``     active low       core reset
 ``reg_rst_n`` active low       register port reset
 ============= ================ ===============================================================
 
-Both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain. Each reset must be held low for at least 16 ns, which is four ``reg_clk`` periods and more than fourteen ``clk`` periods. That length lets the two-stage synchronizer of the other domain's copy see two edges of its clock while the reset is low, so the register bridge is cleared on both sides even when the two clocks are at their slowest. The resets may be asserted and released in any order and at any time.
+Both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain. Each reset must be held low for at least 16 ns, which is four ``reg_clk`` periods and sixteen ``clk`` periods. That length lets the two-stage synchronizer of the other domain's copy see two edges of its clock while the reset is low, so the register bridge is cleared on both sides even when the two clocks are at their slowest. The resets may be asserted and released in any order and at any time.
 
 After a release each port stays closed for a fixed number of edges of its own clock. Edge 1 is the first rising edge of that clock after the reset rises. The links count from ``rst_n``, and the register port from the later of ``rst_n`` and ``reg_rst_n``.
 
@@ -203,7 +203,7 @@ An acknowledgement counts only while its step waits, only once for each link and
 
 An AXI4 error during step 3 sets ``ERROR.AXI``, stops the issue of further read and write addresses, lets the bursts already issued complete, and makes step 4 write the old homes. An AXI4 error is a read or write response other than OKAY, or a read beat whose ``axi_rlast`` disagrees with its beat count (AXI4 manager). A beat that has both is one error, and errors after the first change nothing further except the start of the wait below. A swap that ends with the old homes for any reason increments ``SWAPS_FAILED``. In release 1.0 only the responses were errors.
 
-Once a copy is in error, the wait for its read beats is limited. The wait starts at the copy's first error, and its limit is ``ACK_TIMEOUT`` with bit 16 set (``ACK_TIMEOUT | 0x0001_0000``), which is at least 65,536 cycles (about 73 us) and at least ``ACK_TIMEOUT``. When the limit has passed and every write burst already issued has its response, the copy ends as failed exactly as if its last read beat had arrived. Step 4 then writes the old homes and ``SWAPS_FAILED`` counts the swap, and ``ERROR.AXI``, set by the error, stays set. Read beats that have not arrived by then are no longer awaited. A copy whose issued bursts all complete before the limit ends when they do, and a copy without error waits for every beat without limit. The floor of 65,536 cycles is there because a small ``ACK_TIMEOUT`` chosen for the chiplets' acknowledgements must not cut short the wait for a slow subordinate that keeps the protocol (AXI4 manager).
+Once a copy is in error, the wait for its read beats is limited. The wait starts at the copy's first error, and its limit is ``ACK_TIMEOUT`` with bit 16 set (``ACK_TIMEOUT | 0x0001_0000``), which is at least 65,536 cycles (about 66 us at 1 GHz) and at least ``ACK_TIMEOUT``. When the limit has passed and every write burst already issued has its response, the copy ends as failed exactly as if its last read beat had arrived. Step 4 then writes the old homes and ``SWAPS_FAILED`` counts the swap, and ``ERROR.AXI``, set by the error, stays set. Read beats that have not arrived by then are no longer awaited. A copy whose issued bursts all complete before the limit ends when they do, and a copy without error waits for every beat without limit. The floor of 65,536 cycles is there because a small ``ACK_TIMEOUT`` chosen for the chiplets' acknowledgements must not cut short the wait for a slow subordinate that keeps the protocol (AXI4 manager).
 
 With ``ACK_TIMEOUT`` = 0 at the error the wait has no limit, as for the acknowledgements. Each later error of the same copy then starts the wait again with the value of ``ACK_TIMEOUT`` in force at that error, so a write of ``ACK_TIMEOUT`` during a wait without limit applies from the copy's next error. A limited wait that is running keeps its limit through later writes and errors. Releases 1.0 to 2.1 waited for every read beat without limit, whether the copy was in error or not.
 
@@ -243,7 +243,7 @@ The frame of window index ``i`` at chiplet ``c`` starts at byte address ``{FRAME
 
 The subordinate must return exactly 16 beats for every read burst, with ``axi_rlast`` high on the 16th beat and low on the first 15. The PPU frames the beats of each burst by counting them and compares the flag of every beat with that count. A beat whose flag is low on the 16th beat or high on any of the first 15 is an AXI4 error with the outcome given in Swaps, like a response other than OKAY. Beats stay framed by count, so a burst of 16 beats with a wrong flag leaves the following bursts aligned, and each flag is compared with its own beat however ``axi_rvalid`` pauses. Release 1.0 ignored ``axi_rlast`` and counted beats alone.
 
-A read burst of another length breaks the AXI4 protocol, and its flag is misplaced against the count, so the check reports an AXI4 error. In release 2.2 the copy then ends as failed within the limit of Swaps. A short burst (15 beats with ``axi_rlast`` on the 15th, or a single beat) leaves the count waiting for beats that never come, and the limit ends that wait. A burst of 17 beats or more shifts the count of every later burst, and the copy also ends as failed within the limit. In releases 1.0 to 2.1 a short burst or one of 32 or more beats held step 3 until a core reset, so both pages of the swap answered RSP_PENDING and no further swap started.
+A read burst of another length breaks the AXI4 protocol, and its flag is misplaced against the count, so the check reports an AXI4 error. Since release 2.2 the copy then ends as failed within the limit of Swaps. A short burst (15 beats with ``axi_rlast`` on the 15th, or a single beat) leaves the count waiting for beats that never come, and the limit ends that wait. A burst of 17 beats or more shifts the count of every later burst, and the copy also ends as failed within the limit. In releases 1.0 to 2.1 a short burst or one of 32 or more beats held step 3 until a core reset, so both pages of the swap answered RSP_PENDING and no further swap started.
 
 The limit rests on an obligation of the subordinate. Every read address that the PPU presents before a copy's first error must be accepted, and all beats of its burst must arrive, within 65,536 cycles of that error. Two cases stay unhandled. Whole bursts that arrive later than that are taken by the next copy as its own, so they are written into that copy's frames and corrupt its pages without any error. A write response that never comes holds the copy, and with it the swap, in step 3 until a core reset.
 
@@ -489,7 +489,7 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
    * -
      - A write of ``ERROR`` while a swap runs, or in the cycle of an error
      - Bits written with 1 are cleared. An error in the cycle of the write leaves its bit set (Registers).
-     - ``+test=meet +seed=11``, in steps 2, 3 and 5, and in 16 copies whose read error response moves one cycle at a time across a write of 1 to ``ERROR.AXI``. The bit must be clear after an error before the write's request and set after one that follows its acknowledgement, and both outcomes must occur in between (``met AXI4 error during a write of 1 to ERROR.AXI, bit left set`` and ``... bit cleared``). The cycle in which the write takes effect is not visible at the ports.
+     - ``+test=meet +seed=11``, in steps 2, 3 and 5, and in 16 copies whose read error response moves one cycle at a time across a write of 1 to ``ERROR.AXI``. The bit must be clear after an error before the write's request and set after one that follows its acknowledgement, and both outcomes must occur in between (``met AXI4 error during a write of 1 to ERROR.AXI, bit left set`` and ``... bit cleared``). The cycle in which the write takes effect is not visible at the ports. At 1 GHz the 4 ns register clock is exactly four core periods, so in sign-off's simulator the sweep lands at one phase and never meets ``bit cleared``, and the run is listed in ``tb/pending``. The project's simulator meets both outcomes at 1,000 and 1,111 ps.
    * -
      - A write of ``THRESHOLD`` while a swap runs, or with samples in flight
      - Registers gives the outcome, and for samples in flight the order is free. The swap is unaffected.
@@ -505,7 +505,7 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
    * -
      - A write of ``ACK_TIMEOUT`` during a failed copy's wait for its read beats
      - A limited wait keeps its limit. During a wait without limit (``ACK_TIMEOUT`` = 0 at the error) the new value applies from the copy's next error, with bit 16 set (Swaps).
-     - ``burst_limit_write`` (``make eco-function``), after ``burst_no_limit``.
+     - ``burst_limit_write`` (``make burst-cases``), after ``burst_no_limit``.
    * -
      - A write of ``COUNT_INDEX`` or ``TABLE_INDEX`` while a swap runs
      - The counts, or the entry as the remap entry rows above give it.
