@@ -3,7 +3,7 @@ Integration notes
 
 Umatilla-PPU is handed to chip integration as the hard block ``ppu``, which contains four instances of the hardened partition ``ppu_slice`` (``u_slice0`` to ``u_slice3``) and six SRAMs of its own. Its ports, messages and registers are specified in "Umatilla-PPU interface" and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide and what each hand-off view is good for.
 
-Every figure below is of the layout of release 2.1, run 37, ``make signoff`` from a clean clone of commit d9f2ac8, unless a row names another run. Four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. Release 2.1 keeps the outlines, pins and power grids of releases 1.0 to 2.0, and its function is that of release 1.1. Release 2.2 (ECO 2) changes the routed 2.1 top in its metal layers alone, keeps every pin and outline, and differs in function from release 1.1 only in a bounded wait for the read beats of a failed copy ("Chiplets and AXI4 port"). Release 2.0 added clock gates, which changed the block's power and clock arrivals, and release 2.1 adds islands of spare cells in the base layers ("Spare cells"), which change the timing inside the views a little and nothing at the ports. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
+These notes describe release 3.0, which closes the block of release 2.2 at a core clock of 1 GHz. Four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. Every release from 1.0 to 3.0 has the same outlines, pins and power grids. Release 2.0 added clock gates, which changed the block's power and clock arrivals, and release 2.1 added islands of spare cells in the base layers ("Spare cells"), which change the timing inside the views a little and nothing at the ports. Release 2.2 (ECO 2) changed the routed 2.1 top in its metal layers alone and differs in function from release 1.1 only in a bounded wait for the read beats of a failed copy ("Chiplets and AXI4 port"). Release 3.0 has that function in its RTL. Its constraints and port budgets are those given below. The measured figures are of the layout of release 2.1, run 37, ``make signoff`` from a clean clone of commit d9f2ac8, unless a row names another run, and the clock arrivals, power and IR drop of release 3.0 are those that its own sign-off measures. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
 
 Outline and keep-outs
 ---------------------
@@ -35,7 +35,7 @@ Links A and B stand on the north edge, links C and D on the south edge at the mo
 Clocks
 ------
 
-``clk`` (900 MHz) and ``reg_clk`` (250 MHz) are asynchronous to each other. In scan shift both run at 100 MHz. The clock root of ``clk`` is shared with the die-to-die adapters of links A to D and with the NoC port of the AXI4 manager. The register requester drives and samples its port on ``reg_clk``.
+``clk`` (1 GHz) and ``reg_clk`` (250 MHz) are asynchronous to each other. In scan shift both run at 100 MHz. The clock root of ``clk`` is shared with the die-to-die adapters of links A to D and with the NoC port of the AXI4 manager. The register requester drives and samples its port on ``reg_clk``.
 
 Every port budget counts from the mean clock arrival at the block's own port registers, not from the clock pin. The neighbours on the clock root must therefore be balanced to that mean arrival. The minimum delays of the ports are 0 ps, so any difference between a neighbour's clock arrival and that mean comes out of the hold margin of the ports in one direction and out of the setup budget of those in the other.
 
@@ -50,7 +50,7 @@ figure                                                         SS       TT      
 ``clk`` mean arrival at the port registers, release 1.1        340.5 ps 256.3 ps 208.8 ps top sign-off, run 27
 ============================================================== ======== ======== ======== ========================
 
-The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. The figure that the neighbours balance to is the first row at the chip's own corner. In release 2.1 it is 108 ps later at SS than in 1.1 and 15 ps earlier than in 2.0, because the top's tree is balanced to the latest of the register gates' branches, so the neighbours must be balanced again.
+The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. The figure that the neighbours balance to is the first row at the chip's own corner. In release 2.1 it is 108 ps later at SS than in 1.1 and 15 ps earlier than in 2.0, because the top's tree is balanced to the latest of the register gates' branches, so the neighbours must be balanced again. Release 3.0 builds the tree and balances the port registers by the same method, and sign-off holds the port registers' arrivals within 50 ps of their mean at 1 GHz (55 ps at 900 MHz). The neighbours are balanced to the mean arrival of the release that is integrated.
 
 Port budgets
 ------------
@@ -63,13 +63,13 @@ interface            ports                                              clock   
 chiplet links A to D ``lnk_*``                                          ``clk``     555 ps       5,000 ps      10 fF
 AXI4 manager         ``axi_*``                                          ``clk``     445 ps       5,000 ps      5 fF
 register port        ``reg_*``                                          ``reg_clk`` 1,600 ps     5,000 ps      5 fF
-scan chains 0 to 55  ``scan_en``, ``scan_in[55:0]``, ``scan_out[55:0]`` ``clk``     556 ps       5,000 ps      5 fF
+scan chains 0 to 55  ``scan_en``, ``scan_in[55:0]``, ``scan_out[55:0]`` ``clk``     500 ps       5,000 ps      5 fF
 scan chain 56        ``scan_in[56]``, ``scan_out[56]``                  ``reg_clk`` 2,000 ps     5,000 ps      5 fF
 core reset           ``rst_n``                                          ``clk``     0 ps         0 ps          \-
 register port reset  ``reg_rst_n``                                      ``reg_clk`` 0 ps         0 ps          \-
 ==================== ================================================== =========== ============ ============= =====
 
-The same figure applies to inputs and outputs, and every minimum delay is 0 ps. With 33 ps of setup uncertainty the links leave 523 ps inside the block and the AXI4 port 633 ps, enough for the wire to a port register and no logic, so every port is registered at the boundary. The scan budgets in ``func`` are half the period, although the scan ports are static in that mode. The resets are asynchronous. Their paths are bounded to one ``clk`` period and have no hold check.
+The same figure applies to inputs and outputs, and every minimum delay is 0 ps. With 33 ps of setup uncertainty the links leave 412 ps inside the block at 1 GHz and the AXI4 port 522 ps (523 ps and 633 ps at 900 MHz), enough for the wire to a port register and no logic, so every port is registered at the boundary. The scan budgets in ``func`` are half the period, although the scan ports are static in that mode. The resets are asynchronous. Their paths are bounded to one ``clk`` period and have no hold check.
 
 Resets
 ------
@@ -127,10 +127,10 @@ The top's power counts its own cells from the activity of the top testbench's wo
 Spare cells
 -----------
 
-Release 2.1 holds islands of spare cells in the base layers of both levels, so that a later change of the function can be made in the metal layers alone. Each island holds two flops, three NAND2, three NOR2, an AND2, an OR2, an XOR2, an XNOR2, three AOI22, an OAI22, two inverters and a buffer of the L flavor, with a tie-low and a tie-high cell of its own on every data input. The spare flops hang on the ungated ``clk`` tree, with the tree's balance, and stand outside the scan chains, so a change that uses one needs neither new clock wiring nor restitching. A change connects a spare by cutting its input from the tie and routing its output, and must leave the scan chains and the other islands as they are.
+Since release 2.1 both levels hold islands of spare cells in their base layers, so that a later change of the function can be made in the metal layers alone. Each island holds two flops, three NAND2, three NOR2, an AND2, an OR2, an XOR2, an XNOR2, three AOI22, an OAI22, two inverters and a buffer of the L flavor, with a tie-low and a tie-high cell of its own on every data input. The spare flops hang on the ungated ``clk`` tree, with the tree's balance, and stand outside the scan chains, so a change that uses one needs neither new clock wiring nor restitching. A change connects a spare by cutting its input from the tie and routing its output, and must leave the scan chains and the other islands as they are.
 
 ======================================= ======= ===============
-figure                                  ``ppu`` ``ppu_slice``
+figure, release 2.1 (run 37)            ``ppu`` ``ppu_slice``
 ======================================= ======= ===============
 islands                                 73      8 in each slice
 spare cells                             1,533   168
@@ -139,7 +139,7 @@ largest distance to a spare of a kind   27.4 um 24.3 um
 islands within 30 um of the copy engine 7       \-
 ======================================= ======= ===============
 
-Every cell in the rows lies within 30 um (x plus y) of a spare of each function. In the slice the cells inside the two SRAM pin channels are served by the island at each channel's mouth, within the channel's length plus its width (89.9 um). The hand-off netlists hold the spare cells, whose names begin with ``spare_``, and "Umatilla-PPU specification, Spare cells" lists every island with its place. The first change, ECO 2 of release 2.2 (review case E5), used 23 spares of the top in islands 31, 34, 30 and 44, in the copy engine and the swap sequence. Both XOR2 spares at the west edge are spent, so 647 top cells there now lie farther than 30 um from an XOR2 left, up to 40.8 um. A later change that needs an XOR2 there must take one from a farther island or build it from NAND2 spares. The slices' spares are all unused.
+Every cell in the rows lies within 30 um (x plus y) of a spare of each function. In the slice the cells inside the two SRAM pin channels are served by the island at each channel's mouth, within the channel's length plus its width (89.9 um). The hand-off netlists hold the spare cells, whose names begin with ``spare_``, and "Umatilla-PPU specification, Spare cells" lists every island with its place. The first change, ECO 2 of release 2.2 (review case E5), used 23 spares of the 2.1 top in islands 31, 34, 30 and 44, in the copy engine and the swap sequence, and spent both XOR2 spares at the west edge. Release 3.0 is built from RTL that holds that change and places its islands anew by the same method, so every spare of both levels is unused in its views. A later change lists the spares it uses to ``make spare-table`` (``SPARES_USED``), which measures the distances over the spares left ("Project checks, Spare cells").
 
 Chiplets and AXI4 port
 ----------------------
@@ -162,19 +162,19 @@ ARQOS, AWQOS, ARREGION, AWREGION the system's values for ordinary memory
 
 The subordinate must return exactly 16 beats for every read burst, with RLAST high on the 16th beat and low on the others, as the AXI4 protocol requires for the ARLEN of 15 that the block always sends. Release 1.1 checks RLAST against its own beat count (ECO 1). A misplaced flag is an AXI4 error like a response other than OKAY, so it sets ``ERROR.AXI``, the swap ends with the old homes and ``SWAPS_FAILED`` counts it ("Umatilla-PPU interface, AXI4 manager"). Release 1.0 ignored RLAST.
 
-A read burst of another length misplaces RLAST against the count, so it is an AXI4 error as well. In release 2.2 (ECO 2) the wait for the read beats of a copy in error is bounded. It starts at the copy's first error and lasts ``ACK_TIMEOUT`` cycles with bit 16 set, so at least 65,536 cycles (about 73 us at 900 MHz). When it has passed and every write burst issued has its response, the copy ends as failed, with the old homes, ``SWAPS_FAILED`` counting the swap and ``ERROR.AXI`` set. A short burst (15 beats or a single beat), or a long one of 17 beats or more, therefore ends its copy as failed within that bound, and the next swap runs as usual. With ``ACK_TIMEOUT`` = 0 the wait has no limit ("Umatilla-PPU interface, Swaps"). In releases 1.0 to 2.1 a short burst, or one of 32 beats or more, held the swap until a core reset, with ``STATUS`` bit 4 set.
+A read burst of another length misplaces RLAST against the count, so it is an AXI4 error as well. Since release 2.2 (ECO 2) the wait for the read beats of a copy in error is bounded. It starts at the copy's first error and lasts ``ACK_TIMEOUT`` cycles with bit 16 set, so at least 65,536 cycles (about 66 us at 1 GHz). When it has passed and every write burst issued has its response, the copy ends as failed, with the old homes, ``SWAPS_FAILED`` counting the swap and ``ERROR.AXI`` set. A short burst (15 beats or a single beat), or a long one of 17 beats or more, therefore ends its copy as failed within that bound, and the next swap runs as usual. With ``ACK_TIMEOUT`` = 0 the wait has no limit ("Umatilla-PPU interface, Swaps"). In releases 1.0 to 2.1 a short burst, or one of 32 beats or more, held the swap until a core reset, with ``STATUS`` bit 4 set.
 
 The bound rests on an obligation of the subordinate and of the interconnect in front of it. Every read address that the block presents before a copy's first error must be accepted, and all beats of its burst must arrive, within 65,536 cycles of that error. An interconnect that holds ARREADY low past that bound breaks the obligation too. Two faults stay unhandled, so the chip must rule them out:
 
 - Whole read bursts that arrive later than the bound are taken by the next copy as its own. They are written into that copy's frames and corrupt its pages without any error.
 - A write response that never comes holds the copy, and with it every later swap, until a core reset.
 
-ECO 1 changes no pin, pin shape, LEF or constraint, and no view of ``ppu_slice``. ``axi_rlast``, which had no load in release 1.0, now ends at a port register like the other AXI4 inputs, under the same 445 ps budget. The block's timing models therefore carry a setup and hold check on ``axi_rlast`` that the models of release 1.0 did not have. ECO 2 changes no pin, pin shape or LEF and no view of ``ppu_slice`` either, because its change lies in the top's metal layers alone.
+ECO 1 changes no pin, pin shape, LEF or constraint, and no view of ``ppu_slice``. ``axi_rlast``, which had no load in release 1.0, now ends at a port register like the other AXI4 inputs, under the same 445 ps budget. The block's timing models therefore carry a setup and hold check on ``axi_rlast`` that the models of release 1.0 did not have. ECO 2 changes no pin, pin shape or LEF and no view of ``ppu_slice`` either, because its change lies in the top's metal layers alone. Release 3.0 changes no pin, pin shape or outline. Its timing models and SDC carry the constraints at 1 GHz, and the slice's views carry its port budgets derived again at that clock.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 2.1 from each level's routed database (``12_final``) into ``build/LEVEL/handoff/``, under the same names as in release 1.x. The make target fails unless each level's outline and every signal pin (name, layer, shape and order) equal those in the pin tables of these notes, which are release 1.0's and were kept by 1.1 and 2.0. Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits, as the README says. Each timing model and each SPEF is written in a session with that corner alone, because with several corners loaded the fast model gets the slow clock-to-output.
+``make handoff`` builds the views of release 3.0 from each level's routed database (``12_final``) into ``build/LEVEL/handoff/``, under the same names as in release 1.x. The make target fails unless each level's outline and every signal pin (name, layer, shape and order) equal those in the pin tables of these notes, which are release 1.0's and were kept by every later release, and it passes on release 3.0. Releases 1.0 to 2.2 are rebuilt from their own commits, as the README says. Each timing model and each SPEF is written in a session with that corner alone, because with several corners loaded the fast model gets the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,7 @@ The models agree with the flat timing within 2.0 ps on every group, the scan por
 Slice views
 ~~~~~~~~~~~
 
-The slice's views are what the top reads and are handed off with it. Its pins all stand on the north edge on M5, ten tracks apart, facing the top logic. Its port budgets are given in "Umatilla-PPU specification, Slice port budgets".
+The slice's views are what the top reads and are handed off with it. Its pins all stand on the north edge on M5, ten tracks apart, facing the top logic. Its port budgets were derived again for release 3.0 from the top placed at 1 GHz and lie between 40% of the period (the scan ports) and 77% (``epo_done``, ``cnd_valid`` and ``cnd_last``). They are given port by port in "Umatilla-PPU specification, Slice port budgets" and stand in the slice's constraints, so the slice's hand-off SDC carries them.
 
 .. include:: ppu_slice_pins.inc
    :end-before: .. power grid
@@ -249,7 +249,8 @@ Open items and estimates
 ------------------------
 
 - The SRAM views are typical only. Timing through the SRAMs, the SS and FF models, every power figure and the IR drop are estimates.
+- The clock arrivals, power and IR drop in these notes are release 2.1's (run 37).
 - The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
 - The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
-- A read burst of another length than 16 beats ends its copy as failed within the bounded wait of release 2.2 (design review case E5, fixed by ECO 2). In releases 1.0 to 2.1 a short burst holds both pages of the swap pending and stops every later swap until a core reset.
+- A read burst of another length than 16 beats ends its copy as failed within the bounded wait that release 2.2 added (design review case E5, fixed by ECO 2). In releases 1.0 to 2.1 a short burst holds both pages of the swap pending and stops every later swap until a core reset.
 - Whole read bursts that arrive more than 65,536 cycles after their copy's first error corrupt the next copy's pages without an error, and a write response that never comes holds the swap until a core reset. The subordinate's obligation in "Chiplets and AXI4 port" is the only protection against both, and no test produces either fault.
