@@ -15,11 +15,13 @@ slice port budgets       ``check-budgets``      ``scripts/port_budgets.tcl``, ``
 clock gate table         ``gate-table``         ``scripts/gate_activity.sv``, ``scripts/gate_table.py``      every gate of each netlist opens in the workload run and drives flops or macros
 released pins            ``handoff``            ``scripts/compare_pins.py``                                  outline and signal pins equal the released tables
 spare cells              ``spare-table``        ``scripts/spare_table.py``                                   every island complete and tied, every cell within reach of each spare function
-spare cells after ECO 2  ``eco-spare-table``    ``scripts/spare_table.py --used``                            spares used listed, the rest complete and tied
-masks of ECO 2           ``mask-compare``       ``scripts/compare_masks.py``                                 every layer below Metal1 and every placement equal to 2.1's
+spares used by a change  ``spare-table``        ``scripts/spare_table.py --used``                            spares used listed, the rest complete and tied
+masks of a metal change  ``mask-compare``       ``scripts/compare_masks.py``                                 every layer below Metal1 and every placement equal to the release's
+burst cases              ``burst-cases``        the top testbench in the simulator (``tools/checks.mk``)     every case ends with BENCH PASS and no failure
+timing classes           ``timing-classes``     ``flow/timing_classes.tcl``                                  none, a table of setup endpoints by class
 ======================== ====================== ============================================================ =============================================
 
-``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` runs the last on the top's placed database. ``make signoff`` runs the first six, with the floorplan and memory checks, and ``make handoff`` compares the pins. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs them on the placed databases, apart from the slice models. ``make spare-table`` reads the routed DEF of both levels. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` and ``make spare-table-demo`` do so for the budgets and the spare cells. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
+``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` holds the top's placed database to the slice port budgets. ``make signoff`` runs the first six with the floorplan and memory checks, the spare table and the burst cases, and ``make handoff`` compares the pins. CI runs the burst cases too. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs the first five on the placed databases, apart from the slice models. ``make spare-table`` reads the routed DEF of both levels, and with ``SPARES_USED`` it also takes the table of a metal-only change. ``make mask-compare MASK_CHANGE=<gds>`` compares such a change with the release, and ``make timing-classes`` sorts the setup endpoints of both levels into classes. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` and ``make spare-table-demo`` do so for the budgets and the spare cells. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
 
 Flat timing
 -----------
@@ -110,12 +112,47 @@ For each function the check finds the standard cell farthest from the nearest sp
 
 The check fails when a level holds no island, an island has fewer cells of a function than listed, a spare input floats or is not tied to its island's tie, a spare flop is clocked otherwise than from ``clk``, a spare output is loaded, a distance exceeds its bound or fewer than three islands lie near the copy engine. A file, section or line that cannot be read and a master that no LEF gives also fail it. It prints each island with its place and cells, the largest distance for each function and channel, the counts of islands, spare cells and spare flops, and the spares' share of the level's cells by count and by area. Fillers, decaps and taps are left out of that share. When it passes it writes ``build/checks/spares/LEVEL.rst``, with a table of the islands and one of the distances, for "Umatilla-PPU specification, Spare cells". ``SPARE_STAGE=6_place`` checks the placed DEF instead.
 
-A change made with spares lists them in a table of its own (``--used``), one line for each spare with its island, master, function and the net it drives. A listed spare must exist with that master in that island and be named ``spare_``, and it is exempt from the rules on tied inputs and open outputs. Distances are then measured over the spares left. A cell that was within its bound over all spares and is beyond it now is shown in a table of spent capacity, which does not fail the check. ``make eco-spare-table`` runs it on the ECO 2 top with the stage's table (``build/ppu_eco2/reports/eco2_spares.txt``).
+A change made with spares lists them in a table of its own (``--used``), one line for each spare with its island, master, function and the net it drives. A listed spare must exist with that master in that island and be named ``spare_``, and it is exempt from the rules on tied inputs and open outputs. Distances are then measured over the spares left. A cell that was within its bound over all spares and is beyond it now is shown in a table of spent capacity, which does not fail the check. ``make spare-table SPARES_USED=<table>`` passes such a table for the top. ECO 2 of release 2.2 was checked so with its stage's table (``make eco-spare-table``, kept at commit 63a30ae).
 
 Masks
 -----
 
-A change in the metal layers alone must leave every layer below Metal1 and every cell placement as they were. ``compare_masks.py`` reads the ECO's GDS and the release's with KLayout and names the layers by the kit's layer table. A layer on which every cell holds the same shapes and the same placements of the cells that reach it is equal by the hierarchy. Every other layer is compared flat, as merged polygons, with an exclusive or, and labels are compared apart. A placement is an instance with its cell, origin, orientation and array, in the top and in every cell that holds instances. Via cells (leaf cells with shapes only on Metal1 and above) are counted with the metal. The report lists every layer that differs with its shape counts, says whether the placements are equal and whether Metal1 changed, and ends with PASS or FAIL. It fails when a placement or a layer below Metal1 differs, and when a file or the layer table cannot be read. ``make mask-compare`` compares the ECO 2 top's GDS with the 2.1 top's into ``build/ppu_eco2/reports/masks.txt``.
+A change in the metal layers alone must leave every layer below Metal1 and every cell placement as they were. ``compare_masks.py`` reads the ECO's GDS and the release's with KLayout and names the layers by the kit's layer table. A layer on which every cell holds the same shapes and the same placements of the cells that reach it is equal by the hierarchy. Every other layer is compared flat, as merged polygons, with an exclusive or, and labels are compared apart. A placement is an instance with its cell, origin, orientation and array, in the top and in every cell that holds instances. Via cells (leaf cells with shapes only on Metal1 and above) are counted with the metal. The report lists every layer that differs with its shape counts, says whether the placements are equal and whether Metal1 changed, and ends with PASS or FAIL. It fails when a placement or a layer below Metal1 differs, and when a file or the layer table cannot be read. ``make mask-compare MASK_CHANGE=<gds>`` compares the changed top's GDS with the release's, by default the routed top of the build (``MASK_RELEASE``), and writes ``build/checks/masks.txt``. It fails at once when ``MASK_CHANGE`` is not set. ECO 2's GDS was compared so with that of release 2.1 at commit 63a30ae.
+
+Burst cases
+-----------
+
+The cases of a failed copy that wait out the limit of "Umatilla-PPU interface, Swaps" take at least 65,536 cycles each, too long for sign-off's netlist runs. ``make burst-cases`` runs them on the RTL in the simulator, each as a run of the top testbench at the 1,000 ps period with ``+seed=12``, and fails unless every run ends with BENCH PASS and prints no failure. The runs are ``burst_short``, ``burst_one``, ``burst_long``, ``burst_no_limit`` and ``burst_limit_write`` ("Umatilla-PPU specification, Verification"), and their logs are written to ``build/checks/bursts/``.
+
+In release 2.2 the same cases ran on the patched copy of the RTL (``make eco-function``), and ``make eco-function-demo`` showed that ``burst_short``, ``burst_one``, ``burst_long`` and ``burst_limit_write`` fail on the 2.1 RTL. ``burst_no_limit`` passes there, since release 2.1 already waits without limit. Both targets are kept at commit 63a30ae.
+
+Timing classes
+--------------
+
+``flow/timing_classes.tcl`` opens a level's database at the stage ``CLASS_STAGE``, either ``6_place`` with ideal clocks and wires estimated from the placement or ``12_final`` with the routed extraction behind the clock tree. It reads the level's ``func`` constraints and times every setup endpoint at SS. The worst path to each endpoint joins the first class in the table below whose start and end it matches. The report (``build/LEVEL/reports/classes_STAGE.rpt``) gives for each class its endpoints, how many fail, how many lie within ``CLASS_MARGIN`` of failing (50 ps unless set) and the worst slack with its start and end, and then the worst path of each class in full with slew, capacitance and fanout. The check has no limit, because sign-off judges the slack. It shows where the slack of a faster clock goes and which class a fix must address. ``make timing-classes`` runs it on both levels.
+
+============= ================= ==========================================================================================================
+level         class             worst path to an endpoint
+============= ================= ==========================================================================================================
+both          scan              from ``scan_in`` or ``scan_en``, or into a scan output or a flop's scan input
+``ppu``       ready inputs      from ``lnk_*_rsp_ready``, ``lnk_*_req_valid``, ``axi_wready``, ``axi_arready`` or ``axi_awready``
+``ppu``       core reset        from the core reset synchronizer (``u_core_reset``)
+``ppu_slice`` reset             from ``rst_n``
+both          gate enables      into the enable of a clock gate
+``ppu``       lookup window     from ``cfg_window`` or a link's port registers into a remap bank
+``ppu``       slice outputs     from a slice pin
+``ppu``       slice inputs      into a slice pin
+``ppu``       copy              from or into the copy engine
+both          input ports       from any other input port
+both          output ports      into an output port
+``ppu_slice`` counter loop      into the counters and their SRAM wrappers (``u_counters``)
+``ppu_slice`` candidate insert  into the candidate list (``u_list``)
+``ppu_slice`` epoch clear       into the epoch-valid vector (``u_epoch_valid``)
+``ppu_slice`` samples           into the input queue (``u_input``)
+both          other             every other path
+============= ================= ==========================================================================================================
+
+The order of the table is the order of the matches at each level, so a path from ``smp_valid`` into the slice's input queue is an input port path and not a sample path.
 
 Failure on bad input
 --------------------
@@ -155,7 +192,7 @@ The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink
 Results
 -------
 
-On the routed hand-off views of both levels of run 37 (``make signoff SIGNOFF_OPTIONS=--release`` at the release 2.1 commit), with extracted parasitics and propagated clocks. Release 2.0's figures of run 34 stand in brackets.
+On the routed hand-off views of both levels of run 37 (``make signoff SIGNOFF_OPTIONS=--release`` at the release 2.1 commit, at 900 MHz), with extracted parasitics and propagated clocks. Release 2.0's figures of run 34 stand in brackets.
 
 ================================ ============================ ============================ =======
 figure                           ``func``                     ``shift``                    verdict
@@ -216,7 +253,7 @@ The last row came after release 2.0. Its resets come while the slice is idle or 
 Read-burst flag tests
 ---------------------
 
-Releases 1.1 and 2.0 check ``axi_rlast`` against the beat count of each read burst. Its tests came into the top testbench with ECO 1, and run at the end of the run ``+test=meet +seed=11``, so that the bench keeps its twelve runs, and each can be run alone (``+test=rlast_position +seed=21`` and so on). The testbench memory frames its bursts by count, so it can send a wrong flag on any beat of any burst, an error response on any beat, and gaps in ``axi_rvalid`` before and after the last beat of every burst.
+Since release 1.1 the block checks ``axi_rlast`` against the beat count of each read burst. Its tests came into the top testbench with ECO 1, and run at the end of the run ``+test=meet +seed=11``, so that the bench keeps its twelve runs, and each can be run alone (``+test=rlast_position +seed=21`` and so on). The testbench memory frames its bursts by count, so it can send a wrong flag on any beat of any burst, an error response on any beat, and gaps in ``axi_rvalid`` before and after the last beat of every burst.
 
 ==================================================== ============================================== ======================================================================================================================================================================================================================
 read-burst test                                      run                                            what the run does

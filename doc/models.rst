@@ -3,14 +3,16 @@ Umatilla-PPU models
 
 The page placement unit has one reference model in Python and two Murphi models of its protocol. The reference model gives the expected outcome of every transaction at the ports and registers, as the interface specification defines it, and is the checker of the top testbench. The Murphi models check, by exhaustive search, the two places where requests meet on shared state: the messages between the remap table and the chiplets during a swap, and the remap bank pipeline cycle by cycle.
 
-``make model`` runs the reference model's unit tests, both Murphi models and a broken variant of each model rule, and fails on any error or when rumur is not installed. It runs outside CI and takes about five minutes on two threads. The verifiers, logs and broken variants are placed in ``build/model``.
+``make model`` runs the reference model's unit tests, both Murphi models and a broken variant of each model rule, and fails on any error or when rumur is not installed. It runs outside CI, and the verifiers run on two threads. The verifiers, logs and broken variants are placed in ``build/model``.
 
 Reference model
 ---------------
 
 ``model/ppu_model.py`` is plain Python at transaction level, without clocks except for the timeouts and the epoch timer. A test drives a ``Ppu`` through ``request()`` or through ``sample()``, ``lookup()`` and ``ack()``, reads and writes registers with ``read()`` and ``write()``, ends epochs with ``epoch_end()``, lets time pass with ``tick()`` and plays ideal chiplets with ``run_batch()``, which can hold back chosen acknowledgements. Responses and notices collect in one list per link in the order in which they would leave it. ``Slice`` and ``RemapTable`` can be used alone. The copy moves a token between entries of ``memory``, keyed by chiplet and window index, and ``copy_bursts()`` gives the burst addresses in issue order. A copy fails when ``axi_fault`` is set, which stands for an error response on any channel, or when a beat of ``read_beats`` is in error. ``read_beats`` lists the beats that the subordinate returns for the copy's 256 read bursts, 4,096 pairs of response and last-beat flag in arrival order. A beat is in error when its response is not OKAY or when its flag disagrees with the beat count, so a flag must be high on every 16th beat and low on all others. The beats are framed by count alone, and ``read_beat_errors()`` lists the beats in error. Both inputs are cleared when the copy takes them and at a core reset. Release 1.0 had no ``read_beats`` and ignored the flag.
 
-The unit tests in ``tests/model`` pin the corner cases: saturation at 255, the majority test at its threshold, equal keys, an update that keeps its key, a full list, the pairing order, the re-check drop of a page listed again while its swap runs, freeze and home timeouts, a late acknowledgement after a timeout, owed acknowledgements blocking the next swap, stray acknowledgements, AXI errors, the last-beat flag of a read beat, ENABLE, refused writes, ``ERROR`` and the epoch timer. The tests of the class ``ReadLastFlag`` put a wrong flag on the 1st, 15th and 16th beat of a burst and in the first, a middle and the last read burst, put a wrong flag and an error response on one beat, and follow an earlier read or write error with a wrong flag. Each of these fails the swap once, a stream with every flag right completes it, and a core reset drops the beats of a copy that has not taken them.
+A failed copy whose read beats fall short waits in step 3 for at most the limit of "Umatilla-PPU interface, Swaps", ``ACK_TIMEOUT`` with bit 16 set, counted from the copy's first error, and then ends as failed. ``copy_error()`` places a further error of the waiting copy at the present cycle, and ``release_responses()`` lets write responses that were held back arrive, so that a test can place the error and the held responses in time. A beat list shorter than 4,096 is still refused for a copy without error. This part of the model came with ECO 2 and is part of the model since release 3.0, as ECO 2 is part of the RTL.
+
+The unit tests in ``tests/model`` pin the corner cases: saturation at 255, the majority test at its threshold, equal keys, an update that keeps its key, a full list, the pairing order, the re-check drop of a page listed again while its swap runs, freeze and home timeouts, a late acknowledgement after a timeout, owed acknowledgements blocking the next swap, stray acknowledgements, AXI errors, the last-beat flag of a read beat, ENABLE, refused writes, ``ERROR`` and the epoch timer. The tests of the class ``ReadLastFlag`` put a wrong flag on the 1st, 15th and 16th beat of a burst and in the first, a middle and the last read burst, put a wrong flag and an error response on one beat, and follow an earlier read or write error with a wrong flag. Each of these fails the swap once, a stream with every flag right completes it, and a core reset drops the beats of a copy that has not taken them. The tests of the class ``ReadWaitLimit`` cover the wait of a failed copy: a short burst and a 1-beat burst that wait out the limit, a limit of at least ``ACK_TIMEOUT``, a long burst that ends when the count is complete, held write responses that keep the copy past the limit, a copy without error, a wait without limit that lasts until a core reset, a write of ``ACK_TIMEOUT`` during such a wait that applies from the next error, and a limited wait that keeps its limit. There are 49 tests in all.
 
 Swap protocol model
 -------------------
@@ -26,7 +28,7 @@ one home seen                  no two chiplets translate one page to different h
 translation follows the table  a chiplet translates a page to the table's home, unless a FREEZE or HOME of that page is still in its queue
 no acknowledged write lost     a placed page that is not pending holds its last completed write in the frame at its table home
 order                          a home response reaches its chiplet while the table still holds that home or the page is pending, and never to a frozen chiplet while the page is pending
-idle reachable                 from every state the table can reach idle with every queue, channel and acknowledgement buffer empty (rumur liveness)
+idle reachable                 from every state the table can reach idle with every queue, channel and acknowledgement buffer empty and no write or lookup outstanding (rumur liveness)
 ============================== ===========================================================================
 
 Remap bank model
@@ -42,24 +44,26 @@ Results
 ============== ======================== =========== ============ ==========
 model          size                     states      rules fired  time
 ============== ======================== =========== ============ ==========
-swap_protocol  2 chiplets, 2 swaps      4,868,247   24,582,114   171 s
+swap_protocol  2 chiplets, 2 swaps      4,868,247   24,582,114   182 s
 remap_bank     2 links, 2 entries       274,101     2,001,817    16 s
 ============== ======================== =========== ============ ==========
 
-Times are on two threads and include the liveness search. Both models find no error with the rules of the interface specification.
+The figures are those of ``make model`` on release 3.0, its first run since release 2.0, in which the 49 unit tests of the reference model passed as well. Times are on two threads and include the liveness search. Both models find no error with the rules of the interface specification, and both stay under five minutes.
 
 Each broken variant below is a copy made by ``make model`` with one rule changed, and each must fail.
 
-====================== ============================================ =======================================
+====================== ============================================ ==============================================
 variant                rule changed                                 error found
-====================== ============================================ =======================================
-swap_no_owed_debt      acknowledgements missing at a timeout are    one home seen
+====================== ============================================ ==============================================
+swap_no_owed_debt      acknowledgements missing at a timeout are    invariant "one home seen" fails
                        forgotten, no message loss
-swap_two_ack_entries   chiplets buffer two owed acknowledgements    idle reachable
-bank_no_write_slot     an operation is accepted in the write cycle  decision on a stale word
-bank_no_forwarding     cycle 1 does not take the word of cycle 2    second first-touch install (R1)
-bank_early_notice      notices leave from cycle 1                   home response behind its FREEZE
-====================== ============================================ =======================================
+swap_two_ack_entries   chiplets buffer two owed acknowledgements    liveness "idle reachable" violated
+bank_no_write_slot     an operation is accepted in the write cycle  "bank decided on a stale word"
+bank_no_forwarding     cycle 1 does not take the word of cycle 2    "second first-touch install of one page (R1)"
+bank_early_notice      notices leave from cycle 1                   "home response behind its FREEZE"
+====================== ============================================ ==============================================
+
+Every variant failed with the error of its row in the run of release 3.0.
 
 Counterexamples
 ---------------
@@ -94,8 +98,8 @@ Writing the models required the following choices. The models hold with them, an
 What the models leave out
 -------------------------
 
-The swap protocol model has two chiplets rather than four. Every collision it checks needs only two, and a run with three chiplets was stopped after five minutes with more than 18 million states explored. Only chiplet 0 writes and only to P, because Q's copy mirrors P's. A frozen chiplet retries its lookup only after its HOME was lost. Without a loss the HOME is ahead of every retry's answer, and with four buffer entries a retry cannot block the link. Only notices are lost, because a lost acknowledgement looks to the table like a late one that never arrives, which a lost notice already produces, and at most one message is lost in a run. Table operations are atomic here, samples, epochs and batching are absent, the re-check is reduced to both pages being placed, not pending and on different homes, and the copy is one step.
+The swap protocol model has two chiplets rather than four. Every collision it checks needs only two, and a run with three chiplets was stopped after five minutes with more than 18 million states explored. Only chiplet 0 writes and only to P, because Q's copy mirrors P's. A frozen chiplet retries its lookup only after its HOME was lost. Without a loss the HOME is ahead of every retry's answer, and with four buffer entries a retry cannot block the link. Only notices are lost, because a lost acknowledgement looks to the table like a late one that never arrives, which a lost notice already produces, and at most one message is lost in a run. Table operations are atomic here, samples, epochs and batching are absent, the re-check is reduced to both pages being placed, not pending and on different homes, and the copy is one step that ends copied or failed. A copy that the limit of a failed copy's wait ends is one that ends failed, so the model did not change with ECO 2.
 
-The reference model decides a copy as a whole, so it does not say which addresses are issued after an error or when the issued bursts complete. In release 2.1 it refused a beat list of another length than 4,096, because a burst of another length than 16 beats hung the copy. In release 2.2 a failed copy whose read beats fall short waits in step 3 for at most the limit of "Umatilla-PPU interface, Swaps" (``ACK_TIMEOUT`` with bit 16 set, counted from the copy's first error) and then ends as failed, and its calls ``copy_error()`` and ``release_responses()`` let a test place the error and the held write responses.
+The reference model decides a copy as a whole, so it does not say which addresses are issued after an error or when the issued bursts complete. Only the limit of a failed copy's wait is timed ("Reference model"). In release 2.1 it refused a beat list of another length than 4,096, because a burst of another length than 16 beats hung the copy.
 
 The remap bank model has one SRAM word with two of its entries, three lookups per link and one swap's control operations on P. Planner reads, register reads and the reset sweep are not modelled. They read without writing and pass through the same stages. The controller's waits for acknowledgements are modelled by the links taking the notices.
