@@ -209,7 +209,7 @@ ECO 1 (release 1.1) makes a read beat whose ``axi_rlast`` disagrees with the bea
    * - E5. A subordinate returns 15 beats with RLAST on the 15th. The check reports the error, but the copy waits by count for beats that never come, and step 3 has no timeout, so both pages answer RSP_PENDING until a core reset. With 17 beats every later burst is misaligned.
      - Hang
      - None in ECO 1. The hang is that of release 1.0, and such a burst is outside the AXI4 protocol, so the change stays the flag check. The subordinate's obligation of exactly 16 beats is stated in "Umatilla-PPU interface, AXI4 manager" and "Integration notes, Chiplets and AXI4 port". Fixed by ECO 2 in release 2.2, whose bounded wait ends such a copy as failed (Release 2.2).
-     - No test in releases 1.1 to 2.1. In release 2.2 the top testbench's bursts of 15 beats, 1 beat, 17 beats and 32 beats, ``burst_short``, ``burst_one`` and ``burst_long`` (``make eco-function``, on the patched RTL) and ``burst_held_responses`` (in sign-off's meet run, on the netlists too).
+     - No test in releases 1.1 to 2.1. Since release 2.2 the top testbench's bursts of 15 beats, 1 beat, 17 beats and 32 beats, ``burst_short``, ``burst_one`` and ``burst_long`` (``make burst-cases`` on the RTL, in release 2.2 ``make eco-function`` on the patched RTL) and ``burst_held_responses`` (in sign-off's meet run, on the netlists too).
 
 Release 2.0
 -----------
@@ -283,8 +283,42 @@ Release 2.2 (ECO 2) fixes review case E5 in the metal layers alone on the routed
    * - D2. ``ACK_TIMEOUT`` is 0 at the copy's first error, so the timer does not run. Software then writes 2,000, and a later write response in error of the same copy loads the timer. The rule that a write applies from the next wait does not say whether this error starts one, so the RTL and the reference model can disagree.
      - Model mismatch
      - With 0 at the first error, each later error of the copy starts the wait with the value then in force, and a running limited wait keeps its limit ("Umatilla-PPU interface, Swaps").
-     - Top testbench against the reference model, ``burst_limit_write`` (``make eco-function``), after ``burst_no_limit``.
+     - Top testbench against the reference model, ``burst_limit_write`` (``make burst-cases``), after ``burst_no_limit``.
    * - D3. In metal alone the new OR stands in series on the existing timer-start net, which also drives the enable of the timer's clock gate, so the load path and the gate's enable each gain a gate and its wire. Synthesis may also have folded ``finish``, ``r_burst == ar_count`` or ``timer_start`` into complex gates, so a cut point may not exist as a net, and the patch must rebuild such a gate's function from spares.
      - Setup margin, patch size
-     - The patch is budgeted at 30 spare gates, and the ECO stage reports the new paths at SS and FF. The cut points are found by function in the routed netlist. ``finish`` had been folded with the write-response compare, so a new term is ORed beside it, with the compare of bits 0 and 1 rebuilt from two XOR spares and those of bits 2 to 8 reused, 23 spare gates in all with a buffer for the expiry's long net ("Umatilla-PPU specification, ECO 2").
+     - The patch is budgeted at 30 spare gates, and the ECO stage reports the new paths at SS and FF. The cut points are found by function in the routed netlist. ``finish`` had been folded with the write-response compare, so a new term is ORed beside it, with the compare of bits 0 and 1 rebuilt from two XOR spares and those of bits 2 to 8 reused, 23 spare gates in all with a buffer for the expiry's long net (the ECO 2 stage, kept at commit 63a30ae).
      - The ECO stage's path report and spare table (run 38: the new paths keep +49.6 ps of setup at SS and +90.0 ps of hold at FF), and sign-off of ``ppu_eco2`` (runs 39 and 40).
+
+Release 3.0
+-----------
+
+Release 3.0 closes the block of release 2.2 at a core clock of 1 GHz, with the function of release 2.2 and the pins and outlines of release 1.0. One reviewer who had no part in the change read the requirements, the whole plan with its release 3.0 section, and as evidence the 2.2 specification's budgets and pipelines, the integration notes on clocks, ports and resets, the constraints, the RTL of the slice boundary, the crossbars, skids, resets and gates, and the run records. The reviewer recomputed the budget table (967 ps over 1.05, about 921 ps, then 412, 522, 2,367, 500 and 1,000 ps, and 50 ps at the port registers) and found it right but for the slack that a path loses, which is 111 ps and not 105, because the derate scales path delays and not the period. Power (about 9.9 and 55.3 mW), IR drop (about 0.39% and 1.70%), insertion and skew, throughput through a skid, the epoch readout through a skid with a registered ``epo_done``, scan shift, reset with registered enables and the SRAM read paths (about +425 ps at 900 MHz) held. The plan was changed for F1 to F5. The misses of F3 to F5 were scaled from slack measured at 900 MHz in earlier releases. At 1,000 ps the flow's repair closed those paths, and every RTL change must name the path report that calls for it, so the RTL changes planned for them were not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 32 18
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1. One clocked stage is added behind the core reset synchronizer. ``rst_n`` falls and the synchronizer's output follows at once, the stage takes it at edge 1 and the core flops reset at edge 2. At edge 2 the top monitor reads the values of edge 1, in which ``axi_rready`` is high, and fails with AXI valid or ready during core reset, and the slice testbench's quiet check fails the same way. The sweep after reset ends one edge later, so the first link transfer comes at edge 262 instead of 261, and AW, W and AR valid stay high for one edge into the subordinate's reset.
+     - Fails the locked testbench and the AXI4 reset rule
+     - No stage on the reset. The fix held ready was physical (the synchronizer at the centre of its loads with a buffer tree to the slices), with a stage asserted asynchronously and released one edge later as the fallback. Neither was needed. The slice's ``rst_n`` budget was derived again (66%, 70% in release 2.2), and the reset classes kept +70.6 ps at the top's trial placement (to ``u_slice3/rst_n``) and +290.4 ps routed, and +36.9 ps and +32.3 ps in the slice.
+     - Top testbench, runs core_reset (seed 5), register_reset, reset_release and abandoned_read (seed 6) and random_reset (seeds 7 and 8). Slice testbench, runs reset and reset_list. The slice's ``rst_n`` slack at 1 GHz, runs 41 to 43, and its sign-off in run 44.
+   * - F2. Samples fall on one sub-bank, so the slice's queue fills. ``sample_ready`` falls at edge e while a registered copy at the top is still high, and the crossbar replaces sample S at e+1 although the slice did not take it, so S is lost. When ready rises the copy lags a cycle, and the crossbar holds S', which the slice has already taken, so S' is counted twice. Every slice control output already comes from a flop, so a register inside the slice gains nothing.
+     - Wrong counts and candidates
+     - No ready is registered. The plan allows ``smp_ready`` and ``crd_ready`` to be taken only by a skid beside each slice's pins, ``cnd_*`` to enter a skid whose input ready drives ``cnd_ready``, and only ``epo_done``, ``evt_*`` and ``crd_rvalid`` with ``crd_rdata`` to be simply registered. The top's decode behind the slice outputs closed without a skid (+227.7 ps at the trial placement, +149.8 ps routed), so the boundary is that of release 2.2. A variant with the skids passed both testbenches and was not merged, because no path called for it.
+     - Slice testbench, run workload on one sub-bank and alternating, and runs turns and random, against the reference model. The throughput figures of the slice's workload run in sign-off's testbench runs (run 44).
+   * - F3. ``lnk_c_rsp_ready`` selects about 40 flops of link C's outbound queue in the cycle in which it arrives, from the south edge about 125 um below the band. In release 2.0 it was the top's worst path at +24.6 ps, about 498 ps inside the block, against 412 ps at 1 GHz, a miss of about 86 ps. The top's worst path of release 2.2 (+36.1 ps) becomes about -75 ps. The ready cannot be registered, because the message that it accepts must change at that edge.
+     - Misses setup
+     - The incoming readies (``lnk_*_rsp_ready``, ``lnk_*_req_valid``, ``axi_wready``, ``axi_arready``, ``axi_awready``) are read as one class. At 1,000 ps the trial placement kept +66.2 ps (``lnk_c_rsp_ready`` into link C's ``out_data``), and the routed flow closed the class at +17.6 ps, 110 of 437 endpoints within 50 ps, by sizing, buffering and SLVT cells. No RTL change was made. The top's ECO stage holds a setup margin of 20 ps, because sign-off read a link input 14 ps worse than the flow (run 42).
+     - The class tables of the trial (run 41) and of the routed top at commit 1957222 ("Umatilla-PPU specification, Release 3.0"). The top's sign-off slack, +24.2 ps in run 43, and run 44.
+   * - F4. The slice's worst path, ``smp_valid`` to ``sample_ready``, takes about 358 ps inside the slice, and ``smp_valid`` leaves the crossbar's flop with a top share of 584 ps. At the kept budget of 63% 337 ps remain (-21 ps), and at a budget derived again (69%) 277 ps (-81 ps). Registering the counter pairs' gate enables a cycle earlier would need the next queue head, which for an empty queue comes from ``smp_valid`` and ``smp_page`` at the port, so new flops would sit on this path.
+     - Misses setup
+     - The enable change was dropped. Enables are read as a class and moved only where a report shows one late from a term that does not start at a port, and none was (+249.5 ps at the top's trial placement and +302.1 ps in the slice's, +126.4 ps and +247.2 ps routed). At the top placed at 1,000 ps the samples' top share is 488.9 ps, so the budget derived again is 59%, and the slice's input port class kept +39.2 ps at placement (``smp_valid`` to ``u_input.sample_ready``) and +24.8 ps routed. No skid was added.
+     - The slice's port-path slack against the budgets derived again, runs 41 to 43, and its sign-off in run 44. ``make check-budgets`` on the top placed at 1,000 ps, which passes.
+   * - F5. The trial placement of release 1.0 found ``cfg_window`` through the window check into a remap bank's address at 25 cells and +74 ps at 900 MHz, about 1,004 ps, which misses by about 37 ps at 1 GHz. The lookup already uses all 4 cycles of its bound, and no later record times this path.
+     - Misses setup
+     - The path is read as its own class (lookup window). At 1,000 ps it kept +77.8 ps at the trial placement (23 points) and +49.9 ps routed, so no copy of the window register was added beside the links, and the lookup keeps its 4 cycles.
+     - The class tables of the trial (run 41) and of the routed top at commit 1957222. The top's sign-off slack (runs 43 and 44). The lookup latency of the top testbench's workload run, at most 4 cycles.

@@ -754,7 +754,7 @@ A trial synthesized and placed both levels at 1,000 ps with the floorplans and f
      - +302.1 ps
      - +247.2 ps
 
-The review of the change ("Design review, Release 3.0") predicted misses of about 86 ps inside the block on the link readies (F3), about 37 ps on the lookup's window check (F5) and 21 to 81 ps on the slice's sample input (F4). Those figures were scaled from the routed slack of release 2.2. At 1,000 ps the flow's repair closed these paths by sizing, buffering and some SLVT cells, so none of the planned changes (skids at the slice boundary, copies of the window register beside the links, a synchronizer moved to the centre of its loads) was made. A variant with the skids and the window copies was built and passed both testbenches, but was not merged, because no path report called for it. No stage was added on the reset. At commit 1957222 SLVT cells are 6.0% of the top's cells and 2.2% of the slice's (release 2.2: 3.6% and 9.0%), against the limit of 25%.
+The review of the change ("Design review, Release 3.0") predicted misses of about 86 ps inside the block on the link readies (F3), about 37 ps on the lookup's window check (F5) and 21 to 81 ps on the slice's sample input (F4). Those figures were scaled from slack measured at 900 MHz in earlier releases. At 1,000 ps the flow's repair closed these paths by sizing, buffering and some SLVT cells, so none of the planned changes (skids at the slice boundary, copies of the window register beside the links, a synchronizer moved to the centre of its loads) was made. A variant with the skids and the window copies was built and passed both testbenches, but was not merged, because no path report called for it. No stage was added on the reset. At commit 1957222 SLVT cells are 6.0% of the top's cells and 2.2% of the slice's (release 2.2: 3.6% and 9.0%), against the limit of 25%.
 
 Flow
 ~~~~
