@@ -257,11 +257,14 @@ doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.
 SIGNOFF_OUT := $(BUILD)/flow_signoff
 # SIGNOFF_OPTIONS=--release holds every run to the release bars.
 SIGNOFF_OPTIONS ?=
+# Every step runs even after one fails, so that a run shows all its misses, and the target fails at the end.
 signoff: handoff
-	signoff run signoff/ppu_slice.toml --out $(SIGNOFF_OUT)/ppu_slice -j 8 $(SIGNOFF_OPTIONS)
-	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4 $(SIGNOFF_OPTIONS)
-	$(MAKE) checks check-floorplan check-macros check-budgets spare-table
-	$(MAKE) --no-print-directory burst-cases
+	@status=0; \
+	signoff run signoff/ppu_slice.toml --out $(SIGNOFF_OUT)/ppu_slice -j 8 $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4 $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) checks check-floorplan check-macros check-budgets spare-table || status=1; \
+	$(MAKE) --no-print-directory burst-cases || status=1; \
+	exit $$status
 
 # pictures of the placed and the routed levels
 pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/9_groute.png $(BUILD)/$(level)/12_final.png)

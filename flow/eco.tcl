@@ -10,7 +10,7 @@ report_stage routed
 # nets are routed again.
 # Hold under the ECO margin counts as a miss too, because flat timing of the top reads hold inside
 # a slice a few ps worse than the slice alone. The top's setup margin covers sign-off's extraction,
-# which read a link input 14 ps worse than this stage did (run 42).
+# whose worst setup slack on the top was 14 ps below this stage's (run 42).
 set misses 0
 foreach {corner side margin} [list ss max $eco_setup_margin ss min $eco_hold_margin ff min $eco_hold_margin] {
   if {[sta::worst_slack -corner $corner -$side] < $margin} {
