@@ -308,7 +308,7 @@ Release 3.0 closes the block of release 2.2 at a core clock of 1 GHz, with the f
      - Top testbench, runs core_reset (seed 5), register_reset, reset_release and abandoned_read (seed 6) and random_reset (seeds 7 and 8). Slice testbench, runs reset and reset_list. The slice's ``rst_n`` slack at 1 GHz, runs 41 to 43, and its sign-off in run 44.
    * - F2. Samples fall on one sub-bank, so the slice's queue fills. ``sample_ready`` falls at edge e while a registered copy at the top is still high, and the crossbar replaces sample S at e+1 although the slice did not take it, so S is lost. When ready rises the copy lags a cycle, and the crossbar holds S', which the slice has already taken, so S' is counted twice. Every slice control output already comes from a flop, so a register inside the slice gains nothing.
      - Wrong counts and candidates
-     - No ready is registered. The plan allows ``smp_ready`` and ``crd_ready`` to be taken only by a skid beside each slice's pins, ``cnd_*`` to enter a skid whose input ready drives ``cnd_ready``, and only ``epo_done``, ``evt_*`` and ``crd_rvalid`` with ``crd_rdata`` to be simply registered. The top's decode behind the slice outputs closed without a skid (+227.7 ps at the trial placement, +149.8 ps routed), so the boundary is that of release 2.2. A variant with the skids passed both testbenches and was not merged, because no path called for it.
+     - No ready is registered. The plan allows ``smp_ready`` and ``crd_ready`` to be taken only by a skid beside each slice's pins, ``cnd_*`` to enter a skid whose input ready drives ``cnd_ready``, and only ``epo_done``, ``evt_*`` and ``crd_rvalid`` with ``crd_rdata`` to be simply registered. The top's decode behind the slice outputs closed without a skid (+227.7 ps at the trial placement, +149.8 ps routed), so the boundary is that of release 2.2. A variant with the skids gave the same bench results as the RTL of main (sign-off's bench on RTL only, the meet run's listed miss included) and was not merged, because no path called for it.
      - Slice testbench, run workload on one sub-bank and alternating, and runs turns and random, against the reference model. The throughput figures of the slice's workload run in sign-off's testbench runs (run 44).
    * - F3. ``lnk_c_rsp_ready`` selects about 40 flops of link C's outbound queue in the cycle in which it arrives, from the south edge about 125 um below the band. In release 2.0 it was the top's worst path at +24.6 ps, about 498 ps inside the block, against 412 ps at 1 GHz, a miss of about 86 ps. The top's worst path of release 2.2 (+36.1 ps) becomes about -75 ps. The ready cannot be registered, because the message that it accepts must change at that edge.
      - Misses setup

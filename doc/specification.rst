@@ -685,7 +685,7 @@ RTL
 
 The RTL is that of release 2.2, with ECO 2 folded into ``ppu_swap`` and ``ppu_copy`` and into the reference model and its tests, as ECO 1 was folded in for release 2.0. An RTL change beyond that must name the path report or the failing test that calls for it, and no report called for one. The ports therefore behave as in release 2.2 cycle for cycle, including the edge at which they fall quiet in a core reset and the first link transfer after it, at edge 261.
 
-A trial synthesized and placed both levels at 1,000 ps with the floorplans and flow settings of release 2.2 (run 41, commit 96c5724, the top on the views of the 2.2 slice). With ideal clocks, estimated wires, scan flops, clock gates, OCV and uncertainty in, no endpoint of either level failed. ``make timing-classes`` sorts every setup endpoint at SS into the classes below and reports the worst path of each in full ("Project checks, Timing classes"). The tables give the worst slack of each class at that placement and on the routed layout of commit 1957222, by the flow's own extraction. A dash marks a class that was not read on the routed layout.
+A trial synthesized and placed both levels at 1,000 ps with the floorplans and flow settings of release 2.2 (run 41, commit 96c5724, the top on the views of the 2.2 slice). With ideal clocks, estimated wires, scan flops, clock gates, OCV and uncertainty in, no endpoint of either level failed. ``make timing-classes`` sorts every setup endpoint at SS into the classes below and reports the worst path of each in full ("Project checks, Timing classes"). The tables give the worst slack of each class at that placement and on the routed layout of commit 1957222, by the flow's own extraction.
 
 .. list-table:: ``ppu``, worst setup slack at SS by class
    :header-rows: 1
@@ -714,16 +714,16 @@ A trial synthesized and placed both levels at 1,000 ps with the floorplans and f
      - +126.4 ps
    * - copy
      - +199.2 ps
-     - \-
+     - +81.4 ps
    * - input ports
      - +185.9 ps
      - +30.9 ps, at a link input
    * - output ports
      - +72.1 ps
-     - \-
+     - +76.3 ps
    * - other
      - +53.6 ps, the 32-bit increments of the event counters
-     - \-
+     - +41.1 ps
 
 .. list-table:: ``ppu_slice``, worst setup slack at SS by class
    :header-rows: 1
@@ -740,7 +740,7 @@ A trial synthesized and placed both levels at 1,000 ps with the floorplans and f
      - +24.8 ps, the same path
    * - output ports
      - +53.8 ps, ``cnd_valid``
-     - \-
+     - +31.6 ps, ``smp_ready``
    * - counter read-modify-write loop
      - +299.4 ps
      - +184.9 ps
@@ -754,15 +754,15 @@ A trial synthesized and placed both levels at 1,000 ps with the floorplans and f
      - +302.1 ps
      - +247.2 ps
 
-The review of the change ("Design review, Release 3.0") predicted misses of about 86 ps inside the block on the link readies (F3), about 37 ps on the lookup's window check (F5) and 21 to 81 ps on the slice's sample input (F4). Those figures were scaled from slack measured at 900 MHz in earlier releases. At 1,000 ps the flow's repair closed these paths by sizing, buffering and some SLVT cells, so none of the planned changes (skids at the slice boundary, copies of the window register beside the links, a synchronizer moved to the centre of its loads) was made. A variant with the skids and the window copies was built and passed both testbenches, but was not merged, because no path report called for it. No stage was added on the reset. At commit 1957222 SLVT cells are 6.0% of the top's cells and 2.2% of the slice's (release 2.2: 3.6% and 9.0%), against the limit of 25%.
+The review of the change ("Design review, Release 3.0") predicted misses of about 86 ps inside the block on the link readies (F3), about 37 ps on the lookup's window check (F5) and 21 to 81 ps on the slice's sample input (F4). Those figures were scaled from slack measured at 900 MHz in earlier releases. At 1,000 ps the flow's repair closed these paths by sizing, buffering and some SLVT cells, so none of the planned changes (skids at the slice boundary, copies of the window register beside the links, a synchronizer moved to the centre of its loads) was made. A variant with the skids and the window copies was built and gave the same bench results as the RTL of main (sign-off's bench on RTL only, the listed miss of the meet run included), but was not merged, because no path report called for it. No stage was added on the reset. At commit 1957222 SLVT cells are 6.0% of the top's cells and 2.2% of the slice's (release 2.2, run 40: 4.1% and 2.7%), against the limit of 25%.
 
 Flow
 ~~~~
 
-Routed with the flow settings of release 2.2, both levels met setup in the flow, the top by +12.2 ps (from ``axi_wready`` into the write-beat counter of ``u_axi``) and the slice by +14.9 ps. Sign-off then read the slice at +20.0 ps of setup and +11.0 ps of hold and the top at +14.7 ps and +4.9 ps, and found 6 pins of the top's ``scan_en`` tree at a slew of 0.364 ns, over the limit of 0.32 ns. The flow was changed in three places (commit 1957222):
+Routed with the flow settings of release 2.2 (run 41), both levels met setup in the flow, the top by +12.2 ps (from ``axi_wready`` into the write-beat counter of ``u_axi``) and the slice by +14.9 ps. Sign-off then read the slice at +20.0 ps of setup and +11.0 ps of hold and the top at +14.7 ps and +4.9 ps, and found 6 pins of the top's ``scan_en`` tree at a slew of 0.364 ns, over the limit of 0.32 ns. The flow was changed in three places (commit 1957222):
 
 - ``scan_en`` is held by case analysis in both modes, which hides its tree's slew from repair. The routed ECO stage lifts the case analysis while it judges and repairs slew and load, and reads the constraints again before it repairs timing.
-- The top's ECO stage repairs setup to a margin of 20 ps, because sign-off's extraction read a link input (``lnk_d_req_data[14]`` into link D's port register) 14 ps worse than the flow did, at -5.1 ps (run 42). The slice's ECO stage keeps no setup margin.
+- The top's ECO stage repairs setup to a margin of 20 ps, because sign-off's worst setup slack on the top was 14 ps below the flow's, at \-5.1 ps on a link input (``lnk_d_req_data[14]`` into link D's port register, run 42). The slice's ECO stage keeps no setup margin.
 - The ECO stage's hold margin is 10 ps at the top and 15 ps in the slice, against 5 ps and 8 ps in release 2.2, so that the added sizing keeps the hold slack of release 2.2 (+8.2 ps and +14.2 ps at FF).
 
 The clock tree and the balancing of the port registers keep the method of release 2.2, and each level's timing views are written one corner a session.
@@ -771,8 +771,8 @@ The clock tree and the balancing of the port registers keep the method of releas
 setup at SS / hold at FF                      ``ppu_slice``            ``ppu``
 ============================================= ======================== ========================
 release 2.2 at 900 MHz, sign-off (run 40)     +19.6 ps / +14.2 ps      +36.1 ps / +8.2 ps
-2.2 flow settings at 1 GHz, flow              +14.9 ps                 +12.2 ps
-2.2 flow settings at 1 GHz, sign-off          +20.0 ps / +11.0 ps      +14.7 ps / +4.9 ps
+run 41, flow                                  +14.9 ps                 +12.2 ps
+run 41, sign-off                              +20.0 ps / +11.0 ps      +14.7 ps / +4.9 ps
 commit 1957222, sign-off (run 43)             +28.2 ps / +17.7 ps      +24.2 ps / +10.6 ps
 ============================================= ======================== ========================
 

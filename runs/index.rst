@@ -72,4 +72,11 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 40    63a30ae ppu_slice  release          +19.6     0         +14.2     14 tracks    0     2,235.0      :doc:`24_clean_release_2_2`
 40    63a30ae ppu        release          +36.1     0         +8.2      19 tracks    0     5,858.0      :doc:`24_clean_release_2_2`
 40    63a30ae ppu_eco2   release          +36.1     0         +8.2      not run      0     5,858.0      :doc:`24_clean_release_2_2`
+41    96c5724 ppu_slice  placement        +36.9     0         +3.3      not read     \-    2,196.5      :doc:`25_trial_1ghz`
+41    96c5724 ppu        placement        +53.6     0         \-4.4     not read     \-    5,468.0      :doc:`25_trial_1ghz`
+41    96c5724 ppu_slice  sign-off, slack  +20.0     0         +11.0     not read     0     not read     :doc:`25_trial_1ghz`
+41    96c5724 ppu        sign-off, fail   +14.7     0         +4.9      not read     0     5,823.4      :doc:`25_trial_1ghz`
+42    \-      ppu_slice  sign-off, slack  +28.2     0         +17.7     not read     0     2,247.3      :doc:`26_closing_1ghz`
+42    \-      ppu        sign-off, fail   \-5.1     \-5.1     +10.6     not read     0     5,849.2      :doc:`26_closing_1ghz`
+43    1957222 ppu        sign-off, slack  +24.2     0         +10.6     not read     0     5,865.2      :doc:`26_closing_1ghz`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
