@@ -3,7 +3,7 @@ Integration notes
 
 Umatilla-PPU is handed to chip integration as the hard block ``ppu``, which contains four instances of the hardened partition ``ppu_slice`` (``u_slice0`` to ``u_slice3``) and six SRAMs of its own. Its ports, messages and registers are specified in "Umatilla-PPU interface" and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide and what each hand-off view is good for.
 
-These notes describe release 3.0, which closes the block of release 2.2 at a core clock of 1 GHz. Four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. Every release from 1.0 to 3.0 has the same outlines, pins and power grids. Release 2.0 added clock gates, which changed the block's power and clock arrivals, and release 2.1 added islands of spare cells in the base layers ("Spare cells"), which change the timing inside the views a little and nothing at the ports. Release 2.2 (ECO 2) changed the routed 2.1 top in its metal layers alone and differs in function from release 1.1 only in a bounded wait for the read beats of a failed copy ("Chiplets and AXI4 port"). Release 3.0 has that function in its RTL. Its constraints and port budgets are those given below. The measured figures are of the layout of release 2.1, run 37, ``make signoff`` from a clean clone of commit d9f2ac8, unless a row names another run, and the clock arrivals, power and IR drop of release 3.0 are those that its own sign-off measures. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
+These notes describe release 3.0, which closes the block of release 2.2 at a core clock of 1 GHz. Four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. Every release from 1.0 to 3.0 has the same outlines, pins and power grids. Release 2.0 added clock gates, which changed the block's power and clock arrivals, and release 2.1 added islands of spare cells in the base layers ("Spare cells"), which change the timing inside the views a little and nothing at the ports. Release 2.2 (ECO 2) changed the routed 2.1 top in its metal layers alone and differs in function from release 1.1 only in a bounded wait for the read beats of a failed copy ("Chiplets and AXI4 port"). Release 3.0 has that function in its RTL. Its constraints and port budgets are those given below. The measured figures are of the layout of release 2.1, run 37, ``make signoff`` from a clean clone of commit d9f2ac8, unless a row names another run, and the clock arrivals, power and IR drop of release 3.0 are those of its first sign-off, run 44. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
 
 Outline and keep-outs
 ---------------------
@@ -42,15 +42,16 @@ Every port budget counts from the mean clock arrival at the block's own port reg
 ============================================================== ======== ======== ======== ========================
 figure                                                         SS       TT       FF       source
 ============================================================== ======== ======== ======== ========================
-``clk`` mean arrival at the port registers                     448.2 ps 330.6 ps 264.0 ps top sign-off, run 37
-``reg_clk`` mean arrival at the port registers                 78.5 ps  57.6 ps  46.3 ps  top sign-off, run 37
-``clk`` insertion delay to any flop or SRAM, all levels        532.0 ps \-       301.8 ps flat clock check, run 37
-``clk`` skew over the top and the four slices                  73.7 ps  \-       35.9 ps  flat clock check, run 37
-``clk`` mean arrival at a slice's port registers, from its pin 149.2 ps 109.3 ps 87.2 ps  slice sign-off, run 37
+``clk`` mean arrival at the port registers                     466.4 ps 345.9 ps 277.6 ps top sign-off, run 44
+``reg_clk`` mean arrival at the port registers                 68.6 ps  50.5 ps  40.4 ps  top sign-off, run 44
+``clk`` insertion delay to any flop or SRAM, all levels        555.7 ps \-       317.4 ps flat clock check, run 44
+``clk`` skew over the top and the four slices                  82.9 ps  \-       48.4 ps  flat clock check, run 44
+``clk`` mean arrival at a slice's port registers, from its pin 156.7 ps 114.5 ps 90.8 ps  slice sign-off, run 44
+``clk`` mean arrival at the port registers, release 2.2        448.2 ps 330.6 ps 264.0 ps top sign-off, run 37
 ``clk`` mean arrival at the port registers, release 1.1        340.5 ps 256.3 ps 208.8 ps top sign-off, run 27
 ============================================================== ======== ======== ======== ========================
 
-The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. The figure that the neighbours balance to is the first row at the chip's own corner. In release 2.1 it is 108 ps later at SS than in 1.1 and 15 ps earlier than in 2.0, because the top's tree is balanced to the latest of the register gates' branches, so the neighbours must be balanced again. Release 3.0 builds the tree and balances the port registers by the same method, and sign-off holds the port registers' arrivals within 50 ps of their mean at 1 GHz (55 ps at 900 MHz). The neighbours are balanced to the mean arrival of the release that is integrated.
+The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. The figure that the neighbours balance to is the first row at the chip's own corner. In release 2.1 it is 108 ps later at SS than in 1.1 and 15 ps earlier than in 2.0, because the top's tree is balanced to the latest of the register gates' branches, so the neighbours must be balanced again. Release 3.0 builds the tree and balances the port registers by the same method, and its mean arrival at SS is 18.2 ps later than 2.2's, so the neighbours must be balanced to the first row again. Sign-off holds the port registers' arrivals within 50 ps of their mean at 1 GHz (55 ps at 900 MHz). The neighbours are balanced to the mean arrival of the release that is integrated.
 
 Port budgets
 ------------
@@ -115,7 +116,9 @@ The static IR-drop limit of 3% a rail counts from the block's supply pins, so th
 =============================================== ============== ============== =====================
 figure (estimates)                              ``ppu``        ``ppu_slice``  source
 =============================================== ============== ============== =====================
-static IR drop                                  1.53%          0.35%          sign-off, run 37
+static IR drop                                  1.67%          0.27%          sign-off, run 44
+power at TT, release 3.0                        54.7 mW        9.8 mW         sign-off, run 44
+static IR drop, release 2.1                     1.53%          0.35%          sign-off, run 37
 power at TT, release 2.1                        49.8 mW        8.9 mW         sign-off, run 37
 of which SRAMs and slices                       39.2 mW        6.8 mW         sign-off, run 37
 power at TT, release 2.0                        49.2 mW        8.9 mW         sign-off, run 34
@@ -249,7 +252,7 @@ Open items and estimates
 ------------------------
 
 - The SRAM views are typical only. Timing through the SRAMs, the SS and FF models, every power figure and the IR drop are estimates.
-- The clock arrivals, power and IR drop in these notes are release 2.1's (run 37).
+- The clock arrivals, power and IR drop of release 3.0 in these notes are those of run 44, the first sign-off at commit 1957222; the clean release build repeats that layout.
 - The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
 - The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
 - A read burst of another length than 16 beats ends its copy as failed within the bounded wait that release 2.2 added (design review case E5, fixed by ECO 2). In releases 1.0 to 2.1 a short burst holds both pages of the swap pending and stops every later swap until a core reset.

@@ -454,10 +454,10 @@ An island goes where it reaches the most free points of the rows still uncovered
 figure                           ``ppu_slice``         ``ppu`` own cells
 ================================ ===================== =====================
 islands                          8                     73
-spare cells                      168 (1.1% of cells)   1,533 (4.3% of cells)
+spare cells                      168 (1.1% of cells)   1,533 (4.2% of cells)
 spare cell area                  0.9%                  3.1%
 spare flops, new clock sinks     16                    146
-farthest cell from a spare       24.3 um               27.4 um
+farthest cell from a spare       23.9 um               27.1 um
 farthest pin-channel cell        86.6 um (bound 89.9)  no pin channel
 utilization at placement         53.1% (52.4% in 2.0)  19.6%
 spare power at TT                0.02 mW               0.16 mW
@@ -466,7 +466,7 @@ spare power at TT                0.02 mW               0.16 mW
 .. image:: images/ppu_slice_routed.png
    :alt: routed slice with its eight spare islands in red, six in the logic region and one at the mouth of each pin channel
 
-The picture shows the routed slice of release 2.1 (``make doc-pictures``, run 36's layout, which run 37 repeated), with its islands in red: six in the logic region under the pins and one at the top of each pin channel between the memory columns.
+The picture shows the routed slice of release 3.0 at 1 GHz (``make doc-pictures``, run 44's layout), with its islands in red: six in the logic region under the pins and one at the top of each pin channel between the memory columns.
 
 ``make spare-table`` reads each routed level and fails unless every island is complete, every spare input is tied to its island's own tie, every spare output is open and every distance lies within its bound ("Project checks, Spare cells"). It writes the tables below, which are copied here by ``make doc-spares``. They give every island with its place and cells, and for each function the largest distance from a cell that is not a spare, filler, tap or tie to the nearest spare of that function.
 
@@ -777,3 +777,21 @@ commit 1957222, sign-off (run 43)             +28.2 ps / +17.7 ps      +24.2 ps 
 ============================================= ======================== ========================
 
 Run 43 also passed the electrical checks (slew, capacitance and fanout) at both levels.
+
+Run 44 signed off both levels of commit 1957222 in full. The slice has SIGNOFF PASS. Every check of the top that judges the layout passes, and the one run of the testbench listed in ``tb/pending`` keeps its bench open and fails the gate-level runs, coverage and mutants, which need every run to pass ("Verification"). The routed top at 1 GHz (``make doc-pictures``, run 44's layout), with its spare islands in red:
+
+.. image:: images/ppu_routed.png
+   :alt: routed top at 1 GHz, four portrait slices in a row along the south edge under the band of top logic
+
+============================== ======================= =======================
+figure, run 44                 ``ppu_slice``           ``ppu``
+============================== ======================= =======================
+setup at SS / hold at FF       +28.2 ps / +17.7 ps     +24.2 ps / +10.6 ps
+scan shift setup at SS         +5,584.7 ps             +356.1 ps
+clock at the port registers    156.7 ps at SS          466.4 ps at SS
+insertion, skew (flat, SS)     \-                      555.7 ps, 82.9 ps
+static IR drop                 0.27%, limit 1%         1.67%, limit 2%
+power at TT                    9.8 mW                  54.7 mW, slices included
+placed cells, SLVT share       15,421, 2.2%            36,226, 6.0%
+result                         SIGNOFF PASS            SIGNOFF OPEN with ``tb/pending``
+============================== ======================= =======================
