@@ -20,7 +20,7 @@ Every check of the top that judges the layout passed: slack, electrical, clocks,
 
 The project's simulator runs the same test to BENCH PASS at 1,000 ps and at 1,111 ps, and at 1,111 ps sign-off's simulator passed it in release 2.2 with the same RTL. Coverage and mutants need every run to pass, so they could not be measured at 1 GHz. The testbench is locked for this release, and the seed of a failing run is not changed, so the four items were added to ``tb/pending`` with this reason (commit d3b44ab), and the top stays not signed off at the release bars.
 
-The project's simulator also showed a weakness that sign-off does not. In the top's ``workload`` run it measures a lookup latency of 5 cycles at 1,000 ps, over the bound of 4, and 4 cycles at 1,111 ps. Sign-off's simulator measures 3 cycles at 1,000 ps and 4 at 1,111 ps (release 2.2). The lookup path is 2.2's, and the difference lies in which lookups the testbench counts as free of contention in each run's stimulus. The cause was not found.
+The project's simulator also showed a weakness that sign-off does not. In the top's ``workload`` run it measures a lookup latency of 5 cycles at 1,000 ps, over the bound of 4, and 4 cycles at 1,111 ps. Sign-off's simulator measures 3 cycles at 1,000 ps and 4 at 1,111 ps (release 2.2). A scratch copy of the monitor that printed every lookup counted as free of contention found 2,680 of 2,682 at 3 cycles, one at 4 (cycle 3,244) and one at 5 (cycle 4,218), both early in the run, and at 1,111 ps a single one at 4. The lookup path is 2.2's, so a few lookups that the testbench's filter takes as clean meet some contention. Which one was not found.
 
 Own checks, all passed:
 
