@@ -321,4 +321,4 @@ Release 3.0 closes the block of release 2.2 at a core clock of 1 GHz, with the f
    * - F5. The trial placement of release 1.0 found ``cfg_window`` through the window check into a remap bank's address at 25 cells and +74 ps at 900 MHz, about 1,004 ps, which misses by about 37 ps at 1 GHz. The lookup already uses all 4 cycles of its bound, and no later record times this path.
      - Misses setup
      - The path is read as its own class (lookup window). At 1,000 ps it kept +77.8 ps at the trial placement (23 points) and +49.9 ps routed, so no copy of the window register was added beside the links, and the lookup keeps its 4 cycles.
-     - The class tables of the trial (run 41) and of the routed top at commit 1957222. The top's sign-off slack (runs 43 and 44). The lookup latency of the top testbench's workload run, at most 4 cycles: 3 in sign-off's simulator (run 44), while the project's simulator reads 5 at 1,000 ps for one lookup early in the run, which is an open item of the README.
+     - The class tables of the trial (run 41) and of the routed top at commit 1957222. The top's sign-off slack (runs 43 and 44). The lookup latency of the top testbench's workload run, at most 4 cycles: 3 in sign-off's simulator (run 44), while the project's simulator reads 5 at 1,000 ps for one lookup early in the run that waited two cycles behind a sample held ahead of it in its link, which the testbench's filter counts as clean (an open item of the README).
