@@ -262,7 +262,7 @@ signoff: handoff
 	@status=0; \
 	signoff run signoff/ppu_slice.toml --out $(SIGNOFF_OUT)/ppu_slice -j 8 $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4 $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) checks check-floorplan check-macros check-budgets spare-table || status=1; \
+	$(MAKE) checks check-floorplan check-macros check-budgets spare-table bench-meet bench-meet-demo || status=1; \
 	$(MAKE) --no-print-directory burst-cases || status=1; \
 	exit $$status
 

@@ -18,10 +18,11 @@ spare cells              ``spare-table``        ``scripts/spare_table.py``      
 spares used by a change  ``spare-table``        ``scripts/spare_table.py --used``                            spares used listed, the rest complete and tied
 masks of a metal change  ``mask-compare``       ``scripts/compare_masks.py``                                 every layer below Metal1 and every placement equal to the release's
 burst cases              ``burst-cases``        the top testbench in the simulator (``tools/checks.mk``)     every case ends with BENCH PASS and no failure
+meet run, own simulator  ``bench-meet``         the top testbench in the simulator (``tools/checks.mk``)     the run ends with BENCH PASS on RTL and both netlists
 timing classes           ``timing-classes``     ``flow/timing_classes.tcl``                                  none, a table of setup endpoints by class
 ======================== ====================== ============================================================ =============================================
 
-``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` holds the top's placed database to the slice port budgets. ``make signoff`` runs the first six with the floorplan and memory checks, the spare table and the burst cases, and ``make handoff`` compares the pins. CI runs the burst cases too. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs the first five on the placed databases, apart from the slice models. ``make spare-table`` reads the routed DEF of both levels, and with ``SPARES_USED`` it also takes the table of a metal-only change. ``make mask-compare MASK_CHANGE=<gds>`` compares such a change with the release, and ``make timing-classes`` sorts the setup endpoints of both levels into classes. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` and ``make spare-table-demo`` do so for the budgets and the spare cells. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
+``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` holds the top's placed database to the slice port budgets. ``make signoff`` runs the first six with the floorplan and memory checks, the spare table, the burst cases and the meet run with its demonstration, and ``make handoff`` compares the pins. CI runs the burst cases too, and the meet run on the RTL with its demonstration. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs the first five on the placed databases, apart from the slice models. ``make spare-table`` reads the routed DEF of both levels, and with ``SPARES_USED`` it also takes the table of a metal-only change. ``make mask-compare MASK_CHANGE=<gds>`` compares such a change with the release, and ``make timing-classes`` sorts the setup endpoints of both levels into classes. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` and ``make spare-table-demo`` do so for the budgets and the spare cells. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
 
 Flat timing
 -----------
@@ -126,6 +127,13 @@ The cases of a failed copy that wait out the limit of "Umatilla-PPU interface, S
 
 In release 2.2 the same cases ran on the patched copy of the RTL (``make eco-function``), and ``make eco-function-demo`` showed that ``burst_short``, ``burst_one``, ``burst_long`` and ``burst_limit_write`` fail on the 2.1 RTL. ``burst_no_limit`` passes there, since release 2.1 already waits without limit. Both targets are kept at commit 63a30ae.
 
+Meet run in the project's simulator
+-----------------------------------
+
+Sign-off's simulator executes nonblocking assignments in a procedure that an ``initial`` block starts as blocking ones, and says so with its ``INITIALDLY`` warning. The top testbench drives the register port so, after ``@(posedge reg_clk)``, and in that simulator the design's port register takes each request at the edge that drives it, one register clock early. At 1,000 ps the run ``+test=meet +seed=11`` then never meets "AXI4 error during a write of 1 to ERROR.AXI, bit cleared", on the RTL and on both netlists, and sign-off's ``bench`` and ``gatesim`` rows of that run, and the top's ``coverage`` and ``mutants``, stand in ``tb/pending`` as faults of that simulator ("Umatilla-PPU specification, Verification").
+
+``make bench-meet`` stands in for those runs. It runs the locked testbench's ``+test=meet +seed=11`` at ``+period_ns=1.0`` in the project's simulator, which keeps the language's nonblocking order, on the RTL, on the synthesized netlists of both levels and on the routed netlists of the hand-off, the netlists four-state from X without timing checks and with 50 ps on every flop output, as in the scan check. Each run must end with BENCH PASS and print no failure, and the check prints the two meetings of the sweep. ``make bench-meet-demo`` copies the testbench into ``build/checks/demo/blocking_tb/``, makes the four assignments of the register port request blocking, and requires the RTL run to fail with sign-off's message. Logs are in ``build/checks/meet/``. The check does not stand in for coverage or mutants, which stay unmeasured at 1 GHz.
+
 Timing classes
 --------------
 
@@ -163,6 +171,7 @@ Failure on bad input
 demonstration               bad input                                                        message
 =========================== ================================================================ ==============================================================
 ``flat_limit``              slack limit raised to 1,000 ps (``MIN_SLACK``) in ``shift``       ``flat: FAIL shift ss setup worst slack 405.9 ps, under 1000.0 ps``
+``meet_blocking``           the register port request driven by blocking assignments         ``BENCH FAIL: never met: AXI4 error during a write of 1 to ...``
 ``flat_no_parasitics``      slice parasitics pointed at a missing file                       ``flat: FAIL no extracted parasitics at ss: ... is missing``
 ``clock_limit``             limits of 50 ps insertion and 1 ps skew                          ``clock: FAIL insertion ... over 50 ps``
 ``clock_missing_slice``     the sinks of ``u_slice2`` left out                               ``clock: FAIL u_slice2 has 0 clock sinks, its netlist 2887``
@@ -187,7 +196,7 @@ demonstration               bad input                                           
 ``masks_base_layer``        a small pair with one gate shape widened                         ``masks: FAIL layers below Metal1 differ: Gate drawing 7/0``
 =========================== ================================================================ ==============================================================
 
-The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. The small layout of the spare check, ``tests/cases/spares.def``, holds one complete island beside a few plain cells and must pass, and ``tests/checks/spare_faults.py`` writes its bad copies. The spare demonstrations need no layout of the design, so CI runs them (``make spare-table-demo``). The spare check also fails on the routed slice of release 2.0, which holds no spare (``spares: FAIL ppu_slice holds no island``). The small layout with a used NAND2 and its loaded inverter passes when the two are listed as used, and reports spent capacity. The mask pairs are written by ``tests/checks/mask_cases.py``, and a pair that differs in the metal layers alone must pass and report that Metal1 changed (``make mask-compare-demo``, in CI). The mask comparison also fails on the top of release 2.0 against 2.1's, whose base layers differ (run 38). A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
+``meet_blocking`` runs by ``make bench-meet-demo``, which CI and ``make signoff`` call. The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. The small layout of the spare check, ``tests/cases/spares.def``, holds one complete island beside a few plain cells and must pass, and ``tests/checks/spare_faults.py`` writes its bad copies. The spare demonstrations need no layout of the design, so CI runs them (``make spare-table-demo``). The spare check also fails on the routed slice of release 2.0, which holds no spare (``spares: FAIL ppu_slice holds no island``). The small layout with a used NAND2 and its loaded inverter passes when the two are listed as used, and reports spent capacity. The mask pairs are written by ``tests/checks/mask_cases.py``, and a pair that differs in the metal layers alone must pass and report that Metal1 changed (``make mask-compare-demo``, in CI). The mask comparison also fails on the top of release 2.0 against 2.1's, whose base layers differ (run 38). A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
 
 Results
 -------
