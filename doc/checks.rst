@@ -201,33 +201,33 @@ demonstration               bad input                                           
 Results
 -------
 
-On the routed hand-off views of both levels of run 37 (``make signoff SIGNOFF_OPTIONS=--release`` at the release 2.1 commit, at 900 MHz), with extracted parasitics and propagated clocks. Release 2.0's figures of run 34 stand in brackets.
+On the routed hand-off views of both levels of run 45 (``make signoff SIGNOFF_OPTIONS=--release`` from a clean clone of commit 3424386, release 3.0 at 1 GHz), with extracted parasitics and propagated clocks. Release 2.1's figures of run 37 at 900 MHz stand in brackets (release 2.2 had the same layout apart from the ECO's cells, run 40).
 
 ================================ ============================ ============================ =======
 figure                           ``func``                     ``shift``                    verdict
 ================================ ============================ ============================ =======
-setup at SS, worst               +17.6 ps (+17.5)             +405.9 ps (+533.8)           pass
-hold at SS, worst                +25.5 ps (+27.5)             +25.5 ps (+27.5)             pass
-hold at FF, worst                +9.3 ps (+9.8)               +9.3 ps (+9.8)               pass
-setup at FF, worst (reference)   +257.3 ps                    +723.0 ps
-across slice ports, setup at SS  +261.4 ps                    +9,150.4 ps
-across slice ports, hold at FF   +32.0 ps                     +32.0 ps
+setup at SS, worst               +10.9 ps (+17.6)             +344.0 ps (+405.9)           pass
+hold at SS, worst                +18.1 ps (+25.5)             +18.1 ps (+25.5)             pass
+hold at FF, worst                +10.3 ps (+9.3)              +10.3 ps (+9.3)              pass
+setup at FF, worst (reference)   +190.7 ps (+257.3)           +632.7 ps (+723.0)
+across slice ports, setup at SS  +151.2 ps (+261.4)           +9,151.2 ps (+9,150.4)
+across slice ports, hold at FF   +32.4 ps (+32.0)             +32.4 ps (+32.0)
 ================================ ============================ ============================ =======
 
 ==================================== ================= ================= ====== =======
 clock figure                         SS                FF                limit  verdict
 ==================================== ================= ================= ====== =======
-insertion delay, latest sink         532.0 ps          301.8 ps          600 ps pass
-skew over all 21,054 sinks           73.7 ps           35.9 ps           100 ps pass
-latest sink in the top (9,506 sinks) 510.6 ps          292.3 ps
-latest sink in ``u_slice0``          499.8 ps          295.3 ps
-latest sink in ``u_slice1``          526.1 ps          301.8 ps
-latest sink in ``u_slice2``          532.0 ps          297.8 ps
-latest sink in ``u_slice3``          510.7 ps          279.2 ps
-the 38 SRAM clock pins               472.4 to 528.5 ps 268.5 to 300.9 ps
+insertion delay, latest sink         555.7 ps (532.0)  317.4 ps (301.8)  600 ps pass
+skew over all 21,054 sinks           82.9 ps (73.7)    48.4 ps (35.9)    100 ps pass
+latest sink in the top (9,506 sinks) 523.6 ps          306.8 ps
+latest sink in ``u_slice0``          521.5 ps          310.1 ps
+latest sink in ``u_slice1``          548.3 ps          317.4 ps
+latest sink in ``u_slice2``          555.7 ps          313.2 ps
+latest sink in ``u_slice3``          532.2 ps          293.3 ps
+the 38 SRAM clock pins               495.2 to 555.7 ps 282.9 to 317.4 ps
 ==================================== ================= ================= ====== =======
 
-The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks, and the 210 spare flops as well. The earliest sink at SS is a spare flop of the top (``spare_35_dff1``), which sets the skew. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,881 flops at the top, the gated flops included). Outside the chains stand 16 spare flops in each slice, and 146 spare flops and 12 synchronizer stages at the top. The slice models agree with the flat timing within 2.6 ps. The top's placement holds every slice port budget. The spare check passes at both levels ("Umatilla-PPU specification, Spare cells"). The verdict lines are in ``runs/excerpts/release_2_1_run37.txt``.
+The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks, and the 210 spare flops as well. The earliest sink at SS is a flop of the sample crossbar (``u_table.u_sample_xbar.smp_valid[1]``), which sets the skew, and the latest is a counter SRAM of ``u_slice2``. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,881 flops at the top, the gated flops included). Outside the chains stand 16 spare flops in each slice, and 146 spare flops and 12 synchronizer stages at the top. The slice models agree with the flat timing within 1.6 ps. The top's placement holds every slice port budget of release 3.0. The spare check passes at both levels ("Umatilla-PPU specification, Spare cells"), the five burst cases pass, and the meet run passes on the RTL and both netlists in the project's simulator, with its demonstration failing as it must. The verdict lines are in ``runs/excerpts/release_3_0_run45.txt``.
 
 Figures on the placed databases (``make checks-placed``) were not taken again for this layout.
 

@@ -252,7 +252,7 @@ Open items and estimates
 ------------------------
 
 - The SRAM views are typical only. Timing through the SRAMs, the SS and FF models, every power figure and the IR drop are estimates.
-- The clock arrivals, power and IR drop of release 3.0 in these notes are those of run 44, the first sign-off at commit 1957222; the clean release build repeats that layout.
+- The clock arrivals, power and IR drop of release 3.0 in these notes are those of run 44, the first sign-off at commit 1957222. Run 45, the clean release build, repeated that layout (equal routed DEFs) and every figure. The top is not signed off at the release bars (README, "Status").
 - The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
 - The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
 - A read burst of another length than 16 beats ends its copy as failed within the bounded wait that release 2.2 added (design review case E5, fixed by ECO 2). In releases 1.0 to 2.1 a short burst holds both pages of the swap pending and stops every later swap until a core reset.

@@ -778,13 +778,13 @@ commit 1957222, sign-off (run 43)             +28.2 ps / +17.7 ps      +24.2 ps 
 
 Run 43 also passed the electrical checks (slew, capacitance and fanout) at both levels.
 
-Run 44 signed off both levels of commit 1957222 in full. The slice has SIGNOFF PASS. Every check of the top that judges the layout passes, and the one run of the testbench listed in ``tb/pending`` keeps its bench open and fails the gate-level runs, coverage and mutants, which need every run to pass ("Verification"). The routed top at 1 GHz (``make doc-pictures``, run 44's layout), with its spare islands in red:
+Run 44 signed off both levels of commit 1957222 in full, and run 45, the clean release build of commit 3424386 with ``--release``, repeated the same layout and every figure. The slice has SIGNOFF PASS in both. Every check of the top that judges the layout passes, and one run of the testbench, which sign-off's simulator executes with the register port's nonblocking drive made blocking, fails the bench, the gate-level runs, coverage and mutants, which need every run to pass ("Verification"). Its rows in ``tb/pending`` start with 'tool:', and ``make bench-meet`` passes the run in the project's simulator. The routed top at 1 GHz (``make doc-pictures``, run 44's layout), with its spare islands in red:
 
 .. image:: images/ppu_routed.png
    :alt: routed top at 1 GHz, four portrait slices in a row along the south edge under the band of top logic
 
 ============================== ======================= =======================
-figure, run 44                 ``ppu_slice``           ``ppu``
+figure, runs 44 and 45         ``ppu_slice``           ``ppu``
 ============================== ======================= =======================
 setup at SS / hold at FF       +28.2 ps / +17.7 ps     +24.2 ps / +10.6 ps
 scan shift setup at SS         +5,584.7 ps             +356.1 ps
@@ -793,5 +793,5 @@ insertion, skew (flat, SS)     \-                      555.7 ps, 82.9 ps
 static IR drop                 0.27%, limit 1%         1.67%, limit 2%
 power at TT                    9.8 mW                  54.7 mW, slices included
 placed cells, SLVT share       15,421, 2.2%            36,226, 6.0%
-result                         SIGNOFF PASS            SIGNOFF OPEN with ``tb/pending``
+result                         SIGNOFF PASS            SIGNOFF FAIL, one bench run
 ============================== ======================= =======================

@@ -52,3 +52,5 @@ synthesized cells                       12,679            12,682            21,8
 The slice's bench figures are unchanged: sample latency 5 cycles, 1,000 and 501 samples per 1,000 cycles, with coverage of 100% of lines and branches and every drawn mutant caught. The top's swap takes 4,154 cycles and the lookup 3 (sign-off's bench). ``make model`` ran on the same sources: the 49 model tests and both Murphi models passed, and each planted fault was caught.
 
 Not run here: ``make checks-placed``.
+
+Correction (run 45): the cause given above is wrong. Sign-off's simulator executes the testbench's nonblocking drive of the register port as blocking assignments, so the design takes each register request one register clock early, and at 1,000 ps the write then clears only errors earlier than the sweep's first point. The clock ratio is not the cause: the sweep moves one cycle a point in both simulators. The slow lookups of the project's simulator waited behind a sample held ahead of them in their link. Both findings are in ``runs/28_clean_release_3_0.rst``. The verdict above is FAIL, with ``bench`` open under the one row that ``tb/pending`` then held.

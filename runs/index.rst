@@ -80,5 +80,7 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 42    \-      ppu        sign-off, fail   \-5.1     \-5.1     +10.6     not read     0     5,849.2      :doc:`26_closing_1ghz`
 43    1957222 ppu        sign-off, slack  +24.2     0         +10.6     not read     0     5,865.2      :doc:`26_closing_1ghz`
 44    1957222 ppu_slice  sign-off         +28.2     0         +17.7     not read     0     2,247.3      :doc:`27_first_signoff_3_0`
-44    1957222 ppu        sign-off, open   +24.2     0         +10.6     not read     0     5,865.2      :doc:`27_first_signoff_3_0`
+44    1957222 ppu        sign-off, fail   +24.2     0         +10.6     not read     0     5,865.2      :doc:`27_first_signoff_3_0`
+45    3424386 ppu_slice  release          +28.2     0         +17.7     not read     0     2,247.3      :doc:`28_clean_release_3_0`
+45    3424386 ppu        release, fail    +24.2     0         +10.6     not read     0     5,865.2      :doc:`28_clean_release_3_0`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
