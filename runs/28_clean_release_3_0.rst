@@ -33,6 +33,11 @@ The testbench is locked, and the RTL is not changed to move a test's meeting, so
 
 No stand-in was made for the top's coverage and mutants. On the same RTL and testbench at 1,111 ps, release 2.2 had 100% of lines, 99.4% of branches, 29 of 30 and 20 of 20 mutants (run 40).
 
+CI trial
+--------
+
+A trial of ``.ci/run`` from a clean clone of commit 4329e29, with an empty build folder and an empty HOME, passed in 16 min 1 s. It is the first commit with the meet run in CI (``make bench-meet-rtl bench-meet-demo``), which passed and failed as it must, and the top's ``bench``, ``coverage`` and ``mutants`` stood open under the rows of ``tb/pending``. Its first minutes overlapped the end of run 45's own checks.
+
 Lookup latency
 --------------
 
