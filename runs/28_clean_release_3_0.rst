@@ -33,6 +33,20 @@ The testbench is locked, and the RTL is not changed to move a test's meeting, so
 
 No stand-in was made for the top's coverage and mutants. On the same RTL and testbench at 1,111 ps, release 2.2 had 100% of lines, 99.4% of branches, 29 of 30 and 20 of 20 mutants (run 40).
 
+Run 46: the top with the pending rows
+-------------------------------------
+
+The top was then signed off once more on the release build, at commit 792c559 and without ``--release``, so that the rows of ``tb/pending`` count (``signoff run signoff/ppu.toml -j 4`` with its own output folder, 55 minutes). Every figure was again run 45's, and everything that failed stood under a 'tool:' row:
+
+::
+
+   OPEN  bench        15 of 16 items passed
+   OPEN  mutants      0 of 1 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  gatesim      22 of 24 items passed
+   SIGNOFF OPEN ppu (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+                not applicable: frozen, antenna, rebuilt, faults
+
 CI trial
 --------
 
