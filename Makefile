@@ -266,6 +266,17 @@ signoff: handoff
 	$(MAKE) --no-print-directory burst-cases || status=1; \
 	exit $$status
 
+# The top's coverage and mutants at 1 GHz with the run '+test=meet +seed=11' left out, by sign-off's own
+# checks on a copy of design.json without that run. Sign-off's simulator fails that run (tb/pending), and
+# its coverage and mutant checks need every run to pass, so the top's sign-off does not measure them. This
+# is a measurement, not a sign-off: the figures are lower bounds of the whole bench's.
+MEASURE_OUT := $(BUILD)/measure_signoff
+measure-without-meet:
+	@mkdir -p $(BUILD)/measure
+	$(PYTHON) scripts/design_without_run.py design.json $(BUILD)/measure/design.json --drop "+test=meet +seed=11"
+	signoff run signoff/ppu_without_meet.toml -D measure=$(BUILD)/measure --only coverage,mutants -j 8 --out $(MEASURE_OUT)
+.PHONY: measure-without-meet
+
 # pictures of the placed and the routed levels
 pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/9_groute.png $(BUILD)/$(level)/12_final.png)
 $(BUILD)/%/12_final.png: flow/picture_routed.py $(BUILD)/%/12_final.gds
