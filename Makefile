@@ -252,8 +252,8 @@ doc-spares: spare-table
 doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.rst)
 	$(foreach level,ppu_slice ppu,cp $(BUILD)/$(level)/handoff/$(level)_pins.rst doc/$(level)_pins.inc &&) true
 
-# sign-off of both levels, the slice first, then the project's own checks and targets, and the cases of a
-# failed copy that wait out its limit
+# sign-off of both levels, the slice first, then the project's own checks and targets, the cases of a
+# failed copy that wait out its limit, and the top's coverage and mutants without meet seed 11
 SIGNOFF_OUT := $(BUILD)/flow_signoff
 # SIGNOFF_OPTIONS=--release holds every run to the release bars.
 SIGNOFF_OPTIONS ?=
@@ -264,6 +264,7 @@ signoff: handoff
 	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4 $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) checks check-floorplan check-macros check-budgets spare-table bench-meet bench-meet-demo || status=1; \
 	$(MAKE) --no-print-directory burst-cases || status=1; \
+	$(MAKE) --no-print-directory measure-without-meet || status=1; \
 	exit $$status
 
 # The top's coverage and mutants at 1 GHz with the run '+test=meet +seed=11' left out, by sign-off's own

@@ -3,26 +3,28 @@ Project checks
 
 The block ``ppu`` is signed off level by level. The top is timed against the Liberty views of ``ppu_slice``, so a path that starts in one level and ends in the other is never seen whole, and the clock spread across the top and its four slices is not measured at all. The post-layout testbench runs also leave two questions open: whether a control output can be unknown after reset, and whether every scan chain shifts. Four checks of the project's own cover these. Everything else, including the floorplan and macro checks of ``scripts/check_floorplan.py`` and ``scripts/check_macros.py``, belongs to sign-off or to CI.
 
-======================== ====================== ============================================================ =============================================
-check                    make target            scripts                                                      limit
-======================== ====================== ============================================================ =============================================
-flat timing              ``check-flat-routed``  ``scripts/flat_netlist.tcl``, ``scripts/flat_timing.tcl``    slack at least 0 ps in ``func`` and ``shift``
-clock insertion and skew ``check-clock-routed`` ``scripts/clock_report.py``                                  insertion at most 600 ps, skew at most 100 ps
-slice models             ``check-boundary``     ``scripts/model_timing.tcl``, ``scripts/boundary_timing.py`` none, a comparison with the flat timing
-four-state outputs       ``check-xcheck``       ``tests/xcheck/``                                            no unknown control output from reset on
-scan shift               ``check-scan-routed``  ``scripts/scan_sim.py``, ``tests/scan/``                     every chain shifts a pattern in and out
-slice port budgets       ``check-budgets``      ``scripts/port_budgets.tcl``, ``scripts/port_budgets.py``    top's share within the slice's budget
-clock gate table         ``gate-table``         ``scripts/gate_activity.sv``, ``scripts/gate_table.py``      every gate of each netlist opens in the workload run and drives flops or macros
-released pins            ``handoff``            ``scripts/compare_pins.py``                                  outline and signal pins equal the released tables
-spare cells              ``spare-table``        ``scripts/spare_table.py``                                   every island complete and tied, every cell within reach of each spare function
-spares used by a change  ``spare-table``        ``scripts/spare_table.py --used``                            spares used listed, the rest complete and tied
-masks of a metal change  ``mask-compare``       ``scripts/compare_masks.py``                                 every layer below Metal1 and every placement equal to the release's
-burst cases              ``burst-cases``        the top testbench in the simulator (``tools/checks.mk``)     every case ends with BENCH PASS and no failure
-meet run, own simulator  ``bench-meet``         the top testbench in the simulator (``tools/checks.mk``)     the run ends with BENCH PASS on RTL and both netlists
-timing classes           ``timing-classes``     ``flow/timing_classes.tcl``                                  none, a table of setup endpoints by class
-======================== ====================== ============================================================ =============================================
+======================== ========================== ============================================================ =============================================
+check                    make target                scripts                                                      limit
+======================== ========================== ============================================================ =============================================
+flat timing              ``check-flat-routed``      ``scripts/flat_netlist.tcl``, ``scripts/flat_timing.tcl``    slack at least 0 ps in ``func`` and ``shift``
+clock insertion and skew ``check-clock-routed``     ``scripts/clock_report.py``                                  insertion at most 600 ps, skew at most 100 ps
+slice models             ``check-boundary``         ``scripts/model_timing.tcl``, ``scripts/boundary_timing.py`` none, a comparison with the flat timing
+four-state outputs       ``check-xcheck``           ``tests/xcheck/``                                            no unknown control output from reset on
+scan shift               ``check-scan-routed``      ``scripts/scan_sim.py``, ``tests/scan/``                     every chain shifts a pattern in and out
+slice port budgets       ``check-budgets``          ``scripts/port_budgets.tcl``, ``scripts/port_budgets.py``    top's share within the slice's budget
+clock gate table         ``gate-table``             ``scripts/gate_activity.sv``, ``scripts/gate_table.py``      every gate of each netlist opens in the workload run and drives flops or macros
+released pins            ``handoff``                ``scripts/compare_pins.py``                                  outline and signal pins equal the released tables
+spare cells              ``spare-table``            ``scripts/spare_table.py``                                   every island complete and tied, every cell within reach of each spare function
+spares used by a change  ``spare-table``            ``scripts/spare_table.py --used``                            spares used listed, the rest complete and tied
+masks of a metal change  ``mask-compare``           ``scripts/compare_masks.py``                                 every layer below Metal1 and every placement equal to the release's
+burst cases              ``burst-cases``            the top testbench in the simulator (``tools/checks.mk``)     every case ends with BENCH PASS and no failure
+meet run, own simulator  ``bench-meet``             the top testbench in the simulator (``tools/checks.mk``)     the run ends with BENCH PASS on RTL and both netlists
+coverage without meet    ``measure-without-meet``   ``scripts/design_without_run.py``, sign-off's coverage and   sign-off's bars: 90% of lines and branches, 85%
+                                                    mutant checks (``signoff/ppu_without_meet.toml``)            of 30 mutants and 70% of 20 in control logic
+timing classes           ``timing-classes``         ``flow/timing_classes.tcl``                                  none, a table of setup endpoints by class
+======================== ========================== ============================================================ =============================================
 
-``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` holds the top's placed database to the slice port budgets. ``make signoff`` runs the first six with the floorplan and memory checks, the spare table, the burst cases and the meet run with its demonstration, and ``make handoff`` compares the pins. CI runs the burst cases too, and the meet run on the RTL with its demonstration. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs the first five on the placed databases, apart from the slice models. ``make spare-table`` reads the routed DEF of both levels, and with ``SPARES_USED`` it also takes the table of a metal-only change. ``make mask-compare MASK_CHANGE=<gds>`` compares such a change with the release, and ``make timing-classes`` sorts the setup endpoints of both levels into classes. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` and ``make spare-table-demo`` do so for the budgets and the spare cells. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
+``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` holds the top's placed database to the slice port budgets. ``make signoff`` runs the first six with the floorplan and memory checks, the spare table, the burst cases, the meet run with its demonstration and the top's coverage and mutants without meet seed 11, and ``make handoff`` compares the pins. CI runs the burst cases too, and the meet run on the RTL with its demonstration. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs the first five on the placed databases, apart from the slice models. ``make spare-table`` reads the routed DEF of both levels, and with ``SPARES_USED`` it also takes the table of a metal-only change. ``make mask-compare MASK_CHANGE=<gds>`` compares such a change with the release, and ``make timing-classes`` sorts the setup endpoints of both levels into classes. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` and ``make spare-table-demo`` do so for the budgets and the spare cells. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
 
 Flat timing
 -----------
@@ -132,7 +134,12 @@ Meet run in the project's simulator
 
 Sign-off's simulator executes nonblocking assignments in a procedure that an ``initial`` block starts as blocking ones, and says so with its ``INITIALDLY`` warning. The top testbench drives the register port so, after ``@(posedge reg_clk)``, and in that simulator the design's port register takes each request at the edge that drives it, one register clock early. At 1,000 ps the run ``+test=meet +seed=11`` then never meets "AXI4 error during a write of 1 to ERROR.AXI, bit cleared", on the RTL and on both netlists, and sign-off's ``bench`` and ``gatesim`` rows of that run, and the top's ``coverage`` and ``mutants``, stand in ``tb/pending`` as faults of that simulator ("Umatilla-PPU specification, Verification").
 
-``make bench-meet`` stands in for those runs. It runs the locked testbench's ``+test=meet +seed=11`` at ``+period_ns=1.0`` in the project's simulator, which keeps the language's nonblocking order, on the RTL, on the synthesized netlists of both levels and on the routed netlists of the hand-off, the netlists four-state from X without timing checks and with 50 ps on every flop output, as in the scan check. Each run must end with BENCH PASS and print no failure, and the check prints the two meetings of the sweep. ``make bench-meet-demo`` copies the testbench into ``build/checks/demo/blocking_tb/``, makes the four assignments of the register port request blocking, and requires the RTL run to fail with sign-off's message. Logs are in ``build/checks/meet/``. The check does not stand in for coverage or mutants, which stay unmeasured at 1 GHz.
+``make bench-meet`` stands in for those runs. It runs the locked testbench's ``+test=meet +seed=11`` at ``+period_ns=1.0`` in the project's simulator, which keeps the language's nonblocking order, on the RTL, on the synthesized netlists of both levels and on the routed netlists of the hand-off, the netlists four-state from X without timing checks and with 50 ps on every flop output, as in the scan check. Each run must end with BENCH PASS and print no failure, and the check prints the two meetings of the sweep. ``make bench-meet-demo`` copies the testbench into ``build/checks/demo/blocking_tb/``, makes the four assignments of the register port request blocking, and requires the RTL run to fail with sign-off's message. Logs are in ``build/checks/meet/``. The check does not stand in for coverage or mutants; the next section measures those without the run.
+
+Coverage and mutants without meet seed 11
+------------------------------------------
+
+Sign-off's coverage and mutant checks need every run of the bench to pass with no mutant on, so the top's sign-off at 1,000 ps measures neither. ``make measure-without-meet`` measures both by sign-off's own checks, ``signoff run signoff/ppu_without_meet.toml --only coverage,mutants``, on a copy of the design description that ``scripts/design_without_run.py`` writes to ``build/measure/`` with the run ``+test=meet +seed=11`` left out and every other entry as it stands. The script fails unless that run is listed exactly once. This is a measurement and not a sign-off: the top's sign-off reads ``design.json`` with every run, and its ``coverage`` and ``mutants`` rows stay in ``tb/pending``. Lines and branches that only the meet run reaches count as missed, and mutants that only it would catch count as surviving, so the figures are lower bounds of the whole bench's. Its report is in ``build/measure_signoff/``.
 
 Timing classes
 --------------
@@ -229,7 +236,9 @@ the 38 SRAM clock pins               495.2 to 555.7 ps 282.9 to 317.4 ps
 
 The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks, and the 210 spare flops as well. The earliest sink at SS is a flop of the sample crossbar (``u_table.u_sample_xbar.smp_valid[1]``), which sets the skew, and the latest is a counter SRAM of ``u_slice2``. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,881 flops at the top, the gated flops included). Outside the chains stand 16 spare flops in each slice, and 146 spare flops and 12 synchronizer stages at the top. The slice models agree with the flat timing within 1.6 ps. The top's placement holds every slice port budget of release 3.0. The spare check passes at both levels ("Umatilla-PPU specification, Spare cells"), the five burst cases pass, and the meet run passes on the RTL and both netlists in the project's simulator, with its demonstration failing as it must. The verdict lines are in ``runs/excerpts/release_3_0_run45.txt``.
 
-Figures on the placed databases (``make checks-placed``) were not taken again for this layout.
+On the placed databases of the same layout (``make -k checks-placed THREADS=4`` at commit c2fa669, on the build of run 45's sources, placement estimate of parasitics, ideal clocks), the target fails, as it must before the tree and hold repair: flat setup at SS is +58.4 ps in ``func`` and +573.6 ps in ``shift``, +83.5 ps across slice ports, but hold at FF is \-5.9 ps (\-408.2 ps in all) in both modes, since hold is repaired only once the tree is built, and the clock check fails on the unbuffered clock net (57,329.6 ps of insertion at SS), which it names as such. The four-state runs pass (142 and 5,678 cycles) and every chain shifts in and out (8 chains and 2,863 flops in the slice, 57 and 20,881 at the top). The placed figures are therefore a guide to the tree stage and judge nothing; the routed ones above are the project's check.
+
+Coverage and mutants of the top without meet seed 11 (run 48, ``make measure-without-meet`` at commit f341ef2, 10 minutes on 8 threads; release 2.2's figures with every run at 1,111 ps in brackets): both checks pass their bars, with lines at 99.5% (1,133 of 1,139; 100%), branches at 98.8% (515 of 521; 99.4%), 28 of 30 mutants (29 of 30) and 19 of 20 in control logic (20 of 20). The branches missed are the three hold branches of the earlier releases (``ppu_copy.sv`` line 164, ``ppu_regs.sv`` line 178, ``ppu_table_arbiter.sv`` line 74) and three that only the AXI4 error cases of the meet run reach: the read-beat and write-response error branches of the copy engine (``ppu_copy.sv`` lines 173 and 187) and the swap's wait for a copy to start after an error (``ppu_swap.sv`` line 261). The surviving mutants are listed under "Surviving mutants". A first run of the same sign-off command line, before the target was committed, gave the same figures.
 
 Reset tests
 -----------
@@ -289,3 +298,11 @@ The top's survivor is mutant 17, the reset value of ``u_slice3.u_epoch.state``, 
 Coverage holds its bar at both levels. The slice reaches every line and branch. The top misses 3 of its 520 branches, the hold branches of flops that kept their own enable behind a shared gate (``ppu_copy.sv`` line 162, ``ppu_regs.sv`` line 178 and ``ppu_table_arbiter.sv`` line 74). Their gate opens only when the flops load, so outside scan those branches cannot be reached.
 
 No mutant that only widens a gate's enable survived (review case G3), so no equivalence proof of one was needed.
+
+At 1,000 ps the top's mutants were drawn only with the meet run left out (run 48, "Coverage and mutants without meet seed 11"), and three survived the other eleven runs:
+
+- Mutant 17, the reset value of ``u_slice3.u_epoch.state``, as in every release since 1.x.
+- Mutant 108 (control logic), ``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``, ``count_slice`` and ``table_index`` (``ppu_regs.sv`` line 302). Those registers are clocked through a gate whose enable is ``!rst_n || accept``, so the change loads them only in reset and in scan. They have no reset value, so what reset leaves in them is undefined with and without the change, and no port can show it. A hand-written copy of it on the RTL (a scratch probe, not committed) also passed the meet run in the project's simulator. No proof of its equivalence was made.
+- Mutant 9, ``u_slice0.u_epoch.clear`` stuck at 1 in the reset condition ``!rst_n || clear`` of ``u_slice0.u_epoch_valid.row_valid`` (``ppu_epoch_valid.sv`` line 33). A hand-written copy of it on the RTL, in the slice placed as ``u_slice0`` only (a scratch probe, not committed), failed the runs ``workload``, ``candidates``, ``core_reset`` and ``meet`` in the project's simulator (``COUNT_DATA reads 00000000``). Why sign-off's mutant 9 passes the same runs was not followed up, so the surviving mutant stays listed as it is.
+
+The three survivors are listed in ``tb/pending`` with the top's ``mutants`` row, which stays open under 'tool:' since the meet run fails in sign-off's simulator.

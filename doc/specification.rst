@@ -636,7 +636,7 @@ top       ``burst_limit_write``    ``ACK_TIMEOUT`` written during a wait without
 
 The four ``rlast`` runs came into the testbench with ECO 1, so release 1.0 has none of them. The ``burst`` runs and ``slow_reads`` came into the testbench with ECO 2 (release 2.2), whose test memory can also delay every read by a set latency, return one burst of any length and hold write responses back. Every case of another burst length waits out a limit of at least 65,536 cycles, too long for the netlist runs of sign-off, so only ``burst_held_responses`` and ``slow_reads`` stand in its twelve runs. The other five run on the RTL in the simulator at the 1,000 ps period by ``make burst-cases``, which ``make signoff`` and CI call. Their failure on the 2.1 RTL was shown at commit 63a30ae.
 
-Release 3.0 keeps the testbench of release 2.2 locked, and one of its runs is listed in ``tb/pending`` as a fault of sign-off's simulator. The testbench drives the register port with nonblocking assignments after ``@(posedge reg_clk)``, in a task that an ``initial`` block calls. Sign-off's simulator executes such assignments as blocking ones (its ``INITIALDLY`` warning says so), so the design's port register takes each request at the edge that drives it, one register clock early. In ``+test=meet +seed=11`` the locked sweep moves a copy's error response one cycle at a time from 20 to 5 cycles after a write of 1 to ``ERROR.AXI``. With the language's nonblocking order the write clears an error whose response reaches the AXI4 port up to 8 cycles after the write's request, so four points find the bit cleared and twelve find it set. With the request taken one register clock earlier, four core cycles at 1,000 ps, it clears only errors up to 4 cycles after the request, none of the sweep's points, so "bit cleared" is never met. ``make bench-meet`` runs the run on the RTL and on the synthesized and routed netlists of both levels in the project's simulator, where it passes, and ``make bench-meet-demo`` makes the four assignments blocking in a copy of the testbench, where the run fails with sign-off's message. The logic is that of release 2.2.
+Release 3.0 keeps the testbench of release 2.2 locked, and one of its runs is listed in ``tb/pending`` as a fault of sign-off's simulator. The testbench drives the register port with nonblocking assignments after ``@(posedge reg_clk)``, in a task that an ``initial`` block calls. Sign-off's simulator executes such assignments as blocking ones (its ``INITIALDLY`` warning says so), so the design's port register takes each request at the edge that drives it, one register clock early. In ``+test=meet +seed=11`` the locked sweep moves a copy's error response one cycle at a time from 20 to 5 cycles after a write of 1 to ``ERROR.AXI``. With the language's nonblocking order the write clears an error whose response reaches the AXI4 port up to 8 cycles after the write's request, so four points find the bit cleared and twelve find it set. With the request taken one register clock earlier, four core cycles at 1,000 ps, it clears only errors up to 4 cycles after the request, none of the sweep's points, so "bit cleared" is never met. ``make bench-meet`` runs the run on the RTL and on the synthesized and routed netlists of both levels in the project's simulator, where it passes, and ``make bench-meet-demo`` makes the four assignments blocking in a copy of the testbench, where the run fails with sign-off's message. The logic is that of release 2.2. Sign-off's coverage and mutant checks need every run to pass, so the top's sign-off measures neither at 1,000 ps; ``make measure-without-meet`` runs those two checks of sign-off on a copy of the design description without the meet run, and they pass their bars as lower bounds: 99.5% of lines, 98.8% of branches, 28 of 30 and 19 of 20 mutants (run 48, "Project checks, Coverage and mutants without meet seed 11").
 
 Each ``workload`` run prints the figures below and writes the activity for power.
 
