@@ -208,7 +208,7 @@ demonstration               bad input                                           
 Results
 -------
 
-On the routed hand-off views of both levels of run 45 (``make signoff SIGNOFF_OPTIONS=--release`` from a clean clone of commit 3424386, release 3.0 at 1 GHz), with extracted parasitics and propagated clocks. Release 2.1's figures of run 37 at 900 MHz stand in brackets (release 2.2 had the same layout apart from the ECO's cells, run 40).
+On the routed hand-off views of both levels of run 45 (``make signoff SIGNOFF_OPTIONS=--release`` from a clean clone of commit 3424386, release 3.0 at 1 GHz), with extracted parasitics and propagated clocks. Run 49, the clean release build of commit 7fbf530, gave every figure again. Release 2.1's figures of run 37 at 900 MHz stand in brackets (release 2.2 had the same layout apart from the ECO's cells, run 40).
 
 ================================ ============================ ============================ =======
 figure                           ``func``                     ``shift``                    verdict

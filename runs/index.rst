@@ -86,4 +86,6 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 46    792c559 ppu        sign-off, open   +24.2     0         +10.6     not read     0     5,865.2      :doc:`28_clean_release_3_0`
 47    c2fa669 ppu        bench, open      \-        \-        \-        \-           \-    \-           :doc:`29_measures_3_0`
 48    f341ef2 ppu        coverage,mutants \-        \-        \-        \-           \-    \-           :doc:`29_measures_3_0`
+49    7fbf530 ppu_slice  release          +28.2     0         +17.7     not read     0     2,247.3      :doc:`30_clean_release_3_0_run49`
+49    7fbf530 ppu        release, fail    +24.2     0         +10.6     not read     0     5,865.2      :doc:`30_clean_release_3_0_run49`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
