@@ -17,3 +17,8 @@ Every own check passed with run 45's figures: flat timing (``func`` +10.9 ps at 
 The measurement of the top's coverage and mutants without the meet run gave run 48's figures: 99.5% of lines, 98.8% of branches, 28 of 30 mutants and 19 of 20 in control logic, with survivors 9, 17 and 108 ("Project checks, Coverage and mutants without meet seed 11").
 
 The make target ended with status 2, because the top's sign-off failed; nothing else failed.
+
+CI trial
+--------
+
+A trial of ``.ci/run`` from a clean clone of commit 7009563, with an empty build folder and an empty HOME, passed in 13 min 46 s. The top's ``bench``, ``coverage`` and ``mutants`` stood open under the rows of ``tb/pending``, and the meet run on the RTL passed, with its demonstration failing as it must. CI does not run the measurement without the meet run.
