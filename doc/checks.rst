@@ -139,7 +139,7 @@ Sign-off's simulator executes nonblocking assignments in a procedure that an ``i
 Coverage and mutants without meet seed 11
 ------------------------------------------
 
-Sign-off's coverage and mutant checks need every run of the bench to pass with no mutant on, so the top's sign-off at 1,000 ps measures neither. ``make measure-without-meet`` measures both by sign-off's own checks, ``signoff run signoff/ppu_without_meet.toml --only coverage,mutants``, on a copy of the design description that ``scripts/design_without_run.py`` writes to ``build/measure/`` with the run ``+test=meet +seed=11`` left out and every other entry as it stands. The script fails unless that run is listed exactly once. This is a measurement and not a sign-off: the top's sign-off reads ``design.json`` with every run, and its ``coverage`` and ``mutants`` rows stay in ``tb/pending``. Lines and branches that only the meet run reaches count as missed, and mutants that only it would catch count as surviving, so the figures are lower bounds of the whole bench's. Its report is in ``build/measure_signoff/``.
+Sign-off's coverage and mutant checks need every run of the bench to pass with no mutant on, so the top's sign-off at 1,000 ps measures neither. ``make measure-without-meet`` measures both by sign-off's own checks, ``signoff run signoff/ppu_without_meet.toml --only coverage,mutants``, on a copy of the design description that ``scripts/design_without_run.py`` writes to ``build/measure/`` with the run ``+test=meet +seed=11`` left out and every other entry as it stands. The script fails unless that run is listed exactly once; given ``+test=meet +seed=12``, which is not listed, it failed with "is listed 0 times, not once" (by hand at commit f341ef2). This is a measurement and not a sign-off: the top's sign-off reads ``design.json`` with every run, and its ``coverage`` and ``mutants`` rows stay in ``tb/pending``. Lines and branches that only the meet run reaches count as missed, and mutants that only it would catch count as surviving, so the figures are lower bounds of the whole bench's. Its report is in ``build/measure_signoff/``.
 
 Timing classes
 --------------
