@@ -266,3 +266,24 @@ bench-meet-demo: $(CHECK_CELLS_DELAYED)
 	$(call must_fail,meet_blocking,never met: AXI4 error during a write of 1 to ERROR.AXI. bit cleared,\
 		$(call meet_run,blocking,$(filter-out rtl/ppu_pkg.sv,$(TOP_RTL)),$(CHECKS)/demo/blocking_tb,))
 .PHONY: bench-meet-rtl bench-meet bench-meet-demo
+
+# the project's own top-level testbench (tests/top), one run per test, at 1,000 ps
+OWN_BENCH_TESTS := reset_edge lookup_behind_samples
+OWN_BENCH_RTL = $(TOP_RTL)
+OWN_BENCH_DIR = $(CHECKS)/own_bench
+own-bench: $(CHECK_CELLS)
+	@mkdir -p $(OWN_BENCH_DIR)
+	@printf '%s\n' $(CHECK_CELLS) $(MEMORY_MODELS) $(OWN_BENCH_RTL) tb/ppu_axi_memory.sv tests/top/ppu_port_tb.sv \
+		> $(OWN_BENCH_DIR)/files.f
+	@status=0; for test in $(OWN_BENCH_TESTS); do \
+		log=$(OWN_BENCH_DIR)/$$test.log; \
+		$(POPPY) sim -f $(OWN_BENCH_DIR)/files.f --top ppu_port_tb --timescale 1ns/1ps -I tests/top --seed 1 --threads 1 \
+			+test=$$test +period_ns=1.0 > $$log 2>&1; result=$$?; \
+		if [ $$result -eq 0 ] && [ "$$(grep -av '^poppy: warning' $$log | tail -1)" = "BENCH PASS" ] \
+			&& ! grep -aqiE "BENCH FAIL|^poppy: error|assert|fatal" $$log; then \
+			echo "own-bench: PASS $$test"; \
+		else \
+			echo "own-bench: FAIL $$test"; grep -a -m 10 -iE "BENCH FAIL|error|assert|fatal" $$log; status=1; \
+		fi; \
+	done; exit $$status
+.PHONY: own-bench
