@@ -11,6 +11,8 @@ FLOP = re.compile(r"^(DFF|SDF)")
 SYNCHRONIZER = "*sync_stage*"
 # The skid buffers hold registers named spare_data and spare_valid, so a spare flop is known by its island number.
 SPARE = re.compile(r"^spare_\d+_")
+# the kit's one flop with an asynchronous reset, which has no scan twin
+ASYNCHRONOUS = re.compile(r"^DFFASR")
 PASSING = re.compile(r"^(BUF|HB)")
 INVERTING = re.compile(r"^INV")
 SEARCH_DEPTH = 100
@@ -276,25 +278,28 @@ def all_flops(level, modules, prefix=""):
         if cell in modules:
             yield from all_flops(cell, modules, f"{prefix}{name}/")
         elif FLOP.match(cell):
-            yield prefix + name
+            yield prefix + name, cell
 
 
 def outside_chains(level, modules, members):
-    """the flops that no chain holds: (synchronizer stages, spare flops), failing on any other"""
-    synchronizers, spares, others = [], [], []
-    for path in all_flops(level, modules):
+    """the flops that no chain holds: (synchronizer stages, asynchronously reset flops, spare flops), failing on any other"""
+    synchronizers, asynchronous, spares, others = [], [], [], []
+    for path, cell in all_flops(level, modules):
         if path in members:
             continue
         if fnmatch.fnmatchcase(path, SYNCHRONIZER):
             synchronizers.append(path)
+        elif ASYNCHRONOUS.match(cell):
+            asynchronous.append(path)
         elif SPARE.match(re.split(r"[/.]", path)[-1]):
             spares.append(path)
         else:
             others.append(path)
     if others:
         fail(f"{level}: {len(others)} flop{'s' if len(others) > 1 else ''} outside every chain, "
-             f"neither synchronizer stage nor spare: " + ", ".join(others[:5]) + (" ..." if len(others) > 5 else ""))
-    return synchronizers, spares
+             f"neither synchronizer stage, asynchronously reset flop nor spare: "
+             + ", ".join(others[:5]) + (" ..." if len(others) > 5 else ""))
+    return synchronizers, asynchronous, spares
 
 
 def read_report(path):
@@ -365,8 +370,9 @@ def prepare(arguments):
     if max(lengths) > arguments.limit:
         fail(f"chain {lengths.index(max(lengths))} holds {max(lengths)} flops, over {arguments.limit}")
 
-    synchronizers, spares = outside_chains(arguments.top, modules, members)
-    outside = f"{len(synchronizers)} synchronizer stages and {len(spares)} spare flops outside the chains"
+    synchronizers, asynchronous, spares = outside_chains(arguments.top, modules, members)
+    outside = (f"{len(synchronizers)} synchronizer stages, {len(asynchronous)} asynchronously reset flops "
+               f"and {len(spares)} spare flops outside the chains")
 
     with open(arguments.parameters, "w") as output:
         output.write(f"localparam int CHAINS = {count};\n")
