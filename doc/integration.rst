@@ -77,12 +77,12 @@ Resets
 
 ``rst_n`` resets the core domain and everything that holds state learned from it. The chip must connect it to the reset of the chiplets' translations of window pages and to ARESETn of the AXI4 subordinate, so that all three are reset together. ``reg_rst_n`` resets the register port and both halves of the register bridge, and can be driven from the register requester's own reset. Both are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain, in any order and at any time.
 
-=============== ============== =============================================================================
-reset           minimum length alone
-=============== ============== =============================================================================
-``rst_n``       16 ns          empties the remap table, holds every link not ready, every AXI4 valid and ready output low and the register bridge in reset, and sweeps the table for 256 cycles after the release
-``reg_rst_n``   16 ns          resets the register port and both halves of the bridge and abandons a transfer in progress, and leaves the core domain, the table and all traffic as they are
-=============== ============== =============================================================================
+=============== ============================================ =============================================================================
+reset           minimum length                               alone
+=============== ============================================ =============================================================================
+``rst_n``       16 ns, 4 ``reg_clk`` and 16 ``clk`` periods  empties the remap table, holds every link not ready, every AXI4 valid and ready output low and the register bridge in reset, and sweeps the table for 256 cycles after the release
+``reg_rst_n``   16 ns, 4 ``reg_clk`` and 16 ``clk`` periods  resets the register port and both halves of the bridge and abandons a transfer in progress, and leaves the core domain, the table and all traffic as they are
+=============== ============================================ =============================================================================
 
 The release latency of each reset, the order in which the block's outputs come out of reset and the first cycle in which each port accepts a transfer are given in "Umatilla-PPU interface, Clocks and resets".
 
@@ -167,9 +167,9 @@ The subordinate must return exactly 16 beats for every read burst, with RLAST hi
 
 A read burst of another length misplaces RLAST against the count, so it is an AXI4 error as well. Since release 2.2 (ECO 2) the wait for the read beats of a copy in error is bounded. It starts at the copy's first error and lasts ``ACK_TIMEOUT`` cycles with bit 16 set, so at least 65,536 cycles (about 66 us at 1 GHz). When it has passed and every write burst issued has its response, the copy ends as failed, with the old homes, ``SWAPS_FAILED`` counting the swap and ``ERROR.AXI`` set. A short burst (15 beats or a single beat), or a long one of 17 beats or more, therefore ends its copy as failed within that bound, and the next swap runs as usual. With ``ACK_TIMEOUT`` = 0 the wait has no limit ("Umatilla-PPU interface, Swaps"). In releases 1.0 to 2.1 a short burst, or one of 32 beats or more, held the swap until a core reset, with ``STATUS`` bit 4 set.
 
-The bound rests on an obligation of the subordinate and of the interconnect in front of it. Every read address that the block presents before a copy's first error must be accepted, and all beats of its burst must arrive, within 65,536 cycles of that error. An interconnect that holds ARREADY low past that bound breaks the obligation too. Two faults stay unhandled, so the chip must rule them out:
+The bound rests on an obligation of the subordinate and of the interconnect in front of it. Every read address that the block presents up to the edge after a copy's first error must be accepted, and all beats of its burst must arrive, within 65,536 cycles of that error. An interconnect that holds ARREADY low past that bound breaks the obligation too. Two faults stay unhandled, so the chip must rule them out:
 
-- Whole read bursts that arrive later than the bound are taken by the next copy as its own. They are written into that copy's frames and corrupt its pages without any error.
+- Whole read bursts that arrive later than the bound while the next copy runs are taken by it as its own. They are written into that copy's frames and corrupt its pages without any error.
 - A write response that never comes holds the copy, and with it every later swap, until a core reset.
 
 ECO 1 changes no pin, pin shape, LEF or constraint, and no view of ``ppu_slice``. ``axi_rlast``, which had no load in release 1.0, now ends at a port register like the other AXI4 inputs, under the same 445 ps budget. The block's timing models therefore carry a setup and hold check on ``axi_rlast`` that the models of release 1.0 did not have. ECO 2 changes no pin, pin shape or LEF and no view of ``ppu_slice`` either, because its change lies in the top's metal layers alone. Release 3.0 changes no pin, pin shape or outline. Its timing models and SDC carry the constraints at 1 GHz, and the slice's views carry its port budgets derived again at that clock.
@@ -256,4 +256,4 @@ Open items and estimates
 - The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
 - The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
 - A read burst of another length than 16 beats ends its copy as failed within the bounded wait that release 2.2 added (design review case E5, fixed by ECO 2). In releases 1.0 to 2.1 a short burst holds both pages of the swap pending and stops every later swap until a core reset.
-- Whole read bursts that arrive more than 65,536 cycles after their copy's first error corrupt the next copy's pages without an error, and a write response that never comes holds the swap until a core reset. The subordinate's obligation in "Chiplets and AXI4 port" is the only protection against both, and no test produces either fault.
+- Whole read bursts that arrive more than 65,536 cycles after their copy's first error, while the next copy runs, corrupt its pages without an error, and a write response that never comes holds the swap until a core reset. The subordinate's obligation in "Chiplets and AXI4 port" is the only protection against both, and no test produces either fault.

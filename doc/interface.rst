@@ -7,7 +7,7 @@ Clocks and resets
 -----------------
 
 ============= ================ ===============================================================
-port          period           use
+port          minimum period   use
 ============= ================ ===============================================================
 ``clk``       1.0 ns           core clock (1 GHz): links, AXI4, slices, remap table, all SRAMs
 ``reg_clk``   4.0 ns           register port (250 MHz), asynchronous to ``clk``
@@ -15,7 +15,7 @@ port          period           use
 ``reg_rst_n`` active low       register port reset
 ============= ================ ===============================================================
 
-Both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain. Each reset must be held low for at least 16 ns, which is four ``reg_clk`` periods and sixteen ``clk`` periods. That length lets the two-stage synchronizer of the other domain's copy see two edges of its clock while the reset is low, so the register bridge is cleared on both sides even when the two clocks are at their slowest. The resets may be asserted and released in any order and at any time.
+Both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain. ``clk`` runs at up to 1 GHz and ``reg_clk`` at up to 250 MHz, in any phase relation. Each reset is held low for at least 16 ns, four ``reg_clk`` periods and sixteen ``clk`` periods. That length lets the two-stage synchronizer of the other domain's copy see two edges of its clock while the reset is low, so the register bridge is cleared on both sides at any rate of the two clocks. The resets may be asserted and released in any order and at any time.
 
 After a release each port stays closed for a fixed number of edges of its own clock. Edge 1 is the first rising edge of that clock after the reset rises. The links count from ``rst_n``, and the register port from the later of ``rst_n`` and ``reg_rst_n``.
 
@@ -107,7 +107,7 @@ rsp     FREEZE      4     the page is entering a swap; drop its translation, the
 rsp     HOME        5     the page's swap has ended; take this home (field), then acknowledge
 ======= =========== ===== =================================================================================================
 
-Every response and notice carries the page number of the request or swap it belongs to. A request with any other opcode is dropped and counted in ``BAD_OPCODES``.
+Every response and notice carries the page number of the request or swap it belongs to. A request with any other opcode is dropped and counted in ``BAD_OPCODES`` alone, whatever its page.
 
 Requests
 ~~~~~~~~
@@ -127,7 +127,7 @@ not placed                          the entry is installed with the link's chipl
 
 Responses leave each link in the order of its lookups. A link has at most one lookup in flight, and takes the next LOOKUP from its request channel once the response to the previous one is in its outbound queue. SAMPLE and acknowledgement requests behind a LOOKUP are not held up by it beyond that.
 
-FREEZE_ACK and HOME_ACK are matched by link and page against the running swap (see Swaps). One that matches nothing is dropped and counted in ``STRAY_ACKS``.
+FREEZE_ACK and HOME_ACK are matched by link and page against the running swap (see Swaps). One that matches nothing is dropped and counted in ``STRAY_ACKS``. An acknowledgement of a page outside the window is counted in ``OUTSIDE`` only.
 
 Latency
 ~~~~~~~
@@ -201,7 +201,7 @@ A swap exchanges page P (home X, target Y) with page Q (home Y, target X). It st
 
 An acknowledgement counts only while its step waits, only once for each link and page, and only for the pages of the running swap. The wait for a page's FREEZE_ACK opens when its pending mark is made in the table, and the wait for its HOME_ACK when its home update is made, so an acknowledgement of P that arrives before Q is marked still counts. A wait ends after ``ACK_TIMEOUT`` cycles from the start of the step (0 waits without limit). A timeout in step 2 sets ``ERROR.FREEZE_TIMEOUT``, skips the copy and continues at step 4 with the old homes. A timeout in step 5 sets ``ERROR.HOME_TIMEOUT`` and clears pending at once. After a timeout every missing acknowledgement stays owed. An owed acknowledgement that arrives later clears its debt and is not counted as stray. While any acknowledgement is owed no swap starts, and only a core reset clears the debt. A chiplet that never answers (a lost notice, say) therefore stops every later swap until a core reset, and software can see this in ``STATUS`` bit 5. The batch counts as running meanwhile, so epoch ends are skipped.
 
-An AXI4 error during step 3 sets ``ERROR.AXI``, stops the issue of further read and write addresses, lets the bursts already issued complete, and makes step 4 write the old homes. An AXI4 error is a read or write response other than OKAY, or a read beat whose ``axi_rlast`` disagrees with its beat count (AXI4 manager). A beat that has both is one error, and errors after the first change nothing further except the start of the wait below. A swap that ends with the old homes for any reason increments ``SWAPS_FAILED``. In release 1.0 only the responses were errors.
+An AXI4 error during step 3 sets ``ERROR.AXI``, stops the issue of further read and write addresses, lets the bursts already issued complete, and makes step 4 write the old homes. An address whose valid rises at the edge after the error is still issued, and its burst completes like the others. An AXI4 error is a read or write response other than OKAY, or a read beat whose ``axi_rlast`` disagrees with its beat count (AXI4 manager). A beat that has both is one error, and errors after the first change nothing further except the start of the wait below. A swap that ends with the old homes for any reason increments ``SWAPS_FAILED``. In release 1.0 only the responses were errors.
 
 Once a copy is in error, the wait for its read beats is limited. The wait starts at the copy's first error, and its limit is ``ACK_TIMEOUT`` with bit 16 set (``ACK_TIMEOUT | 0x0001_0000``), which is at least 65,536 cycles (about 66 us at 1 GHz) and at least ``ACK_TIMEOUT``. When the limit has passed and every write burst already issued has its response, the copy ends as failed exactly as if its last read beat had arrived. Step 4 then writes the old homes and ``SWAPS_FAILED`` counts the swap, and ``ERROR.AXI``, set by the error, stays set. Read beats that have not arrived by then are no longer awaited. A copy whose issued bursts all complete before the limit ends when they do, and a copy without error waits for every beat without limit. The floor of 65,536 cycles is there because a small ``ACK_TIMEOUT`` chosen for the chiplets' acknowledgements must not cut short the wait for a slow subordinate that keeps the protocol (AXI4 manager).
 
@@ -243,9 +243,9 @@ The frame of window index ``i`` at chiplet ``c`` starts at byte address ``{FRAME
 
 The subordinate must return exactly 16 beats for every read burst, with ``axi_rlast`` high on the 16th beat and low on the first 15. The PPU frames the beats of each burst by counting them and compares the flag of every beat with that count. A beat whose flag is low on the 16th beat or high on any of the first 15 is an AXI4 error with the outcome given in Swaps, like a response other than OKAY. Beats stay framed by count, so a burst of 16 beats with a wrong flag leaves the following bursts aligned, and each flag is compared with its own beat however ``axi_rvalid`` pauses. Release 1.0 ignored ``axi_rlast`` and counted beats alone.
 
-A read burst of another length breaks the AXI4 protocol, and its flag is misplaced against the count, so the check reports an AXI4 error. Since release 2.2 the copy then ends as failed within the limit of Swaps. A short burst (15 beats with ``axi_rlast`` on the 15th, or a single beat) leaves the count waiting for beats that never come, and the limit ends that wait. A burst of 17 beats or more shifts the count of every later burst, and the copy also ends as failed within the limit. In releases 1.0 to 2.1 a short burst or one of 32 or more beats held step 3 until a core reset, so both pages of the swap answered RSP_PENDING and no further swap started.
+A read burst of another length breaks the AXI4 protocol, and its flag is misplaced against the count, so the check reports an AXI4 error. Since release 2.2 the copy then ends as failed within the limit of Swaps. A short burst (15 beats with ``axi_rlast`` on the 15th, or a single beat) leaves the count waiting for beats that never come, and the limit ends that wait. A burst of 17 beats or more shifts the count of every later burst of the same copy, and the copy also ends as failed within the limit. Beats that arrive while no copy runs are dropped, and each copy counts its beats from zero. In releases 1.0 to 2.1 a short burst or one of 32 or more beats held step 3 until a core reset, so both pages of the swap answered RSP_PENDING and no further swap started.
 
-The limit rests on an obligation of the subordinate. Every read address that the PPU presents before a copy's first error must be accepted, and all beats of its burst must arrive, within 65,536 cycles of that error. Two cases stay unhandled. Whole bursts that arrive later than that are taken by the next copy as its own, so they are written into that copy's frames and corrupt its pages without any error. A write response that never comes holds the copy, and with it the swap, in step 3 until a core reset.
+The limit rests on an obligation of the subordinate. Every read address that the PPU presents up to the edge after a copy's first error must be accepted, and all beats of its burst must arrive, within 65,536 cycles of that error. Two cases stay unhandled. Whole bursts that arrive later than that while the next copy runs are taken by it as its own, so they are written into that copy's frames and corrupt its pages without any error. A write response that never comes holds the copy, and with it the swap, in step 3 until a core reset.
 
 Register port
 -------------
@@ -262,24 +262,24 @@ The register port is a four-phase handshake on ``reg_clk``:
 Registers
 ---------
 
-``reg_addr`` is a word address. Unlisted addresses read as 0 and ignore writes. Counters are 32 bits, count ``clk`` events and wrap.
+``reg_addr`` is a word address. Unlisted addresses read as 0 and ignore writes. A WO register reads as 0. Writes to RO registers are ignored and set no error. In a row that names bits, the bits it does not name read as 0 and ignore writes. Counters are 32 bits, count ``clk`` events and wrap.
 
 ======= ===================== ====== =========== ===============================================================================================================================
 address name                  access reset       content
 ======= ===================== ====== =========== ===============================================================================================================================
 0x000   ``ID``                RO     0x5050_5501 block identifier
 0x001   ``CTRL``              RW     0           bit 0 ENABLE: writing 1 sets it, only a core reset clears it; bit 1 EPOCH_NOW: writing 1 ends the epoch, reads 0
-0x002   ``STATUS``            RO     \-          bit 0 sweep done, bit 1 enabled, bit 2 readout in progress, bit 3 batch running, bit 4 swap running, bit 5 acknowledgement owed
+0x002   ``STATUS``            RO     \-          bit 0 sweep done, bit 1 enabled, bit 2 readout in progress, bit 3 batch running (from the end of the readout that fills the batch store), bit 4 swap running, bit 5 acknowledgement owed after a timeout
 0x003   ``ERROR``             W1C    0           bit 0 CONFIG (a refused write), bit 1 AXI, bit 2 FREEZE_TIMEOUT, bit 3 HOME_TIMEOUT
 0x004   ``WINDOW``            RW     0           bits 12:0, the window's ``page[26:14]``
 0x005   ``FRAME_BASE``        RW     0           bits 7:0, byte address bits 39:32 of frame 0
 0x006   ``THRESHOLD``         RW     0x10        bits 7:0, the majority test's threshold
-0x007   ``EPOCH_CYCLES``      RW     0           epoch length in cycles, 0 stops the timer
-0x008   ``ACK_TIMEOUT``       RW     0x0001_0000 acknowledgement wait in cycles, 0 waits without limit
+0x007   ``EPOCH_CYCLES``      RW     0           bits 31:0, epoch length in cycles, 0 stops the timer
+0x008   ``ACK_TIMEOUT``       RW     0x0001_0000 bits 31:0, acknowledgement wait in cycles, 0 waits without limit
 0x010   ``SAMPLES``           RO     0           in-window samples sent to the slices
 0x011   ``LOOKUPS``           RO     0           in-window lookups answered, RSP_PENDING included
 0x012   ``INSTALLS``          RO     0           first-touch installs
-0x013   ``OUTSIDE``           RO     0           requests outside the window
+0x013   ``OUTSIDE``           RO     0           samples, lookups and acknowledgements outside the window
 0x014   ``BAD_OPCODES``       RO     0           requests with an unknown opcode
 0x015   ``UPDATES``           RO     0           samples written back by the slices, saturated counts included
 0x016   ``CANDIDATE_INSERTS`` RO     0           new pages entered into a candidate list
@@ -288,10 +288,10 @@ address name                  access reset       content
 0x019   ``SKIPPED_BATCHES``   RO     0           epoch ends whose lists were discarded
 0x01A   ``SWAPS_DONE``        RO     0           swaps that ended with the new homes
 0x01B   ``SWAPS_FAILED``      RO     0           swaps that ended with the old homes
-0x01C   ``STRAY_ACKS``        RO     0           acknowledgements that matched nothing
-0x020   ``COUNT_INDEX``       WO     \-          writing a window index reads that page's counts into COUNT_DATA
+0x01C   ``STRAY_ACKS``        RO     0           acknowledgements of window pages that matched nothing
+0x020   ``COUNT_INDEX``       WO     \-          bits 13:0, a window index. A write reads that page's counts into COUNT_DATA
 0x021   ``COUNT_DATA``        RO     0           counts of chiplets 3, 2, 1, 0 in bytes 3 to 0
-0x022   ``TABLE_INDEX``       WO     \-          writing a window index reads that page's remap entry into TABLE_DATA
+0x022   ``TABLE_INDEX``       WO     \-          bits 13:0, a window index. A write reads that page's remap entry into TABLE_DATA
 0x023   ``TABLE_DATA``        RO     0           bit 3 pending, bit 2 placed, bits 1:0 home
 ======= ===================== ====== =========== ===============================================================================================================================
 
@@ -339,7 +339,7 @@ port               dir width                 meaning
 ``clk``, ``rst_n`` in  1                     clock and synchronous reset
 ================== === ===================== ==========================================================
 
-Samples and counter reads are taken in order of acceptance. A sample is never accepted while a counter read has been waiting since an earlier edge, and a counter read is accepted at most five edges after ``crd_valid`` rises. When samples and counter reads are both offered without a gap, the slice still accepts a sample at least every second cycle and a counter read at least every fourth cycle. The counter rows of one sub-bank are read only in cycles of one parity: counting the first cycle after the last edge with ``rst_n`` low as cycle 0, sub-bank 0 is read in even cycles and sub-bank 1 in odd cycles. An operation waits in the input register for a cycle of its parity, so its write-back three cycles later never meets a read of its own sub-bank. When both are valid in one cycle the counter read is taken first. A counter read answers with one ``crd_rvalid`` pulse, in order, at most five cycles after its acceptance, and does not change any count.
+Samples and counter reads are taken in order of acceptance. A sample is never accepted while a counter read has been waiting since an earlier edge, and outside an epoch end a counter read is accepted at most five edges after ``crd_valid`` rises. When samples and counter reads are both offered without a gap, they share the slots, two samples to each counter read. The counter rows of one sub-bank are read only in cycles of one parity: counting the first cycle after the last edge with ``rst_n`` low as cycle 0, sub-bank 0 is read in even cycles and sub-bank 1 in odd cycles. An operation waits in the input register for a cycle of its parity, so its write-back three cycles later never meets a read of its own sub-bank. When both are valid in one cycle the counter read is taken first. A counter read answers with one ``crd_rvalid`` pulse, in order, at most five cycles after its acceptance, and does not change any count.
 
 Latencies count clock edges, with the edge at which a transfer is accepted as edge 0. Without contention a sample is written back to its counter row by edge 5 at the latest, and ``evt_update`` rises at that edge. The candidate list has changed by edge 6 at the latest, and ``evt_insert`` or ``evt_drop`` rises at the edge at which it changes. The strobes are registered, so each rises at the edge of the event it reports and is high for the following cycle. Contention here means an earlier sample or counter read that still occupies the slice's input register. The slice accepts one sample a cycle when successive samples alternate between even and odd counter rows (row ``p[11:2]``, sub-bank ``p[2]``), and one every two cycles when they fall in one sub-bank. This holds from any start, including after a gap in the stream.
 
@@ -347,7 +347,7 @@ The slice's ``rst_n`` clears every count and the candidate list, and abandons an
 
 A sample meets no contention when every operation accepted before it has reported (``evt_update`` or ``crd_rvalid``), or when the operation accepted just before it met no contention and was accepted at least two edges earlier, or one edge earlier on the other sub-bank. The candidate outputs ``cnd_*`` hold while ``cnd_valid`` is high and ``cnd_ready`` is low.
 
-``epo_req`` ends the epoch. Samples and counter reads accepted at or before the edge at which ``epo_req`` is seen belong to the old epoch, and one accepted at the edge at which ``epo_done`` is high belongs to the new epoch. From that edge ``smp_ready`` and ``crd_ready`` are low. When the operations in flight have finished, the list is streamed on ``cnd_*`` from the head, with ``cnd_last`` on the final entry, unless ``epo_discard`` was set. An empty list streams nothing. Then the list and every count are cleared in one cycle, ``epo_done`` pulses for one cycle, and the slice takes samples again from the next cycle. ``epo_req`` is not given again before ``epo_done``.
+``epo_req`` ends the epoch. Samples and counter reads accepted at or before the edge at which ``epo_req`` is seen belong to the old epoch, and one accepted at the edge at which ``epo_done`` is high belongs to the new epoch. From the edge at which ``epo_req`` is seen until ``epo_done`` rises, ``smp_ready`` and ``crd_ready`` are low. When the operations in flight have finished, the list is streamed on ``cnd_*`` from the head, with ``cnd_last`` on the final entry, unless ``epo_discard`` was set. An empty list streams nothing. Then the list and every count are cleared in one cycle, ``epo_done`` pulses for one cycle, and the slice takes samples again from the next cycle. ``epo_req`` is not given again before ``epo_done``.
 
 Requests that meet
 ------------------
@@ -456,8 +456,8 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
      - ``+test=meet +seed=11``. Under a limit of 300 cycles chiplet 3 acknowledges each FREEZE 288 to 309 cycles after it, one swap a delay (``met FREEZE_ACK counted within 8 cycles of the timeout`` and ``met FREEZE_ACK owed within 8 cycles of the timeout``). The monitor accepts either outcome within 8 cycles of the timeout and follows the one that the start of the copy shows. ``+test=acks`` drops acknowledgements and sends them late.
    * - AXI4 manager
      - An error response at each point of the copy: a read error before the first write burst, in mid-copy and after the last read burst was issued, a write error on the first, a middle and the last write response, and a read and a write error in one copy
-     - Swaps gives the outcome. ``ERROR.AXI`` is set, no further address is issued, the issued bursts complete, HOME carries the old homes and ``SWAPS_FAILED`` counts the swap.
-     - ``+test=meet +seed=11``, one ``met AXI4 ...`` line for each point. The monitor checks every address and beat, that no address follows an error, that the issued bursts complete before HOME, and the homes.
+     - Swaps gives the outcome. ``ERROR.AXI`` is set, no address is issued after the edge that follows the error, the issued bursts complete, HOME carries the old homes and ``SWAPS_FAILED`` counts the swap.
+     - ``+test=meet +seed=11``, one ``met AXI4 ...`` line for each point. The monitor checks every address and beat, that no address is accepted more than 6 cycles after the copy's first error, that the issued bursts complete before HOME, and the homes.
    * -
      - A read beat with a wrong ``axi_rlast`` and a response other than OKAY
      - One error. ``ERROR.AXI`` is set and ``SWAPS_FAILED`` counts the swap once, as for the response alone (Swaps).

@@ -35,7 +35,7 @@ clock       ``func`` ``shift`` drives
 ``reg_clk`` 4.0 ns   10 ns     the register port and its half of the register bridge
 =========== ======== ========= =====================================================
 
-The two clocks are asynchronous. The modes are ``func`` and ``shift``, in which ``scan_en`` is held high. Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes. Setup is signed off at SS (0.63 V, 100 C, maximum RC), and hold at SS and at FF (0.77 V, 0 C, minimum RC), with a 5% OCV derate early and late. The SRAMs have only a typical Liberty view, so they carry a 10% derate instead.
+The two clocks are asynchronous. The modes are ``func`` and ``shift``, in which ``scan_en`` is held high. Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes. Setup is signed off at SS (0.63 V, 100 C), and hold at SS and at FF (0.77 V, 0 C), with a 5% OCV derate early and late. Every corner uses the kit's one RC extraction. The SRAMs have only a typical Liberty view, so they carry a 10% derate instead.
 
 Paths between the two clock domains are constrained by a maximum delay of one core period (1,000 ps) in both modes, which is the specification's limit for crossings. The asynchronous reset inputs have the same bound. A false path would be enough for the synchronized toggles, but the held request and read data must settle before the toggle that announces them is sampled.
 
@@ -249,7 +249,7 @@ Swap sequence
 
 ``ppu_swap`` runs the six steps of "Umatilla-PPU interface, Swaps" for one pair at a time. Pending marks, home updates and pending clears go through the bank pipelines like any other table write. The mark of Q is issued after the mark of P has left its bank, so FREEZE(P) precedes FREEZE(Q) on every link.
 
-The acknowledgement record holds the two pages of the last swap and one bit per link, page and kind (FREEZE_ACK and HOME_ACK), 16 bits in all. A bit is set when its step starts and cleared by the matching acknowledgement. A step ends when its bits are clear or ``ACK_TIMEOUT`` expires. Bits left set by a timeout stay set. An acknowledgement that arrives later clears its bit and is not counted as stray. No swap starts while any bit is set, and only a core reset clears the record. ``STATUS`` reports an owed acknowledgement ("Umatilla-PPU interface, Registers").
+The acknowledgement record holds the two pages of the last swap and one bit per link, page and kind (FREEZE_ACK and HOME_ACK), 16 bits in all. A bit is set when its step starts and cleared by the matching acknowledgement. A step ends when its bits are clear or ``ACK_TIMEOUT`` expires. Bits left set by a timeout stay set. An acknowledgement that arrives later clears its bit and is not counted as stray. No swap starts while any bit is set, and only a core reset clears the record. ``STATUS`` bit 5 reports an acknowledgement owed after a timeout ("Umatilla-PPU interface, Registers").
 
 Two failures decided this rule. A FREEZE_ACK that arrives late for a timed-out swap must never count for a later swap of the same page, because the chiplet may have translated the page again and issued writes that the copy would then overtake. A chiplet can owe four acknowledgements after a freeze timeout (FREEZE_ACK and HOME_ACK for both pages), and one that buffers only two stops taking responses and deadlocks its link. Chiplets must buffer four, and the record never lets the debt grow beyond one swap.
 
