@@ -15,7 +15,7 @@ endef
 # layout steps: $(call layout,SCRIPT,LOG,SETTINGS)
 # routed_repair.tcl holds the tool's own settings for repairs on the routed database.
 define layout
-	$(3) ROUTED_REPAIR_SETTINGS=tools/routed_repair.tcl $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || (tail -40 $(2); false)
+	$(3) ROUTED_REPAIR_SETTINGS=tools/routed_repair.tcl ROUTED_ROUNDS=tools/routed_rounds.tcl $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || (tail -40 $(2); false)
 endef
 
 # tool versions for tools/README.rst
