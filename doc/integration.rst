@@ -37,7 +37,7 @@ Clocks
 
 ``clk`` (1 GHz) and ``reg_clk`` (250 MHz) are asynchronous to each other. In scan shift both run at 100 MHz. The clock root of ``clk`` is shared with the die-to-die adapters of links A to D and with the NoC port of the AXI4 manager. The register requester drives and samples its port on ``reg_clk``.
 
-Every port budget counts from the mean clock arrival at the block's own port registers, not from the clock pin. The neighbours on the clock root must therefore be balanced to that mean arrival. The minimum delays of the ports are 0 ps, so any difference between a neighbour's clock arrival and that mean comes out of the hold margin of the ports in one direction and out of the setup budget of those in the other.
+The neighbours on the clock root (the link adapters and the NoC port) are balanced to 600 ps at SS, the insertion delay of the requirements, and launch and capture there. At TT and FF they arrive at 445 ps and 357 ps, which is 600 ps scaled by the ratio of the block's own mean arrival at its port registers at that corner to the one at SS in run 44 (345.9/466.4 and 277.6/466.4). The block's port registers are clocked earlier, at the mean arrival in the table below. The constraints count every link and AXI4 delay from that mean and move it by the neighbours' lead over it. An input arrives later by the lead, so its maximum delay is the budget plus the lead and its minimum delay stays 0 ps, which is earlier than the neighbour can launch. An output must hold until the neighbour's edge, so its minimum delay is minus the lead, and its maximum delay stays the budget, which is tighter than the neighbour needs by the lead. The constraints measure the lead at each corner from the layout's own mean arrival.
 
 ============================================================== ======== ======== ======== ========================
 figure                                                         SS       TT       FF       source
@@ -51,12 +51,12 @@ figure                                                         SS       TT      
 ``clk`` mean arrival at the port registers, release 1.1        340.5 ps 256.3 ps 208.8 ps top sign-off, run 27
 ============================================================== ======== ======== ======== ========================
 
-The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. The figure that the neighbours balance to is the first row at the chip's own corner. In release 2.1 it is 108 ps later at SS than in 1.1 and 15 ps earlier than in 2.0, because the top's tree is balanced to the latest of the register gates' branches, so the neighbours must be balanced again. Release 3.0 builds the tree and balances the port registers by the same method, and its mean arrival at SS is 18.2 ps later than 2.2's, so the neighbours must be balanced to the first row again. Sign-off holds the port registers' arrivals within 50 ps of their mean at 1 GHz (55 ps at 900 MHz). The neighbours are balanced to the mean arrival of the release that is integrated.
+The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. Sign-off holds the port registers' arrivals within 50 ps of their mean at 1 GHz (55 ps at 900 MHz). The neighbours stay at 600 ps at SS whatever the release, and the block's constraints take up the difference.
 
 Port budgets
 ------------
 
-The external delays of the block are set in its constraints and held by sign-off. A budget is the time that the chip takes outside the block, counted from the mean arrival above. Every input assumes a ``BUFx4_ASAP7_75t_L`` driver, and the loads are those in the table.
+The external delays of the block are set in its constraints and held by sign-off. A budget is the time that the chip takes outside the block, counted from the neighbours' clock edge (Clocks). Every input assumes a ``BUFx4_ASAP7_75t_L`` driver, and the loads are those in the table.
 
 ==================== ================================================== =========== ============ ============= =====
 interface            ports                                              clock       ``func`` max ``shift`` max load
@@ -70,7 +70,7 @@ core reset           ``rst_n``                                          ``clk`` 
 register port reset  ``reg_rst_n``                                      ``reg_clk`` 0 ps         0 ps          \-
 ==================== ================================================== =========== ============ ============= =====
 
-The same figure applies to inputs and outputs, and every minimum delay is 0 ps. With 33 ps of setup uncertainty the links leave 412 ps inside the block at 1 GHz and the AXI4 port 522 ps (523 ps and 633 ps at 900 MHz), enough for the wire to a port register and no logic, so every port is registered at the boundary. The scan budgets in ``func`` are half the period, although the scan ports are static in that mode. The resets are asynchronous. Their paths are bounded to one ``clk`` period and have no hold check.
+The same figure applies to inputs and outputs, and every minimum delay is 0 ps at the neighbour. With 33 ps of setup uncertainty the links leave 412 ps inside the block at 1 GHz and the AXI4 port 522 ps (523 ps and 633 ps at 900 MHz), counted between the neighbours' edges. The block's port registers are clocked by the lead ahead of those edges, so an input has the lead less inside the block and an output the lead more. That is enough for the wire to a port register and no logic, so every port is registered at the boundary. The scan budgets in ``func`` are half the period, although the scan ports are static in that mode. The resets are asynchronous. Their paths are bounded to one ``clk`` period and have no hold check.
 
 Resets
 ------
