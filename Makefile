@@ -154,7 +154,7 @@ released-pins:
 # recipe adds none.
 $(foreach level,ppu_slice ppu,$(eval $(BUILD)/$(level)/2_floorplan.inputs: flow/$(level)/grid.tcl \
 	$$(if $$(RELEASED_PINS),flow/$(level)/pins.tcl)))
-$(foreach level,ppu_slice ppu,$(eval $(BUILD)/$(level)/11_eco.inputs: tools/routed_repair.tcl))
+$(foreach level,ppu_slice ppu,$(eval $(BUILD)/$(level)/11_eco.inputs: tools/routed_repair.tcl tools/routed_rounds.tcl))
 $(foreach level,ppu_slice ppu,$(eval $(BUILD)/$(level)/4_gplace.inputs: flow/spares.tcl))
 
 # the top reads the slice's views in every step

@@ -20,6 +20,9 @@ proc read_corners {corners} {
 # With shift set, the session names its mode func, so that add_shift_mode can time scan shift beside it.
 proc open_stage {{corners {ss ff}} {shift 0}} {
   read_corners $corners
+  if {[llength $::repair_dont_use]} {
+    set_dont_use [get_lib_cells $::repair_dont_use]
+  }
   read_db $::env(DB_IN)
   if {$shift} {
     set_mode func

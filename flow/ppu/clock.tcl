@@ -320,6 +320,15 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 dict for {iterm time} $times {
   puts [format "clock: %s/%s at %.1f ps ss" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $time]
 }
+
+# root delay
+# The neighbours on the clock root are balanced to 600 ps at SS, later than the registers here, and the
+# port budgets lose the difference. Delay cells ahead of the trunk move every branch later together,
+# up to what the insertion limit leaves at the slices' latest memories.
+set root_pin [[$block findInst clock_trunk_0] findITerm A]
+for {set cell 0} {$cell < $clock_root_delays} {incr cell} {
+  add_delay $root_pin clock_root_delay_$cell
+}
 detailed_placement
 estimate_parasitics -placement
 puts [format "clock: %d delay cells, registers at %.1f ps" $delays $latest]

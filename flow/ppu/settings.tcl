@@ -110,8 +110,15 @@ set place_density 0.55
 set clock_wire_layer M5
 
 # repair
+# The port paths have a narrow window between hold at FF and setup at SS, and the two longest hold
+# buffers overshot it in one step. The routed extraction took up to 38 ps more than the global
+# routes' estimate on these paths, so setup is repaired before routing with a margin.
+set repair_dont_use {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+set repair_setup_margin 20
 set hold_margin 10
 set eco_hold_margin 10
+# allowance for a hold buffer's own delay at FF when the ECO takes one out
+set hold_trim 20
 set eco_setup_margin 20
 
 # fill
@@ -137,3 +144,5 @@ set balance_tolerance 8
 set delay_step 20.0
 set balance_sample 200
 set balance_rounds 40
+# two cells, about 50 ps at SS, with the insertion at 532 ps before them (flat clock check)
+set clock_root_delays 2

@@ -96,8 +96,11 @@ set clock_cluster_diameter 25
 set memory_gate_offset 1.5
 
 # repair
+set repair_dont_use {}
+set repair_setup_margin 0
 set hold_margin 10
 set eco_hold_margin 15
+set hold_trim 20
 set eco_setup_margin 0
 
 # fill
