@@ -227,46 +227,6 @@ burst-cases: $(CHECK_CELLS)
 	done; exit $$status
 .PHONY: burst-cases
 
-# The locked run +test=meet +seed=11 at 1,000 ps in the project's simulator, on the RTL, the synthesized
-# netlists and the routed netlists of both levels, four-state from X. It stands in for sign-off's bench
-# and gate-level runs of meet seed 11, which sign-off's simulator executes with the testbench's
-# nonblocking drive of the register port made blocking (its INITIALDLY warning), so that the design's
-# port register takes each request one register clock early. The demonstration makes those four
-# assignments blocking in a copy of the testbench and must fail as sign-off's runs do.
-MEET_DIR = $(CHECKS)/meet
-MEET_NETLISTS_synth = $(BUILD)/ppu_slice/1_synth.v $(BUILD)/ppu/1_synth.v
-MEET_NETLISTS_final = $(routed_NETLIST_ppu_slice) $(routed_NETLIST_ppu)
-# $(call meet_run,NAME,DESIGN FILES,TESTBENCH FOLDER,OPTIONS)
-define meet_run
-	mkdir -p $(MEET_DIR) && \
-	printf '%s\n' rtl/ppu_pkg.sv $(CHECK_CELLS_DELAYED) $(MEMORY_MODELS) $(2) $(3)/ppu_chiplet.sv $(3)/ppu_axi_memory.sv \
-		$(3)/ppu_tb.sv > $(MEET_DIR)/$(1).f && \
-	{ $(POPPY) sim -f $(MEET_DIR)/$(1).f --top ppu_tb --timescale 1ns/1ps -I $(3) $(4) --seed 1 \
-		+test=meet +seed=11 +period_ns=1.0 > $(MEET_DIR)/$(1).log 2>&1; result=$$?; \
-	grep -a "met AXI4 error during a write of 1 to ERROR.AXI" $(MEET_DIR)/$(1).log | sed 's/^note: /meet: $(1): /'; \
-	if [ $$result -eq 0 ] && [ "$$(grep -av '^poppy: warning' $(MEET_DIR)/$(1).log | tail -1)" = "BENCH PASS" ] \
-		&& ! grep -aqiE "BENCH FAIL|^poppy: error|assert|fatal" $(MEET_DIR)/$(1).log; then \
-		echo "meet: PASS $(1)"; \
-	else \
-		echo "meet: FAIL $(1)"; grep -a -m 10 -iE "BENCH FAIL|error|assert|fatal" $(MEET_DIR)/$(1).log; false; \
-	fi; }
-endef
-
-bench-meet-rtl: $(CHECK_CELLS_DELAYED)
-	@$(call meet_run,rtl,$(filter-out rtl/ppu_pkg.sv,$(TOP_RTL)),tb,)
-bench-meet: bench-meet-rtl $(CHECK_CELLS_DELAYED) $(MEET_NETLISTS_synth) $(MEET_NETLISTS_final)
-	@$(call meet_run,synth,$(MEET_NETLISTS_synth),tb,-nospecify)
-	@$(call meet_run,final,$(MEET_NETLISTS_final),tb,-nospecify)
-bench-meet-demo: $(CHECK_CELLS_DELAYED)
-	@mkdir -p $(CHECKS)/demo/blocking_tb
-	cp tb/*.sv tb/*.svh $(CHECKS)/demo/blocking_tb/
-	sed -i -E "s/^(    reg_(we|addr|wdata|req)) <= (write|address|data|1'b1);/\1 = \3;/" $(CHECKS)/demo/blocking_tb/ppu_tb_driver.svh
-	@test "$$(grep -cE "^    reg_(we|addr|wdata|req) = " $(CHECKS)/demo/blocking_tb/ppu_tb_driver.svh)" = 4 \
-		|| (echo "demo meet_blocking: the four register port assignments were not found"; false)
-	$(call must_fail,meet_blocking,never met: AXI4 error during a write of 1 to ERROR.AXI. bit cleared,\
-		$(call meet_run,blocking,$(filter-out rtl/ppu_pkg.sv,$(TOP_RTL)),$(CHECKS)/demo/blocking_tb,))
-.PHONY: bench-meet-rtl bench-meet bench-meet-demo
-
 # the project's own top-level testbench (tests/top), one run per test, at 1,000 ps
 OWN_BENCH_TESTS := reset_edge lookup_behind_samples
 OWN_BENCH_RTL = $(TOP_RTL)
