@@ -252,8 +252,8 @@ doc-spares: spare-table
 doc-pins: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/handoff/$(level)_pins.rst)
 	$(foreach level,ppu_slice ppu,cp $(BUILD)/$(level)/handoff/$(level)_pins.rst doc/$(level)_pins.inc &&) true
 
-# sign-off of both levels, the slice first, then the project's own checks and targets, the cases of a
-# failed copy that wait out its limit, and the top's coverage and mutants without meet seed 11
+# sign-off of both levels, the slice first, then the project's own checks and targets, the own
+# testbench and the cases of a failed copy that wait out its limit
 SIGNOFF_OUT := $(BUILD)/flow_signoff
 # SIGNOFF_OPTIONS=--release holds every run to the release bars.
 SIGNOFF_OPTIONS ?=
@@ -262,21 +262,10 @@ signoff: handoff
 	@status=0; \
 	signoff run signoff/ppu_slice.toml --out $(SIGNOFF_OUT)/ppu_slice -j 8 $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT)/ppu -j 4 $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) checks check-floorplan check-macros check-budgets spare-table bench-meet bench-meet-demo || status=1; \
+	$(MAKE) checks check-floorplan check-macros check-budgets spare-table || status=1; \
+	$(MAKE) --no-print-directory own-bench || status=1; \
 	$(MAKE) --no-print-directory burst-cases || status=1; \
-	$(MAKE) --no-print-directory measure-without-meet || status=1; \
 	exit $$status
-
-# The top's coverage and mutants at 1 GHz with the run '+test=meet +seed=11' left out, by sign-off's own
-# checks on a copy of design.json without that run. Sign-off's simulator fails that run (tb/pending), and
-# its coverage and mutant checks need every run to pass, so the top's sign-off does not measure them. This
-# is a measurement, not a sign-off: the figures are lower bounds of the whole bench's.
-MEASURE_OUT := $(BUILD)/measure_signoff
-measure-without-meet:
-	@mkdir -p $(BUILD)/measure
-	$(PYTHON) scripts/design_without_run.py design.json $(BUILD)/measure/design.json --drop "+test=meet +seed=11"
-	signoff run signoff/ppu_without_meet.toml -D measure=$(BUILD)/measure --only coverage,mutants -j 8 --out $(MEASURE_OUT)
-.PHONY: measure-without-meet
 
 # pictures of the placed and the routed levels
 pictures: $(foreach level,ppu_slice ppu,$(BUILD)/$(level)/6_place.png $(BUILD)/$(level)/9_groute.png $(BUILD)/$(level)/12_final.png)

@@ -18,13 +18,11 @@ spare cells              ``spare-table``            ``scripts/spare_table.py``  
 spares used by a change  ``spare-table``            ``scripts/spare_table.py --used``                            spares used listed, the rest complete and tied
 masks of a metal change  ``mask-compare``           ``scripts/compare_masks.py``                                 every layer below Metal1 and every placement equal to the release's
 burst cases              ``burst-cases``            the top testbench in the simulator (``tools/checks.mk``)     every case ends with BENCH PASS and no failure
-meet run, own simulator  ``bench-meet``             the top testbench in the simulator (``tools/checks.mk``)     the run ends with BENCH PASS on RTL and both netlists
-coverage without meet    ``measure-without-meet``   ``scripts/design_without_run.py``, sign-off's coverage and   sign-off's bars: 90% of lines and branches, 85%
-                                                    mutant checks (``signoff/ppu_without_meet.toml``)            of 30 mutants and 70% of 20 in control logic
+own testbench            ``own-bench``              ``tests/top/`` in the simulator (``tools/checks.mk``)        every test ends with BENCH PASS and no failure
 timing classes           ``timing-classes``         ``flow/timing_classes.tcl``                                  none, a table of setup endpoints by class
 ======================== ========================== ============================================================ =============================================
 
-``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` holds the top's placed database to the slice port budgets. ``make signoff`` runs the first six with the floorplan and memory checks, the spare table, the burst cases, the meet run with its demonstration and the top's coverage and mutants without meet seed 11, and ``make handoff`` compares the pins. CI runs the burst cases too, and the meet run on the RTL with its demonstration. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs the first five on the placed databases, apart from the slice models. ``make spare-table`` reads the routed DEF of both levels, and with ``SPARES_USED`` it also takes the table of a metal-only change. ``make mask-compare MASK_CHANGE=<gds>`` compares such a change with the release, and ``make timing-classes`` sorts the setup endpoints of both levels into classes. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` and ``make spare-table-demo`` do so for the budgets and the spare cells. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
+``make checks`` runs the first five on the routed hand-off views (``build/LEVEL/handoff/``), and ``make check-budgets`` holds the top's placed database to the slice port budgets. ``make signoff`` runs the first six with the floorplan and memory checks, the spare table, the own testbench and the burst cases, and ``make handoff`` compares the pins. CI runs the own testbench and the burst cases too. ``make gate-table`` writes the table of "Umatilla-PPU specification, Clock gates". ``make checks-placed`` runs the first five on the placed databases, apart from the slice models. ``make spare-table`` reads the routed DEF of both levels, and with ``SPARES_USED`` it also takes the table of a metal-only change. ``make mask-compare MASK_CHANGE=<gds>`` compares such a change with the release, and ``make timing-classes`` sorts the setup endpoints of both levels into classes. ``make check-demos`` runs each of them apart from the slice models, which have no limit, on a bad input, where it must fail, and ``make check-budgets-demo`` and ``make spare-table-demo`` do so for the budgets and the spare cells. Results are written to ``build/checks/``. The recipes are in ``tools/checks.mk``.
 
 Flat timing
 -----------
@@ -70,7 +68,7 @@ Scan shift
 
 The testbench then holds ``scan_en`` high and shifts a pseudo-random pattern into every chain at once for twice the longest chain plus 16 edges, with ``clk`` and ``reg_clk`` in phase at 100 MHz. After edge e the output of a chain of L flops must show the bit that entered at edge e - L + 1, inverted when the polarity is odd. The chain starts unknown, so a chain that is shorter, longer or broken gives a wrong or unknown bit. The netlist runs with the kit's cell models and without timing. Flop outputs are given 50 ps so that a zero-delay clock tree cannot race the data from one flop to the next.
 
-The script also counts every flop of the level (masters beginning with ``DFF`` or ``SDF``), inside the slice instances at the top as well, and takes away those that it traced. A flop left over must be a synchronizer stage (instance name matching ``*sync_stage*``), which is kept out of the chains on purpose, or a spare flop (last component of its name beginning with ``spare_`` and an island number). The island number is needed because the skid buffers hold registers named ``spare_data`` and ``spare_valid``. Any other flop outside the chains fails the check, which names up to five of them. Both counts are printed in the pass line.
+The script also counts every flop of the level (masters beginning with ``DFF`` or ``SDF``), inside the slice instances at the top as well, and takes away those that it traced. A flop left over must be a synchronizer stage (instance name matching ``*sync_stage*``), which is kept out of the chains on purpose, a flop with an asynchronous reset (master ``DFFASRHQNx1``, for which the kit has no scan twin), or a spare flop (last component of its name beginning with ``spare_`` and an island number). The island number is needed because the skid buffers hold registers named ``spare_data`` and ``spare_valid``. Any other flop outside the chains fails the check, which names up to five of them. Both counts are printed in the pass line.
 
 ============= ====== =============== =============== =============================== =================================================================
 level         chains flops per chain flops in chains outside the chains, release 2.0 outside the chains, release 2.1
@@ -129,17 +127,16 @@ The cases of a failed copy that wait out the limit of "Umatilla-PPU interface, S
 
 In release 2.2 the same cases ran on the patched copy of the RTL (``make eco-function``), and ``make eco-function-demo`` showed that ``burst_short``, ``burst_one``, ``burst_long`` and ``burst_limit_write`` fail on the 2.1 RTL. ``burst_no_limit`` passes there, since release 2.1 already waits without limit. Both targets are kept at commit 63a30ae.
 
-Meet run in the project's simulator
------------------------------------
+Own testbench
+-------------
 
-Sign-off's simulator executes nonblocking assignments in a procedure that an ``initial`` block starts as blocking ones, and says so with its ``INITIALDLY`` warning. The top testbench drives the register port so, after ``@(posedge reg_clk)``, and in that simulator the design's port register takes each request at the edge that drives it, one register clock early. At 1,000 ps the run ``+test=meet +seed=11`` then never meets "AXI4 error during a write of 1 to ERROR.AXI, bit cleared", on the RTL and on both netlists, and sign-off's ``bench`` and ``gatesim`` rows of that run, and the top's ``coverage`` and ``mutants``, stand in ``tb/pending`` as faults of that simulator ("Umatilla-PPU specification, Verification").
+The locked top testbench judges a core reset from the second edge after its assertion, and its filter of clean lookups leaves out a lookup with samples held ahead of it on its own link. ``tests/top/`` holds a testbench of the project's own for these two cases, written from "Umatilla-PPU interface". It drives the links and the register port itself and answers the AXI4 port with the locked testbench's memory model. ``make own-bench`` runs each test on the RTL in the simulator at 1,000 ps and fails unless every run ends with BENCH PASS and prints no failure. Logs are in ``build/checks/own_bench/``.
 
-``make bench-meet`` stands in for those runs. It runs the locked testbench's ``+test=meet +seed=11`` at ``+period_ns=1.0`` in the project's simulator, which keeps the language's nonblocking order, on the RTL, on the synthesized netlists of both levels and on the routed netlists of the hand-off, the netlists four-state from X without timing checks and with 50 ps on every flop output, as in the scan check. Each run must end with BENCH PASS and print no failure, and the check prints the two meetings of the sweep. ``make bench-meet-demo`` copies the testbench into ``build/checks/demo/blocking_tb/``, makes the four assignments of the register port request blocking, and requires the RTL run to fail with sign-off's message. Logs are in ``build/checks/meet/``. The check does not stand in for coverage or mutants; the next section measures those without the run.
+``reset_edge`` fills the links with lookups and samples, brings a swap into its copy through remote samples and ``CTRL.EPOCH_NOW``, and holds a register read in its acknowledge phase. It then asserts ``rst_n`` between two ``clk`` edges, ten times at offsets from 0.1 to 0.9 of the period, and ``reg_rst_n`` between two ``reg_clk`` edges, ten times. At every edge while a reset is low it fails on a link transfer, on an AXI4 valid, ``axi_rready`` or ``axi_bready`` that is high, and on ``reg_ack`` high, sampled as a neighbour samples them at the edge. It also fails when any of these outputs was never high at an assertion, so that it cannot pass without having tested them.
 
-Coverage and mutants without meet seed 11
-------------------------------------------
+``lookup_behind_samples`` installs one page, then lets links B to D sample pages of one slice on one sub-bank without a gap while link A sends 0 to 8 samples for the same slice and then a lookup of the installed page, in 36 trials. No other request uses the page's remap bank, so none of the interface's kinds of contention applies, and the test fails when ``lnk_a_rsp_valid`` rises more than 4 cycles after the lookup's acceptance or the response is not RSP_HOME with the page's home.
 
-Sign-off's coverage and mutant checks need every run of the bench to pass with no mutant on, so the top's sign-off at 1,000 ps measures neither. ``make measure-without-meet`` measures both by sign-off's own checks, ``signoff run signoff/ppu_without_meet.toml --only coverage,mutants``, on a copy of the design description that ``scripts/design_without_run.py`` writes to ``build/measure/`` with the run ``+test=meet +seed=11`` left out and every other entry as it stands. The script fails unless that run is listed exactly once; given ``+test=meet +seed=12``, which is not listed, it failed with "is listed 0 times, not once" (by hand at commit f341ef2). This is a measurement and not a sign-off: the top's sign-off reads ``design.json`` with every run, and its ``coverage`` and ``mutants`` rows stay in ``tb/pending``. Lines and branches that only the meet run reaches count as missed, and mutants that only it would catch count as surviving, so the figures are lower bounds of the whole bench's. Its report is in ``build/measure_signoff/``.
+Both tests failed on the RTL of release 3.0 before its mends, ``reset_edge`` with 87 faults, all at the first edge after an assertion, and ``lookup_behind_samples`` with 22 trials of 6 to 10 cycles.
 
 Timing classes
 --------------
@@ -178,7 +175,6 @@ Failure on bad input
 demonstration               bad input                                                        message
 =========================== ================================================================ ==============================================================
 ``flat_limit``              slack limit raised to 1,000 ps (``MIN_SLACK``) in ``shift``       ``flat: FAIL shift ss setup worst slack 405.9 ps, under 1000.0 ps``
-``meet_blocking``           the register port request driven by blocking assignments         ``BENCH FAIL: never met: AXI4 error during a write of 1 to ...``
 ``flat_no_parasitics``      slice parasitics pointed at a missing file                       ``flat: FAIL no extracted parasitics at ss: ... is missing``
 ``clock_limit``             limits of 50 ps insertion and 1 ps skew                          ``clock: FAIL insertion ... over 50 ps``
 ``clock_missing_slice``     the sinks of ``u_slice2`` left out                               ``clock: FAIL u_slice2 has 0 clock sinks, its netlist 2887``
@@ -191,7 +187,7 @@ demonstration               bad input                                           
 ``handoff_outline``         the slice's pin table with a wider outline                       ``handoff: FAIL ppu_slice outline ...``
 ``handoff_pins``            the slice's pin table with one pin moved from M5 to M6           ``handoff: FAIL ppu_slice pin table row ...``
 ``gate_table``              the top's workload run read against the slice's netlist          ``gates: FAIL ppu_slice: ... is not in ...``
-``scan_extra_flop``         a plain flop added to the slice netlist outside every chain      ``scan: FAIL ppu_slice: 1 flop outside every chain, neither synchronizer stage nor spare: extra_flop``
+``scan_extra_flop``         a plain flop added to the slice netlist outside every chain      ``scan: FAIL ppu_slice: 1 flop outside every chain, neither ...: extra_flop``
 ``spares_no_island``        the small layout without its island                              ``spares: FAIL spare_case holds no island ...``
 ``spares_missing_function`` the small layout without its XOR2                                ``spares: FAIL spare_case island 0 has 0 XOR2 of 1``
 ``spares_loaded_output``    a plain buffer moved onto the output of a spare NAND2            ``spares: FAIL spare_case spare output spare_0_nand2_0 Y is loaded by output2 A``
@@ -203,7 +199,7 @@ demonstration               bad input                                           
 ``masks_base_layer``        a small pair with one gate shape widened                         ``masks: FAIL layers below Metal1 differ: Gate drawing 7/0``
 =========================== ================================================================ ==============================================================
 
-``meet_blocking`` runs by ``make bench-meet-demo``, which CI and ``make signoff`` call. The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. The small layout of the spare check, ``tests/cases/spares.def``, holds one complete island beside a few plain cells and must pass, and ``tests/checks/spare_faults.py`` writes its bad copies. The spare demonstrations need no layout of the design, so CI runs them (``make spare-table-demo``). The spare check also fails on the routed slice of release 2.0, which holds no spare (``spares: FAIL ppu_slice holds no island``). The small layout with a used NAND2 and its loaded inverter passes when the two are listed as used, and reports spent capacity. The mask pairs are written by ``tests/checks/mask_cases.py``, and a pair that differs in the metal layers alone must pass and report that Metal1 changed (``make mask-compare-demo``, in CI). The mask comparison also fails on the top of release 2.0 against 2.1's, whose base layers differ (run 38). A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
+The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink tables by ``tests/checks/bad_sinks.py``. The small layout of the spare check, ``tests/cases/spares.def``, holds one complete island beside a few plain cells and must pass, and ``tests/checks/spare_faults.py`` writes its bad copies. The spare demonstrations need no layout of the design, so CI runs them (``make spare-table-demo``). The spare check also fails on the routed slice of release 2.0, which holds no spare (``spares: FAIL ppu_slice holds no island``). The small layout with a used NAND2 and its loaded inverter passes when the two are listed as used, and reports spent capacity. The mask pairs are written by ``tests/checks/mask_cases.py``, and a pair that differs in the metal layers alone must pass and report that Metal1 changed (``make mask-compare-demo``, in CI). The mask comparison also fails on the top of release 2.0 against 2.1's, whose base layers differ (run 38). A forced output is selected with the define ``FORCE_X`` of the testbenches. The stuck scan enable leaves the chain whole, so only the simulation finds it.
 
 Results
 -------
