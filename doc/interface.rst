@@ -33,18 +33,20 @@ Core reset
 
 ``rst_n`` resets the core domain and everything that holds state learned from it. The integrator must connect it to the chiplets' translation state for window pages and to the AXI4 subordinate's ARESETn. A core reset therefore empties the remap table, and every chiplet starts again from first touch.
 
-While the core domain is in reset:
+From the assertion of ``rst_n``, before the next edge of either clock, and until the release:
 
 - every ``lnk_*_req_ready`` and ``lnk_*_rsp_valid`` is low;
 - every AXI4 ``valid`` output and ``axi_rready`` and ``axi_bready`` are low;
-- the register bridge is held in reset on both sides and ``reg_ack`` stays low.
+- the register bridge is held in reset on both sides and ``reg_ack`` is low.
+
+No transfer therefore takes place on a link or on the AXI4 port at any edge while ``rst_n`` is low.
 
 After the release the block sweeps the remap table for 256 cycles. The register port works during the sweep, but a remap table read waits for the sweep to end. The links stay not ready until the sweep has ended and software has set ``CTRL.ENABLE``.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``reg_rst_n`` resets the register port and both halves of the register bridge. The register file, the table and all traffic in the core domain are unaffected. A transfer that is in progress when ``reg_rst_n`` is asserted is abandoned. Its write has taken effect exactly when the request had reached the core domain before the reset, and the testbench must accept either outcome for such a write.
+``reg_rst_n`` resets the register port and both halves of the register bridge. ``reg_ack`` is low from its assertion, before the next ``reg_clk`` edge. The register file, the table and all traffic in the core domain are unaffected. A transfer that is in progress when ``reg_rst_n`` is asserted is abandoned. Its write has taken effect exactly when the request had reached the core domain before the reset, and the testbench must accept either outcome for such a write.
 
 Top-level ports
 ---------------
@@ -125,7 +127,7 @@ placed, not pending                 RSP_HOME with the entry's home
 not placed                          the entry is installed with the link's chiplet as home (first touch), counted in ``INSTALLS``, and RSP_HOME with that home
 =================================== =============================================================
 
-Responses leave each link in the order of its lookups. A link has at most one lookup in flight, and takes the next LOOKUP from its request channel once the response to the previous one is in its outbound queue. SAMPLE and acknowledgement requests behind a LOOKUP are not held up by it beyond that.
+Responses leave each link in the order of its lookups. A link has at most one lookup in flight, and takes the next LOOKUP from its request channel once the response to the previous one is in its outbound queue. Each link holds its in-window SAMPLEs and its other requests in two queues, each in arrival order, and both can move on in the same cycle. A SAMPLE that waits for its slice therefore never holds up a later LOOKUP or acknowledgement, and a LOOKUP that waits never holds up a later SAMPLE. Acknowledgements, SAMPLEs outside the window and requests with other opcodes keep their order with the LOOKUPs.
 
 FREEZE_ACK and HOME_ACK are matched by link and page against the running swap (see Swaps). One that matches nothing is dropped and counted in ``STRAY_ACKS``. An acknowledgement of a page outside the window is counted in ``OUTSIDE`` only.
 

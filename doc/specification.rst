@@ -208,7 +208,7 @@ Top
 ====================== ===============================================================================================
 unit                   work
 ====================== ===============================================================================================
-``ppu_link`` (4)       request register, decode and window check, one lookup in flight, outbound queue
+``ppu_link`` (4)       request register, decode and window check, samples and other requests in two queues, one lookup in flight, outbound queue
 ``ppu_sample_xbar``    samples to slices by ``i[1:0]``, round robin per slice, registered paths at both ends
 ``ppu_lookup_xbar``    lookups to remap banks by ``i[1:0]``, round robin per bank
 ``ppu_remap_bank`` (4) the only path into a remap SRAM
@@ -320,7 +320,7 @@ port registers' clock arrivals about their mean                  \-             
 hold into SRAM pins at FF                                        37 ps + 8 ps needed      delay cells at each pin face    the same
 ================================================================ ======================== =============================== ================
 
-Port budgets count from the mean clock arrival at the port registers, because the neighbours on the block's clock root are balanced to its insertion delay ("Integration notes, Clocks"). Sign-off's clock check holds the arrivals at the port registers within the figure of the table around their mean. The port budgets leave 412 ps or more inside the block, which is enough for the wire to a port register but not for logic. Every port is therefore registered at the boundary. The exceptions are the incoming readies of the channels that the block sends on, which select the load of that channel's output register in the cycle in which they arrive ("Umatilla-PPU interface, Top-level ports"). At 1 GHz they are the top's tightest class ("Release 3.0"). Long paths found at the first placement are fixed in the RTL.
+The neighbours on the block's clock root are balanced to 600 ps at SS, the insertion delay of the requirements, while the block's own port registers are clocked at their mean arrival, about 134 ps earlier ("Integration notes, Clocks"). The constraints count the port delays from that mean and move them by the lead, so a link or AXI4 input keeps the figure of the table less the lead inside the block (about 278 ps for a link at SS), and an output must hold for the lead. Sign-off's clock check holds the arrivals at the port registers within the figure of the table around their mean. The port budgets leave enough time for the wire to a port register but not for logic. Every port is therefore registered at the boundary. The exceptions are the incoming readies of the channels that the block sends on, which select the load of that channel's output register in the cycle in which they arrive ("Umatilla-PPU interface, Top-level ports"). At 1 GHz they are the top's tightest class ("Release 3.0"). Long paths found at the first placement are fixed in the RTL.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -636,7 +636,7 @@ top       ``burst_limit_write``    ``ACK_TIMEOUT`` written during a wait without
 
 The four ``rlast`` runs came into the testbench with ECO 1, so release 1.0 has none of them. The ``burst`` runs and ``slow_reads`` came into the testbench with ECO 2 (release 2.2), whose test memory can also delay every read by a set latency, return one burst of any length and hold write responses back. Every case of another burst length waits out a limit of at least 65,536 cycles, too long for the netlist runs of sign-off, so only ``burst_held_responses`` and ``slow_reads`` stand in its twelve runs. The other five run on the RTL in the simulator at the 1,000 ps period by ``make burst-cases``, which ``make signoff`` and CI call. Their failure on the 2.1 RTL was shown at commit 63a30ae.
 
-Release 3.0 keeps the testbench of release 2.2 locked, and one of its runs is listed in ``tb/pending`` as a fault of sign-off's simulator. The testbench drives the register port with nonblocking assignments after ``@(posedge reg_clk)``, in a task that an ``initial`` block calls. Sign-off's simulator executes such assignments as blocking ones (its ``INITIALDLY`` warning says so), so the design's port register takes each request at the edge that drives it, one register clock early. In ``+test=meet +seed=11`` the locked sweep moves a copy's error response one cycle at a time from 20 to 5 cycles after a write of 1 to ``ERROR.AXI``. With the language's nonblocking order the write clears an error whose response reaches the AXI4 port up to 8 cycles after the write's request, so four points find the bit cleared and twelve find it set. With the request taken one register clock earlier, four core cycles at 1,000 ps, it clears only errors up to 4 cycles after the request, none of the sweep's points, so "bit cleared" is never met. ``make bench-meet`` runs the run on the RTL and on the synthesized and routed netlists of both levels in the project's simulator, where it passes, and ``make bench-meet-demo`` makes the four assignments blocking in a copy of the testbench, where the run fails with sign-off's message. The logic is that of release 2.2. Sign-off's coverage and mutant checks need every run to pass, so the top's sign-off measures neither at 1,000 ps; ``make measure-without-meet`` runs those two checks of sign-off on a copy of the design description without the meet run, and they pass their bars as lower bounds: 99.5% of lines, 98.8% of branches, 28 of 30 and 19 of 20 mutants (run 48, "Project checks, Coverage and mutants without meet seed 11").
+Release 3.0 keeps the testbench of release 2.2 locked. Its register port driver raises each request and its data at the falling edge of ``reg_clk``, so no simulator can order the drive against the sampling edge, and sign-off's bench, gate-level runs, coverage and mutants judge all twelve runs. The project's own testbench adds the two cases that the locked one does not see ("Project checks, Own testbench").
 
 Each ``workload`` run prints the figures below and writes the activity for power.
 
@@ -678,12 +678,17 @@ Release 3.0 closes the block of release 2.2 at a core clock of 1 GHz at SS with 
 Constraints
 ~~~~~~~~~~~
 
-The constraints of both levels set ``clk`` to 1,000 ps in ``func``. The register clock stays at 4 ns and scan shift at 10 ns, and the external delays keep their values in picoseconds (links 555 ps, AXI4 445 ps, register port 1,600 ps). The scan ports in ``func`` take half the period (500 ps), and the crossings and the asynchronous inputs are bounded to 1,000 ps in both modes. The budgets that follow from these are those of "Timing budgets", and the slice port budgets were derived again by the same rule ("Slice port budgets"). No multicycle or false path was added.
+The constraints of both levels set ``clk`` to 1,000 ps in ``func``. The register clock stays at 4 ns and scan shift at 10 ns, and the external delays keep their values in picoseconds (links 555 ps, AXI4 445 ps, register port 1,600 ps). The scan ports in ``func`` take half the period (500 ps), and the crossings and the asynchronous inputs are bounded to 1,000 ps in both modes. The link and AXI4 delays count from the neighbours' clock edge at 600 ps at SS and move with its lead over the port registers' mean arrival ("Timing budgets"). The budgets that follow from these are those of "Timing budgets", and the slice port budgets were derived again by the same rule ("Slice port budgets"). No multicycle or false path was added.
 
 RTL
 ~~~
 
-The RTL is that of release 2.2, with ECO 2 folded into ``ppu_swap`` and ``ppu_copy`` and into the reference model and its tests, as ECO 1 was folded in for release 2.0. An RTL change beyond that must name the path report or the failing test that calls for it, and no report called for one. The ports therefore behave as in release 2.2 cycle for cycle, including the edge at which they fall quiet in a core reset and the first link transfer after it, at edge 261.
+The RTL is that of release 2.2, with ECO 2 folded into ``ppu_swap`` and ``ppu_copy`` and into the reference model and its tests, as ECO 1 was folded in for release 2.0. An RTL change beyond that must name the path report or the failing test that calls for it. Two failing tests of the project's own top-level testbench called for two ("Project checks, Own testbench"):
+
+- The flops behind every ready and valid output of the links and the AXI4 port, and behind ``reg_ack``, take the reset of their domain asynchronously, so these outputs are low from the assertion of the reset and no transfer takes place at the next edge (test ``reset_edge``). The other registers keep their synchronous reset.
+- Each link holds its in-window samples and its other requests in two queues, so a lookup no longer waits behind a sample that waits for its slice (test ``lookup_behind_samples``).
+
+Apart from these the ports behave as in release 2.2 cycle for cycle, including the first link transfer after a core reset, at edge 261.
 
 A trial synthesized and placed both levels at 1,000 ps with the floorplans and flow settings of release 2.2 (run 41, commit 96c5724, the top on the views of the 2.2 slice). With ideal clocks, estimated wires, scan flops, clock gates, OCV and uncertainty in, no endpoint of either level failed. ``make timing-classes`` sorts every setup endpoint at SS into the classes below and reports the worst path of each in full ("Project checks, Timing classes"). The tables give the worst slack of each class at that placement and on the routed layout of commit 1957222, by the flow's own extraction.
 
