@@ -8,7 +8,7 @@ report_stage clock
 
 # setup at the slow corner, then hold at both
 repair_design
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup
 add_shift_mode
 estimate_parasitics -placement
 read_sdc_with_tree

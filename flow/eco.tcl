@@ -72,34 +72,38 @@ if {[sta::worst_slack -corner ss -max] < $eco_setup_margin && [info exists ::env
 
 # Hold buffers that the repair before routing put on the port paths can outlast their need once the
 # wires are extracted. On each late path the one whose hold slack keeps the margin without it, with
-# hold_trim for its own delay at FF, is taken out, and only one on a path, so that no two removals add
-# up on one hold path. Their nets are then routed again.
-set trimmed {}
-foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $eco_setup_margin] {
-  set best ""
-  set best_slack [expr {$eco_hold_margin + $hold_trim}]
-  set taken 0
-  foreach point [$path points] {
-    set inst [[$point pin] instance]
-    if {$inst eq "NULL" || ![string match hold* [get_name $inst]]} {
-      continue
+# hold_trim for its own delay at FF, is taken out, and only one on a path in a pass, so that no two
+# removals add up on one hold path. Their nets are then routed again and timed, and the next pass
+# starts from there.
+for {set pass 1} {$pass <= $trim_passes} {incr pass} {
+  set trimmed {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $eco_setup_margin] {
+    set best ""
+    set best_slack [expr {$eco_hold_margin + $hold_trim}]
+    set taken 0
+    foreach point [$path points] {
+      set inst [[$point pin] instance]
+      if {$inst eq "NULL" || ![string match hold* [get_name $inst]]} {
+        continue
+      }
+      if {[get_name $inst] in $trimmed} {
+        set taken 1
+      }
+      set slack [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_min]
+      if {$slack >= $best_slack} {
+        set best [get_name $inst]
+        set best_slack $slack
+      }
     }
-    if {[get_name $inst] in $trimmed} {
-      set taken 1
-    }
-    set slack [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_min]
-    if {$slack >= $best_slack} {
-      set best [get_name $inst]
-      set best_slack $slack
+    if {!$taken && $best ne ""} {
+      lappend trimmed $best
     }
   }
-  if {!$taken && $best ne ""} {
-    lappend trimmed $best
+  puts "eco: pass $pass, [llength $trimmed] hold buffers on late paths taken out"
+  if {![llength $trimmed]} {
+    break
   }
-}
-puts "eco: [llength $trimmed] hold buffers on late paths taken out"
-if {[llength $trimmed]} {
   global_route -start_incremental
   remove_buffers [get_cells $trimmed]
   detailed_placement

@@ -16,7 +16,7 @@ report_stage route
 # load were repaired before the tree; a second repair_design here buffered 28,000 nets of the top
 # against crosstalk, which no limit asks for, and overflowed the channel between the slices.
 global_route -start_incremental
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup
 add_shift_mode
 estimate_parasitics -global_routing
 read_sdc_with_tree

@@ -105,20 +105,23 @@ set spare_clock clk
 
 # placement
 set place_density 0.55
+# The read data registers of the AXI4 port load in every cycle, and in the AXI4 strip's north end they
+# drew the worst static drop of the die, over 2% on the ground net.
+set spread_registers {u_axi.r_data*}
+set spread_padding 4
 
 # clock tree
 set clock_wire_layer M5
 
 # repair
 # The port paths have a narrow window between hold at FF and setup at SS, and the two longest hold
-# buffers overshot it in one step. The routed extraction took up to 38 ps more than the global
-# routes' estimate on these paths, so setup is repaired before routing with a margin.
+# buffers overshot it in one step.
 set repair_dont_use {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
-set repair_setup_margin 20
 set hold_margin 10
 set eco_hold_margin 10
 # allowance for a hold buffer's own delay at FF when the ECO takes one out
 set hold_trim 20
+set trim_passes 2
 set eco_setup_margin 20
 
 # fill

@@ -82,6 +82,8 @@ set spare_clock clk
 
 # placement
 set place_density 0.62
+set spread_registers {}
+set spread_padding 0
 
 # clock tree
 # Clock wires are estimated on M5, whose resistance is far below the platform's default for clocks.
@@ -97,10 +99,10 @@ set memory_gate_offset 1.5
 
 # repair
 set repair_dont_use {}
-set repair_setup_margin 0
 set hold_margin 10
 set eco_hold_margin 15
 set hold_trim 20
+set trim_passes 1
 set eco_setup_margin 0
 
 # fill
