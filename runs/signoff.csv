@@ -1,19 +1,19 @@
 name,figure,value
 ppu,bench_lookup_latency_cycles,3
 ppu,bench_swap_cycles,4154
-ppu,cell_area_um2,5865.15
+ppu,cell_area_um2,6036.92
 ppu,core_area_um2,75820.5
 ppu,die_area_um2,75820.5
 ppu,excepted_endpoints,364
 ppu,exceptions,14
-ppu,hold_slack_ns,0.01062
+ppu,hold_slack_ns,0.00662
 ppu,max_delays_ns,1
 ppu,period_ns,1
-ppu,power_mw,54.7118
-ppu,setup_slack_ns,0.024151
-ppu,synth_cells,22067
-ppu,timed_endpoints,40994
-ppu,wire_length_um,349461
+ppu,power_mw,55.0011
+ppu,setup_slack_ns,0.00633
+ppu,synth_cells,22030
+ppu,timed_endpoints,40990
+ppu,wire_length_um,359347
 ppu_eco2,bench_lookup_latency_cycles,4
 ppu_eco2,bench_swap_cycles,4154
 ppu_eco2,cell_area_um2,5857.98
