@@ -204,37 +204,37 @@ The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink
 Results
 -------
 
-On the routed hand-off views of both levels of run 45 (``make signoff SIGNOFF_OPTIONS=--release`` from a clean clone of commit 3424386, release 3.0 at 1 GHz), with extracted parasitics and propagated clocks. Run 49, the clean release build of commit 7fbf530, gave every figure again. Release 2.1's figures of run 37 at 900 MHz stand in brackets (release 2.2 had the same layout apart from the ECO's cells, run 40).
+On the routed hand-off views of both levels of the layout of runs 67 and 69 (release 3.0 with its repairs at 1 GHz; run 69 is the clean release build of commit b53bedf), with extracted parasitics and propagated clocks. Release 3.0's first layout (run 45) stands in brackets. The clock check fails on the insertion delay.
 
 ================================ ============================ ============================ =======
 figure                           ``func``                     ``shift``                    verdict
 ================================ ============================ ============================ =======
-setup at SS, worst               +10.9 ps (+17.6)             +344.0 ps (+405.9)           pass
-hold at SS, worst                +18.1 ps (+25.5)             +18.1 ps (+25.5)             pass
-hold at FF, worst                +10.3 ps (+9.3)              +10.3 ps (+9.3)              pass
-setup at FF, worst (reference)   +190.7 ps (+257.3)           +632.7 ps (+723.0)
-across slice ports, setup at SS  +151.2 ps (+261.4)           +9,151.2 ps (+9,150.4)
-across slice ports, hold at FF   +32.4 ps (+32.0)             +32.4 ps (+32.0)
+setup at SS, worst               +11.4 ps (+10.9)             +329.2 ps (+344.0)           pass
+hold at SS, worst                +24.6 ps (+18.1)             +24.6 ps (+18.1)             pass
+hold at FF, worst                +3.0 ps (+10.3)              +6.5 ps (+10.3)              pass
+setup at FF, worst (reference)   +158.7 ps (+190.7)           +627.2 ps (+632.7)
+across slice ports, setup at SS  +139.0 ps (+151.2)           +9,139.0 ps (+9,151.2)
+across slice ports, hold at FF   +31.6 ps (+32.4)             +31.6 ps (+32.4)
 ================================ ============================ ============================ =======
 
 ==================================== ================= ================= ====== =======
 clock figure                         SS                FF                limit  verdict
 ==================================== ================= ================= ====== =======
-insertion delay, latest sink         555.7 ps (532.0)  317.4 ps (301.8)  600 ps pass
-skew over all 21,054 sinks           82.9 ps (73.7)    48.4 ps (35.9)    100 ps pass
-latest sink in the top (9,506 sinks) 523.6 ps          306.8 ps
-latest sink in ``u_slice0``          521.5 ps          310.1 ps
-latest sink in ``u_slice1``          548.3 ps          317.4 ps
-latest sink in ``u_slice2``          555.7 ps          313.2 ps
-latest sink in ``u_slice3``          532.2 ps          293.3 ps
-the 38 SRAM clock pins               495.2 to 555.7 ps 282.9 to 317.4 ps
+insertion delay, latest sink         610.0 ps (555.7)  346.8 ps (317.4)  600 ps fail
+skew over all 21,054 sinks           64.7 ps (82.9)    39.1 ps (48.4)    100 ps pass
+latest sink in the top (9,506 sinks) 588.2 ps          336.3 ps
+latest sink in ``u_slice0``          596.4 ps          346.8 ps
+latest sink in ``u_slice1``          604.1 ps          344.0 ps
+latest sink in ``u_slice2``          610.0 ps          340.0 ps
+latest sink in ``u_slice3``          609.2 ps          331.8 ps
+the 38 SRAM clock pins               561.7 to 610.0 ps 320.1 to 346.8 ps
 ==================================== ================= ================= ====== =======
 
-The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks, and the 210 spare flops as well. The earliest sink at SS is a flop of the sample crossbar (``u_table.u_sample_xbar.smp_valid[1]``), which sets the skew, and the latest is a counter SRAM of ``u_slice2``. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,881 flops at the top, the gated flops included). Outside the chains stand 16 spare flops in each slice, and 146 spare flops and 12 synchronizer stages at the top. The slice models agree with the flat timing within 1.6 ps. The top's placement holds every slice port budget of release 3.0. The spare check passes at both levels ("Umatilla-PPU specification, Spare cells"), the five burst cases pass, and the meet run passes on the RTL and both netlists in the project's simulator, with its demonstration failing as it must. The verdict lines are in ``runs/excerpts/release_3_0_run45.txt``.
+The two delay cells at the root of the top's tree move every sink about 57 ps later at SS. On the layout of run 60, without the padding of the read data registers, the insertion was 589.4 ps. With the padding the top's latest branch, to which the tree balances every other, came out about 20 ps later, and the slices' counter SRAMs behind it passed the limit by 10.0 ps. The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks, and the 210 spare flops as well. The earliest sink at SS is a flop of the sample crossbar (``u_table.u_sample_xbar.smp_valid[1]``), which sets the skew, and the latest is a counter SRAM of ``u_slice2``. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,867 flops at the top, the gated flops included). Outside the chains stand 16 spare flops in each slice, and 146 spare flops, 12 synchronizer stages and 14 flops with an asynchronous reset at the top. The slice models agree with the flat timing within 2.1 ps. The top's placement holds every slice port budget of release 3.0. The spare check passes at both levels ("Umatilla-PPU specification, Spare cells"). The verdict lines are in ``runs/excerpts/release_3_0_runs50_62.txt``.
 
-On the placed databases of the same layout (``make -k checks-placed THREADS=4`` at commit c2fa669, on the build of run 45's sources, placement estimate of parasitics, ideal clocks), the target fails, as it must before the tree and hold repair: flat setup at SS is +58.4 ps in ``func`` and +573.6 ps in ``shift``, +83.5 ps across slice ports, but hold at FF is \-5.9 ps (\-408.2 ps in all) in both modes, since hold is repaired only once the tree is built, and the clock check fails on the unbuffered clock net (57,329.6 ps of insertion at SS), which it names as such. The four-state runs pass (142 and 5,678 cycles) and every chain shifts in and out (8 chains and 2,863 flops in the slice, 57 and 20,881 at the top). The placed figures are therefore a guide to the tree stage and judge nothing; the routed ones above are the project's check.
+``make -k checks-placed`` was last run on the placed databases of release 3.0's first layout (commit c2fa669), where it fails, as it must before the tree and hold repair: hold at FF was \-5.9 ps, and the clock check fails on the unbuffered clock net. It was not run on the repaired layout.
 
-Coverage and mutants of the top without meet seed 11 (run 48, ``make measure-without-meet`` at commit f341ef2, 10 minutes on 8 threads; release 2.2's figures with every run at 1,111 ps in brackets): both checks pass their bars, with lines at 99.5% (1,133 of 1,139; 100%), branches at 98.8% (515 of 521; 99.4%), 28 of 30 mutants (29 of 30) and 19 of 20 in control logic (20 of 20). The branches missed are the three hold branches of the earlier releases (``ppu_copy.sv`` line 164, ``ppu_regs.sv`` line 178, ``ppu_table_arbiter.sv`` line 74) and three that only the AXI4 error cases of the meet run reach: the read-beat and write-response error branches of the copy engine (``ppu_copy.sv`` lines 173 and 187) and the swap's wait for a copy to start after an error (``ppu_swap.sv`` line 261). The surviving mutants are listed under "Surviving mutants". A first run of the same sign-off command line, before the target was committed, gave the same figures.
+Sign-off's coverage and mutants of the top judge all twelve runs (runs 61 and 69): lines 100%, branches 99.6%, 29 of 30 mutants and 20 of 20 in control logic, with mutant 17 the one survivor ("Surviving mutants").
 
 Reset tests
 -----------
@@ -254,11 +254,12 @@ both resets together at the minimum length         ``+test=register_reset,reset_
 from a random start state                          ``+test=random_reset +seed=7`` and ``+seed=8``                every register and memory bit random, one reset released after 16 ns, then ten random resets
 in each cycle of a transfer between the clocks     ``+test=register_reset,reset_release,abandoned_read +seed=6`` each reset and both together at 36 offsets 0.93 ns apart, from one ``reg_clk`` cycle before ``reg_req`` rises
 candidate list at a core reset of the slice        ``+test=reset,reset_list`` of the slice testbench             16 ns with list entries standing, idle or in a stalled readout, then a readout of only entries listed after it
+no transfer at the first edge after an assertion   ``make own-bench``, test ``reset_edge``                       each reset between two edges of its clock at ten offsets, in mid-traffic and mid-copy, every port checked at each edge
 ================================================== ============================================================= ================================================================================================================
 
 The random-start runs add ``+verilator+rand+reset+2`` and a simulator seed of their own. The 36 offsets span 33.5 ns and a whole four-phase transfer takes about 24 ns at the stated clock periods, so every ``reg_clk`` and ``clk`` cycle of the transfer, the crossing included, sees each reset begin. Each run checks that no port is ready or valid while the logic behind it is in reset, and the monitors check the one-home invariant across every reset.
 
-All rows passed in run 26, on the RTL in Verilator through sign-off (``--only design,bench,coverage,mutants``). The netlist runs of these tests were not repeated for it. No reset test is a miss.
+All rows of the locked testbench passed in run 26, on the RTL in Verilator through sign-off (``--only design,bench,coverage,mutants``), and again on the RTL and both netlists in runs 61 and 62. The last row runs the own testbench on the RTL in the project's simulator (run 50). No reset test is a miss.
 
 The last row came after release 2.0. Its resets come while the slice is idle or its readout is stalled, so that no list operation or pop opens the list's clock gate, which is the only way a reset reaches the list's registers. No page of the old list is sampled before the readout that follows. The test runs after ``reset`` in one simulation, so that the slice testbench keeps its twelve runs.
 
@@ -295,10 +296,4 @@ Coverage holds its bar at both levels. The slice reaches every line and branch. 
 
 No mutant that only widens a gate's enable survived (review case G3), so no equivalence proof of one was needed.
 
-At 1,000 ps the top's mutants were drawn only with the meet run left out (run 48, "Coverage and mutants without meet seed 11"), and three survived the other eleven runs:
-
-- Mutant 17, the reset value of ``u_slice3.u_epoch.state``, as in every release since 1.x.
-- Mutant 108 (control logic), ``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``, ``count_slice`` and ``table_index`` (``ppu_regs.sv`` line 302). Those registers are clocked through a gate whose enable is ``!rst_n || accept``, so the change loads them only in reset and in scan. They have no reset value, so what reset leaves in them is undefined with and without the change, and no port can show it. A hand-written copy of it on the RTL (a scratch probe, not committed) also passed the meet run in the project's simulator. No proof of its equivalence was made.
-- Mutant 9, ``u_slice0.u_epoch.clear`` stuck at 1 in the reset condition ``!rst_n || clear`` of ``u_slice0.u_epoch_valid.row_valid`` (``ppu_epoch_valid.sv`` line 33). A hand-written copy of it on the RTL, in the slice placed as ``u_slice0`` only (a scratch probe, not committed), failed the runs ``workload``, ``candidates``, ``core_reset`` and ``meet`` in the project's simulator (``COUNT_DATA reads 00000000``). Why sign-off's mutant 9 passes the same runs was not followed up, so the surviving mutant stays listed as it is.
-
-The three survivors are listed in ``tb/pending`` with the top's ``mutants`` row, which stays open under 'tool:' since the meet run fails in sign-off's simulator.
+At 1,000 ps, with the repairs of the ports and all twelve runs (runs 61 and 69), the top's benches catch 29 of 30 mutants and 20 of 20 in control logic. The one survivor is mutant 17, as in every release since 1.x. After a core reset the mutated slice spends two cycles in its drain and clear states and pulses ``epo_done``, which the top reads only during a readout, and the links stay closed for 260 edges after the reset, so no port shows it. Mutant 107, ``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``, was set aside by sign-off's rule, since its gate's enable ``!rst_n || accept`` lets it act only in reset and in scan. The mutants of the link's two queues in this draw (11, the select of the sample head) were caught.

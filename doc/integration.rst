@@ -42,16 +42,19 @@ The neighbours on the clock root (the link adapters and the NoC port) are balanc
 ============================================================== ======== ======== ======== ========================
 figure                                                         SS       TT       FF       source
 ============================================================== ======== ======== ======== ========================
-``clk`` mean arrival at the port registers                     466.4 ps 345.9 ps 277.6 ps top sign-off, run 44
-``reg_clk`` mean arrival at the port registers                 68.6 ps  50.5 ps  40.4 ps  top sign-off, run 44
-``clk`` insertion delay to any flop or SRAM, all levels        555.7 ps \-       317.4 ps flat clock check, run 44
-``clk`` skew over the top and the four slices                  82.9 ps  \-       48.4 ps  flat clock check, run 44
+neighbours' ``clk`` arrival (link adapters, NoC port)          600.0 ps 445.0 ps 357.0 ps requirements, scaled
+``clk`` mean arrival at the port registers                     530.0 ps 389.3 ps 309.2 ps top sign-off, run 69
+neighbours' lead over that mean                                70.0 ps  55.7 ps  47.8 ps  top sign-off, run 69
+``reg_clk`` mean arrival at the port registers                 68.5 ps  50.5 ps  40.5 ps  top sign-off, run 69
+``clk`` insertion delay to any flop or SRAM, all levels        610.0 ps \-       346.8 ps flat clock check, run 69
+``clk`` skew over the top and the four slices                  64.7 ps  \-       39.1 ps  flat clock check, run 69
 ``clk`` mean arrival at a slice's port registers, from its pin 156.7 ps 114.5 ps 90.8 ps  slice sign-off, run 44
+``clk`` mean arrival at the port registers, 3.0's first layout 466.4 ps 345.9 ps 277.6 ps top sign-off, run 44
 ``clk`` mean arrival at the port registers, release 2.2        448.2 ps 330.6 ps 264.0 ps top sign-off, run 37
 ``clk`` mean arrival at the port registers, release 1.1        340.5 ps 256.3 ps 208.8 ps top sign-off, run 27
 ============================================================== ======== ======== ======== ========================
 
-The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. Sign-off holds the port registers' arrivals within 50 ps of their mean at 1 GHz (55 ps at 900 MHz). The neighbours stay at 600 ps at SS whatever the release, and the block's constraints take up the difference.
+The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. The layout of run 69 misses the insertion limit by 10.0 ps at a counter SRAM of ``u_slice2``, so release 3.0 is not signed off. Sign-off holds the port registers' arrivals within 50 ps of their mean at 1 GHz (55 ps at 900 MHz). The neighbours stay at 600 ps at SS whatever the release, and the block's constraints take up the difference.
 
 Port budgets
 ------------

@@ -320,7 +320,7 @@ port registers' clock arrivals about their mean                  \-             
 hold into SRAM pins at FF                                        37 ps + 8 ps needed      delay cells at each pin face    the same
 ================================================================ ======================== =============================== ================
 
-The neighbours on the block's clock root are balanced to 600 ps at SS, the insertion delay of the requirements, while the block's own port registers are clocked at their mean arrival, about 134 ps earlier ("Integration notes, Clocks"). The constraints count the port delays from that mean and move them by the lead, so a link or AXI4 input keeps the figure of the table less the lead inside the block (about 278 ps for a link at SS), and an output must hold for the lead. Sign-off's clock check holds the arrivals at the port registers within the figure of the table around their mean. The port budgets leave enough time for the wire to a port register but not for logic. Every port is therefore registered at the boundary. The exceptions are the incoming readies of the channels that the block sends on, which select the load of that channel's output register in the cycle in which they arrive ("Umatilla-PPU interface, Top-level ports"). At 1 GHz they are the top's tightest class ("Release 3.0"). Long paths found at the first placement are fixed in the RTL.
+The neighbours on the block's clock root are balanced to 600 ps at SS, the insertion delay of the requirements, while the block's own port registers are clocked at their mean arrival, 70.0 ps earlier in run 69 ("Integration notes, Clocks"). The constraints count the port delays from that mean and move them by the lead, so a link or AXI4 input keeps the figure of the table less the lead inside the block (about 342 ps for a link at SS in run 69), and an output must hold for the lead. Sign-off's clock check holds the arrivals at the port registers within the figure of the table around their mean. The port budgets leave enough time for the wire to a port register but not for logic. Every port is therefore registered at the boundary. The exceptions are the incoming readies of the channels that the block sends on, which select the load of that channel's output register in the cycle in which they arrive ("Umatilla-PPU interface, Top-level ports"). At 1 GHz they are the top's tightest class ("Release 3.0"). Long paths found at the first placement are fixed in the RTL.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -488,7 +488,7 @@ Insertion delay is at most 600 ps and skew at most 100 ps from the ``clk`` pin t
 
 The slice tree is built at the slice level, from its ``clk`` pin on the north edge. Each counter memory hangs on its own clock gate, which is placed beside the memory's clock pin before the tree is built, so the gated net is a few microns long. The tree builder then builds one tree to the flops and to the clock pins of all gates, and a tree below each register-bank gate. It clocks the memory gates about 56 ps ahead of the flops, which their own delay makes up.
 
-At the top the trunk runs west from the ``clk`` pin on the east edge, 4 um above the slices, with a buffer every 40 um. Each slice pin and the root of the band's tree in the middle of the band tap the trunk where it passes them, so the slice taps lie 39 to 312 um from the pin. The clock gates of the memories and those of the register banks take two further branches from the band's feed, since a memory's pin follows its gate by the gate's delay alone and a gated register by a tree as well. Every branch is then brought to the latest one by delay cells beside the pin that each delays, each slice pin counting with its slice's own tree from the slice's slow model. Port registers are clocked near the mean arrival.
+At the top the trunk runs west from the ``clk`` pin on the east edge, 4 um above the slices, with a buffer every 40 um. Each slice pin and the root of the band's tree in the middle of the band tap the trunk where it passes them, so the slice taps lie 39 to 312 um from the pin. The clock gates of the memories and those of the register banks take two further branches from the band's feed, since a memory's pin follows its gate by the gate's delay alone and a gated register by a tree as well. Every branch is then brought to the latest one by delay cells beside the pin that each delays, each slice pin counting with its slice's own tree from the slice's slow model. Port registers are clocked near the mean arrival. Two more delay cells ahead of the trunk (about 57 ps at SS) move every branch later together, so that the port registers come closer to the neighbours, which are balanced to 600 ps, which costs as much insertion. The latest sink, a counter SRAM of ``u_slice2``, reached 589.4 ps at SS in run 60 and 610.0 ps in run 69, 10.0 ps over the limit, after the read data registers of the AXI4 port were padded.
 
 Insertion and skew over all levels are measured by the project's own script on the flat timing of the routed hand-off views.
 
@@ -770,7 +770,7 @@ Routed with the flow settings of release 2.2 (run 41), both levels met setup in 
 - The top's ECO stage repairs setup to a margin of 20 ps, because sign-off's worst setup slack on the top was 14 ps below the flow's, at \-5.1 ps on a link input (``lnk_d_req_data[14]`` into link D's port register, run 42). The slice's ECO stage keeps no setup margin.
 - The ECO stage's hold margin is 10 ps at the top and 15 ps in the slice, against 5 ps and 8 ps in release 2.2, so that the added sizing keeps the hold slack of release 2.2 (+8.2 ps and +14.2 ps at FF).
 
-The clock tree and the balancing of the port registers keep the method of release 2.2, and each level's timing views are written one corner a session.
+The clock tree and the balancing of the port registers keep the method of release 2.2, with two delay cells at the root of the top's tree ("Clock"), and each level's timing views are written one corner a session. The top leaves the two longest hold cells out of its repairs and pads the read data registers of the AXI4 port, which crowded the point of the die farthest from a ground strap, and its ECO stage runs the layout tool's routed rounds and takes out, in two passes, the hold buffers that late paths no longer need (runs 53 to 69).
 
 ============================================= ======================== ========================
 setup at SS / hold at FF                      ``ppu_slice``            ``ppu``

@@ -88,4 +88,27 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 48    f341ef2 ppu        coverage,mutants \-        \-        \-        \-           \-    \-           :doc:`29_measures_3_0`
 49    7fbf530 ppu_slice  release          +28.2     0         +17.7     not read     0     2,247.3      :doc:`30_clean_release_3_0_run49`
 49    7fbf530 ppu        release, fail    +24.2     0         +10.6     not read     0     5,865.2      :doc:`30_clean_release_3_0_run49`
+50    503ca98 ppu        own bench, fail  \-        \-        \-        \-           \-    \-           :doc:`31_release_3_0_repairs`
+50    28cee1f ppu        own bench        \-        \-        \-        \-           \-    \-           :doc:`31_release_3_0_repairs`
+51    28cee1f ppu        bench, mutants   \-        \-        \-        \-           \-    \-           :doc:`31_release_3_0_repairs`
+52    503ca98 ppu        timing, fail     \-114.9    not read  \-47.5     not read     \-    \-           :doc:`31_release_3_0_repairs`
+53    \-      ppu        repair, stopped  \-72.5     \-11,036   \-32.1     \-           \-    \-           :doc:`31_release_3_0_repairs`
+54    \-      ppu        routing          \-54.4     \-3,408    +4.9      not read     0     not read     :doc:`31_release_3_0_repairs`
+55    \-      ppu        routing          \-52.0     \-5,891    +2.1      not read     0     not read     :doc:`31_release_3_0_repairs`
+56    \-      ppu        sign-off, slack  \-7.7      \-16.6     +9.6      not read     0     not read     :doc:`31_release_3_0_repairs`
+57    \-      ppu        ECO, stopped     \-25.2     \-2,350    +9.6      not read     \-    \-           :doc:`31_release_3_0_repairs`
+58    \-      ppu        sign-off, slack  \-1.4      \-1.5      +9.8      not read     0     not read     :doc:`31_release_3_0_repairs`
+59    \-      ppu        routing          +0.8      0         +10.3     not read     0     not read     :doc:`31_release_3_0_repairs`
+60    6f488e3 ppu        sign-off, slack  +6.3      0         +6.6      not read     0     not read     :doc:`31_release_3_0_repairs`
+61    6f488e3 ppu        sign-off, fail   +6.3      0         +6.6      not read     0     6,036.9      :doc:`31_release_3_0_repairs`
+62    \-      ppu        hand-off, fail   +3.6      0         +10.4     not read     0     not read     :doc:`31_release_3_0_repairs`
+63    \-      ppu        routing          \-3.7      \-6.7      \-12.5     not read     0     not read     :doc:`31_release_3_0_repairs`
+64    \-      ppu        placement, fail  \-         \-         \-         \-           \-    \-           :doc:`31_release_3_0_repairs`
+65    \-      ppu        sign-off, slack  \-4.6      \-13.2     +9.3      not read     0     not read     :doc:`31_release_3_0_repairs`
+66    \-      ppu        sign-off, slack  \-7.4      \-81.3     +7.2      not read     0     not read     :doc:`31_release_3_0_repairs`
+67    \-      ppu        sign-off, slack  +11.7     0         +8.7      not read     0     not read     :doc:`31_release_3_0_repairs`
+68    \-      ppu        routing          \-15.4     \-793.6    +8.5      not read     0     not read     :doc:`31_release_3_0_repairs`
+69    b53bedf ppu_slice  release          +28.2     0         +17.7     not read     0     2,247.3      :doc:`31_release_3_0_repairs`
+69    b53bedf ppu        release, fail    +11.7     0         +8.7      not read     0     5,907.0      :doc:`31_release_3_0_repairs`
+70    b53bedf ppu        CI, fail         \-        \-        \-        \-           \-    \-           :doc:`31_release_3_0_repairs`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
