@@ -1,7 +1,7 @@
 Runs 50 to 69: the port repairs of release 3.0 and the top closed against the neighbours' clock
 ===============================================================================================
 
-Release 3.0 had three faults at its ports and one eased check. A core reset left every link ready and valid, every AXI4 valid and ready and ``reg_ack`` high until the next edge. A lookup taken behind a sample that waited for its slice missed the 4-cycle bound. The constraints counted the link and AXI4 delays from the block's own mean clock arrival instead of the neighbours' 600 ps. And the top's coverage and mutants could not fail in CI, because the locked testbench's register port drive failed in sign-off's simulator. The lock was copied again with that drive moved to the falling edge of ``reg_clk``, and ``tb/pending`` is empty. Check and verdict lines are in ``runs/excerpts/release_3_0_runs50_69.txt``.
+Release 3.0 had three faults at its ports and one eased check. A core reset left every link ready and valid, every AXI4 valid and ready and ``reg_ack`` high until the next edge. A lookup taken behind a sample that waited for its slice missed the 4-cycle bound. The constraints counted the link and AXI4 delays from the block's own mean clock arrival instead of the neighbours' 600 ps. And the top's coverage and mutants could not fail in CI, because the locked testbench's register port drive failed in sign-off's simulator. The lock was copied again with that drive moved to the falling edge of ``reg_clk``, and ``tb/pending`` holds no row of sign-off's checks. Check and verdict lines are in ``runs/excerpts/release_3_0_runs50_69.txt``.
 
 Runs 50 and 51: the own testbench and the mended RTL
 -----------------------------------------------------
