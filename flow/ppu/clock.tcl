@@ -256,19 +256,17 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
-# The slices' registers are to be clocked at the band's mean arrival. Their own tree's delay is read
-# from the slice's slow model, midway between its earliest and latest register at a 20 ps edge.
+# A slice's latest sink is to be clocked at the band's mean arrival, since the insertion limit binds at
+# the slices' latest memories. Balanced by the midpoint of their own tree, the slices' memories came
+# 22 ps after the band's latest register and 10 ps over the limit. Their own tree's delay to the latest
+# sink is read from the slice's slow model at a 20 ps edge.
 set model [lsearch -inline -glob $::env(LIBERTY_SS) *${slice_block}_ss.lib]
 set file [open $model]
 set text [read $file]
 close $file
-set internal {}
-foreach kind {min max} {
-  regexp [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]*)"} $kind] $text -> values
-  lappend internal [lindex [split $values ,] 3]
-}
-set internal [expr {([lindex $internal 0] + [lindex $internal 1]) / 2.0}]
-puts [format "clock: slice tree %.1f ps at ss" $internal]
+regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]*)"} $text -> values
+set internal [lindex [split $values ,] 3]
+puts [format "clock: slice tree %.1f ps at ss to its latest sink" $internal]
 
 # Every branch is brought to the latest one by delay cells at its root: the band, the clock gates and
 # each slice pin, which counts with the slice's own tree.
