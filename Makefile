@@ -58,7 +58,7 @@ ppu_slice_BLACKBOX =
 ppu_slice_SYNTH_LIBERTY =
 ppu_slice_LEF =
 ppu_slice_VIEWS =
-# the top reads the slice's views from its hand-off, or in CI from the placed slice
+# the top reads the slice's views from its hand-off
 SLICE_HANDOFF := $(BUILD)/ppu_slice/handoff
 ppu_RTL = $(TOP_RTL)
 ppu_BLACKBOX = ppu_slice

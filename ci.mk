@@ -2,8 +2,6 @@
 CI := $(BUILD)/ci
 CI_THREADS := 4
 CI_SDC ?= constraints/ppu_slice.func.sdc
-CI_VIEWS := $(CI)/slice_views
-CI_SLICE_VIEWS := $(CI_VIEWS)/ppu_slice.lef $(foreach corner,ss tt ff,$(CI_VIEWS)/ppu_slice_$(corner).lib)
 
 .PHONY: ci ci-function ci-place ci-place-demo ci-equivalence ci-top ci-early ci-checks ci-model ci-burst ci-own-bench
 
@@ -37,20 +35,15 @@ ci-place: $(BUILD)/ppu_slice/5_stitch.odb
 ci-equivalence: $(BUILD)/ppu_slice/5_stitch.odb
 	$(call equivalence,ppu_slice,$<,$(SLICE_RTL),$(call cell_liberty,SS) $(LIB_DIR)/fakeram_256x64.lib)
 
-# Views of the placed slice, one corner a session, let the top be synthesized and placed without
-# routing the slice. They come from ideal clocks and the placement estimate.
-$(CI_VIEWS)/ppu_slice_%.lib: $(BUILD)/ppu_slice/6_place.odb flow/write_placed_views.tcl flow/abstract.tcl flow/open.tcl
-	@mkdir -p $(@D)
-	$(call layout,flow/write_placed_views.tcl,$(@D)/$*.log,LEVEL=ppu_slice SDC=constraints/ppu_slice.func.sdc VIEW=$* DB_IN=$< VIEWS=$(@D))
-$(CI_VIEWS)/ppu_slice.lef: $(CI_VIEWS)/ppu_slice_ss.lib
-
-# the top on those views through placement and scan stitch, held like the slice
-CI_TOP_LIBERTY = LIBERTY_SS="$(call cell_liberty,SS) $(MEMORY_LIBERTY) $(CI_VIEWS)/ppu_slice_ss.lib" \
-	LIBERTY_FF="$(call cell_liberty,FF) $(MEMORY_LIBERTY) $(CI_VIEWS)/ppu_slice_ff.lib"
-ci-top: $(CI_SLICE_VIEWS)
-	$(MAKE) --no-print-directory SLICE_HANDOFF=$(CI_VIEWS) $(BUILD)/ppu/6_place.odb
+# the top through placement and scan stitch, held like the slice
+# It reads the slice's hand-off views. Views of the placed slice have ideal clocks inside, so the top's
+# placement saw its slice port paths with 200 ps to spare and left them longer than their budgets.
+ci-top: $(SLICE_VIEWS)
+	$(MAKE) --no-print-directory $(BUILD)/ppu/6_place.odb
 	$(call layout,flow/check_placed.tcl,$(CI)/ppu_check_placed.log,LEVEL=ppu SDC=constraints/ppu.func.sdc \
-		DB_IN=$(BUILD)/ppu/5_stitch.odb DEF_OUT=$(CI)/ppu.stitch.def $(CI_TOP_LIBERTY))
+		DB_IN=$(BUILD)/ppu/5_stitch.odb DEF_OUT=$(CI)/ppu.stitch.def \
+		LIBERTY_SS="$(call cell_liberty,SS) $(MEMORY_LIBERTY) $(subst CORNER,ss,$(ppu_VIEWS))" \
+		LIBERTY_FF="$(call cell_liberty,FF) $(MEMORY_LIBERTY) $(subst CORNER,ff,$(ppu_VIEWS))")
 	@grep "^check:" $(CI)/ppu_check_placed.log
 	@grep -q "^check: [0-9]* macros, 0 problems$$" $(CI)/ppu_check_placed.log
 	@! grep -E "unconstrained endpoints|STA-0366|not found|^check: [^0-9]" $(CI)/ppu_check_placed.log
@@ -58,11 +51,11 @@ ci-top: $(CI_SLICE_VIEWS)
 # constraints and taps of every level on its placed DEF
 ci-early: ci-place ci-top
 	signoff run signoff/ppu_slice.toml --early $(CI)/ppu_slice.stitch.def --out $(CI)/ppu_slice.early -j $(CI_THREADS)
-	signoff run signoff/ppu.toml --early $(CI)/ppu.stitch.def -D slice_views=$(CI_VIEWS) --out $(CI)/ppu.early -j $(CI_THREADS)
+	signoff run signoff/ppu.toml --early $(CI)/ppu.stitch.def --out $(CI)/ppu.early -j $(CI_THREADS)
 
 # floorplan, scan, memory and port budget targets, and the spare check on its small layouts
 ci-checks: ci-top
-	$(MAKE) --no-print-directory SLICE_HANDOFF=$(CI_VIEWS) check-floorplan check-macros check-budgets-demo spare-table-demo mask-compare-demo
+	$(MAKE) --no-print-directory check-floorplan check-macros check-budgets-demo spare-table-demo mask-compare-demo
 
 # the placement gate on bad inputs: a constraint on a missing port, scan inputs left unstitched,
 # a macro outside the core and a cut ground pin must each fail it

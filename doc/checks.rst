@@ -82,7 +82,7 @@ Slice port budgets
 
 ``port_budgets.tcl`` opens the top's placed database with the slice's SS view, reads the top's constraints of one mode with ideal clocks and estimates the wires from the placement. For every pin of the four slice instances it writes the top's share of the path (the arrival at an input pin, or for an output the period less 33 ps of uncertainty less the required time at the pin). ``port_budgets.py`` takes the worst share of each port over the four instances and compares it with the budget that the slice's sign-off configuration sets for that port and mode. The check fails when a share exceeds its budget, and also when a pin file holds no period, a line cannot be read or a port has no budget. Its report also gives the budget that the derivation in the specification would give from that placement alone.
 
-The slice's scan enable is under case analysis in both modes at the top and is listed as not timed there. CI runs the check on the top that it places on the views of the placed slice (``make ci``), and ``make check-budgets`` runs it on the top of the full flow.
+The slice's scan enable is under case analysis in both modes at the top and is listed as not timed there. CI runs the check on its own placement of the top, which reads the slice's hand-off views as the full flow does (``make ci``), and ``make check-budgets`` runs it on the top of the full flow.
 
 Spare cells
 -----------

@@ -2,7 +2,6 @@ include = "signoff/ppu.limits.toml"
 design = "design.json"
 patience = 3
 
-# CI reads views of the placed slice instead (-D slice_views=...)
 [vars]
 slice_views = "build/ppu_slice/handoff"
 
