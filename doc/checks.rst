@@ -130,13 +130,15 @@ In release 2.2 the same cases ran on the patched copy of the RTL (``make eco-fun
 Own testbench
 -------------
 
-The locked top testbench judges a core reset from the second edge after its assertion, and its filter of clean lookups leaves out a lookup with samples held ahead of it on its own link. ``tests/top/`` holds a testbench of the project's own for these two cases, written from "Umatilla-PPU interface". It drives the links and the register port itself and answers the AXI4 port with the locked testbench's memory model. ``make own-bench`` runs each test on the RTL in the simulator at 1,000 ps and fails unless every run ends with BENCH PASS and prints no failure. Logs are in ``build/checks/own_bench/``.
+The locked top testbench judges a core reset from the second edge after its assertion, and its filter of clean lookups leaves out a lookup with samples held ahead of it on its own link. It also sees the slices only through the top's ports, where an ``epo_done`` outside a readout is ignored. ``tests/top/`` holds a testbench of the project's own for these three cases, written from "Umatilla-PPU interface". It drives the links and the register port itself and answers the AXI4 port with the locked testbench's memory model. ``make own-bench`` runs each test on the RTL in the simulator at 1,000 ps and fails unless every run ends with BENCH PASS and prints no failure. Logs are in ``build/checks/own_bench/``.
 
 ``reset_edge`` fills the links with lookups and samples, brings a swap into its copy through remote samples and ``CTRL.EPOCH_NOW``, and holds a register read in its acknowledge phase. It then asserts ``rst_n`` between two ``clk`` edges, ten times at offsets from 0.1 to 0.9 of the period, and ``reg_rst_n`` between two ``reg_clk`` edges, ten times. At every edge while a reset is low it fails on a link transfer, on an AXI4 valid, ``axi_rready`` or ``axi_bready`` that is high, and on ``reg_ack`` high, sampled as a neighbour samples them at the edge. It also fails when any of these outputs was never high at an assertion, so that it cannot pass without having tested them.
 
 ``lookup_behind_samples`` installs one page, then lets links B to D sample pages of one slice on one sub-bank without a gap while link A sends 0 to 8 samples for the same slice and then a lookup of the installed page, in 36 trials. No other request uses the page's remap bank, so none of the interface's kinds of contention applies, and the test fails when ``lnk_a_rsp_valid`` rises more than 4 cycles after the lookup's acceptance or the response is not RSP_HOME with the page's home.
 
-Both tests failed on the RTL of release 3.0 before its mends, ``reset_edge`` with 87 faults, all at the first edge after an assertion, and ``lookup_behind_samples`` with 22 trials of 6 to 10 cycles.
+``epoch_done_unrequested`` checks the epoch handshake at the boundary of each slice instance, on the ports ``epo_req``, ``epo_done`` and ``rst_n`` of ``u_slice0`` to ``u_slice3``. A request is outstanding from the edge at which the slice sees the ``epo_req`` pulse until the edge at which it sees ``epo_done``, and an edge with the slice's ``rst_n`` low abandons it ("Umatilla-PPU interface, Slice ports"). The test fails on an ``epo_done`` at an edge where its slice has no request outstanding, and on an ``epo_req`` that comes again before the ``epo_done``. Each message names the reset before it, the slice and the ``clk`` edge, counted from the edge of ``rst_n`` at the top's port. After the power-up reset the test asserts ``rst_n`` eight times for 16 to 19 ns: three times with the links quiet, three times in a copy with lookups and samples on all four links, each after a full epoch end, once at the edge after the slices see the ``epo_req`` of an epoch end into samples, and once after an epoch end that was discarded during a copy. It also fails unless every slice completed at least five requested epoch ends and had one request abandoned by a reset, so that it cannot pass without having accepted a requested ``epo_done``.
+
+Both earlier tests failed on the RTL of release 3.0 before its mends, ``reset_edge`` with 87 faults, all at the first edge after an assertion, and ``lookup_behind_samples`` with 22 trials of 6 to 10 cycles. ``epoch_done_unrequested`` passes on the RTL, where each slice sees six requests, completes five and has one abandoned. It fails on mutant 17 of sign-off's draw ("Surviving mutants"). On a copy of the top whose epoch control holds ``epo_req`` high instead of pulsing it, it fails with ``core reset 3, idle after the sweep: u_slice0 saw epo_req again at clk edge 350 after rst_n rose, before its epo_done``.
 
 Timing classes
 --------------
@@ -234,7 +236,7 @@ The two delay cells at the root of the top's tree move every sink about 57 ps la
 
 ``make -k checks-placed`` was last run on the placed databases of release 3.0's first layout (commit c2fa669), where it fails, as it must before the tree and hold repair: hold at FF was \-5.9 ps, and the clock check fails on the unbuffered clock net. It was not run on the repaired layout.
 
-Sign-off's coverage and mutants of the top judge all twelve runs (runs 61 and 69): lines 100%, branches 99.6%, 29 of 30 mutants and 20 of 20 in control logic, with mutant 17 the one survivor ("Surviving mutants").
+Sign-off's coverage and mutants of the top judge all twelve runs (runs 61 and 69): lines 100%, branches 99.6%, 29 of 30 mutants and 20 of 20 in control logic, with mutant 17 the one survivor, which the own testbench catches ("Surviving mutants").
 
 Reset tests
 -----------
@@ -255,11 +257,12 @@ from a random start state                          ``+test=random_reset +seed=7`
 in each cycle of a transfer between the clocks     ``+test=register_reset,reset_release,abandoned_read +seed=6`` each reset and both together at 36 offsets 0.93 ns apart, from one ``reg_clk`` cycle before ``reg_req`` rises
 candidate list at a core reset of the slice        ``+test=reset,reset_list`` of the slice testbench             16 ns with list entries standing, idle or in a stalled readout, then a readout of only entries listed after it
 no transfer at the first edge after an assertion   ``make own-bench``, test ``reset_edge``                       each reset between two edges of its clock at ten offsets, in mid-traffic and mid-copy, every port checked at each edge
+no slice reports an epoch end after a core reset   ``make own-bench``, test ``epoch_done_unrequested``           eight core resets, idle, in a copy and in a readout, every slice's ``epo_done`` held to its ``epo_req`` at each edge
 ================================================== ============================================================= ================================================================================================================
 
 The random-start runs add ``+verilator+rand+reset+2`` and a simulator seed of their own. The 36 offsets span 33.5 ns and a whole four-phase transfer takes about 24 ns at the stated clock periods, so every ``reg_clk`` and ``clk`` cycle of the transfer, the crossing included, sees each reset begin. Each run checks that no port is ready or valid while the logic behind it is in reset, and the monitors check the one-home invariant across every reset.
 
-All rows of the locked testbench passed in run 26, on the RTL in Verilator through sign-off (``--only design,bench,coverage,mutants``), and again on the RTL and both netlists in runs 61 and 62. The last row runs the own testbench on the RTL in the project's simulator (run 50). No reset test is a miss.
+All rows of the locked testbench passed in run 26, on the RTL in Verilator through sign-off (``--only design,bench,coverage,mutants``), and again on the RTL and both netlists in runs 61 and 62. The last two rows run the own testbench on the RTL in the project's simulator (``reset_edge`` from run 50). No reset test is a miss.
 
 The last row came after release 2.0. Its resets come while the slice is idle or its readout is stalled, so that no list operation or pop opens the list's clock gate, which is the only way a reset reaches the list's registers. No page of the old list is sampled before the readout that follows. The test runs after ``reset`` in one simulation, so that the slice testbench keeps its twelve runs.
 
@@ -292,8 +295,17 @@ Release 2.0's slice survivor was mutant 9, which removes ``!rst_n`` from the can
 
 The top's survivor is mutant 17, the reset value of ``u_slice3.u_epoch.state``, which is release 1.x's survivor 16 under a new number. It breaks the state of a slice's epoch control in the first cycle after a core reset, which no port shows. Release 1.x's survivor 108, ``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``, was set aside by sign-off's rule in this draw, since it now changes the register only in reset or in scan. A testbench assertion on either rule cannot be used, because sign-off simulates the mutants, and the unmutated design with them, on a netlist that it has flattened and renamed before the bench is compiled, so no path such as ``dut.u_slice3.u_epoch.state`` exists there, and its design check fails any reference into ``dut`` or ``bind`` in the bench.
 
+Sign-off does not run the own testbench, which may therefore watch the slice ports inside the top. Its test ``epoch_done_unrequested`` ("Own testbench") holds every ``epo_done`` of each slice to a request of the top's epoch control and catches mutant 17. It was run with the recipe of ``make own-bench`` on a copy of the RTL outside the repository, in which ``u_slice3`` alone instantiates a copy of the slice whose epoch control resets ``state`` to DRAIN. The top's synchronizer releases the slice at the second edge after ``rst_n`` rises. The mutated slice leaves DRAIN at the third edge and CLEAR at the fourth, where it raises ``epo_done``, and the pulse is seen at the fifth. The test fails there after the power-up reset and after each of its eight core resets, with 9 faults in all:
+
+.. code-block:: text
+
+   BENCH FAIL: epoch_done_unrequested: power-up reset: u_slice3 raised epo_done at clk edge 5 after rst_n rose, with no epo_req outstanding
+   BENCH FAIL: epoch_done_unrequested: core reset 7, in a readout: u_slice3 raised epo_done at clk edge 5 after rst_n rose, with no epo_req outstanding
+
+``reset_edge`` and ``lookup_behind_samples`` pass on the same copy, and all three tests pass on the RTL. With the mutation in all four slices the test fails 36 times, once for each slice at each release. Sign-off's locked bench still lets mutant 17 survive, so sign-off's count for the top stays at 29 of 30. The own testbench runs on the RTL only and was not run on the netlists.
+
 Coverage holds its bar at both levels. The slice reaches every line and branch. The top misses 3 of its 520 branches, the hold branches of flops that kept their own enable behind a shared gate (``ppu_copy.sv`` line 162, ``ppu_regs.sv`` line 178 and ``ppu_table_arbiter.sv`` line 74). Their gate opens only when the flops load, so outside scan those branches cannot be reached.
 
 No mutant that only widens a gate's enable survived (review case G3), so no equivalence proof of one was needed.
 
-At 1,000 ps, with the repairs of the ports and all twelve runs (runs 61 and 69), the top's benches catch 29 of 30 mutants and 20 of 20 in control logic. The one survivor is mutant 17, as in every release since 1.x. After a core reset the mutated slice spends two cycles in its drain and clear states and pulses ``epo_done``, which the top reads only during a readout, and the links stay closed for 260 edges after the reset, so no port shows it. Mutant 107, ``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``, was set aside by sign-off's rule, since its gate's enable ``!rst_n || accept`` lets it act only in reset and in scan. The mutants of the link's two queues in this draw (11, the select of the sample head) were caught.
+At 1,000 ps, with the repairs of the ports and all twelve runs (runs 61 and 69), the top's benches catch 29 of 30 mutants and 20 of 20 in control logic. The one survivor is mutant 17, as in every release since 1.x. After a core reset the mutated slice spends two cycles in its drain and clear states and pulses ``epo_done``, which the top reads only during a readout, and the links stay closed for 260 edges after the reset, so no port shows it. The own testbench's ``epoch_done_unrequested`` fails on it. Mutant 107, ``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``, was set aside by sign-off's rule, since its gate's enable ``!rst_n || accept`` lets it act only in reset and in scan. The mutants of the link's two queues in this draw (11, the select of the sample head) were caught.

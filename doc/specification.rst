@@ -636,7 +636,7 @@ top       ``burst_limit_write``    ``ACK_TIMEOUT`` written during a wait without
 
 The four ``rlast`` runs came into the testbench with ECO 1, so release 1.0 has none of them. The ``burst`` runs and ``slow_reads`` came into the testbench with ECO 2 (release 2.2), whose test memory can also delay every read by a set latency, return one burst of any length and hold write responses back. Every case of another burst length waits out a limit of at least 65,536 cycles, too long for the netlist runs of sign-off, so only ``burst_held_responses`` and ``slow_reads`` stand in its twelve runs. The other five run on the RTL in the simulator at the 1,000 ps period by ``make burst-cases``, which ``make signoff`` and CI call. Their failure on the 2.1 RTL was shown at commit 63a30ae.
 
-Release 3.0 keeps the testbench of release 2.2 locked. Its register port driver raises each request and its data at the falling edge of ``reg_clk``, so no simulator can order the drive against the sampling edge, and sign-off's bench, gate-level runs, coverage and mutants judge all twelve runs. The project's own testbench adds the two cases that the locked one does not see ("Project checks, Own testbench").
+Release 3.0 keeps the testbench of release 2.2 locked. Its register port driver raises each request and its data at the falling edge of ``reg_clk``, so no simulator can order the drive against the sampling edge, and sign-off's bench, gate-level runs, coverage and mutants judge all twelve runs. The project's own testbench adds three cases that the locked one does not see ("Project checks, Own testbench").
 
 Each ``workload`` run prints the figures below and writes the activity for power.
 

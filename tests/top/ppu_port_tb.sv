@@ -355,12 +355,14 @@ module ppu_port_tb;
 
   `include "ppu_port_reset_edge.svh"
   `include "ppu_port_lookup_latency.svh"
+  `include "ppu_port_epoch_done.svh"
 
   // every check sees the ports as they were just before the edge, as a neighbour does
   always @(posedge clk) begin
     cycle++;
     watch_reset_edge();
     watch_lookup();
+    watch_epoch_done();
     for (int l = 0; l < 4; l++) begin
       if (rsp_valid[l] && rsp_ready[l])
         take_message(l, rsp_data[l]);
@@ -391,6 +393,7 @@ module ppu_port_tb;
     case (test_name)
       "reset_edge": test_reset_edge();
       "lookup_behind_samples": test_lookup_behind_samples();
+      "epoch_done_unrequested": test_epoch_done_unrequested();
       default: fail("no such test");
     endcase
     note($sformatf("%0d clk cycles", cycle));
