@@ -228,7 +228,7 @@ burst-cases: $(CHECK_CELLS)
 .PHONY: burst-cases
 
 # the project's own top-level testbench (tests/top), one run per test, at 1,000 ps
-OWN_BENCH_TESTS := reset_edge lookup_behind_samples
+OWN_BENCH_TESTS := reset_edge lookup_behind_samples epoch_done_unrequested
 OWN_BENCH_RTL = $(TOP_RTL)
 OWN_BENCH_DIR = $(CHECKS)/own_bench
 own-bench: $(CHECK_CELLS)
