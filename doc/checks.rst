@@ -206,37 +206,37 @@ The bad netlists are written by ``tests/checks/break_chain.py`` and the bad sink
 Results
 -------
 
-On the routed hand-off views of both levels of the layout of runs 67 and 69 (release 3.0 with its repairs at 1 GHz; run 69 is the clean release build of commit b53bedf), with extracted parasitics and propagated clocks. Release 3.0's first layout (run 45) stands in brackets. The clock check fails on the insertion delay.
+On the routed hand-off views of both levels of the layout of runs 71 and 73 (release 3.0 with its repairs at 1 GHz; run 73 is the clean release build of commit 3e20228), with extracted parasitics and propagated clocks. Release 3.0's first layout (run 45) stands in brackets. Every check passes.
 
 ================================ ============================ ============================ =======
 figure                           ``func``                     ``shift``                    verdict
 ================================ ============================ ============================ =======
-setup at SS, worst               +11.4 ps (+10.9)             +329.2 ps (+344.0)           pass
-hold at SS, worst                +24.6 ps (+18.1)             +24.6 ps (+18.1)             pass
-hold at FF, worst                +3.0 ps (+10.3)              +6.5 ps (+10.3)              pass
-setup at FF, worst (reference)   +158.7 ps (+190.7)           +627.2 ps (+632.7)
-across slice ports, setup at SS  +139.0 ps (+151.2)           +9,139.0 ps (+9,151.2)
-across slice ports, hold at FF   +31.6 ps (+32.4)             +31.6 ps (+32.4)
+setup at SS, worst               +15.8 ps (+10.9)             +345.6 ps (+344.0)           pass
+hold at SS, worst                +10.1 ps (+18.1)             +10.1 ps (+18.1)             pass
+hold at FF, worst                +2.1 ps (+10.3)              +2.1 ps (+10.3)              pass
+setup at FF, worst (reference)   +155.0 ps (+190.7)           +632.9 ps (+632.7)
+across slice ports, setup at SS  +62.5 ps (+151.2)            +9,062.5 ps (+9,151.2)
+across slice ports, hold at FF   +39.0 ps (+32.4)             +39.0 ps (+32.4)
 ================================ ============================ ============================ =======
 
 ==================================== ================= ================= ====== =======
 clock figure                         SS                FF                limit  verdict
 ==================================== ================= ================= ====== =======
-insertion delay, latest sink         610.0 ps (555.7)  346.8 ps (317.4)  600 ps fail
-skew over all 21,054 sinks           64.7 ps (82.9)    39.1 ps (48.4)    100 ps pass
-latest sink in the top (9,506 sinks) 588.2 ps          336.3 ps
-latest sink in ``u_slice0``          596.4 ps          346.8 ps
-latest sink in ``u_slice1``          604.1 ps          344.0 ps
-latest sink in ``u_slice2``          610.0 ps          340.0 ps
-latest sink in ``u_slice3``          609.2 ps          331.8 ps
-the 38 SRAM clock pins               561.7 to 610.0 ps 320.1 to 346.8 ps
+insertion delay, latest sink         591.0 ps (555.7)  338.2 ps (317.4)  600 ps pass
+skew over all 21,054 sinks           46.1 ps (82.9)    41.4 ps (48.4)    100 ps pass
+latest sink in the top (9,506 sinks) 588.6 ps          338.2 ps
+latest sink in ``u_slice0``          575.9 ps          336.1 ps
+latest sink in ``u_slice1``          582.2 ps          332.5 ps
+latest sink in ``u_slice2``          591.0 ps          330.2 ps
+latest sink in ``u_slice3``          588.1 ps          321.0 ps
+the 38 SRAM clock pins               562.0 to 591.0 ps 310.6 to 336.1 ps
 ==================================== ================= ================= ====== =======
 
-The two delay cells at the root of the top's tree move every sink about 57 ps later at SS. On the layout of run 60, without the padding of the read data registers, the insertion was 589.4 ps. With the padding the top's latest branch, to which the tree balances every other, came out about 20 ps later, and the slices' counter SRAMs behind it passed the limit by 10.0 ps. The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks, and the 210 spare flops as well. The earliest sink at SS is a flop of the sample crossbar (``u_table.u_sample_xbar.smp_valid[1]``), which sets the skew, and the latest is a counter SRAM of ``u_slice2``. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,867 flops at the top, the gated flops included). Outside the chains stand 16 spare flops in each slice, and 146 spare flops, 12 synchronizer stages and 14 flops with an asynchronous reset at the top. The slice models agree with the flat timing within 2.1 ps. The top's placement holds every slice port budget of release 3.0. The spare check passes at both levels ("Umatilla-PPU specification, Spare cells"). The verdict lines are in ``runs/excerpts/release_3_0_runs50_62.txt``.
+The two delay cells at the root of the top's tree move every sink about 57 ps later at SS. Each slice is balanced by its latest sink, so the slices' counter SRAMs come at the band's latest registers and not about 20 ps after them ("Umatilla-PPU specification, Clock"). The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks, and the 210 spare flops as well. The earliest sink at SS is a flop of the copy engine (``u_swap.u_copy.active``), which sets the skew, and the latest is a counter SRAM of ``u_slice2``. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,867 flops at the top, the gated flops included). Outside the chains stand 16 spare flops in each slice, and 146 spare flops, 12 synchronizer stages and 14 flops with an asynchronous reset at the top. The slice models agree with the flat timing within 1.6 ps. The top's placement holds every slice port budget of release 3.0. The spare check passes at both levels ("Umatilla-PPU specification, Spare cells"). The verdict lines are in ``runs/excerpts/release_3_0_runs71_74.txt``.
 
-``make -k checks-placed`` was last run on the placed databases of release 3.0's first layout (commit c2fa669), where it fails, as it must before the tree and hold repair: hold at FF was \-5.9 ps, and the clock check fails on the unbuffered clock net. It was not run on the repaired layout.
+``make -k checks-placed`` ran on the placed databases of run 71, where it fails, as it must before the tree and hold repair: hold at FF was \-22.1 ps in ``func`` and \-6.5 ps in ``shift``, and the clock check fails on the unbuffered clock net. Setup at SS (+6.1 ps), the four-state runs and scan shift pass there.
 
-Sign-off's coverage and mutants of the top judge all twelve runs (runs 61 and 69): lines 100%, branches 99.6%, 29 of 30 mutants and 20 of 20 in control logic, with mutant 17 the one survivor, which the own testbench catches ("Surviving mutants").
+Sign-off's coverage and mutants of the top judge all twelve runs (runs 61, 69 and 73): lines 100%, branches 99.6%, 29 of 30 mutants and 20 of 20 in control logic, with mutant 17 the one survivor, which the own testbench catches ("Surviving mutants").
 
 Reset tests
 -----------
@@ -304,8 +304,8 @@ Sign-off does not run the own testbench, which may therefore watch the slice por
 
 ``reset_edge`` and ``lookup_behind_samples`` pass on the same copy, and all three tests pass on the RTL. With the mutation in all four slices the test fails 36 times, once for each slice at each release. Sign-off's locked bench still lets mutant 17 survive, so sign-off's count for the top stays at 29 of 30. The own testbench runs on the RTL only and was not run on the netlists.
 
-Coverage holds its bar at both levels. The slice reaches every line and branch. The top misses 3 of its 520 branches, the hold branches of flops that kept their own enable behind a shared gate (``ppu_copy.sv`` line 162, ``ppu_regs.sv`` line 178 and ``ppu_table_arbiter.sv`` line 74). Their gate opens only when the flops load, so outside scan those branches cannot be reached.
+Coverage holds its bar at both levels. The slice reaches every line and branch. The top misses 2 of its 554 branches in run 73, the hold branches of flops that kept their own enable behind a shared gate (``ppu_copy.sv`` line 164 and ``ppu_regs.sv`` line 178). Their gate opens only when the flops load, so outside scan those branches cannot be reached.
 
 No mutant that only widens a gate's enable survived (review case G3), so no equivalence proof of one was needed.
 
-At 1,000 ps, with the repairs of the ports and all twelve runs (runs 61 and 69), the top's benches catch 29 of 30 mutants and 20 of 20 in control logic. The one survivor is mutant 17, as in every release since 1.x. After a core reset the mutated slice spends two cycles in its drain and clear states and pulses ``epo_done``, which the top reads only during a readout, and the links stay closed for 260 edges after the reset, so no port shows it. The own testbench's ``epoch_done_unrequested`` fails on it. Mutant 107, ``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``, was set aside by sign-off's rule, since its gate's enable ``!rst_n || accept`` lets it act only in reset and in scan. The mutants of the link's two queues in this draw (11, the select of the sample head) were caught.
+At 1,000 ps, with the repairs of the ports and all twelve runs (runs 61, 69 and 73), the top's benches catch 29 of 30 mutants and 20 of 20 in control logic. The one survivor is mutant 17, as in every release since 1.x. After a core reset the mutated slice spends two cycles in its drain and clear states and pulses ``epo_done``, which the top reads only during a readout, and the links stay closed for 260 edges after the reset, so no port shows it. The own testbench's ``epoch_done_unrequested`` fails on it. Mutant 107, ``u_regs.accept`` stuck at 1 as the load condition of ``crd_page``, was set aside by sign-off's rule, since its gate's enable ``!rst_n || accept`` lets it act only in reset and in scan. The mutants of the link's two queues in this draw (11, the select of the sample head) were caught.

@@ -3,7 +3,7 @@ Integration notes
 
 Umatilla-PPU is handed to chip integration as the hard block ``ppu``, which contains four instances of the hardened partition ``ppu_slice`` (``u_slice0`` to ``u_slice3``) and six SRAMs of its own. Its ports, messages and registers are specified in "Umatilla-PPU interface" and its design in "Umatilla-PPU specification". These notes give what the chip around the block must provide and what each hand-off view is good for.
 
-These notes describe release 3.0, which closes the block of release 2.2 at a core clock of 1 GHz. Four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. Every release from 1.0 to 3.0 has the same outlines, pins and power grids. Release 2.0 added clock gates, which changed the block's power and clock arrivals, and release 2.1 added islands of spare cells in the base layers ("Spare cells"), which change the timing inside the views a little and nothing at the ports. Release 2.2 (ECO 2) changed the routed 2.1 top in its metal layers alone and differs in function from release 1.1 only in a bounded wait for the read beats of a failed copy ("Chiplets and AXI4 port"). Release 3.0 has that function in its RTL. Its constraints and port budgets are those given below. The measured figures are of the layout of release 2.1, run 37, ``make signoff`` from a clean clone of commit d9f2ac8, unless a row names another run, and the clock arrivals, power and IR drop of release 3.0 are those of its first sign-off, run 44. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
+These notes describe release 3.0, which closes the block of release 2.2 at a core clock of 1 GHz. Four portrait slices stand in a row along the south edge under a band of top logic that runs the full width. Every release from 1.0 to 3.0 has the same outlines, pins and power grids. Release 2.0 added clock gates, which changed the block's power and clock arrivals, and release 2.1 added islands of spare cells in the base layers ("Spare cells"), which change the timing inside the views a little and nothing at the ports. Release 2.2 (ECO 2) changed the routed 2.1 top in its metal layers alone and differs in function from release 1.1 only in a bounded wait for the read beats of a failed copy ("Chiplets and AXI4 port"). Release 3.0 has that function in its RTL. Its constraints and port budgets are those given below. The measured figures are of the layout of release 2.1, run 37, ``make signoff`` from a clean clone of commit d9f2ac8, unless a row names another run, and the clock arrivals, power and IR drop of release 3.0 are those of its release build, run 73. The tables generated from the routed DEF are made by ``make doc-pins``. A figure that rests on the typical-only SRAM views is an estimate, even where it is measured.
 
 Outline and keep-outs
 ---------------------
@@ -43,18 +43,18 @@ The neighbours on the clock root (the link adapters and the NoC port) are balanc
 figure                                                         SS       TT       FF       source
 ============================================================== ======== ======== ======== ========================
 neighbours' ``clk`` arrival (link adapters, NoC port)          600.0 ps 445.0 ps 357.0 ps requirements, scaled
-``clk`` mean arrival at the port registers                     530.0 ps 389.3 ps 309.2 ps top sign-off, run 69
-neighbours' lead over that mean                                70.0 ps  55.7 ps  47.8 ps  top sign-off, run 69
-``reg_clk`` mean arrival at the port registers                 68.5 ps  50.5 ps  40.5 ps  top sign-off, run 69
-``clk`` insertion delay to any flop or SRAM, all levels        610.0 ps \-       346.8 ps flat clock check, run 69
-``clk`` skew over the top and the four slices                  64.7 ps  \-       39.1 ps  flat clock check, run 69
-``clk`` mean arrival at a slice's port registers, from its pin 156.7 ps 114.5 ps 90.8 ps  slice sign-off, run 44
+``clk`` mean arrival at the port registers                     529.0 ps 388.5 ps 308.5 ps top sign-off, run 73
+neighbours' lead over that mean                                71.0 ps  56.5 ps  48.5 ps  top sign-off, run 73
+``reg_clk`` mean arrival at the port registers                 68.5 ps  50.5 ps  40.4 ps  top sign-off, run 73
+``clk`` insertion delay to any flop or SRAM, all levels        591.0 ps \-       338.2 ps flat clock check, run 73
+``clk`` skew over the top and the four slices                  46.1 ps  \-       41.4 ps  flat clock check, run 73
+``clk`` mean arrival at a slice's port registers, from its pin 156.7 ps 114.5 ps 90.8 ps  slice sign-off, run 73
 ``clk`` mean arrival at the port registers, 3.0's first layout 466.4 ps 345.9 ps 277.6 ps top sign-off, run 44
 ``clk`` mean arrival at the port registers, release 2.2        448.2 ps 330.6 ps 264.0 ps top sign-off, run 37
 ``clk`` mean arrival at the port registers, release 1.1        340.5 ps 256.3 ps 208.8 ps top sign-off, run 27
 ============================================================== ======== ======== ======== ========================
 
-The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. The layout of run 69 misses the insertion limit by 10.0 ps at a counter SRAM of ``u_slice2``, so release 3.0 is not signed off. Sign-off holds the port registers' arrivals within 50 ps of their mean at 1 GHz (55 ps at 900 MHz). The neighbours stay at 600 ps at SS whatever the release, and the block's constraints take up the difference.
+The limits are 600 ps of insertion and 100 ps of skew at SS, from the ``clk`` pin to every flop and SRAM clock pin in the top and the slices, behind a clock gate or not. The layout of run 73 meets both, with its latest sink, a counter SRAM of ``u_slice2``, at 591.0 ps. Sign-off holds the port registers' arrivals within 50 ps of their mean at 1 GHz (55 ps at 900 MHz). The neighbours stay at 600 ps at SS whatever the release, and the block's constraints take up the difference.
 
 Port budgets
 ------------
@@ -119,8 +119,8 @@ The static IR-drop limit of 3% a rail counts from the block's supply pins, so th
 =============================================== ============== ============== =====================
 figure (estimates)                              ``ppu``        ``ppu_slice``  source
 =============================================== ============== ============== =====================
-static IR drop                                  1.67%          0.27%          sign-off, run 44
-power at TT, release 3.0                        54.7 mW        9.8 mW         sign-off, run 44
+static IR drop                                  1.73%          0.27%          sign-off, run 73
+power at TT, release 3.0                        54.9 mW        9.8 mW         sign-off, run 73
 static IR drop, release 2.1                     1.53%          0.35%          sign-off, run 37
 power at TT, release 2.1                        49.8 mW        8.9 mW         sign-off, run 37
 of which SRAMs and slices                       39.2 mW        6.8 mW         sign-off, run 37
@@ -255,7 +255,7 @@ Open items and estimates
 ------------------------
 
 - The SRAM views are typical only. Timing through the SRAMs, the SS and FF models, every power figure and the IR drop are estimates.
-- The clock arrivals, power and IR drop of release 3.0 in these notes are those of run 44, the first sign-off at commit 1957222. Run 45, the clean release build, repeated that layout (equal routed DEFs) and every figure. The top is not signed off at the release bars (README, "Status").
+- The clock arrivals, power and IR drop of release 3.0 in these notes are those of run 73, the clean release build of commit 3e20228, which gave SIGNOFF PASS at both levels.
 - The SRAM cells are empty in the GDS. The released memories' layouts must be merged before tape-out.
 - The three SPEF files of a level are one extraction, since the kit has one set of extraction rules. No RC corner is modelled.
 - A read burst of another length than 16 beats ends its copy as failed within the bounded wait that release 2.2 added (design review case E5, fixed by ECO 2). In releases 1.0 to 2.1 a short burst holds both pages of the swap pending and stops every later swap until a core reset.

@@ -491,7 +491,7 @@ The last column names the run of the top testbench (``+test=NAME +seed=N``) or o
    * -
      - A write of ``ERROR`` while a swap runs, or in the cycle of an error
      - Bits written with 1 are cleared. An error in the cycle of the write leaves its bit set (Registers).
-     - ``+test=meet +seed=11``, in steps 2, 3 and 5, and in 16 copies whose read error response moves one cycle at a time across a write of 1 to ``ERROR.AXI``. The bit must be clear after an error before the write's request and set after one that follows its acknowledgement, and both outcomes must occur in between (``met AXI4 error during a write of 1 to ERROR.AXI, bit left set`` and ``... bit cleared``). The cycle in which the write takes effect is not visible at the ports. With the language's nonblocking order the write clears an error whose response comes up to 8 cycles after its request at 1,000 ps, so 4 of the 16 points find the bit cleared. Sign-off's simulator executes the testbench's nonblocking drive of the register port as blocking assignments, so the port register takes the request one register clock early, the write clears only errors up to 4 cycles after the request, none of the sweep's points, and ``bit cleared`` is never met there. The run is listed in ``tb/pending`` as a fault of that simulator, and ``make bench-meet`` runs it in the project's simulator on the RTL and both netlists, where it passes.
+     - ``+test=meet +seed=11``, in steps 2, 3 and 5, and in 16 copies whose read error response moves one cycle at a time across a write of 1 to ``ERROR.AXI``. The bit must be clear after an error before the write's request and set after one that follows its acknowledgement, and both outcomes must occur in between (``met AXI4 error during a write of 1 to ERROR.AXI, bit left set`` and ``... bit cleared``). The cycle in which the write takes effect is not visible at the ports. The testbench raises the register request at the falling edge of ``reg_clk``, and the write clears an error whose response comes up to 8 cycles after its request at 1,000 ps, so 4 of the 16 points find the bit cleared and 12 find it set.
    * -
      - A write of ``THRESHOLD`` while a swap runs, or with samples in flight
      - Registers gives the outcome, and for samples in flight the order is free. The swap is unaffected.

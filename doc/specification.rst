@@ -320,7 +320,7 @@ port registers' clock arrivals about their mean                  \-             
 hold into SRAM pins at FF                                        37 ps + 8 ps needed      delay cells at each pin face    the same
 ================================================================ ======================== =============================== ================
 
-The neighbours on the block's clock root are balanced to 600 ps at SS, the insertion delay of the requirements, while the block's own port registers are clocked at their mean arrival, 70.0 ps earlier in run 69 ("Integration notes, Clocks"). The constraints count the port delays from that mean and move them by the lead, so a link or AXI4 input keeps the figure of the table less the lead inside the block (about 342 ps for a link at SS in run 69), and an output must hold for the lead. Sign-off's clock check holds the arrivals at the port registers within the figure of the table around their mean. The port budgets leave enough time for the wire to a port register but not for logic. Every port is therefore registered at the boundary. The exceptions are the incoming readies of the channels that the block sends on, which select the load of that channel's output register in the cycle in which they arrive ("Umatilla-PPU interface, Top-level ports"). At 1 GHz they are the top's tightest class ("Release 3.0"). Long paths found at the first placement are fixed in the RTL.
+The neighbours on the block's clock root are balanced to 600 ps at SS, the insertion delay of the requirements, while the block's own port registers are clocked at their mean arrival, 71.0 ps earlier in run 73 ("Integration notes, Clocks"). The constraints count the port delays from that mean and move them by the lead, so a link or AXI4 input keeps the figure of the table less the lead inside the block (about 341 ps for a link at SS in run 73), and an output must hold for the lead. Sign-off's clock check holds the arrivals at the port registers within the figure of the table around their mean. The port budgets leave enough time for the wire to a port register but not for logic. Every port is therefore registered at the boundary. The exceptions are the incoming readies of the channels that the block sends on, which select the load of that channel's output register in the cycle in which they arrive ("Umatilla-PPU interface, Top-level ports"). At 1 GHz they are the top's tightest class ("Release 3.0"). Long paths found at the first placement are fixed in the RTL.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -488,17 +488,17 @@ Insertion delay is at most 600 ps and skew at most 100 ps from the ``clk`` pin t
 
 The slice tree is built at the slice level, from its ``clk`` pin on the north edge. Each counter memory hangs on its own clock gate, which is placed beside the memory's clock pin before the tree is built, so the gated net is a few microns long. The tree builder then builds one tree to the flops and to the clock pins of all gates, and a tree below each register-bank gate. It clocks the memory gates about 56 ps ahead of the flops, which their own delay makes up.
 
-At the top the trunk runs west from the ``clk`` pin on the east edge, 4 um above the slices, with a buffer every 40 um. Each slice pin and the root of the band's tree in the middle of the band tap the trunk where it passes them, so the slice taps lie 39 to 312 um from the pin. The clock gates of the memories and those of the register banks take two further branches from the band's feed, since a memory's pin follows its gate by the gate's delay alone and a gated register by a tree as well. Every branch is then brought to the latest one by delay cells beside the pin that each delays, each slice pin counting with its slice's own tree from the slice's slow model. Port registers are clocked near the mean arrival. Two more delay cells ahead of the trunk (about 57 ps at SS) move every branch later together, so that the port registers come closer to the neighbours, which are balanced to 600 ps, which costs as much insertion. The latest sink, a counter SRAM of ``u_slice2``, reached 589.4 ps at SS in run 60 and 610.0 ps in run 69, 10.0 ps over the limit, after the read data registers of the AXI4 port were padded.
+At the top the trunk runs west from the ``clk`` pin on the east edge, 4 um above the slices, with a buffer every 40 um. Each slice pin and the root of the band's tree in the middle of the band tap the trunk where it passes them, so the slice taps lie 39 to 312 um from the pin. The clock gates of the memories and those of the register banks take two further branches from the band's feed, since a memory's pin follows its gate by the gate's delay alone and a gated register by a tree as well. Every branch is then brought to the latest one by delay cells beside the pin that each delays. A slice pin counts with its slice's own tree up to the slice's latest sink, from the slice's slow model, since the insertion limit binds at the slices' latest memories, so a slice's registers are clocked about 20 ps ahead of the band's. Port registers are clocked near the mean arrival. Two more delay cells ahead of the trunk (about 57 ps at SS) move every branch later together, so that the port registers come closer to the neighbours, which are balanced to 600 ps, which costs as much insertion. The latest sink, a counter SRAM of ``u_slice2``, is reached at 591.0 ps at SS (run 73).
 
 Insertion and skew over all levels are measured by the project's own script on the flat timing of the routed hand-off views.
 
 ============================== ======================================= =========
 figure                         planned (estimate)                      measured
 ============================== ======================================= =========
-slice tree insertion at SS     about 250 ps                            131 ps
-insertion at SS, all levels    about 440 ps                            405.9 ps (run 27)
-skew at SS, all levels         100 ps at most                          62.4 ps (run 27)
-delay cells at the top         near taps padded by about 160 ps        16 cells (flow, run 25)
+slice tree insertion at SS     about 250 ps                            199.1 ps (flow, run 73)
+insertion at SS, all levels    about 440 ps                            591.0 ps (run 73)
+skew at SS, all levels         100 ps at most                          46.1 ps (run 73)
+delay cells at the top         near taps padded by about 160 ps        197 cells (flow, run 73)
 ============================== ======================================= =========
 
 Clock gates
@@ -783,20 +783,20 @@ commit 1957222, sign-off (run 43)             +28.2 ps / +17.7 ps      +24.2 ps 
 
 Run 43 also passed the electrical checks (slew, capacitance and fanout) at both levels.
 
-Run 44 signed off both levels of commit 1957222 in full, and run 45, the clean release build of commit 3424386 with ``--release``, repeated the same layout and every figure. The slice has SIGNOFF PASS in both. Every check of the top that judges the layout passes, and one run of the testbench, which sign-off's simulator executes with the register port's nonblocking drive made blocking, fails the bench, the gate-level runs, coverage and mutants, which need every run to pass ("Verification"). Its rows in ``tb/pending`` start with 'tool:', and ``make bench-meet`` passes the run in the project's simulator. The routed top at 1 GHz (``make doc-pictures``, run 44's layout), with its spare islands in red:
+Run 44 signed off the slice of commit 1957222 in full, and that layout is release 3.0's slice, unchanged since. The top was laid out again after the repairs of its ports and constraints and of its clock tree ("Clock"), and run 73, the clean release build of commit 3e20228 with ``--release``, gave SIGNOFF PASS at both levels. The routed top at 1 GHz (``make doc-pictures``, run 73's layout), with its spare islands in red:
 
 .. image:: images/ppu_routed.png
    :alt: routed top at 1 GHz, four portrait slices in a row along the south edge under the band of top logic
 
 ============================== ======================= =======================
-figure, runs 44 and 45         ``ppu_slice``           ``ppu``
+figure                         ``ppu_slice``, run 73   ``ppu``, run 73
 ============================== ======================= =======================
-setup at SS / hold at FF       +28.2 ps / +17.7 ps     +24.2 ps / +10.6 ps
-scan shift setup at SS         +5,584.7 ps             +356.1 ps
-clock at the port registers    156.7 ps at SS          466.4 ps at SS
-insertion, skew (flat, SS)     \-                      555.7 ps, 82.9 ps
-static IR drop                 0.27%, limit 1%         1.67%, limit 2%
-power at TT                    9.8 mW                  54.7 mW, slices included
-placed cells, SLVT share       15,421, 2.2%            36,226, 6.0%
-result                         SIGNOFF PASS            SIGNOFF FAIL, one bench run
+setup at SS / hold at FF       +28.2 ps / +17.7 ps     +12.1 ps / +10.1 ps
+scan shift setup at SS         +5,584.7 ps             +340.8 ps
+clock at the port registers    156.7 ps at SS          529.0 ps at SS
+insertion, skew (flat, SS)     \-                      591.0 ps, 46.1 ps
+static IR drop                 0.27%, limit 1%         1.73%, limit 2%
+power at TT                    9.8 mW                  54.9 mW, slices included
+placed cells, SLVT share       15,421, 2.2%            38,230, 6.7%
+result                         SIGNOFF PASS            SIGNOFF PASS
 ============================== ======================= =======================

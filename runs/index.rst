@@ -111,4 +111,9 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 69    b53bedf ppu_slice  release          +28.2     0         +17.7     not read     0     2,247.3      :doc:`31_release_3_0_repairs`
 69    b53bedf ppu        release, fail    +11.7     0         +8.7      not read     0     5,907.0      :doc:`31_release_3_0_repairs`
 70    b53bedf ppu        CI, fail         \-        \-        \-        \-           \-    \-           :doc:`31_release_3_0_repairs`
+71    2a51c73 ppu        sign-off, slack  +12.1     0         +10.1     not read     0     5,917.9      :doc:`32_release_3_0_clock_and_ci`
+72    e046b7b ppu        own bench        \-        \-        \-        \-           \-    \-           :doc:`32_release_3_0_clock_and_ci`
+73    3e20228 ppu_slice  release          +28.2     0         +17.7     not read     0     2,247.3      :doc:`32_release_3_0_clock_and_ci`
+73    3e20228 ppu        release          +12.1     0         +10.1     not read     0     5,917.9      :doc:`32_release_3_0_clock_and_ci`
+74    bcc355a ppu        CI               \-        \-        \-        \-           \-    \-           :doc:`32_release_3_0_clock_and_ci`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================

@@ -1,19 +1,19 @@
 name,figure,value
 ppu,bench_lookup_latency_cycles,3
 ppu,bench_swap_cycles,4154
-ppu,cell_area_um2,5907.01
+ppu,cell_area_um2,5917.88
 ppu,core_area_um2,75820.5
 ppu,die_area_um2,75820.5
 ppu,excepted_endpoints,364
 ppu,exceptions,14
-ppu,hold_slack_ns,0.00662
+ppu,hold_slack_ns,0.010072
 ppu,max_delays_ns,1
 ppu,period_ns,1
-ppu,power_mw,55.0011
-ppu,setup_slack_ns,0.00633
+ppu,power_mw,54.8915
+ppu,setup_slack_ns,0.012083
 ppu,synth_cells,22030
 ppu,timed_endpoints,40990
-ppu,wire_length_um,351209
+ppu,wire_length_um,353492
 ppu_eco2,bench_lookup_latency_cycles,4
 ppu_eco2,bench_swap_cycles,4154
 ppu_eco2,cell_area_um2,5857.98
