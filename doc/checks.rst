@@ -232,7 +232,7 @@ latest sink in ``u_slice3``          588.1 ps          321.0 ps
 the 38 SRAM clock pins               562.0 to 591.0 ps 310.6 to 336.1 ps
 ==================================== ================= ================= ====== =======
 
-The two delay cells at the root of the top's tree move every sink about 57 ps later at SS. Each slice is balanced by its latest sink, so the slices' counter SRAMs come at the band's latest registers and not about 20 ps after them ("Umatilla-PPU specification, Clock"). The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks, and the 210 spare flops as well. The earliest sink at SS is a flop of the copy engine (``u_swap.u_copy.active``), which sets the skew, and the latest is a counter SRAM of ``u_slice2``. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,867 flops at the top, the gated flops included). Outside the chains stand 16 spare flops in each slice, and 146 spare flops, 12 synchronizer stages and 14 flops with an asynchronous reset at the top. The slice models agree with the flat timing within 1.6 ps. The top's placement holds every slice port budget of release 3.0. The spare check passes at both levels ("Umatilla-PPU specification, Spare cells"). The verdict lines are in ``runs/excerpts/release_3_0_runs71_74.txt``.
+The two delay cells at the root of the top's tree move every sink about 57 ps later at SS. Each slice is balanced by its latest sink, so the slices' counter SRAMs come at the band's latest registers and not about 20 ps after them ("Umatilla-PPU specification, Clock"). The clock check traces through every clock gate and counts the flops and SRAM clock pins behind the gates as sinks, and the 210 spare flops as well. The earliest sink at SS is a flop of the copy engine (``u_swap.u_copy.active``), which sets the skew, and the latest is a counter SRAM of ``u_slice2``. The four-state runs pass at both levels (142 cycles of the slice, 5,678 of the top, no unknown output), and every chain of both levels shifts its pattern in and out of the routed netlists (57 chains and 20,867 flops at the top, the gated flops included). Outside the chains stand 16 spare flops in each slice, and 146 spare flops, 12 synchronizer stages and 14 flops with an asynchronous reset at the top. The slice models agree with the flat timing within 1.6 ps. The top's placement holds every slice port budget of release 3.0. The spare check passes at both levels ("Umatilla-PPU specification, Spare cells"). The verdict lines are in ``runs/excerpts/release_3_0_runs71_75.txt``.
 
 ``make -k checks-placed`` ran on the placed databases of run 71, where it fails, as it must before the tree and hold repair: hold at FF was \-22.1 ps in ``func`` and \-6.5 ps in ``shift``, and the clock check fails on the unbuffered clock net. Setup at SS (+6.1 ps), the four-state runs and scan shift pass there.
 

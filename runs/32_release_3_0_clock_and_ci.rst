@@ -1,7 +1,7 @@
-Runs 71 to 74: the insertion limit met, CI's budget check on the hand-off views, and mutant 17 caught
+Runs 71 to 75: the insertion limit met, CI's budget check on the hand-off views, and mutant 17 caught
 =====================================================================================================
 
-Run 69, the release build of the repaired top, left two misses of the own checks. The clock check read 610.0 ps of insertion at SS at a counter SRAM of ``u_slice2`` against the limit of 600 ps, and CI's slice port budget check failed on CI's own placement of the top. Sign-off's mutant draw of the top also kept its survivor, mutant 17. Check and verdict lines are in ``runs/excerpts/release_3_0_runs71_74.txt``.
+Run 69, the release build of the repaired top, left two misses of the own checks. The clock check read 610.0 ps of insertion at SS at a counter SRAM of ``u_slice2`` against the limit of 600 ps, and CI's slice port budget check failed on CI's own placement of the top. Sign-off's mutant draw of the top also kept its survivor, mutant 17. Check and verdict lines are in ``runs/excerpts/release_3_0_runs71_75.txt``.
 
 Run 71: the slices balanced by their latest sink
 -------------------------------------------------
@@ -52,6 +52,8 @@ Run 74: CI on the slice's hand-off views
 ----------------------------------------
 
 CI had placed the top on views of the placed slice, which have ideal clocks inside. The top's placement then saw the slice port paths with over 200 ps of slack (``u_slice0/cnd_key[5]`` 271 ps, ``crd_page[3]`` 217 ps), left them long, and the budget check failed on a placement that the full flow never makes (run 70). The slice's full layout takes about a minute, so CI now builds the slice's hand-off and places the top on it, as the full flow does (commit efdf6b0). ``.ci/run`` from a clean clone of commit bcc355a with an empty HOME passed in 25 minutes: the budget check read ``cnd_key`` at 412.2 ps against 500 ps and ``crd_page`` at 461.1 ps against 520 ps, the same figures as the full flow's placement, and the top's bench (16 of 16), coverage and mutants, the own testbench with its three tests and the burst cases passed.
+
+Run 75 repeated ``.ci/run`` in the same way on commit 86f790b, which adds the records of runs 71 to 74 and the ECO files in ``eco/``, and passed in 28 minutes with the same results.
 
 What was not run
 ----------------

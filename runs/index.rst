@@ -116,4 +116,5 @@ run   commit  level      stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow
 73    3e20228 ppu_slice  release          +28.2     0         +17.7     not read     0     2,247.3      :doc:`32_release_3_0_clock_and_ci`
 73    3e20228 ppu        release          +12.1     0         +10.1     not read     0     5,917.9      :doc:`32_release_3_0_clock_and_ci`
 74    bcc355a ppu        CI               \-        \-        \-        \-           \-    \-           :doc:`32_release_3_0_clock_and_ci`
+75    86f790b ppu        CI               \-        \-        \-        \-           \-    \-           :doc:`32_release_3_0_clock_and_ci`
 ===== ======= ========== ================ ========= ========= ========= ============ ===== ============ ===================================
