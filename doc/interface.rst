@@ -127,14 +127,14 @@ placed, not pending                 RSP_HOME with the entry's home
 not placed                          the entry is installed with the link's chiplet as home (first touch), counted in ``INSTALLS``, and RSP_HOME with that home
 =================================== =============================================================
 
-Responses leave each link in the order of its lookups. A link has at most one lookup in flight, and takes the next LOOKUP from its request channel once the response to the previous one is in its outbound queue. Each link holds its in-window SAMPLEs and its other requests in two queues, each in arrival order, and both can move on in the same cycle. A SAMPLE that waits for its slice therefore never holds up a later LOOKUP or acknowledgement, and a LOOKUP that waits never holds up a later SAMPLE. Acknowledgements, SAMPLEs outside the window and requests with other opcodes keep their order with the LOOKUPs.
+Responses leave each link in the order of its lookups. A link has at most one lookup in flight. It accepts a following LOOKUP at once and sends it to its remap bank once the response to the previous one is in its outbound queue. Each link holds its in-window SAMPLEs and its other requests in two queues, each in arrival order, and both can move on in the same cycle. A SAMPLE that waits for its slice therefore never holds up a later LOOKUP or acknowledgement, and a LOOKUP that waits never holds up a later SAMPLE. Acknowledgements, SAMPLEs outside the window and requests with other opcodes keep their order with the LOOKUPs.
 
 FREEZE_ACK and HOME_ACK are matched by link and page against the running swap (see Swaps). One that matches nothing is dropped and counted in ``STRAY_ACKS``. An acknowledgement of a page outside the window is counted in ``OUTSIDE`` only.
 
 Latency
 ~~~~~~~
 
-Without contention a LOOKUP answers within 4 cycles. Counting the edge at which the LOOKUP is accepted on the request channel as edge 0, ``rsp_valid`` of its response rises at edge 4 at the latest. Contention means another request for the same remap bank in the same or an earlier cycle, a remap table write in progress, or a full outbound queue.
+Without contention a LOOKUP answers within 4 cycles. Counting the edge at which the LOOKUP is accepted on the request channel as edge 0, ``rsp_valid`` of its response rises at edge 4 at the latest. Contention means another request for the same remap bank in the same or an earlier cycle, a remap table write in progress, a full outbound queue, or an earlier LOOKUP of the same link whose response is not yet in its outbound queue.
 
 Chiplet obligations
 ~~~~~~~~~~~~~~~~~~~
